@@ -1,0 +1,31 @@
+// Sizes and schedule constants shared by the chip top and the lanes.
+package patina_pkg;
+
+  // SIZING
+  localparam int LANES = 4;                   // 4 planned, 2 accepted
+  localparam int CHANNELS = 64;
+  localparam int BEAMS = 128;
+  localparam int SECTORS = 8;
+  localparam int SUBARRAYS = 8;
+
+  // SCHEDULE
+  localparam int GROUPS = BEAMS / LANES;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int SLOTS = GROUPS * CHANNELS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int HALF_SLOTS = SLOTS / 2;
+  localparam int BANKS_PER_LANE = 8 / LANES;
+  localparam int BANK_BITS = $clog2(BANKS_PER_LANE);
+  localparam int WRITE_GUARD = 8;
+  localparam int MAX_DELAY = 14;
+  localparam int SAMPLE_LEAD = 4;             // tag ahead of sample at each lane port
+  localparam int FRAME_SLOT = 80;             // slot of the frame pair at the frame timer
+
+  // FORMATS
+  localparam int SAMPLE_BITS = 12;
+  localparam int WEIGHT_BITS = 16;
+  localparam int BEAM_BITS = 16;
+  localparam int ACC_BITS = 35;
+  localparam int DELAY_BITS = 4;
+
+endpackage
