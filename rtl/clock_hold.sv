@@ -1,0 +1,22 @@
+// Divided clock that test mode holds low.
+module clock_hold (
+  input  logic clk_in,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic test_mode_n;
+
+  sg13g2_inv_1 u_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  // Generated clock source pin
+  sg13g2_and2_1 u_and (
+    .A (clk_in),
+    .B (test_mode_n),
+    .X (clk_out)
+  );
+
+endmodule
