@@ -1,0 +1,209 @@
+import cmath
+import math
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import beamformer as bf
+import make_vectors
+
+# Rounding in the 16-bit CORDIC datapath leaves up to 6 LSB of error (1.22 LSB
+# rms) against the rounded exact value, so the bounds sit just above that.
+CORDIC_WORST = 6
+CORDIC_RMS = 1.25
+
+
+def cordic_error(atan):
+    worst = 0
+    squares = 0
+    for theta in range(65536):
+        angle = 2 * math.pi * theta / 65536
+        cosine, sine = bf.cordic16(theta, atan)
+        for value, exact in ((cosine, math.cos(angle)), (sine, math.sin(angle))):
+            error = abs(value - bf.sat16(round(32768 * exact)))
+            worst = max(worst, error)
+            squares += error * error
+    return worst, math.sqrt(squares / (2 * 65536))
+
+
+def within_cordic_bounds(atan):
+    worst, rms = cordic_error(atan)
+    return worst <= CORDIC_WORST and rms <= CORDIC_RMS
+
+
+def plane_wave(settings, angle, tone, periods):
+    # Element c leads element 0 by c * pitch * sin(angle) / v, which is the
+    # sign convention of both the weights and the delays.
+    sine = math.sin(2 * math.pi * angle / 65536)
+    turns = settings.pitch_f0 / settings.sound_speed * sine
+    samples = settings.pitch_fs / 16 / settings.sound_speed * sine
+    history = {}
+    for n in periods:
+        row = []
+        for c in range(bf.CHANNELS):
+            value = 400 * cmath.exp(2j * math.pi * (c * turns + tone * (n + c * samples)))
+            row.append((round(value.real), round(value.imag)))
+        history[n] = row
+    return history
+
+
+def beam_powers(settings, delays, history, period):
+    words = bf.period_output(history, period, bf.weight_table(settings), delays,
+                             settings.out_shift)
+    return [words[2 * b] ** 2 + words[2 * b + 1] ** 2 for b in range(bf.BEAMS)]
+
+
+class CordicTest(unittest.TestCase):
+    def test_table(self):
+        self.assertEqual(bf.ATAN, [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                                   652, 326, 163, 81, 41, 20, 10, 5])
+        self.assertEqual(bf.CORDIC_GAIN, round(0.6072529350088813 * 65536))
+
+    def test_accuracy(self):
+        worst, rms = cordic_error(bf.ATAN)
+        self.assertLessEqual(worst, CORDIC_WORST)
+        self.assertLessEqual(rms, CORDIC_RMS)
+
+    def test_perturbed_table_fails(self):
+        atan = list(bf.ATAN)
+        atan[4] += 5
+        self.assertFalse(within_cordic_bounds(atan))
+
+    def test_axes(self):
+        self.assertEqual(bf.cordic16(0), (32767, 1))
+        self.assertEqual(bf.cordic16(0x4000), (1, 32767))
+        self.assertEqual(bf.cordic16(0x8000), (-32768, -1))
+        self.assertEqual(bf.cordic16(0xC000), (-1, -32768))
+
+
+class DelayTest(unittest.TestCase):
+    def test_range(self):
+        for name, settings in make_vectors.SETS.items():
+            for row in bf.delay_table(settings):
+                with self.subTest(set=name, row=row):
+                    self.assertEqual(min(row), 0)
+                    self.assertLessEqual(max(row), bf.MAX_DELAY)
+
+    def test_clamp_reached(self):
+        table = bf.delay_table(make_vectors.SETS["clamped"])
+        self.assertIn(bf.MAX_DELAY, [d for row in table for d in row])
+
+    def test_default_span(self):
+        table = bf.delay_table(bf.Settings())
+        self.assertEqual(table[0], [6, 5, 4, 4, 3, 2, 1, 0])
+        self.assertEqual(table[7], [0, 1, 2, 2, 3, 4, 5, 6])
+
+
+class WeightTest(unittest.TestCase):
+    def test_broadside(self):
+        # cordic16(0) returns a sine of 1 LSB, so the broadside phase is not
+        # exactly zero at the far channels.
+        settings = bf.Settings(swath_start=0, swath_step=0)
+        for row in bf.weight_table(settings):
+            for w_i, w_q in row:
+                self.assertEqual(w_i, 32767)
+                self.assertLessEqual(abs(w_q), 200)
+
+    def test_saturation(self):
+        self.assertEqual(bf.weight(-1, -32768, 0xFFFF), (-1, 32767))
+        self.assertEqual(bf.weight(-32768, -1, 0xFFFF), (-32767, 1))
+
+    def test_saturation_in_vectors(self):
+        settings = make_vectors.SETS["clamped"]
+        saturated = 0
+        for b in range(bf.BEAMS):
+            phase_step = bf.beam_phase_step(settings, b)
+            for c in range(bf.CHANNELS):
+                sine = bf.cordic16(bf.weight_angle(phase_step, c))[1]
+                saturated += sine == -32768 and settings.taper[c] == 0xFFFF
+        self.assertGreater(saturated, 0)
+
+    def test_taper_scales(self):
+        settings = bf.Settings(taper=[0x8000] * bf.CHANNELS)
+        full = bf.weight_table(bf.Settings())
+        half = bf.weight_table(settings)
+        for b in range(0, bf.BEAMS, 17):
+            for c in range(bf.CHANNELS):
+                for value, reference in zip(half[b][c], full[b][c]):
+                    self.assertLessEqual(abs(2 * value - reference), 2)
+
+
+class DatapathTest(unittest.TestCase):
+    def test_rounding(self):
+        self.assertEqual(bf.scale(5, 1), 3)
+        self.assertEqual(bf.scale(-5, 1), -2)
+        self.assertEqual(bf.scale(-6, 2), -1)
+        self.assertEqual(bf.scale(1 << 40, 3), 32767)
+        self.assertEqual(bf.scale(-(1 << 40), 3), -32768)
+        self.assertEqual(bf.scale(-32769, 0), -32768)
+
+    def test_accumulator_bound(self):
+        extreme = [(-2048, -2048)] * bf.CHANNELS
+        weights = [(-32768, 32767)] * bf.CHANNELS
+        real, imag = bf.beam_sum(extreme, weights)
+        self.assertLess(abs(real), 1 << 34)
+        self.assertLess(abs(imag), 1 << 34)
+
+    def test_history_order(self):
+        settings = bf.Settings(out_shift=15)
+        delays = [[d % 15 for d in range(s, s + 8)] for s in range(bf.SECTORS)]
+        weights = [[(32767, 0)] * bf.CHANNELS for _ in range(bf.BEAMS)]
+        history = {n: [(n, 0)] * bf.CHANNELS for n in range(6, 21)}
+        words = bf.period_output(history, 20, weights, delays, settings.out_shift)
+        for b in range(bf.BEAMS):
+            expected = sum(8 * (20 - d) for d in delays[b // 16])
+            self.assertEqual(words[2 * b], bf.scale(expected * 32767, 15))
+
+    def test_beamformer_waits_for_history(self):
+        model = bf.Beamformer(bf.Settings())
+        outputs = [model.push(n, bf.check_input(n)) for n in range(6, 21)]
+        self.assertTrue(all(words is None for words in outputs[:-1]))
+        self.assertEqual(len(outputs[-1]), 2 * bf.BEAMS)
+
+
+class PlaneWaveTest(unittest.TestCase):
+    def setUp(self):
+        self.settings = make_vectors.SETS["steered"]
+        self.beam = 5
+        self.angle = bf.beam_angle(self.settings, self.beam)
+        self.delays = bf.delay_table(self.settings)
+
+    def test_steered_beam_is_strongest(self):
+        history = plane_wave(self.settings, self.angle, 0.0, range(6, 21))
+        powers = beam_powers(self.settings, self.delays, history, 20)
+        self.assertEqual(max(range(bf.BEAMS), key=powers.__getitem__), self.beam)
+        for b in range(bf.BEAMS):
+            if abs(b - self.beam) >= 4:
+                self.assertLess(powers[b], powers[self.beam] / 10)
+
+    def test_delays_align_wideband_signal(self):
+        history = plane_wave(self.settings, self.angle, 0.12, range(6, 21))
+        aligned = beam_powers(self.settings, self.delays, history, 20)[self.beam]
+        zero = [[0] * bf.SUBARRAYS for _ in range(bf.SECTORS)]
+        unaligned = beam_powers(self.settings, zero, history, 20)[self.beam]
+        self.assertGreater(aligned, 2 * unaligned)
+
+
+class VectorFileTest(unittest.TestCase):
+    def test_files_current(self):
+        files = make_vectors.vector_files()
+        for path, text in files.items():
+            with self.subTest(path=path):
+                target = make_vectors.CASES / path
+                self.assertTrue(target.is_file())
+                self.assertEqual(target.read_text(), text)
+
+    def test_line_counts(self):
+        files = make_vectors.vector_files()
+        for name in make_vectors.SETS:
+            expected = {"weights": 8192, "delays": 64, "registers": 71, "beams_check": 256}
+            for kind, count in expected.items():
+                lines = files[f"{kind}_{name}.hex"].splitlines()
+                self.assertTrue(lines[0].startswith("// generated by"))
+                self.assertEqual(len(lines) - 1, count)
+
+
+if __name__ == "__main__":
+    unittest.main()
