@@ -1,0 +1,336 @@
+PATINA-BF interface
+===================
+
+PATINA-BF sits between the sonar array's digitizer and the survey host.
+Samples arrive on the west pads, beams leave on the east pads, and the host sets
+the chip up over SPI on the north pads and starts each refill with ``ping`` on
+the south edge. Everything below is seen at the pins of ``patina`` or at the
+ports of the hardened lane ``bf_lane``. Clocks, resets, the schedule and the
+arithmetic are defined in *PATINA-BF specification*.
+
+Pads
+----
+
+======================  =====  ===================  =====  ============  =========================================
+port                    dir    pad cell             edge   clock         function
+======================  =====  ===================  =====  ============  =========================================
+``in_clk``              in     sg13g2_IOPadIn       west   (clock)       digitizer's forwarded clock
+``in_frame``            in     sg13g2_IOPadIn       west   ``in_clk``    high with word 0 of a period
+``in_data[11:0]``       in     sg13g2_IOPadIn       west   ``in_clk``    sample words, scan chain heads in test mode
+``out_clk``             out    sg13g2_IOPadOut30mA  east   (clock)       forwarded beam clock, ``clk`` divided by 8
+``out_frame``           out    sg13g2_IOPadOut16mA  east   ``out_clk``   high with beam 0's I word
+``out_data[15:0]``      out    sg13g2_IOPadOut16mA  east   ``out_clk``   beam words, in test mode [11:0] scan chain
+                                                                         tails and [15:12] zero
+``spi_sclk``            in     sg13g2_IOPadIn       north  (clock)       SPI clock, idle low
+``spi_cs_n``            in     sg13g2_IOPadIn       north  ``spi_sclk``  SPI select, active low
+``spi_mosi``            in     sg13g2_IOPadIn       north  ``spi_sclk``  host to chip data
+``spi_miso``            out    sg13g2_IOPadOut16mA  north  ``spi_sclk``  chip to host data, always driven
+``irq``                 out    sg13g2_IOPadOut16mA  north  ``clk``       interrupt, active high level
+``ts_avdd``             inout  sg13g2_IOPadAnalog   north  none          sensor supply, 1.2 V, apart from the core
+``ts_avss``             inout  sg13g2_IOPadAnalog   north  none          sensor ground, apart from the core
+``clk``                 in     sg13g2_IOPadIn       south  (clock)       core clock, shift clock in test mode
+``rst_n``               in     sg13g2_IOPadIn       south  none          reset, active low
+``test_mode``           in     sg13g2_IOPadIn       south  static        test mode (scan)
+``scan_en``             in     sg13g2_IOPadIn       south  static        scan shift enable, low in ``func``
+``ping``                in     sg13g2_IOPadIn       south  none          rising edge starts a refill
+======================  =====  ===================  =====  ============  =========================================
+
+Each edge also carries one core supply pair (sg13g2_IOPadVdd and
+sg13g2_IOPadVss) and IO supply pairs (sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss):
+
+=====  ============  ==========  ========  ===========
+edge   signal pads   core pairs  IO pairs  total pads
+=====  ============  ==========  ========  ===========
+west   14            1           2         20
+east   18            1           2         24
+north  7             1           1         11
+south  5             1           1         9
+=====  ============  ==========  ========  ===========
+
+Pad instances are named ``u_pad_<port>`` (bus bits ``u_pad_in_data_3``) and
+``u_pad_<edge>_vdd``, ``_vss``, ``_iovdd0``, ``_iovss0``, ``_iovdd1`` and
+``_iovss1``. The bond pads are added by the floorplan.
+
+Port timing
+-----------
+
+Every budget below is the board's share of the period at the pins. The chip
+meets the rest at the slow and fast corners with a 10 pF load on every output.
+
+===========================  ============================  ===============================  ====================================================
+ports                        launched by                   sampled at                       board's share
+===========================  ============================  ===============================  ====================================================
+``in_data``, ``in_frame``    digitizer, rising ``in_clk``  next rising ``in_clk``           45% of the period (70.3 ns) after the launching edge
+``spi_mosi``, ``spi_cs_n``   host, falling ``spi_sclk``    next rising ``spi_sclk``         45% of the period (22.5 ns) after the falling edge
+``spi_miso``                 chip, rising ``spi_sclk``     host's next rising ``spi_sclk``  45% of the period (22.5 ns) before that edge
+``out_data``, ``out_frame``  chip, falling ``out_clk``     board's rising ``out_clk``       40% of the period (31.25 ns) before that edge
+===========================  ============================  ===============================  ====================================================
+
+Hold needs nothing from the board, so each input may change at the edge that
+samples it. ``test_mode`` and ``scan_en`` are static in each mode. ``ping`` is
+asynchronous and must stay high and low for at least 40 ns each. ``rst_n`` is
+asynchronous, and its minimum length is given in *PATINA-BF specification*,
+section Resets.
+
+Input words
+-----------
+
+A period carries 128 words at one per rising ``in_clk`` edge, in the order
+channel 0 I, channel 0 Q, channel 1 I and so on to channel 63 Q. Each word is a
+12-bit two's complement value on ``in_data[11:0]``.
+
+- ``in_frame`` is high with word 0 only. A word with ``in_frame`` high always
+  restarts the count at channel 0 I, and the next word is its Q.
+- The chip pairs each I word with the Q word that follows. A pair counts as the
+  frame pair when ``in_frame`` was high on its I word.
+- The digitizer sends periods back to back, so each ``in_frame`` follows the
+  previous one by exactly 128 words. A frame that moves is a miss (see Requests
+  that meet).
+
+Output words
+------------
+
+A period carries 256 words at one per ``out_clk`` period, in the order beam 0 I,
+beam 0 Q, beam 1 I and so on to beam 127 Q. Each word is a 16-bit two's
+complement value on ``out_data[15:0]``. ``out_frame`` is high with beam 0's I
+word and low with every other word.
+
+``out_data`` and ``out_frame`` change on the ``clk`` edge that makes ``out_clk``
+fall, four ``clk`` cycles before the rising edge at which the board samples
+them, and hold for four cycles after it. ``out_clk`` runs without a pause from
+the release of ``rst_n`` and is low during reset and in test mode.
+
+While ``STATUS.output_valid`` is low, ``out_data`` and ``out_frame`` are zero. The
+words of period ``n`` start within the latency budget of *PATINA-BF
+specification* after the last input word of period ``n``.
+
+SPI
+---
+
+The target is SPI mode 0 (``spi_sclk`` idle low) at up to 20 MHz, with 32-bit
+frames sent MSB first.
+
+========  =============================================================
+bits      content
+========  =============================================================
+31        1 for a write, 0 for a read
+30:24     register address
+23:16     turnaround, ignored by the target
+15:0      write data from the host, or read data from the target
+========  =============================================================
+
+- The target samples ``spi_mosi`` on rising edges and changes ``spi_miso``
+  after rising edges. The host samples ``spi_miso`` on rising edges.
+- After the 8th rising edge of a read, the target sends the request to the core.
+  The register's bits 15 to 0 appear on ``spi_miso`` so that the host samples
+  bit 15 at the 17th rising edge and bit 0 at the 32nd. The turnaround gives
+  the core eight clocks to answer, far more than the crossing needs.
+- After the 32nd rising edge of a write, the target sends the write to the core.
+- At every other time ``spi_miso`` is 0, also during writes and while
+  ``spi_cs_n`` is high.
+- ``spi_cs_n`` falls at least 25 ns before the first rising edge, rises at
+  least 25 ns after the 32nd, and stays high for at least 50 ns between frames.
+  Rising edges after the 32nd are ignored until it rises.
+- ``spi_cs_n`` high clears only the bit counter and the input shift register.
+  The request on its way to the core is kept.
+
+Registers
+---------
+
+Addresses are 7 bits and data 16 bits. Unused bits read 0, writes to them and to
+read-only registers are ignored, and unmapped addresses read 0. No read has a
+side effect.
+
+=============  ===============  ======  ======  ==========================================================
+address        name             access  reset   fields
+=============  ===============  ======  ======  ==========================================================
+0x00           ``ID``           RO      0x5042  chip identity
+0x01           ``CONTROL``      RW      0x0000  [4:0] ``out_shift``, right shift of each beam sum before
+                                                rounding, 0 to 31
+0x02           ``STATUS``       RO      0x0008  [0] ``locked``, [1] ``output_valid``, [2] ``refill_busy``,
+                                                [3] ``sensor_busy``
+0x03           ``FLAGS``        R/W1C   0x0000  [0] ``frame_miss``, [1] ``refill_done``, [2] ``ping_overrun``,
+                                                [3] ``taper_blocked``, [4] ``sensor_done``
+0x04           ``IRQ_ENABLE``   RW      0x0000  [4:0], one enable for each ``FLAGS`` bit
+0x05           ``ROLL``         RW      0x0000  signed binary angle, 65,536 to one turn
+0x06           ``SOUND_SPEED``  RW      1500    unsigned, m/s, values below 16 act as 16
+0x07           ``SWATH_START``  RW      0xD555  signed binary angle of beam 0 (-60 degrees)
+0x08           ``SWATH_STEP``   RW      171     signed binary angle between beams (0.94 degrees)
+0x09           ``PITCH_F0``     RW      750     element pitch times carrier frequency, unsigned, m/s
+0x0A           ``PITCH_FS``     RW      3000    element pitch times sample rate, unsigned, 1/16 m/s
+0x0B           ``SENSOR``       W, R    0x0000  write [0] = 1 requests a conversion, read [15] result
+                                                valid and [9:0] last result
+0x40 to 0x7F   ``TAPER[c]``     RW      0xFFFF  taper of channel ``c`` = address - 0x40, unsigned,
+                                                16 fraction bits
+=============  ===============  ======  ======  ==========================================================
+
+``sensor_busy`` is also high during the sensor flush after reset, hence the reset
+value of ``STATUS``.
+
+- ``STATUS.refill_busy`` is high from the synchronized ping to the last bank
+  write, when ``FLAGS.refill_done`` is set.
+- ``FLAGS`` bits are set by their events and cleared by writing 1. ``frame_miss``
+  is set at each frame miss, ``ping_overrun`` by a ping during a refill,
+  ``taper_blocked`` by a blocked ``TAPER`` write and ``sensor_done`` when a
+  conversion's result is taken.
+- ``ROLL``, ``SOUND_SPEED``, ``SWATH_START``, ``SWATH_STEP``, ``PITCH_F0`` and
+  ``PITCH_FS`` are latched at each ping, so a write takes effect at the next
+  ping. The
+  generator reads ``TAPER`` throughout a refill, so the host writes it while no
+  refill is busy, and it too takes effect at the next ping.
+- A ``SENSOR`` request is taken only while ``sensor_busy`` is low. ``sensor_busy``
+  then stays high until the sensor's handshake has ended, and ``sensor_done`` is
+  set when the result is taken. The result valid bit is set by the first result
+  after reset and stays set, and the result field keeps the last result until
+  the next one is taken.
+
+The interrupt ``irq`` is high while any bit of ``FLAGS & IRQ_ENABLE`` is set. It
+follows a change of either register within one ``clk`` cycle and is low during
+reset.
+
+Reset at the ports
+------------------
+
+``rst_n`` low for at least its minimum length resets the whole chip. During reset
+``out_data``, ``out_frame``, ``out_clk``, ``spi_miso`` and ``irq`` are low, and
+input words, SPI frames and pings are ignored. After ``rst_n`` rises:
+
+- Input words are captured from the fourth rising ``in_clk`` edge at the
+  latest, and the timer locks on the first frame pair.
+- The host starts no SPI frame within 1 us.
+- A ping is taken once the core has left reset, two ``clk`` cycles after
+  release. The host keeps ``ping`` low across the release, because a ping held
+  high then may or may not start a refill.
+- ``sensor_busy`` is high during the sensor flush, and ``SENSOR`` requests are
+  ignored until it ends.
+- ``out_data`` stays zero until a refill has completed and 15 periods have been
+  locked.
+
+A reset in the middle of a transfer loses the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - transfer at reset
+     - outcome
+   * - input word or pair
+     - lost. The timer is unlocked and locks on the first frame pair after
+       release.
+   * - SPI frame
+     - lost, along with any request that the core has not taken. Every register
+       returns to its reset value anyway. The host raises ``spi_cs_n`` and sends
+       the frame again once the reset is over.
+   * - refill
+     - stopped. The banks keep a partial refill, the delays return to 0 and the
+       output stays zero until a new refill completes.
+   * - sensor conversion
+     - result lost. The flush lets the sensor finish and clears its handshake.
+   * - output word
+     - ``out_data`` and ``out_frame`` go to zero at once.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register or resource, the outcome is as
+below. "Free" means that either order can occur, and the testbench accepts
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - ``TAPER`` write while ``refill_busy``
+     - not applied, ``taper_blocked`` set, the old value stays
+   * - ``TAPER`` write within 100 ns of a ping (32nd rising edge against the
+       ping's rising edge)
+     - free, either applied and used by that refill or blocked with
+       ``taper_blocked``
+   * - ping while ``refill_busy``
+     - the refill restarts with the parameters latched again, ``ping_overrun``
+       is set, and the abandoned refill sets no ``refill_done``
+   * - ping meeting the last bank write
+     - free, either ``refill_done`` and a new refill, or ``ping_overrun`` and a
+       restart
+   * - ping after ``refill_done`` while new delays wait for their half
+     - free for beams that leave within the refill limit of the last ping.
+       Every later beam matches that ping's parameters.
+   * - write of a latched parameter at any time
+     - stored at once and read back, used from the next ping
+   * - write of a latched parameter within 100 ns of a ping
+     - free, used by that refill or by the next
+   * - ``CONTROL`` write
+     - beams that leave within one period of the 32nd rising edge may be
+       rounded with the old value, the new value or a mix of both. Later beams
+       use the new value.
+   * - read cut short after the 8th rising edge
+     - completes once in the core, no side effect, no second request
+   * - read cut short before the 8th rising edge
+     - no request
+   * - write cut short before the 32nd rising edge
+     - discarded
+   * - write whose ``spi_cs_n`` rises 25 ns after the 32nd rising edge
+     - exactly one write
+   * - frame pair early, late or absent while locked
+     - ``frame_miss`` set, ``out_data`` zero from the next word. A pair early by
+       two cycles or more, or late by exactly two, relocks at the next frame.
+       A later pair relocks at once. Output resumes after 15 locked periods.
+   * - W1C write meeting a ``FLAGS`` event on the same bit in one cycle
+     - the bit stays set
+   * - read of ``FLAGS`` or ``STATUS`` meeting an event
+     - the value of the cycle in which the core takes the request, with the
+       event seen at the next read
+   * - ``SENSOR`` request while ``sensor_busy``
+     - ignored, no flag
+   * - ``rst_n`` during a conversion
+     - the flush after reset (see Reset at the ports)
+   * - input pair meeting a history read on one bank
+     - the pair waits one cycle, with nothing seen at the pins
+   * - weight write meeting a lane read on one bank
+     - never happens (see the ``bf_lane`` rules below)
+
+Lane ports
+----------
+
+``bf_lane`` runs on ``clk`` alone and registers every input. Inputs are on the
+west edge and outputs on the east edge, each output at the height of the input
+of the same name, and the supply pins are TopMetal1 stripes.
+
+=====================================================  ====  ==========  ==============================================
+port                                                   dir   bits        function
+=====================================================  ====  ==========  ==============================================
+``clk``, ``rst_n``                                     in    1           core clock, the core's synchronized reset
+``scan_en``                                            in    1           scan shift enable, drives the clock gates
+``scan_in``, ``scan_out``                              both  2           two scan chains, stitched in the layout
+                                                                         (``scan_out`` is 0 in RTL)
+``lane_id``                                            in    2           lane number, tied at the top, bit 0 high in
+                                                                         the east lane of a row
+``out_shift``                                          in    5           ``CONTROL.out_shift``
+``sample_in_tag_valid``                                in    1           tag valid, high in every slot
+``sample_in_group``, ``sample_in_channel``             in    5, 6        group and channel of the sample four cycles
+                                                                         later
+``sample_in_valid``, ``sample_in_i``, ``sample_in_q``  in    1, 12, 12   the sample
+``sample_out_*``                                       out   as input    the sample bus one cycle later
+``weight_in_valid``, ``weight_in_lane``                in    1, 2        bank write, taken when the lane equals
+                                                                         ``lane_id``
+``weight_in_bank``, ``weight_in_addr``                 in    1, 10       0 for the low bank, 1 for the high bank, and
+                                                                         the word address
+``weight_in_data``                                     in    32          ``{I[15:0], Q[15:0]}``
+``weight_out_*``                                       out   as input    the weight-write bus one cycle later
+``beam_in_valid``, ``beam_in_i``, ``beam_in_q``        in    1, 16, 16   the west lane's beam, used by an east lane
+``beam_out_valid``, ``beam_out_i``, ``beam_out_q``     out   1, 16, 16   beams, one valid cycle each
+=====================================================  ====  ==========  ==============================================
+
+The rules at the lane's ports are:
+
+- The sample of a slot arrives ``SAMPLE_LEAD`` = 4 cycles after its tag.
+- A write with ``weight_in_bank = k`` never arrives in a cycle whose valid tag
+  has ``group[4] = k``. A testbench assertion checks this at every lane.
+- A west lane (``lane_id[0]`` = 0) ignores ``beam_in`` and puts its beam on
+  ``beam_out`` 11 cycles after the tag of channel 63 arrives. An east lane
+  forwards each ``beam_in`` word two cycles later and puts its own beam out in
+  the cycle after the forwarded one.
+- ``out_shift`` may change at any time. The result of a group that is being
+  rounded when it changes is not defined.
