@@ -1,0 +1,92 @@
+{
+  "top": "patina",
+  "files": [
+    "rtl/patina_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_hold.sv",
+    "rtl/sram_sp_512x32.sv",
+    "rtl/sram_tp_1024x32.sv",
+    "rtl/temp_sensor.sv",
+    "rtl/input_port.sv",
+    "rtl/frame_timer.sv",
+    "rtl/history.sv",
+    "rtl/cordic_angle.sv",
+    "rtl/cordic_fold.sv",
+    "rtl/cordic_round.sv",
+    "rtl/cordic_stage.sv",
+    "rtl/cordic_iter.sv",
+    "rtl/cordic_pipe.sv",
+    "rtl/divider.sv",
+    "rtl/serial_multiplier.sv",
+    "rtl/delay_calc.sv",
+    "rtl/taper_scale.sv",
+    "rtl/weight_gen.sv",
+    "rtl/spi_target.sv",
+    "rtl/reg_file.sv",
+    "rtl/sensor_if.sv",
+    "rtl/output_port.sv",
+    "rtl/bf_lane.sv",
+    "rtl/patina.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 156.25,
+      "target_ns": 156.25
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "patina_tb",
+    "files": [
+      "tb/patina_tb_pkg.sv",
+      "tb/patina_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/beamformer.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "temp_sensor",
+    "bf_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/patina.tcl",
+    "sdc": [
+      "constraints/patina_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
