@@ -85,26 +85,42 @@ module output_port
 
   // DRAIN
   // Output registers load when div_q wraps to 0, four clk cycles ahead of the
-  // rising out_clk edge. The word select and the frame mark are registered a
-  // cycle early from the slot, because the slot counter sits across the die.
+  // rising out_clk edge. The word is picked a cycle earlier into a stage
+  // register by the beam buffer, and the word select a cycle before that from
+  // the slot, because the buffer, the slot counter and the pads lie far apart.
   logic [SLOT_BITS-1:0] next_position;
   logic [2:0]           word_select_q;
   logic                 first_word_q;
+  logic                 pick_q;
   logic                 drain_q;
+  logic [BEAM_BITS-1:0] stage_q;
+  logic                 stage_first_q;
   logic [BEAM_BITS-1:0] out_data_q;
   logic                 out_frame_q;
 
-  assign next_position = slot - (DRAIN_START - SLOT_BITS'(1));
+  assign next_position = slot - (DRAIN_START - SLOT_BITS'(2));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_select_q <= '0;
       first_word_q <= 1'b0;
+      pick_q <= 1'b0;
       drain_q <= 1'b0;
     end else begin
       word_select_q <= next_position[5:3];
       first_word_q <= (next_position[SLOT_BITS-1:3] == '0);
+      pick_q <= (div_q == 3'd5);
       drain_q <= (div_q == 3'd6);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+      stage_first_q <= 1'b0;
+    end else if (pick_q) begin
+      stage_q <= word_q[word_select_q];
+      stage_first_q <= first_word_q;
     end
   end
 
@@ -113,8 +129,8 @@ module output_port
       out_data_q <= '0;
       out_frame_q <= 1'b0;
     end else if (drain_q) begin
-      out_data_q <= output_valid ? word_q[word_select_q] : '0;
-      out_frame_q <= output_valid && first_word_q;
+      out_data_q <= output_valid ? stage_q : '0;
+      out_frame_q <= output_valid && stage_first_q;
     end
   end
 
