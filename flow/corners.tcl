@@ -1,0 +1,6 @@
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}

@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign $die die_lx die_ly die_ux die_uy
+lassign $core core_lx core_ly core_ux core_uy
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# PAD RING
+# The I/O rows sit inside the seal ring margin and the bond pads, which lie outside each I/O cell.
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
+  -offset $io_offset
+foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+  place_pads -row $row $pads($row)
+}
+place_corners sg13g2_Corner
+
+# The ring's supply pins join the chip's nets before abutment ties the pads together.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+set pad_names {}
+foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+  lappend pad_names {*}$pads($row)
+}
+place_bondpad -bond $bond_pad -offset [list 5.0 -70.0] $pad_names
+remove_io_rows
+place_io_terminals */pad
+
+# LANES
+# Two rows of two lanes. Each lane's outputs face the next lane's inputs across a straight channel.
+set lane_names [instances_of bf_lane]
+if {[llength $lane_names] != 4} {
+  error "expected four lanes, found [llength $lane_names]"
+}
+set lane_master [[$block findInst [lindex $lane_names 0]] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+foreach name $lane_names index {0 1 2 3} {
+  set x [snap [expr {$lane_x + ($index % 2) * ($lane_width + $lane_channel)}] $cell_x_pitch]
+  set y [snap [expr {$lane_y + ($index / 2) * ($lane_height + $lane_channel)}] 3.78]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+}
+set row_gap_middle [expr {$lane_y + $lane_height + $lane_channel / 2.0}]
+if {$lane_x + 2 * $lane_width + $lane_channel > $core_ux} {
+  error "the lanes reach past the core's east edge"
+}
+
+# HISTORY BANKS
+# Turned by R90 so that their pins face east, one bank above and one below the channel between the lane rows.
+set bank_names [instances_of $history_master]
+if {[llength $bank_names] != 2} {
+  error "expected two history banks, found [llength $bank_names]"
+}
+set bank_master [[$block findInst [lindex $bank_names 0]] getMaster]
+set bank_width [microns [$bank_master getHeight]]
+set bank_height [microns [$bank_master getWidth]]
+set bank_x [snap [expr {$history_east_x - $bank_width}] $cell_x_pitch]
+set bank_y(0) [snap [expr {$row_gap_middle - $lane_channel / 2.0 - $bank_height}] 3.78]
+set bank_y(1) [snap [expr {$row_gap_middle + $lane_channel / 2.0}] 3.78]
+foreach name $bank_names index {0 1} {
+  place_macro -macro_name $name -location [list $bank_x $bank_y($index)] -orientation R90 -exact
+}
+
+# SENSOR
+# The sensor sits at the core's north edge under its two analog pads, with a keep-out around it.
+set sensor [lindex [instances_of temp_sensor] 0]
+set sensor_master [[$block findInst $sensor] getMaster]
+set sensor_width [microns [$sensor_master getWidth]]
+set sensor_height [microns [$sensor_master getHeight]]
+set analog_x 0.0
+foreach pad {u_pad_ts_avdd u_pad_ts_avss} {
+  set box [[$block findInst $pad] getBBox]
+  set analog_x [expr {$analog_x + [microns [expr {[$box xMin] + [$box xMax]}]] / 4.0}]
+}
+set sensor_x [snap [expr {$analog_x - $sensor_width / 2.0}] $cell_x_pitch]
+set sensor_y [snap [expr {$core_uy - $sensor_margin - $sensor_height}] 3.78]
+place_macro -macro_name $sensor -location [list $sensor_x $sensor_y] -orientation R0 -exact
+set east_pads_x [expr {$die_ux - $io_offset - $io_depth}]
+if {$east_pads_x - ($sensor_x + $sensor_width) < $sensor_east_clearance} {
+  error "the sensor lies within [format %.0f $sensor_east_clearance] um of the east pads"
+}
+if {$sensor_x + $sensor_width / 2.0 > ($die_lx + $die_ux) / 2.0} {
+  error "the sensor is not in the west half"
+}
+
+# Cells keep the halo free, and no signal layer runs over the sensor.
+set keep_out [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
+  [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {min($sensor_y + $sensor_height + $sensor_halo, $core_uy)}]]
+set keep_out_dbu {}
+foreach value $keep_out {
+  lappend keep_out_dbu [expr {round($value * $dbu)}]
+}
+odb::dbBlockage_create $block {*}$keep_out_dbu
+# A layer that carries sensor pins is left to the sensor's own obstructions, so that its pins stay reachable.
+set pin_layers {}
+foreach mterm [$sensor_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend pin_layers [[$shape getTechLayer] getName]
+    }
+  }
+}
+set sensor_box [[$block findInst $sensor] getBBox]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  if {$layer ni $pin_layers} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]
+  }
+}

@@ -1,0 +1,126 @@
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+source flow/corners.tcl
+read_db $build/2_pdn.odb
+read_sdc $build/synth.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# SCAN FLOPS
+# Each flop becomes its scan twin, with SCE on the scan enable and SCD tied low until the chains are stitched.
+set db [ord::get_db]
+set block [ord::get_db_block]
+lassign $scan_enable kind name pin
+if {$kind eq "port"} {
+  set scan_enable_net [[$block findBTerm $name] getNet]
+} else {
+  set scan_enable_net [[[$block findInst $name] findITerm $pin] getNet]
+}
+lassign $tie_low tie_master tie_pin
+set tie_net [odb::dbNet_create $block scan_data_tie]
+set tie [odb::dbInst_create $block [$db findMaster $tie_master] scan_data_tie]
+[$tie findITerm $tie_pin] connect $tie_net
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_swap $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swap $master]] $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SCE] connect $scan_enable_net
+  [$scan_inst findITerm SCD] connect $tie_net
+  incr swapped
+}
+puts "scan flops: $swapped"
+repair_tie_fanout $tie_master/$tie_pin
+global_connect
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR AND LEGALIZATION
+# Long wires and the scan enable's fanout are buffered here, so that the slack read at this stage is one that
+# the clock tree and routing can keep.
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area > $reports/3_place_area.txt
+report_cell_usage > $reports/3_place_cells.txt
+report_worst_slack -max -digits 3 > $reports/3_place_slack.txt
+report_tns -digits 3 >> $reports/3_place_slack.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/3_place_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/3_place_hold.txt
+check_setup -verbose -unconstrained_endpoints > $reports/3_place_constraints.txt
+
+# CHECKS
+# The stage fails, and writes no checkpoint, on an unconstrained endpoint, an illegal macro or an unconnected supply pin.
+# A port that carries a generated clock (the forwarded out_clk) is a clock, not an unconstrained output.
+set failures {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set report [open $reports/3_place_constraints.txt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^  (\S+)$} $line -> endpoint] && $endpoint ni $analog_ports && $endpoint ni $clock_ports} {
+    lappend failures "unconstrained endpoint $endpoint"
+  }
+}
+close $report
+set core_box [$block getCoreArea]
+set die_box [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend failures "macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+      lappend failures "macro [$inst getName] leaves the core"
+    }
+    foreach {other other_box} $macros {
+      if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+        lappend failures "macros [$inst getName] and $other overlap"
+      }
+    }
+    lappend macros [$inst getName] $box
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+if {[llength $failures] > 0} {
+  foreach failure [lrange $failures 0 49] {
+    puts "FAIL: $failure"
+  }
+  error "[llength $failures] placement checks failed"
+}
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

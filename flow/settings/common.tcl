@@ -1,0 +1,36 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build_root $::env(BUILD_ROOT)
+set build $build_root/$level
+set reports $build/reports
+file mkdir $reports
+
+# LIBRARIES
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set corners {slow fast}
+set libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set sram_corner(typ) typ_1p20V_25C
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# FLOORPLAN
+set site CoreSite
+set cell_x_pitch 0.48
+set cell_y_pitch 0.42
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# PLACEMENT
+set scan_swap {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set tie_low {sg13g2_tielo L_LO}

@@ -1,0 +1,69 @@
+source flow/settings/common.tcl
+
+# LIBRARIES
+set views $::env(VIEWS)
+set lane_views $build_root/bf_lane
+set history_master RM_IHPSG13_1P_512x32_c2_bm_bist
+lappend lefs $kit/sg13g2_io/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
+  $kit/sg13g2_sram/lef/$history_master.lef $views/temp_sensor.lef $lane_views/bf_lane.lef
+set io_corner(slow) slow_1p08V_3p0V_125C
+set io_corner(fast) fast_1p32V_3p6V_m40C
+set io_corner(typ) typ_1p2V_3p3V_25C
+foreach corner {slow fast typ} {
+  lappend libs($corner) $kit/sg13g2_io/lib/sg13g2_io_$io_corner($corner).lib \
+    $kit/sg13g2_sram/lib/${history_master}_$sram_corner($corner).lib \
+    $views/temp_sensor_$corner.lib $lane_views/bf_lane_$corner.lib
+}
+lappend dont_use sg13g2_IOPad*
+
+# FLOORPLAN
+set die {0 0 3090 3090}
+set core {319.68 321.30 2770.08 2770.74}
+set io_offset 100.0                 ;# seal ring margin and bond pad
+set io_depth 180.0
+set bond_pad bondpad_70x70
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# Pads in placement order: west and east from south to north, north and south from west to east.
+set pads(IO_WEST) {
+  u_pad_in_clk u_pad_in_frame u_pad_in_data_0 u_pad_in_data_1 u_pad_in_data_2
+  u_pad_west_iovdd0 u_pad_west_iovss0 u_pad_in_data_3 u_pad_in_data_4 u_pad_in_data_5
+  u_pad_west_vdd u_pad_west_vss u_pad_in_data_6 u_pad_in_data_7 u_pad_in_data_8
+  u_pad_west_iovdd1 u_pad_west_iovss1 u_pad_in_data_9 u_pad_in_data_10 u_pad_in_data_11
+}
+set pads(IO_EAST) {
+  u_pad_out_clk u_pad_out_frame u_pad_out_data_0 u_pad_out_data_1 u_pad_out_data_2 u_pad_out_data_3
+  u_pad_east_iovdd0 u_pad_east_iovss0 u_pad_out_data_4 u_pad_out_data_5 u_pad_out_data_6 u_pad_out_data_7
+  u_pad_east_vdd u_pad_east_vss u_pad_out_data_8 u_pad_out_data_9 u_pad_out_data_10 u_pad_out_data_11
+  u_pad_east_iovdd1 u_pad_east_iovss1 u_pad_out_data_12 u_pad_out_data_13 u_pad_out_data_14 u_pad_out_data_15
+}
+set pads(IO_NORTH) {
+  u_pad_ts_avdd u_pad_ts_avss u_pad_north_iovdd0 u_pad_north_iovss0 u_pad_spi_sclk u_pad_spi_cs_n
+  u_pad_spi_mosi u_pad_spi_miso u_pad_irq u_pad_north_vdd u_pad_north_vss
+}
+set pads(IO_SOUTH) {
+  u_pad_south_iovdd0 u_pad_south_iovss0 u_pad_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en
+  u_pad_ping u_pad_south_vdd u_pad_south_vss
+}
+set lane_x 1060.0                   ;# west column of about 740 um
+set lane_y 450.0
+set lane_channel 60.0
+set history_east_x 811.0            ;# room for the history logic between the banks' pins and the lanes
+set sensor_margin 4.0               ;# between the sensor and the core's north edge
+set sensor_halo 25.0
+set sensor_east_clearance 1000.0    ;# least distance to the east pads
+set macro_halo {20 6}
+
+# POWER
+set rail_width 0.44
+set ring_width 10.0
+set ring_spacing 6.0
+set ring_core_offset 4.0
+set topmetal1_strap {6.0 100.0 25.0}  ;# width, pitch, offset
+set topmetal2_strap {6.0 100.0 25.0}
+set history_strap {2.2 15.0 3.0}
+
+# PLACEMENT
+set place_density 0.5
+set scan_enable {pin u_pad_scan_en p2c}
+set analog_ports {ts_avdd ts_avss}  ;# the sensor's supply, which carries no timing
+set picture_resolution 4.0
