@@ -1,0 +1,172 @@
+PATINA-BF verification
+======================
+
+The testbench ``patina_tb`` drives the chip top ``patina`` at its pins only,
+as the digitizer, the survey host and the board would. It was written from
+*PATINA-BF specification* and *PATINA-BF interface*, not from the RTL. Every
+beam word that leaves the east pads in a checked window is compared with the
+reference model, and the four figures of the specification's limits are
+measured at the pads.
+
+Testbench
+---------
+
+The testbench is ``tb/patina_tb.sv`` with its package ``tb/patina_tb_pkg.sv``
+and four included parts:
+
+- ``digitizer.svh`` generates ``in_clk`` at exactly 16 ``clk`` periods and
+  launches each word on the falling edge. Samples are a hash of the run's
+  seed, the period and the channel, so the expected beams of any period can be
+  formed again when they are checked. The digitizer can move a frame by a
+  word, stretch or stop ``in_clk`` and drop ``in_frame``.
+- ``beam_monitor.svh`` takes each word at the rising ``out_clk`` edge, as the
+  board does, and forms the expected beams from the model's weight and delay
+  files in ``tests/cases``. At start-up it reproduces the model's
+  ``beams_check`` file of every parameter set, so our sums and the model's are
+  seen to agree before any run.
+- ``spi_host.svh`` is a mode 0 host at 20 MHz that starts each frame at a
+  random phase of ``clk``. It checks that ``spi_miso`` is low outside the
+  data bits of a read.
+- ``tests.svh`` holds the runs.
+
+``clk`` takes its period from ``+period_ns``. The ``in_clk`` edges sit at a
+fraction of a ``clk`` period after a ``clk`` edge, chosen from the seed, so
+that each run meets the crossing at another phase. ``test_mode`` and
+``scan_en`` stay low, because scan is tested at gate level.
+
+What a word must be depends on when it leaves:
+
+- Zero, with ``out_frame`` low, from reset until the frame of period ``P + 14``,
+  where ``P`` is the first period whose word 0 meets the input port out of
+  reset. That frame must be the first valid one.
+- Equal to the model for the loaded parameter set once the output is valid.
+- Not checked from the host's ``CONTROL`` write before a ping until 10,240
+  cycles after the ping. Every word after that must match the new set.
+- Zero again from shortly after a frame miss until 14 periods after the frame
+  that relocks.
+
+Assertions
+----------
+
+Concurrent assertions at the ports check the divider phase behind the
+``out_clk`` multicycle path: ``out_clk`` toggles every fourth ``clk`` edge, and
+``out_data`` and ``out_frame`` change only four ``clk`` cycles before a rising
+``out_clk``. Two more check the latency against the limit of 96 cycles and its
+spread against one ``out_clk`` period on every checked frame. Every output must
+be low while ``rst_n`` is low and known once reset has acted.
+
+The sensor handshake is checked inside the sensor model
+(``views/temp_sensor_model.sv``), since its pins are not ports of the chip.
+
+Figures
+-------
+
+The run named ``workload`` prints ``frame_cycles``, and every run with checked
+frames prints the latency figures.
+
+``latency_cycles``
+   The number of ``clk`` edges after the ``in_clk`` rising edge that precedes
+   the capture of word 127 of a period, up to and including the edge after
+   which beam 0's I word of that period is on ``out_data``. The worst over
+   the run is printed.
+
+``latency_spread_cycles``
+   The largest minus the smallest latency over every checked frame of the run,
+   before and after each ping and relock.
+
+``frame_cycles``
+   The mean number of ``clk`` cycles between the first words of consecutive
+   checked frames.
+
+``refill_cycles``
+   The number of ``clk`` edges from the rising ``ping`` at its pad to the
+   rising ``irq`` with only ``IRQ_ENABLE.refill_done`` set. It includes the
+   cycles from the last bank write to the pin, so it is an upper bound of the
+   specification's figure.
+
+The bank writes are not visible at the pins, so ``refill_phase`` finds the
+worst phase by search. For most ping phases the refill ends at a fixed place
+in the half grid, so the refill shortens by one cycle for each cycle that the
+ping comes later. Where the end moves to a later half it jumps up. A binary
+search over one half period of ping slots, starting at slot 870, finds that
+jump from the end time alone. The ping just after it is the worst phase.
+
+Runs
+----
+
+Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
+``+verilator+rand+reset+2``, so that every register starts at a random value.
+
+================  ===========================================================  ============  ==========
+run               checks                                                       review case   status
+================  ===========================================================  ============  ==========
+``workload``      sustained input over about 30 periods, two parameter sets     R11           finding 1
+                  and a refill, every beam of every checked frame, figures
+``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        finding 1
+                  every beam 10,240 cycles after pings at slot 870 and at
+                  the worst phase
+``taper_busy``    taper write during a refill is not applied, sets               R3            finding 1
+                  ``taper_blocked``, beams keep the old taper
+``frame_slip``    frame one word late, one word early and 100 cycles late,       R4            finding 1
+                  each with flag, interrupt, zero output, relock, beams and
+                  latency
+``frame_loss``    one missing ``in_frame`` and ``in_clk`` stopped for 3,000      S1            finding 1
+                  cycles, as ``frame_slip``
+``valid_gate``    zero output while locked for 16 periods with no refill,       R8            passes
+                  and until the refill completes
+``spi_edges``     register map and reset values, write ended 25 ns and 5 ns      R9            passes
+                  after its last edge, cut writes and reads, ``spi_cs_n``
+                  at its minimum, flags, W1C and ``irq``
+``sensor_reset``  reset at five points of a conversion, requests during the     S2            passes
+                  flush ignored, next conversion returns the right result
+``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),       resets        finding 1
+                  word 0 on the last edge in reset and on the first after it,
+                  first host frame 1 us after reset
+``reset_sweep``   random start, ``rst_n`` and ``spi_cs_n`` together at their     resets        findings 1, 2
+                  minimum, a write during reset, ``rst_n`` in each cycle of
+                  the pair and write crossings (8) and of a read and its
+                  answer (16), then a bring-up
+================  ===========================================================  ============  ==========
+
+The minimum ``rst_n`` low time is four ``in_clk`` periods (64 ``clk`` cycles),
+and every reset in the runs has that length except the one that must hold a
+whole host frame. We take half an ``spi_sclk`` period (25 ns) as the minimum
+``spi_cs_n`` high time between frames.
+
+All ten runs take about 4 s of processor time together in the sign-off
+simulator on RTL, and about 31 s in the four-state simulator. Two of the twelve
+run slots are free.
+
+Results
+-------
+
+On the RTL as it stands, every check passes except the two findings below,
+which stop seven runs. The figures come from the runs with every error
+counted.
+
+==========================  ========================  ==========
+figure                      measured                  limit
+==========================  ========================  ==========
+``frame_cycles``            2,048.00                  2,048
+``latency_cycles``          59 (52 to 59 by run)      96
+``latency_spread_cycles``   4 (after a 100-cycle      8
+                            frame move)
+``refill_cycles``           9,345, ping at slot 905   10,240
+==========================  ========================  ==========
+
+The latency differs between runs because ``out_clk`` runs free from reset, so
+the wait for the next output word depends on where the frame falls against
+it. Within a run it changes only on a relock.
+
+Open findings
+-------------
+
+1. When ``output_valid`` rises, the last eight to ten words of the previous
+   frame are still draining, and they leave without ``out_frame`` ahead of the
+   first valid frame. Their beams took samples from before the lock (delay 14
+   reaches period ``P - 1``), which the valid-output rule of the specification
+   is there to prevent. Every run that brings the output up fails on these
+   words. The output must open at a frame boundary.
+2. Under a random start state the sensor model's hold check fires at time 0,
+   where ``ts_clk`` and ``start`` both take their first values. This stops
+   ``reset_sweep`` before its first reset.
