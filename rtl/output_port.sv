@@ -124,13 +124,24 @@ module output_port
     end
   end
 
+  // OUTPUT GATE
+  // The output opens only at the first word of a frame, because output_valid
+  // can rise while words of an earlier, unchecked period are still draining.
+  // It closes at the first word after output_valid falls.
+  logic open_q;
+  logic pass;
+
+  assign pass = output_valid && (open_q || stage_first_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      open_q <= 1'b0;
       out_data_q <= '0;
       out_frame_q <= 1'b0;
     end else if (drain_q) begin
-      out_data_q <= output_valid ? stage_q : '0;
-      out_frame_q <= output_valid && stage_first_q;
+      open_q <= pass;
+      out_data_q <= pass ? stage_q : '0;
+      out_frame_q <= pass && stage_first_q;
     end
   end
 
