@@ -79,6 +79,9 @@ module temp_sensor (
   task automatic drive_result(input logic [9:0] value, input logic flag);
     fork
       begin
+        // Outputs are unknown until the output delay has passed, so a capture that comes too early takes X.
+        result_out = 'x;
+        done_out = 1'bx;
         #(output_delay());
         result_out = value;
         done_out = flag;
@@ -87,14 +90,18 @@ module temp_sensor (
   endtask
 
   // INTERFACE CHECKS
+  // Edges at time zero come from the start state, not from the interface, so they are not judged.
   always @(posedge clk) begin
-    start_setup: assert ($realtime - last_start_change >= SETUP)
-      else $error("temp_sensor: start moved %0.3f ns before the rising clock edge", $realtime - last_start_change);
-    last_rise = $realtime;
+    if ($realtime > 0.0) begin
+      start_setup: assert ($realtime - last_start_change >= SETUP)
+        else $error("temp_sensor: start moved %0.3f ns before the rising clock edge", $realtime - last_start_change);
+      last_rise = $realtime;
+    end
   end
 
   always @(negedge clk)
-    last_fall = $realtime;
+    if ($realtime > 0.0)
+      last_fall = $realtime;
 
   // A chip reset clears start and the clock divider together, so a change of start at the instant that clk
   // falls is a reset and is outside the interface timing. Only a rising start is held to the launch window,
@@ -102,7 +109,7 @@ module temp_sensor (
   always @(start) begin
     automatic bit clock_falls_now = clk == 1'b0 && (last_rise > last_fall || last_fall == $realtime);
     automatic realtime low_since = clock_falls_now ? $realtime : last_fall;
-    if (last_rise >= 0.0 && !clock_falls_now) begin
+    if ($realtime > 0.0 && last_rise >= 0.0 && !clock_falls_now) begin
       start_hold: assert ($realtime - last_rise >= HOLD)
         else $error("temp_sensor: start moved %0.3f ns after the rising clock edge", $realtime - last_rise);
       start_phase: assert (!start || (clk == 1'b0 && $realtime - low_since <= LAUNCH_WINDOW))
