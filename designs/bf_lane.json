@@ -53,11 +53,22 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=refill_phase +seed=2",
+      "+test=taper_busy +seed=3",
+      "+test=frame_slip +seed=4",
+      "+test=frame_loss +seed=5",
+      "+test=valid_gate +seed=6",
+      "+test=spi_edges +seed=7",
+      "+test=sensor_reset +seed=8",
+      "+test=resets +seed=9",
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

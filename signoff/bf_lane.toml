@@ -14,6 +14,21 @@ gds = "$build/bf_lane/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# CORNERS
+# The lane has no pads, but the top's testbench, which tests it where it stands, needs the I/O cells' models,
+# and each corner's I/O Liberty brings them.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # MODES
 [[mode]]
 name = "func"
@@ -43,6 +58,8 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "temp_sensor"
+lef = "views/temp_sensor.lef"
+lib = { slow = "views/temp_sensor_slow.lib", typical = "views/temp_sensor_typ.lib", fast = "views/temp_sensor_fast.lib" }
 model = ["views/temp_sensor_model.sv"]
 
 # SCAN
