@@ -6,3 +6,7 @@ SIMULATE = poppy sim
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 EQUIVALENCE = tools/equiv.sh
+
+# The layout tool's extractor drops every parasitic when a net's pins meet without a wire, as at the pads,
+# whose bond pad, pad pin and port overlap. This option keeps the rest for the flow's own timing reports.
+export EXTRACT_OPTIONS = -allow_connection_faults
