@@ -119,19 +119,101 @@ $(BUILD)/views/temp_sensor_slow_synth.lib: $(VIEWS)/temp_sensor_slow.lib flow/li
 	$(PYTHON) flow/liberty_plain_supply.py $< $@
 
 # LANE VIEWS
-# Each corner's timing view comes from a session that has only that corner loaded.
-$(BUILD)/bf_lane/views.stamp: FORCE $(BUILD)/bf_lane/3_place.odb
-	$(call stamp,,$(BUILD)/bf_lane/3_place.odb $(BUILD)/bf_lane/views.sdc flow/abstract.tcl $(call settings,bf_lane))
+# Each corner's timing view comes from a session that has only that corner loaded. The views come from the
+# routed lane once it exists, and from its placement before.
+VIEW_STAGE ?= $(if $(wildcard $(BUILD)/bf_lane/final.odb),final,3_place)
 
-$(BUILD)/bf_lane/bf_lane.lef: $(BUILD)/bf_lane/views.stamp $(BUILD)/bf_lane/3_place.odb
+$(BUILD)/bf_lane/views.stamp: FORCE $(BUILD)/bf_lane/$(VIEW_STAGE).odb
+	$(call stamp,$(VIEW_STAGE),$(BUILD)/bf_lane/$(VIEW_STAGE).odb $(BUILD)/bf_lane/views.sdc flow/abstract.tcl $(call settings,bf_lane))
+
+$(BUILD)/bf_lane/bf_lane.lef: $(BUILD)/bf_lane/views.stamp $(BUILD)/bf_lane/$(VIEW_STAGE).odb
 	for corner in slow fast typ; do \
-	  CORNER=$$corner LEVEL=bf_lane $(LAYOUT) flow/abstract.tcl > $(BUILD)/bf_lane/logs/views_$$corner.log 2>&1 \
+	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) LEVEL=bf_lane $(LAYOUT) flow/abstract.tcl > $(BUILD)/bf_lane/logs/views_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/bf_lane/logs/views_$$corner.log; exit 1; }; \
 	done
 
-$(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib: $(BUILD)/bf_lane/bf_lane.lef
+$(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib $(BUILD)/bf_lane/bf_lane_typ.lib: $(BUILD)/bf_lane/bf_lane.lef
 
 views-bf_lane: $(BUILD)/bf_lane/bf_lane.lef
+
+# SCAN, CLOCK TREE, ROUTING AND FINISH
+# The top stitches each lane's chains as segments, whose lengths it reads from the lane's chain file.
+KLAYOUT ?= klayout
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+SCAN_INPUTS_bf_lane =
+SCAN_INPUTS_patina = $(BUILD)/bf_lane/scan_chains.txt
+GDS_bf_lane = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+GDS_BLACKBOXES_bf_lane =
+GDS_BLACKBOXES_patina = temp_sensor
+GDS_patina = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
+  $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(BUILD)/bf_lane/final.gds
+
+# A block's GDS is its merged layout. The chip adds the kit's seal ring around the die, then the kit's metal
+# fill inside it. Activ and GatPoly fill is left out, because it takes the kit's script hours on this die.
+SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+finish_gds_bf_lane = cp $(1) $(2)
+define finish_gds_patina
+	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/patina/final.def); \
+	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
+	  -rd input=$(1) -rd output=$(BUILD)/patina/sealed.gds > $(BUILD)/patina/logs/sealring.log 2>&1 \
+	  || { tail -30 $(BUILD)/patina/logs/sealring.log; exit 1; }
+	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(BUILD)/patina/sealed.gds \
+	  > $(BUILD)/patina/logs/fill.log 2>&1 || { tail -30 $(BUILD)/patina/logs/fill.log; exit 1; }
+endef
+
+define finish_rules
+$(BUILD)/$(1)/4_scan.stamp: FORCE $(BUILD)/$(1)/3_place.odb $(SCAN_INPUTS_$(1))
+	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)))
+
+$(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp $(BUILD)/$(1)/3_place.odb
+	$$(call run_layout,$(1),flow/scan.tcl,4_scan)
+
+$(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/4_scan.odb
+
+$(BUILD)/$(1)/5_cts.stamp: FORCE $(BUILD)/$(1)/4_scan.odb
+	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call settings,$(1)))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_scan.odb
+	$$(call run_layout,$(1),flow/cts.tcl,5_cts)
+
+$(BUILD)/$(1)/6_route.stamp: FORCE $(BUILD)/$(1)/5_cts.odb
+	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call settings,$(1)))
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp $(BUILD)/$(1)/5_cts.odb
+	$$(call run_layout,$(1),flow/route.tcl,6_route)
+
+$(BUILD)/$(1)/7_finish.stamp: FORCE $(BUILD)/$(1)/6_route.odb
+	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl $(call settings,$(1)))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp $(BUILD)/$(1)/6_route.odb
+	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(GDS_$(1))
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd "lefs=$(TECH_LEF) $$(LEFS_$(1))" \
+	  -rd "gds=$(GDS_$(1))" -rd "black_boxes=$(GDS_BLACKBOXES_$(1))" -rd layer_map=$(LAYER_MAP) -rd out=$$@ \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds
+	$$(call finish_gds_$(1),$$<,$$@)
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
+	PICTURE_STAGE=final LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$(1)/logs/picture_final.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/picture_final.log; exit 1; }
+
+scan-$(1): $(BUILD)/$(1)/4_scan.odb
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+route-$(1): $(BUILD)/$(1)/6_route.odb
+finish-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+
+.PHONY: $(foreach level,$(LEVELS),scan-$(level) cts-$(level) route-$(level) finish-$(level) gds-$(level))
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -157,3 +239,36 @@ targets-bf_lane: $(BUILD)/bf_lane/3_place.odb
 
 targets-patina: $(BUILD)/patina/3_place.odb
 	$(PYTHON) flow/check_targets.py patina $(BUILD)/patina/3_place.def --settings $(call settings,patina) --lef $(LEFS_patina)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts them, so one failure does not hide another.
+CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
+  place-patina early-patina targets-patina
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-check sim-function-bf_lane sim-function-patina early-bf_lane early-patina
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step ($$(( $$(date +%s) - start )) s)"; tail -40 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+model-check:
+	$(PYTHON) -m unittest model/test_model.py
+	$(PYTHON) model/make_vectors.py --check
+
+sim-function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
+early-bf_lane: $(BUILD)/bf_lane/3_place.odb
+	signoff run signoff/bf_lane.toml --early $(BUILD)/bf_lane/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bf_lane.early
+
+early-patina: $(BUILD)/patina/synth.v
+	signoff run signoff/patina.toml --early $(BUILD)/patina/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/patina.early

@@ -2,10 +2,22 @@ set level $::env(LEVEL)
 source flow/settings/$level.tcl
 set corners [list $::env(CORNER)]
 source flow/corners.tcl
-read_db $build/3_place.odb
-read_sdc $build/views.sdc
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block is timed on its extracted wires and its built clock tree, a placed one on estimates.
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $build/views.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/views_$::env(CORNER).spef
+  read_spef $build/views_$::env(CORNER).spef
+} else {
+  read_sdc $build/views.sdc
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib

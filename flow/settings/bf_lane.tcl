@@ -29,3 +29,20 @@ set place_density 0.55
 set scan_enable {port scan_en}
 set analog_ports {}
 set picture_resolution 1.0              ;# um per pixel
+
+# SCAN
+set scan_heads {scan_in[0] scan_in[1]}
+set scan_tails {scan_out[0] scan_out[1]}
+set scan_partitions {}
+set scan_controls {scan_en}
+set scan_column_width 20.0
+set port_buffers {-inputs -outputs}
+
+# CLOCK TREE
+set cts_max_skew 0.15
+set early_clock_masters [list $bank_master]
+
+# ROUTING
+# Metal3 keeps more of its capacity, since the banks' pin rows crowd the channel's edges (no overflow at
+# global route, against one edge with the common values).
+set route_layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}

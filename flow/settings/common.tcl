@@ -34,3 +34,27 @@ set scan_swap {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set tie_low {sg13g2_tielo L_LO}
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set max_fanout 8                    ;# the library's limit, which binds clock nets too
+
+# SCAN
+set scan_port_buffer sg13g2_buf_*
+set scan_first_stage {*stage1_q*}   ;# first register of a synchronizer or reset synchronizer
+set scan_head_clock ""
+
+# CLOCK TREE
+set cts_cluster_size 8              ;# the library's fanout limit
+set cts_max_slew 0.15               ;# sign-off's clock pin slew limit at the typical corner
+set early_clock_buffer sg13g2_buf_4
+set cts_ndr half                    ;# tree levels with double spacing
+set setup_margin 0.05
+set hold_margin 0.1                 ;# hold into the SRAMs' pins needs this much at the fast corner
+
+# ROUTING
+set route_layer_adjustments $layer_adjustments
+set route_iterations 100            ;# rounds against overflow, without the early end on small gains
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set analog_blocks {}
+set antenna_blocks {}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -67,3 +67,42 @@ set place_density 0.5
 set scan_enable {pin u_pad_scan_en p2c}
 set analog_ports {ts_avdd ts_avss}  ;# the sensor's supply, which carries no timing
 set picture_resolution 4.0
+
+# SCAN
+# Chains start at the west data pads and end at the east data pads, where test mode selects them.
+set scan_heads {}
+set scan_tails {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  lappend scan_heads u_pad_in_data_$bit/p2c
+  lappend scan_tails u_pad_out_data_$bit/c2p
+}
+set scan_partitions [list bf_lane $lane_views/scan_chains.txt]
+set scan_controls {scan_en test_mode}
+set scan_test_mode {u_pad_test_mode p2c}
+set scan_tail_gate sg13g2_and2_*      ;# the output gate that test mode holds low
+set scan_tail_mux sg13g2_mux2_1
+set scan_column_width 60.0
+set scan_head_clock in_clk            ;# the clock of the west data inputs
+set port_buffers {}                   ;# the pads drive the ports
+
+# CLOCK TREE
+set cts_max_skew 0.25
+set early_clock_masters [list $history_master]
+# Only the trunk gets double spacing, since the gated branches beside the register file left one gcell edge
+# over its capacity at global route.
+set cts_ndr root_only
+
+# ROUTING
+set antenna_blocks {bf_lane}
+set analog_blocks {temp_sensor}
+set analog_pad_layer Metal2
+set analog_pad_outer pad
+set analog_net_suffix _sensor         ;# ts_avdd_sensor and ts_avss_sensor, named for the power sources
+set analog_turn 10.0                  ;# from the pads' inner edge, outside the core ring's lower layers
+set analog_overlap 1.0
+set analog_width(Metal3) 1.0
+set analog_width(Metal4) 1.0                ;# under the width that asks for two cuts
+set analog_vias(pad) Via2_XX
+set analog_vias(pin) Via3_XX
+# Metal2 and Metal3 keep more of their capacity at the top, where the keep-out and the SRAMs narrow the core.
+set route_layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,158 @@
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+source flow/corners.tcl
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $build/synth.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_max_fanout $max_fanout [current_design]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+
+# ANALOG SUPPLY
+# An analog supply pin of a black box is wired to its pad as a special net, which the signal router leaves alone:
+# down from the pad on the pad pin's own layer, across on Metal3 and down on Metal4 onto the pin.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $analog_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set kind [[$iterm getMTerm] getSigType]
+    if {$net eq "NULL" || $kind ni {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set pad_pin ""
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isPad]} {
+        set pad_pin $other
+      }
+    }
+    if {$pad_pin eq ""} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no pad"
+    }
+    set pin_box [$iterm getBBox]
+    set pad_box ""
+    foreach mpin [[$pad_pin getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq $analog_pad_layer} {
+          set pad_box $shape
+        }
+      }
+    }
+    # The pad pin is a narrow strip on one layer with a short stub on the next, both centred on one line.
+    set pad_x [expr {([[$pad_pin getBBox] xMin] + [[$pad_pin getBBox] xMax]) / 2}]
+    set pad_y [[$pad_pin getBBox] yMin]
+    if {$pad_box eq "" || $pad_y <= [$pin_box yMax]} {
+      error "[$pad_pin getInst] has no $analog_pad_layer pin above [$inst getName]"
+    }
+    set pad_half [expr {([$pad_box xMax] - [$pad_box xMin]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set turn_y [expr {$pad_y - round($analog_turn * $dbu)}]
+    set across [expr {round($analog_width(Metal3) * $dbu / 2)}]
+    set down [expr {round($analog_width(Metal4) * $dbu / 2)}]
+    $net setSigType $kind
+    $net setSpecial
+    $net rename "[[[[$pad_pin getInst] findITerm $analog_pad_outer] getNet] getName]$analog_net_suffix"
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer $analog_pad_layer] [expr {$pad_x - $pad_half}] [expr {$turn_y - $across}] \
+      [expr {$pad_x + $pad_half}] [expr {$pad_y + round($analog_overlap * $dbu)}] STRIPE
+    odb::dbSBox_create $wire [$tech findVia $analog_vias(pad)] $pad_x $turn_y STRIPE
+    odb::dbSBox_create $wire [$tech findLayer Metal3] [expr {min($pad_x, $pin_x) - $down}] [expr {$turn_y - $across}] \
+      [expr {max($pad_x, $pin_x) + $down}] [expr {$turn_y + $across}] STRIPE
+    odb::dbSBox_create $wire [$tech findVia $analog_vias(pin)] $pin_x $turn_y STRIPE
+    odb::dbSBox_create $wire [$tech findLayer Metal4] [expr {$pin_x - $down}] [$pin_box yMin] [expr {$pin_x + $down}] \
+      [expr {$turn_y + $across}] STRIPE
+    puts "analog supply [$net getName]: [$inst getName]/[[$iterm getMTerm] getName] to [[$pad_pin getInst] getName]"
+  }
+}
+
+# BLOCK ANTENNAS
+# A hardened block's abstract has no antenna figures, so a diode is placed beside each of its inputs and beside
+# each gate that it drives.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $antenna_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      set diode [odb::dbInst_create $block $diode_master "block_antenna_$diodes"]
+      [$diode findITerm A] connect $net
+      set box [$target getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "block antenna diodes: $diodes"
+if {$diodes > 0} {
+  global_connect
+  detailed_placement
+}
+
+# GLOBAL ROUTE
+# The router names its congestion reports only when an edge overflows, so older ones are removed first.
+file delete -force $reports/6_route_congestion.rpt $reports/6_route_congestion_repaired.rpt
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/6_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/6_route_global_slack.txt
+report_tns -digits 3 >> $reports/6_route_global_slack.txt
+report_worst_slack -min -digits 3 >> $reports/6_route_global_slack.txt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# FILL
+# Plain fill goes in before detailed routing, which then routes around it. Decap cells break the kit's M1.b.
+filler_placement $fill_cells
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $reports/6_route_antennas.txt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area > $reports/6_route_area.txt
+report_worst_slack -max -digits 3 > $reports/6_route_slack.txt
+report_tns -digits 3 >> $reports/6_route_slack.txt
+report_worst_slack -min -digits 3 >> $reports/6_route_slack.txt
+
+write_db $build/6_route.odb
+write_def $build/6_route.def
