@@ -240,6 +240,27 @@ targets-bf_lane: $(BUILD)/bf_lane/3_place.odb
 targets-patina: $(BUILD)/patina/3_place.odb
 	$(PYTHON) flow/check_targets.py patina $(BUILD)/patina/3_place.def --settings $(call settings,patina) --lef $(LEFS_patina)
 
+# GATE-LEVEL CHECKS
+# Scan shift and reset simulations and flat timing of the final netlists in BUILD, which these targets only read.
+GATE_WORK ?= $(BUILD)/gate
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
+GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v checks/gate/bondpad_70x70.v $(VIEWS)/temp_sensor_model.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: scan-sim xprop-sim flat-timing
+scan-sim:
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/scan_sim.py --build $(BUILD) --work $(GATE_WORK) \
+	  --levels bf_lane patina --models $(GATE_MODELS)
+
+xprop-sim:
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/xprop_sim.py --build $(BUILD) --work $(GATE_WORK) \
+	  --models $(GATE_MODELS)
+
+flat-timing:
+	LAYOUT="$(LAYOUT)" $(PYTHON) checks/gate/flat_timing.py --build $(BUILD) --work $(GATE_WORK)/flat
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them, so one failure does not hide another.
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \

@@ -1,0 +1,82 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(GATE_BUILD)
+set views $::env(VIEWS)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set reports $::env(GATE_REPORTS)
+set constraints $::env(GATE_CONSTRAINTS)
+
+# LIBRARIES
+# The lanes are read as netlists here, so their own timing views are not loaded.
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set stdcell_corner(slow) slow_1p08V_125C
+set stdcell_corner(fast) fast_1p32V_m40C
+set io_corner(slow) slow_1p08V_3p0V_125C
+set io_corner(fast) fast_1p32V_3p6V_m40C
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+read_lef $views/temp_sensor.lef
+foreach sram $srams {
+  read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner($corner).lib
+read_liberty $views/temp_sensor_$corner.lib
+foreach sram $srams {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib
+}
+
+# NETLISTS
+read_verilog $build/bf_lane/final.v
+read_verilog $build/patina/final.v
+# The lanes stay hierarchical, so that each one's parasitics can be read under its instance name.
+link_design -hier patina
+
+# CONSTRAINTS AND PARASITICS
+read_sdc $constraints/patina_$mode.sdc
+set_propagated_clock [all_clocks]
+# The layout flow extracts each level once, so both corners read the same parasitics.
+read_spef $build/patina/final.spef
+set netlist [open $build/patina/final.v]
+set lanes [regexp -all -inline -line {^\s*bf_lane\s+(\S+)\s*\(} [read $netlist]]
+close $netlist
+foreach {line lane} $lanes {
+  read_spef -path $lane $build/bf_lane/final.spef
+}
+
+# PARASITICS CHECK
+# Only drivers without a load may lack parasitics, such as the weight banks' unused port B outputs.
+report_parasitic_annotation -report_unannotated > $reports/annotation_${mode}_$corner.txt
+set annotation [open $reports/annotation_${mode}_$corner.txt]
+set missing 0
+foreach line [split [read $annotation] "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) partially} $name match partial]} {
+    incr missing $partial
+    break
+  }
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  if {$pin eq "" || [llength $loads] > 0} {
+    puts "no parasitics: $name"
+    incr missing
+  }
+}
+close $annotation
+puts "lanes [expr {[llength $lanes] / 2}]"
+puts "loaded nets without parasitics $missing"
+
+# SLACK
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/setup_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/hold_${mode}_$corner.txt
