@@ -608,6 +608,8 @@ module weight_gen
     .write_delay (delay_write_value)
   );
 
+  // The entry is decoded with constant indices, because one RTL reader wrote
+  // every entry of an indexed part-select with a computed base to entry 0.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_delays_q <= '0;
@@ -615,7 +617,11 @@ module weight_gen
     end else if (start) begin
       delays_done_q <= 1'b0;
     end else if (delay_write_valid) begin
-      next_delays_q[{delay_write_index, 2'b00} +: DELAY_BITS] <= delay_write_value;
+      for (int entry = 0; entry < SECTORS * SUBARRAYS; entry++) begin
+        if (delay_write_index == 6'(entry)) begin
+          next_delays_q[entry * DELAY_BITS +: DELAY_BITS] <= delay_write_value;
+        end
+      end
       if (&delay_write_index) begin
         delays_done_q <= 1'b1;
       end
