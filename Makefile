@@ -285,7 +285,7 @@ model-check:
 	$(PYTHON) -m unittest model/test_model.py
 	$(PYTHON) model/make_vectors.py --check
 
-sim-function-%:
+sim-function-bf_lane sim-function-patina: sim-function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 early-bf_lane: $(BUILD)/bf_lane/3_place.odb
