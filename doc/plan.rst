@@ -473,10 +473,9 @@ bottom in MX with its pins up.
 
 Inputs enter on the west edge and outputs leave on the east edge, each output at
 the height of its input, so the wires between the two lanes of a row run
-straight. The channel offers about 140,000 um² of rows, and the lane logic is
-estimated at 90,000 um² (570 scan registers of 63.5 um² and 4,300 other cells of
-about 12 um²), which is about 65% local density. This is an estimate until the
-first synthesis.
+straight. The channel offers about 140,000 um² of rows. The placed lane logic
+takes 94,900 um² (670 scan registers and about 5,700 other cells), which is
+about 64% local density before the clock tree and repair.
 
 West column
 ~~~~~~~~~~~
@@ -615,24 +614,29 @@ writes of a ninth. With the 154 cycles before the first write and the drain, the
 refill ends after about 8,450 cycles, within the same limit. The package's
 ``HALF_SLOTS`` and the generator's half test become quarter tests in that build.
 
-Figures to be measured
-----------------------
+Measured size
+-------------
 
-The figures below have no measurement yet. The first synthesis settles the cell
-counts and area, and the routed runs settle the rest.
+The first synthesis at full size settles the planned size, and we keep these
+figures as the plan from here on. Cells are counted in the synthesized
+netlists (run 4 in ``runs/``), the top's without its pads, SRAMs, sensor and
+lanes.
 
 =====================================  ==================  ====================
-figure                                 plan or estimate    measured
+figure                                 first plan          measured
 =====================================  ==================  ====================
-cells, ``patina`` own logic            16,500              to be measured
-cells, ``bf_lane``                     4,900               to be measured
-standard-cell area, all levels         0.83 mm² at 52%     to be measured
-core side at 52% utilization           about 2,450 um      to be measured
-setup slack, ``clk``, slow corner      1.2 ns (bank read)  to be measured
-hold slack, fast corner                positive            to be measured
-sensor interface slack                 about 280 ns        to be measured
-latency, ``FIGURE latency_cycles``     up to 57            to be measured
-refill, ``FIGURE refill_cycles``       9,440               to be measured
-frame, ``FIGURE frame_cycles``         2,048               to be measured
-static IR drop, top and lane           2.0% and 1.0%       to be measured
+cells, ``patina`` own logic            16,500              20,412
+cells, ``bf_lane``                     4,900               5,459
+cells, all levels                      36,000              42,248
+standard-cell area, all levels         0.83 mm² at 52%     0.82 mm² placed
+core side at 52% utilization           about 2,450 um      2,449 um placed
 =====================================  ==================  ====================
+
+The weight generator is the largest unit at 13,300 cells (its pipelined CORDIC
+about 4,300, the taper multiply 2,400, the delay tables and control 4,500), and
+the register file with its 64 taper words is 3,700. The chip is about 32%
+larger than the 32,000 cells of the requirements. ``LANES = 2`` would come to
+about 31,400 cells, but it halves the sample rate and cannot meet the frame
+goal of 2,048 cycles, so we keep four lanes and take the measured size as the
+plan. Timing, latency, refill and IR drop figures are in the README's table,
+each with the run that made it.

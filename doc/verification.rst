@@ -100,17 +100,17 @@ Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
 ================  ===========================================================  ============  ==========
 run               checks                                                       review case   status
 ================  ===========================================================  ============  ==========
-``workload``      sustained input over about 30 periods, two parameter sets     R11           finding 1
+``workload``      sustained input over about 30 periods, two parameter sets     R11           passes   
                   and a refill, every beam of every checked frame, figures
-``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        finding 1
+``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        passes   
                   every beam 10,240 cycles after pings at slot 870 and at
                   the worst phase
-``taper_busy``    taper write during a refill is not applied, sets               R3            finding 1
+``taper_busy``    taper write during a refill is not applied, sets               R3            passes   
                   ``taper_blocked``, beams keep the old taper
-``frame_slip``    frame one word late, one word early and 100 cycles late,       R4            finding 1
+``frame_slip``    frame one word late, one word early and 100 cycles late,       R4            passes   
                   each with flag, interrupt, zero output, relock, beams and
                   latency
-``frame_loss``    one missing ``in_frame`` and ``in_clk`` stopped for 3,000      S1            finding 1
+``frame_loss``    one missing ``in_frame`` and ``in_clk`` stopped for 3,000      S1            passes   
                   cycles, as ``frame_slip``
 ``valid_gate``    zero output while locked for 16 periods with no refill,       R8            passes
                   and until the refill completes
@@ -119,10 +119,10 @@ run               checks                                                       r
                   at its minimum, flags, W1C and ``irq``
 ``sensor_reset``  reset at five points of a conversion, requests during the     S2            passes
                   flush ignored, next conversion returns the right result
-``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),       resets        finding 1
+``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),       resets        passes   
                   word 0 on the last edge in reset and on the first after it,
                   first host frame 1 us after reset
-``reset_sweep``   random start, ``rst_n`` and ``spi_cs_n`` together at their     resets        findings 1, 2
+``reset_sweep``   random start, ``rst_n`` and ``spi_cs_n`` together at their     resets        passes       
                   minimum, a write during reset, ``rst_n`` in each cycle of
                   the pair and write crossings (8) and of a read and its
                   answer (16), then a bring-up
@@ -140,16 +140,16 @@ run slots are free.
 Results
 -------
 
-On the RTL as it stands, every check passes except the two findings below,
-which stop seven runs. The figures come from the runs with every error
-counted.
+Every run passes on the RTL at the commit of the README's figures, both in
+the sign-off run of the testbench (lock, design and bench at both levels) and
+in the four-state simulator.
 
 ==========================  ========================  ==========
 figure                      measured                  limit
 ==========================  ========================  ==========
 ``frame_cycles``            2,048.00                  2,048
 ``latency_cycles``          59 (52 to 59 by run)      96
-``latency_spread_cycles``   4 (after a 100-cycle      8
+``latency_spread_cycles``   6 (after a 100-cycle      8
                             frame move)
 ``refill_cycles``           9,345, ping at slot 905   10,240
 ==========================  ========================  ==========
@@ -158,15 +158,26 @@ The latency differs between runs because ``out_clk`` runs free from reset, so
 the wait for the next output word depends on where the frame falls against
 it. Within a run it changes only on a relock.
 
-Open findings
--------------
+Findings
+--------
 
-1. When ``output_valid`` rises, the last eight to ten words of the previous
-   frame are still draining, and they leave without ``out_frame`` ahead of the
+The first runs found two faults, both fixed:
+
+1. When ``output_valid`` rose, the last eight to ten words of the previous
+   frame were still draining, and they left without ``out_frame`` ahead of the
    first valid frame. Their beams took samples from before the lock (delay 14
-   reaches period ``P - 1``), which the valid-output rule of the specification
-   is there to prevent. Every run that brings the output up fails on these
-   words. The output must open at a frame boundary.
-2. Under a random start state the sensor model's hold check fires at time 0,
-   where ``ts_clk`` and ``start`` both take their first values. This stops
-   ``reset_sweep`` before its first reset.
+   reaches period ``P - 1``), which the valid-output rule is there to prevent.
+   The output now opens only at the first word of a frame.
+2. Under a random start state the sensor model's hold check fired at time 0,
+   where ``ts_clk`` and ``start`` both take their first values. The model now
+   judges no edge at time 0.
+
+Weaknesses that remain:
+
+- Reads have no side effects, so a spurious read request after a cut read
+  frame cannot be seen at the pins. R9 is checked by register contents only.
+- A fault in which ``spi_cs_n`` clears the held word and its toggle is caught
+  only by the write that ends 5 ns after its last edge. At 25 ns the crossing
+  has already completed in this design.
+- ``refill_cycles`` is measured at ``irq``, so it includes the cycles from the
+  last bank write to the pin.
