@@ -39,6 +39,7 @@ SETS = {
     "limits": bf.Settings(roll=0x8000, swath_start=0x0000, swath_step=0x0200,
                           sound_speed=0, pitch_f0=0xFFFF, pitch_fs=0xFFFF,
                           out_shift=20, taper=scrambled_taper(2024)),
+    "rounding": bf.Settings(pitch_fs=4564, out_shift=16),
 }
 
 

@@ -90,6 +90,14 @@ class DelayTest(unittest.TestCase):
         table = bf.delay_table(make_vectors.SETS["clamped"])
         self.assertIn(bf.MAX_DELAY, [d for row in table for d in row])
 
+    def test_rounding_boundary(self):
+        # The sum of sector 0, subarray 7 must stay just above a rounding
+        # boundary, where a lost low bit of the delay sum shows.
+        settings = make_vectors.SETS["rounding"]
+        sine = bf.cordic16(bf.sector_angle(settings, 0))[1]
+        total = 8 * 7 * bf.delay_scale(settings) * sine + (1 << 30)
+        self.assertLess(total % (1 << 31), 1 << 17)
+
     def test_default_span(self):
         table = bf.delay_table(bf.Settings())
         self.assertEqual(table[0], [6, 5, 4, 4, 3, 2, 1, 0])
