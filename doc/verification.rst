@@ -29,6 +29,18 @@ and four included parts:
   data bits of a read.
 - ``tests.svh`` holds the runs.
 
+The lane has a small bench of its own, ``tb/bf_lane_tb.sv``, because nothing
+of the lane shows at the chip's pins in reset or in the cycles after it. It
+drives the lane's ports by their rules (a valid tag in every slot, the sample
+four cycles behind its tag, no write to the bank that the tag reads) with
+random data, and asserts ``rst_n`` at random points for 64 cycles while the
+inputs keep changing. Every cycle it checks that the sample and weight buses
+leave exactly one cycle after they enter, that ``beam_out_valid`` rises only
+11 cycles (west lane) or 13 cycles (east lane) after the tag of channel 63,
+that an east lane forwards ``beam_in`` two cycles later and a west lane ignores
+it, and that every output is zero 1 ns after ``rst_n`` falls and until the
+first clock edge after it rises. Its two runs are ``+lane=0`` and ``+lane=3``.
+
 ``clk`` takes its period from ``+period_ns``. The ``in_clk`` edges sit at a
 fraction of a ``clk`` period after a ``clk`` edge, chosen from the seed, so
 that each run meets the crossing at another phase. ``test_mode`` and
@@ -54,6 +66,12 @@ Concurrent assertions at the ports check the divider phase behind the
 ``out_clk``. Two more check the latency against the limit of 96 cycles and its
 spread against one ``out_clk`` period on every checked frame. Every output must
 be low while ``rst_n`` is low and known once reset has acted.
+
+After every release of ``rst_n`` the testbench checks that ``out_clk`` is low
+after each of the first five ``clk`` edges and high after the sixth. The core
+leaves reset at the second edge, the divider counts from zero from the third,
+and ``div_q[2]`` rises when it reaches 4. A release within 0.1 ns of a ``clk``
+edge is not checked.
 
 The sensor handshake is checked inside the sensor model
 (``views/temp_sensor_model.sv``), since its pins are not ports of the chip.
@@ -91,6 +109,19 @@ ping comes later. Where the end moves to a later half it jumps up. A binary
 search over one half period of ping slots, starting at slot 870, finds that
 jump from the end time alone. The ping just after it is the worst phase.
 
+That fixed place is checked too. A refill whose first write is early in a half
+writes in every write slot and ends with the last 32 words of a set in slots 8
+to 39 of a half. ``refill_done`` is set at the last write and ``irq`` follows a
+cycle later, so the refill from slot 870 must raise ``irq`` at slot 41 of a
+half, within the one slot of error in the bench's slot estimate. Every ping of
+the search that does not jump must end at exactly the same place. A generator
+that falls behind the write slots even once ends later.
+
+The search loads the ``clamped`` and ``rounding`` sets in turn. In the
+``rounding`` set the delay sum of sector 0, subarray 7 lies just above a
+rounding boundary, so a delay sum that loses a low-order bit moves the delays
+of sector 0.
+
 Runs
 ----
 
@@ -102,9 +133,10 @@ run               checks                                                       r
 ================  ===========================================================  ============  ==========
 ``workload``      sustained input over about 30 periods, two parameter sets     R11           passes   
                   and a refill, every beam of every checked frame, figures
-``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        passes   
-                  every beam 10,240 cycles after pings at slot 870 and at
-                  the worst phase
+``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        passes
+                  end of the refill at its fixed place in the half, every
+                  beam 10,240 cycles after pings at slot 870 and at the
+                  worst phase, sets ``clamped`` and ``rounding`` in turn
 ``taper_busy``    taper write during a refill is not applied, sets               R3            passes   
                   ``taper_blocked``, beams keep the old taper
 ``frame_slip``    frame one word late, one word early and 100 cycles late,       R4            passes   
@@ -133,9 +165,9 @@ and every reset in the runs has that length except the one that must hold a
 whole host frame. We take half an ``spi_sclk`` period (25 ns) as the minimum
 ``spi_cs_n`` high time between frames.
 
-All ten runs take about 4 s of processor time together in the sign-off
-simulator on RTL, and about 31 s in the four-state simulator. Two of the twelve
-run slots are free.
+All ten runs take about 6 s of processor time together in the sign-off
+simulator on RTL, and about 11 s in the four-state simulator. Two of the twelve
+run slots are free. The lane's own bench adds two runs of under a second.
 
 Results
 -------
@@ -157,6 +189,52 @@ figure                      measured                  limit
 The latency differs between runs because ``out_clk`` runs free from reset, so
 the wait for the next output word depends on where the frame falls against
 it. Within a run it changes only on a relock.
+
+Mutants
+~~~~~~~
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic at each level. The lane's mutants sit in ``u_lane0`` and are
+judged by the top's testbench and the lane's own bench together.
+
+========  =======  ==============  =====  ==================
+level     group    caught          bar    survivors
+========  =======  ==============  =====  ==================
+patina    all      27 of 30        26     6, 23, 30
+patina    control  18 of 20        14     94, 96
+bf_lane   all      27 of 30        26     20, 26, 31
+bf_lane   control  19 of 20        14     91
+========  =======  ==============  =====  ==================
+
+Three checks were added for the survivors of the first run. The ``out_clk``
+start after reset catches a core reset that bypasses its synchronizer, the end
+of the refill at its fixed place catches a generator that recomputes its delay
+scale while it should write, and the ``rounding`` set catches a lost bit of the
+delay sum. The lane's own bench catches two registers that do not clear at
+once in reset.
+
+No test reaches the survivors below:
+
+- patina 6 loads the SPI request's data one cycle early. The held word has
+  been still for two ``clk`` cycles by then, so the value is the same.
+- patina 23 cuts the test clock of the ``in_clk`` mux, which acts only with
+  ``test_mode`` high, and the runs keep it low.
+- patina 30 and 94 change the phase-step queue when a beam's last channel is
+  issued in the same cycle as the next beam's phase step arrives with one step
+  queued. Pings at every one of the 2,048 slots never brought the generator
+  into that state, because it keeps two steps ahead.
+- patina 96 lets the generator run in the cycle of a ping that restarts a
+  refill. Its one extra bank write is rewritten by the restarted refill, and
+  beams during a refill are not checked.
+- bf_lane 20 adds the product of an invalid sample. Samples are valid in
+  every slot out of reset.
+- bf_lane 26 and 31 are registers without reset that the clock clears within
+  the 64-cycle reset. The one trace is a write of zero to address 0 of the low
+  bank, which the refill that valid output waits for rewrites.
+- bf_lane 91 reads the low bank in every cycle, and reads have no side effect.
+
+At a release only the design's own testbench counts. The top's testbench alone
+catches 25 of the lane's 30 mutants (83.3%), under the bar of 26.
 
 Findings
 --------

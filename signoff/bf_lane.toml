@@ -68,3 +68,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# LANE BENCH
+# The top's testbench sees the lane only through the chip's pins, where nothing of the lane shows in reset or in
+# the first cycles after it. This bench drives the lane's own ports to check them there.
+[[extra_bench]]
+top = "bf_lane_tb"
+files = ["tb/bf_lane_tb.sv"]
+plusargs = ["+lane=0 +seed=1", "+lane=3 +seed=2"]
