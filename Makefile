@@ -42,6 +42,7 @@ LEVELS := bf_lane patina
 rtl_files = $(shell $(PYTHON) flow/design_files.py $(DESIGN_$(1)) files)
 include_dirs = $(shell $(PYTHON) flow/design_files.py $(DESIGN_$(1)) inc)
 settings = flow/settings/common.tcl flow/settings/$(1).tcl flow/corners.tcl
+mode_files = flow/modes.tcl constraints/$(1)_shift.sdc
 
 .PHONY: all FORCE $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) pdn-$(level) place-$(level) picture-$(level)) views-bf_lane tool-versions
 all: place-patina picture-bf_lane picture-patina
@@ -172,19 +173,19 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp $(BUILD)/$(1)/3_place.odb
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/4_scan.odb
 
 $(BUILD)/$(1)/5_cts.stamp: FORCE $(BUILD)/$(1)/4_scan.odb
-	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_scan.odb
 	$$(call run_layout,$(1),flow/cts.tcl,5_cts)
 
 $(BUILD)/$(1)/6_route.stamp: FORCE $(BUILD)/$(1)/5_cts.odb
-	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp $(BUILD)/$(1)/5_cts.odb
 	$$(call run_layout,$(1),flow/route.tcl,6_route)
 
 $(BUILD)/$(1)/7_finish.stamp: FORCE $(BUILD)/$(1)/6_route.odb
-	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp $(BUILD)/$(1)/6_route.odb
 	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
@@ -217,6 +218,36 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# BOTH LEVELS TO GDS
+# The top is placed on the lane's views, which come from the routed lane only when a new make reads the
+# build folder, so each level runs in a make of its own.
+.PHONY: layout views
+layout:
+	$(MAKE) gds-bf_lane
+	$(MAKE) views-bf_lane
+	$(MAKE) gds-patina
+
+# HAND-OFF VIEWS
+# The kit's extraction rules hold one model, so each corner's SPEF carries the same nominal extraction, as in
+# the lane's timing views. Sign-off extracts its own corners.
+HANDOFF = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+views: layout
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/patina/final.gds $(HANDOFF)/patina.gds
+	cp $(BUILD)/bf_lane/final.gds $(HANDOFF)/bf_lane.gds
+	cp $(BUILD)/bf_lane/bf_lane.lef $(VIEWS)/temp_sensor.lef $(HANDOFF)/
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  for mode in $(VIEW_MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(BUILD)/bf_lane/bf_lane_$$corner.lib $(VIEWS)/temp_sensor_$$corner.lib $(HANDOFF)/; \
+	  cp $(BUILD)/bf_lane/views_$$corner.spef $(HANDOFF)/bf_lane_$$corner.spef; \
+	  cp $(BUILD)/patina/final.spef $(HANDOFF)/patina_$$corner.spef; \
+	done
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan held off.
@@ -293,3 +324,61 @@ early-bf_lane: $(BUILD)/bf_lane/3_place.odb
 
 early-patina: $(BUILD)/patina/synth.v
 	signoff run signoff/patina.toml --early $(BUILD)/patina/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/patina.early
+
+# OWN CHECKS
+# What the sign-off command does not judge, read from each level's final layout and from the power-grid
+# solutions of its whole sign-off run. Every script runs, and the target fails if any of them failed.
+SIGNOFF_OUT_bf_lane ?= $(BUILD)/signoff/bf_lane
+SIGNOFF_OUT_patina ?= $(BUILD)/signoff/patina
+# The utilization target, in percent, is set to 52 once the RTL is frozen. Until then it is only reported.
+UTILIZATION_TARGET ?=
+
+.PHONY: checks checks-bf_lane checks-patina
+checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory checks-bf_lane || failed=1; \
+	$(MAKE) --no-print-directory checks-patina || failed=1; \
+	exit $$failed
+
+checks-bf_lane:
+	@failed=0; \
+	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/bf_lane/final.def \
+	  --lef $(TECH_LEF) $(LEFS_bf_lane) --ir $(SIGNOFF_OUT_bf_lane)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
+	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/bf_lane/final.gds --may-be-empty || failed=1; \
+	exit $$failed
+
+checks-patina:
+	@failed=0; \
+	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/patina/final.def \
+	  --lef $(TECH_LEF) $(LEFS_patina) --ir $(SIGNOFF_OUT_patina)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
+	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/patina/final.gds || failed=1; \
+	$(PYTHON) checks/ir_levels.py --top $(SIGNOFF_OUT_patina) --block $(SIGNOFF_OUT_bf_lane) \
+	  --top-def $(BUILD)/patina/final.def --master bf_lane || failed=1; \
+	$(PYTHON) checks/utilization.py --def $(BUILD)/patina/final.def --block bf_lane=$(BUILD)/bf_lane/final.def \
+	  --lef $(TECH_LEF) $(LEFS_patina) $(LEFS_bf_lane) $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET)) || failed=1; \
+	$(PYTHON) checks/sensor_keepout.py --def $(BUILD)/patina/final.def --gds $(BUILD)/patina/final.gds \
+	  --lef $(TECH_LEF) $(LEFS_patina) --layer-map $(LAYER_MAP) || failed=1; \
+	$(OPENROAD) -python -no_splash -exit checks/sensor_supply.py --def $(BUILD)/patina/final.def \
+	  --lef $(TECH_LEF) $(LEFS_patina) 2>&1 | grep -v '^\[INFO' || failed=1; \
+	exit $$failed
+
+# SIGN-OFF
+# Both levels are built to GDS and signed off whole, the lane first, because the top's run needs the lane's.
+# Then our own checks and the gate-level scripts run. Every step runs, so one failure does not hide another.
+SIGNOFF_STEPS = signoff-bf_lane signoff-patina checks scan-sim xprop-sim flat-timing
+
+.PHONY: signoff signoff-bf_lane signoff-patina
+signoff:
+	$(MAKE) --no-print-directory layout
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+signoff-bf_lane signoff-patina: signoff-%:
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_$*)

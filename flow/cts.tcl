@@ -65,14 +65,36 @@ dict for {name iterms} $clock_nets {
   $buffer setPlacementStatus PLACED
   $leaf setSigType CLOCK
 }
+
+# CLOCK INPUT DELAYS
+# Delay cells go in front of a clock pin given in the settings, on the net that the tree left there.
+set index 0
+foreach {inst_name pin_name masters} $clock_input_delays {
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  foreach master_name $masters {
+    set cell [odb::dbInst_create $block [$db findMaster $master_name] clock_delay_$index]
+    set delayed [odb::dbNet_create $block clock_delay_net_$index]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed
+    $delayed setSigType CLOCK
+    $cell setLocation [$pin_box xMin] [$pin_box yMin]
+    $cell setPlacementStatus PLACED
+    set net $delayed
+    incr index
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "clock delay cells: $index"
 detailed_placement
 
-# PORT BUDGETS AFTER THE TREE
+# PORT BUDGETS AND MODES AFTER THE TREE
 # The constraints place port delays at the registers' mean clock arrival once the tree is built.
 set ::clock_tree_built 1
-read_sdc $build/synth.sdc
-set_max_fanout $max_fanout [current_design]
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
+read_modes
 estimate_parasitics -placement
 report_clock_skew > $reports/5_cts_skew_before_repair.txt
 report_worst_slack -max -digits 3 > $reports/5_cts_slack_before_repair.txt

@@ -15,8 +15,8 @@ write_verilog $build/final.v
 
 # TIMING ON EXTRACTED WIRES
 set ::clock_tree_built 1
-read_sdc $build/synth.sdc
-set_propagated_clock [all_clocks]
+source flow/modes.tcl
+read_modes
 set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
 write_spef $build/final.spef
@@ -30,3 +30,8 @@ report_worst_slack -min -digits 3 >> $reports/7_finish_slack.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/7_finish_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/7_finish_hold.txt
 report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/7_finish_electrical.txt
+file delete -force $reports/7_finish_modes.txt
+foreach {mode scenes} [array get mode_scenes] {
+  report_checks -path_delay max -scenes $scenes -group_path_count 5 -format full_clock_expanded >> $reports/7_finish_modes.txt
+  report_checks -path_delay min -scenes $scenes -group_path_count 5 -format full_clock_expanded >> $reports/7_finish_modes.txt
+}

@@ -3,11 +3,10 @@ source flow/settings/$level.tcl
 source flow/corners.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $build/synth.sdc
+source flow/modes.tcl
+read_modes
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

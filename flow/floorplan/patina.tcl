@@ -44,6 +44,52 @@ place_bondpad -bond $bond_pad -offset [list 5.0 -70.0] $pad_names
 remove_io_rows
 place_io_terminals */pad
 
+# SIGNAL PORTS
+# The terminals above sit on TopMetal2, and each signal port gets two of them. Each is redrawn as one
+# Metal5 shape over its bond pad and the pad cell's own pin strip, which both carry the whole metal stack
+# there, so the port adds no metal and no signal net reaches above the top routing layer.
+set port_layer [[ord::get_db_tech] findLayer $port_layer_name]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bond ""
+  set pad_pin ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $bond_pad} {
+      set bond [[$iterm getInst] getBBox]
+    } elseif {[$master isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$bond eq "" || $pad_pin eq ""} {
+    error "port [$bterm getName] has no pad cell and bond pad"
+  }
+  set port [odb::Rect [$bond xMin] [$bond yMin] [$bond xMax] [$bond yMax]]
+  set transform [[$pad_pin getInst] getTransform]
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne $port_layer_name} {
+        continue
+      }
+      set strip [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      $transform apply $strip
+      if {[$strip intersects $port]} {
+        $port merge $strip
+      }
+    }
+  }
+  foreach old_pin [$bterm getBPins] {
+    odb::dbBPin_destroy $old_pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $port_layer [$port xMin] [$port yMin] [$port xMax] [$port yMax]
+  $pin setPlacementStatus FIRM
+  $bterm setSpecial
+}
+
 # LANES
 # Two rows of two lanes. Each lane's outputs face the next lane's inputs across a straight channel.
 set lane_names [instances_of bf_lane]

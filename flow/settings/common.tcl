@@ -47,8 +47,12 @@ set cts_cluster_size 8              ;# the library's fanout limit
 set cts_max_slew 0.15               ;# sign-off's clock pin slew limit at the typical corner
 set early_clock_buffer sg13g2_buf_4
 set cts_ndr half                    ;# tree levels with double spacing
+set clock_input_delays {}           ;# instance, pin and delay cells in front of it
 set setup_margin 0.05
 set hold_margin 0.1                 ;# hold into the SRAMs' pins needs this much at the fast corner
+# Scan shift joins the functional mode once the tree is built, so that its reset paths and the chain heads
+# are repaired too. The tree itself is built for the functional clocks alone.
+set timing_modes [list func $build/synth.sdc shift constraints/${level}_shift.sdc]
 
 # ROUTING
 set route_layer_adjustments $layer_adjustments

@@ -22,6 +22,7 @@ set core {319.68 321.30 2770.08 2770.74}
 set io_offset 100.0                 ;# seal ring margin and bond pad
 set io_depth 180.0
 set bond_pad bondpad_70x70
+set port_layer_name Metal5          ;# the top signal layer, on the pad pin and the bond pad
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 # Pads in placement order: west and east from south to north, north and south from west to east.
 set pads(IO_WEST) {
@@ -91,6 +92,11 @@ set early_clock_masters [list $history_master]
 # Only the trunk gets double spacing, since the gated branches beside the register file left one gcell edge
 # over its capacity at global route.
 set cts_ndr root_only
+# spi_mosi leaves the SPI registers 2.5 ns of setup in the functional mode, and needs hold against the core
+# clock in scan shift, where the SPI registers are clocked through the whole core tree and the clock mux.
+# Two delay cells in front of the mux's functional input move the functional window about 1 ns later, so
+# that the hold cells which shift needs fit in it.
+set clock_input_delays {u_spi_clk_mux.u_mux A0 {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
 
 # ROUTING
 set antenna_blocks {bf_lane}
