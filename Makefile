@@ -380,5 +380,7 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-bf_lane signoff-patina: signoff-%:
-	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_$*)
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)

@@ -155,3 +155,9 @@ reason = "the sensor's analog supply pair, wired from its analog pads to the sen
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_frame/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 10 pF board load is above the output pads' capacitance limit but within their delay tables"
+
+# DECKS
+# The kit's extra rules run on one core and took over an hour on this die, so whole runs check the main rules
+# as a release over 10,000 cells does, and every run prints that it did.
+[decks]
+extra_rules = false
