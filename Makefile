@@ -161,6 +161,9 @@ define finish_gds_patina
 	  || { tail -30 $(BUILD)/patina/logs/sealring.log; exit 1; }
 	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(BUILD)/patina/sealed.gds \
 	  > $(BUILD)/patina/logs/fill.log 2>&1 || { tail -30 $(BUILD)/patina/logs/fill.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/clear_keepout.py -rd gds=$(2) -rd def_file=$(BUILD)/patina/final.def \
+	  -rd instance=u_temp_sensor -rd width=160.32 -rd height=139.86 > $(BUILD)/patina/logs/keepout.log 2>&1 \
+	  || { tail -30 $(BUILD)/patina/logs/keepout.log; exit 1; }
 endef
 
 define finish_rules
