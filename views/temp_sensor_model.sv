@@ -25,7 +25,8 @@ module temp_sensor (
 
   state_t state = IDLE;
   int cycles = 0;
-  int unsigned conversions = 0;                 // conversions begun since power-up
+  int unsigned conversions = 0;                 // conversions begun since start was first seen low
+  bit armed = 1'b0;                             // start seen low at a rising edge after time zero
   bit aborted = 1'b0;
   logic [9:0] reading = '0;
   logic [9:0] result_out = '0;
@@ -42,10 +43,15 @@ module temp_sensor (
   endfunction
 
   // CONVERSION
+  // A conversion counts only once start has been seen low at a rising edge.
+  // Until the chip's first reset has acted, start comes from the simulator's
+  // start state, and a conversion begun there would shift every reading.
   always @(posedge clk) begin
     case (state)
       IDLE: begin
-        if (start) begin
+        if (start === 1'b0 && $realtime > 0.0)
+          armed = 1'b1;
+        else if (start && armed) begin
           reading = FIRST_READING + 10'(conversions) * READING_STEP;
           conversions++;
           aborted = 1'b0;
@@ -115,7 +121,8 @@ module temp_sensor (
       start_phase: assert (!start || (clk == 1'b0 && $realtime - low_since <= LAUNCH_WINDOW))
         else $error("temp_sensor: start moved %0.3f ns after the falling clock edge, outside its launch window", $realtime - low_since);
     end
-    last_start_change = $realtime;
+    if ($realtime > 0.0)
+      last_start_change = $realtime;
   end
 
 endmodule
