@@ -292,8 +292,10 @@ xprop-sim:
 	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/xprop_sim.py --build $(BUILD) --work $(GATE_WORK) \
 	  --models $(GATE_MODELS)
 
+# Flat timing reads the parasitics that each level's whole sign-off run extracted, so it follows those runs.
 flat-timing:
-	LAYOUT="$(LAYOUT)" $(PYTHON) checks/gate/flat_timing.py --build $(BUILD) --work $(GATE_WORK)/flat
+	LAYOUT="$(LAYOUT)" $(PYTHON) checks/gate/flat_timing.py --build $(BUILD) --work $(GATE_WORK)/flat \
+	  --signoff-top $(SIGNOFF_OUT_patina) --signoff-lane $(SIGNOFF_OUT_bf_lane)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them, so one failure does not hide another.

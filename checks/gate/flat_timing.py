@@ -16,7 +16,7 @@ TIMEOUT = 900
 def run_session(mode, corner, args):
     log = os.path.join(args.work, f"flat_{mode}_{corner}.log")
     environment = dict(os.environ, GATE_BUILD=args.build, GATE_REPORTS=args.work, GATE_CONSTRAINTS=args.constraints,
-                       MODE=mode, CORNER=corner)
+                       GATE_SPEF_TOP=args.signoff_top or "", GATE_SPEF_LANE=args.signoff_lane or "", MODE=mode, CORNER=corner)
     command = shlex.split(os.environ["LAYOUT"]) + [os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")]
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment, timeout=TIMEOUT)
@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--signoff-top", help="the top's sign-off folder, whose parasitics are read")
+    parser.add_argument("--signoff-lane", help="the lane's sign-off folder, whose parasitics are read")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     args = parser.parse_args()

@@ -39,15 +39,27 @@ read_verilog $build/patina/final.v
 link_design -hier patina
 
 # CONSTRAINTS AND PARASITICS
+# With the sign-off runs' folders given, each corner reads that run's own extraction of each level. Else
+# both corners read the layout flow's single extraction, whose port nets carry the bond pad and the pad pin
+# meeting without a wire and read about 1.8 ns too slow.
 read_sdc $constraints/patina_$mode.sdc
 set_propagated_clock [all_clocks]
-# The layout flow extracts each level once, so both corners read the same parasitics.
-read_spef $build/patina/final.spef
+set spef_corner(slow) slow_1p08V_125C
+set spef_corner(fast) fast_1p32V_m40C
+if {$::env(GATE_SPEF_TOP) ne ""} {
+  set top_spef $::env(GATE_SPEF_TOP)/parasitics/$spef_corner($corner).spef
+  set lane_spef $::env(GATE_SPEF_LANE)/parasitics/$spef_corner($corner).spef
+} else {
+  set top_spef $build/patina/final.spef
+  set lane_spef $build/bf_lane/final.spef
+}
+puts "parasitics $top_spef $lane_spef"
+read_spef $top_spef
 set netlist [open $build/patina/final.v]
 set lanes [regexp -all -inline -line {^\s*bf_lane\s+(\S+)\s*\(} [read $netlist]]
 close $netlist
 foreach {line lane} $lanes {
-  read_spef -path $lane $build/bf_lane/final.spef
+  read_spef -path $lane $lane_spef
 }
 
 # PARASITICS CHECK
