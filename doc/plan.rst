@@ -427,7 +427,13 @@ core ring                                            40
 ===================================================  ======
 
 With a core of 2,450 um the die is 3,090 um square, well within the 1.2:1
-aspect limit. The pad ring then runs 2,890 um per side, of which 2,530 um lie
+aspect limit.
+
+The first DRC and LVS of the top showed that 30 um is short of the kit's seal
+ring, whose metal stack runs from 32.2 to 36.4 um inside the die edge, so the
+ring crosses every bond pad. The margin must be 42 um, which leaves 5.6 um to
+the ring, and the die grows to 3,114 um with the core unchanged. This change
+is not yet in the layout and stands as an open item of the sign-off. The pad ring then runs 2,890 um per side, of which 2,530 um lie
 between the corner cells. The east edge carries the most pads, 24, and needs
 2,040 um for them with a 5 um I/O filler after each 80 um pad, so every edge
 fits with I/O fillers closing the rest.

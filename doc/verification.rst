@@ -46,6 +46,33 @@ fraction of a ``clk`` period after a ``clk`` edge, chosen from the seed, so
 that each run meets the crossing at another phase. ``test_mode`` and
 ``scan_en`` stay low, because scan is tested at gate level.
 
+Power-up
+~~~~~~~~
+
+The simulators clear a register with an asynchronous reset only when that
+reset falls, whereas silicon clears it by level. At time 0 the outputs of the
+reset synchronizers (``u_rst_sync_core``, ``u_rst_sync_in``) can start low,
+and ``spi_cs_n`` high holds the SPI frame reset low. A reset that is already
+low when the simulation starts never falls, so its registers would keep their
+random start values. Every run therefore begins with a power-up sequence:
+
+1. ``rst_n`` is held high and ``spi_cs_n`` low for 32 ``clk`` cycles. These
+   contain two rising ``in_clk`` edges, so both synchronizers put out a one.
+2. ``rst_n`` falls and every reset in the chip falls with it. The outputs are
+   checked low 1 ns later.
+3. ``spi_cs_n`` rises 25 ns later.
+4. ``rst_n`` rises after its minimum length of 64 cycles, and the host waits
+   1 us before its first frame.
+
+The run's own resets follow. No output is judged before step 2, and every run
+thus checks a minimum-length reset from the simulator's start state.
+
+The sensor model counts a conversion only after it has seen ``start`` low at
+a rising ``ts_clk`` edge. The 32 cycles before the power-up reset are shorter
+than one ``ts_clk`` period, so the chip's start state can give the model one
+such edge at most, and no conversion is counted before reset. The readings
+that ``sensor_reset`` expects then start with the first conversion after it.
+
 What a word must be depends on when it leaves:
 
 - Zero, with ``out_frame`` low, from reset until the frame of period ``P + 14``,
@@ -127,6 +154,8 @@ Runs
 
 Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
 ``+verilator+rand+reset+2``, so that every register starts at a random value.
+The gate-level check repeats every run from three random start states and
+from all ones.
 
 ================  ===========================================================  ============  ==========
 run               checks                                                       review case   status
@@ -154,10 +183,10 @@ run               checks                                                       r
 ``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),       resets        passes   
                   word 0 on the last edge in reset and on the first after it,
                   first host frame 1 us after reset
-``reset_sweep``   random start, ``rst_n`` and ``spi_cs_n`` together at their     resets        passes       
-                  minimum, a write during reset, ``rst_n`` in each cycle of
-                  the pair and write crossings (8) and of a read and its
-                  answer (16), then a bring-up
+``reset_sweep``   random start, then ``rst_n`` and ``spi_cs_n`` together         resets        passes
+                  at their minimum, a write during reset, ``rst_n`` in each
+                  cycle of the pair and write crossings (8) and of a read
+                  and its answer (16), then a bring-up
 ================  ===========================================================  ============  ==========
 
 The minimum ``rst_n`` low time is four ``in_clk`` periods (64 ``clk`` cycles),
@@ -174,7 +203,10 @@ Results
 
 Every run passes on the RTL at the commit of the README's figures, both in
 the sign-off run of the testbench (lock, design and bench at both levels) and
-in the four-state simulator.
+in the four-state simulator. On the RTL every run also passes from the random
+start states 1 to 5 in both simulators (``+verilator+rand+reset+2`` with
+``+verilator+seed+N``, and the chip in two states with a random start in the
+four-state simulator).
 
 ==========================  ========================  ==========
 figure                      measured                  limit
@@ -239,7 +271,7 @@ catches 25 of the lane's 30 mutants (83.3%), under the bar of 26.
 Findings
 --------
 
-The first runs found two faults, both fixed:
+The first runs found three faults, all fixed:
 
 1. When ``output_valid`` rose, the last eight to ten words of the previous
    frame were still draining, and they left without ``out_frame`` ahead of the
@@ -248,7 +280,15 @@ The first runs found two faults, both fixed:
    The output now opens only at the first word of a frame.
 2. Under a random start state the sensor model's hold check fired at time 0,
    where ``ts_clk`` and ``start`` both take their first values. The model now
-   judges no edge at time 0.
+   judges no edge at time 0, and a change of ``start`` at time 0 does not
+   count against the setup time of the first rising edge.
+3. From random start states most runs failed on the RTL too, with
+   ``spi_miso`` high in a read frame or 1 ns after ``rst_n`` fell, and with a
+   first sensor reading one conversion ahead. The testbench had asserted
+   ``rst_n`` after one ``clk`` edge with ``spi_cs_n`` high, so the core, input
+   and SPI frame resets never fell in the simulator. The power-up sequence
+   above mends this, and the sensor model no longer counts a conversion begun
+   before reset.
 
 Weaknesses that remain:
 
