@@ -195,7 +195,7 @@ whole host frame. We take half an ``spi_sclk`` period (25 ns) as the minimum
 ``spi_cs_n`` high time between frames.
 
 All ten runs take about 6 s of processor time together in the sign-off
-simulator on RTL, and about 11 s in the four-state simulator. Two of the twelve
+simulator on RTL, and about 8 s in the four-state simulator. Two of the twelve
 run slots are free. The lane's own bench adds two runs of under a second.
 
 Results
