@@ -10,6 +10,7 @@ import sys
 SLACK = re.compile(r"^worst slack (max|min) (\S+)$")
 MISSING = re.compile(r"^loaded nets without parasitics (\d+)$")
 LANES = re.compile(r"^lanes (\d+)$")
+SENSOR = re.compile(r"^sensor (setup|hold) (\S+)$")
 TIMEOUT = 900
 
 
@@ -21,6 +22,7 @@ def run_session(mode, corner, args):
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment, timeout=TIMEOUT)
     slack = {}
+    sensor = {}
     missing = None
     lanes = None
     error = ""
@@ -36,6 +38,9 @@ def run_session(mode, corner, args):
                 missing = int(MISSING.match(line).group(1))
             elif LANES.match(line):
                 lanes = int(LANES.match(line).group(1))
+            elif SENSOR.match(line):
+                kind, value = SENSOR.match(line).groups()
+                sensor[kind] = value
     if result.returncode != 0:
         return {}, [f"the session ended with {result.returncode} ({error or 'no message'})"], log
     problems = []
@@ -47,6 +52,10 @@ def run_session(mode, corner, args):
         problems.append("no worst slack reported")
     elif not all(math.isfinite(value) for value in slack.values()):
         problems.append("no constrained path")
+    if set(sensor) != {"setup", "hold"}:
+        problems.append("no sensor interface slack reported")
+    else:
+        print(f"NOTE  {mode} {corner} sensor interface: setup {sensor['setup']} ns, hold {sensor['hold']} ns")
     return slack, problems, log
 
 

@@ -63,7 +63,8 @@ foreach {line lane} $lanes {
 }
 
 # PARASITICS CHECK
-# Only drivers without a load may lack parasitics, such as the weight banks' unused port B outputs.
+# Only drivers without a load may lack parasitics, such as the weight banks' unused port B outputs, and
+# the ports.
 report_parasitic_annotation -report_unannotated > $reports/annotation_${mode}_$corner.txt
 set annotation [open $reports/annotation_${mode}_$corner.txt]
 set missing 0
@@ -74,6 +75,14 @@ foreach line [split [read $annotation] "\n"] {
     break
   }
   if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  # A port's net joins the bond pad and the pad pin with no wire between them, so it has nothing to extract.
+  if {[get_ports -quiet $name] ne ""} {
+    continue
+  }
+  set port_net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$port_net ne "" && [get_ports -quiet -of_objects $port_net] ne ""} {
     continue
   }
   set pin [get_pins -quiet $name]
@@ -92,3 +101,20 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/hold_${mode}_$corner.txt
+
+# SENSOR INTERFACE
+# The sensor's own pins, in and out, for the hand-off note's interface slack.
+set sensor_pins [get_pins -quiet u_temp_sensor/*]
+if {[llength $sensor_pins] == 0} {
+  error "no sensor pins"
+}
+foreach {side word} {max setup min hold} {
+  set paths [find_timing_paths -path_delay $side -through $sensor_pins -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts "sensor $word none"
+  } else {
+    puts "sensor $word [format %.3f [get_property [lindex $paths 0] slack]]"
+  }
+}
+report_checks -path_delay max -through $sensor_pins -format full_clock_expanded -digits 3 > $reports/sensor_setup_${mode}_$corner.txt
+report_checks -path_delay min -through $sensor_pins -format full_clock_expanded -digits 3 > $reports/sensor_hold_${mode}_$corner.txt
