@@ -142,10 +142,18 @@ reason = "the core's synchronized reset is also the spi_sclk domain's asynchrono
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, between in_data and out_data"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, between in_data and out_data; the stitch drives each lane's scan_in pins, which the RTL ties low and which no functional path reads while scan_en is low"
+
+# MOVED REGISTERS
+# Synthesis moves the taper register into the taper multiply and the CORDIC pipeline's last stages, so these
+# registers have no twin in the netlist. What they feed rests on sign-off's random cycles against the RTL,
+# and the final netlist is still proved equal to the synthesized one.
+[[retimed]]
+registers = ["u_weight_gen.taper_q", "u_weight_gen.scale_valid_q", "u_weight_gen.scale_set_q", "u_weight_gen.u_cordic_pipe.*", "u_weight_gen.u_taper_scale.*"]
+reason = "synthesis moves the taper register through the taper multiply and the last CORDIC stages"
 
 # PORTS
 [[timing.analog_port]]
