@@ -302,7 +302,7 @@ flat-timing:
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
   place-patina early-patina targets-patina
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check sim-function-bf_lane sim-function-patina early-bf_lane early-patina
 ci:
