@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder. Setup slack is the
+worst at the slow corner and hold the worst at the fast corner, with ideal
+clocks until the clock tree exists and with sign-off's own extraction in the
+whole runs. Area is the standard-cell area of the level's own cells, without
+macros. DRC counts the sign-off deck's markers. The records beside this file
+give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
+verdict lines of the whole runs. ``signoff.csv`` holds the figures that the
+last whole runs recorded.
+
+===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
+run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overflow  DRC           area um2  record
+===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
+1    bf_lane  global placement                 +1.089    0         -0.27   0.099     n/a           94,900    ``01_first_placement.rst``
+1    patina   synthesis (stopped)              n/a       n/a       n/a     n/a       n/a           n/a       ``01_first_placement.rst``
+2    patina   global placement                 -3.97     -15.8     n/a     0.100     n/a           n/a       ``01_first_placement.rst``
+3    patina   placement, repair                -0.91     -23.9     n/a     0.100     n/a           n/a       ``01_first_placement.rst``
+4    bf_lane  placement, repair                +0.99     0         -0.27   0.099     n/a           94,900    ``01_first_placement.rst``
+4    patina   placement, repair                -0.85     -20.4     -0.21   0.100     n/a           443,300   ``01_first_placement.rst``
+5    bf_lane  GDS, layout checks               +0.897    0         +0.064  0         0 (router)    n/a       ``02_lane_to_gds.rst``
+6    patina   GDS, layout checks               -0.978    n/a       -1.085  0         0 (router)    n/a       ``03_top_to_gds.rst``
+7    patina   GDS, both modes repaired         +0.067    0         +0.091  0         0 (router)    n/a       ``05_top_both_modes.rst``, ``06_top_ports_and_sources.rst``
+8    patina   GDS, first DRC and LVS           +0.067    0         +0.091  0         not finished  n/a       ``07_top_decks.rst``
+9    bf_lane  whole sign-off, SIGNOFF PASS     +1.530    0         +0.070  0         0             100,462   ``08_first_whole_runs.rst``
+9    patina   whole sign-off, FAIL (drc, lvs)  +0.067    0         +0.091  0         104           464,073   ``08_first_whole_runs.rst``
+===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
+
+Our own checks and the bad inputs that each was seen to fail on are in
+``04_own_checks.rst``.
