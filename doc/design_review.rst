@@ -12,7 +12,7 @@ run (``test=NAME``) or the flow step that covers the case.
    :header: "", "failing case", "severity", "fix or reason for none", "covered by"
    :widths: 4, 40, 8, 28, 20
 
-   R1, "The die was the core plus 230 um a side, but the I/O cell (180 um) and its bond pad (70 um) alone take 250 um, so every bond pad fell outside the die.", serious, "320 um a side, derived in the specification, and I/O fillers between pads.", "floorplan run, CI floorplan and scan script, DRC of the first full run"
+   R1, "The die was the core plus 230 um a side, but the I/O cell (180 um) and its bond pad (70 um) alone take 250 um, so every bond pad fell outside the die.", serious, "320 um a side, derived in the specification, and I/O fillers between pads.", "floorplan run, CI floorplan and scan script, DRC of the first full run, which found the kit's seal ring over the bond pads (open: the margin must be 42 um)"
    R2, "A ping at slot 870 ended its writes 9,420 cycles later, but the delays switched at the next slot 0 (11,418 cycles), so groups 12 to 31 left after blanking with new weights and old delays.", serious, "Sectors 0 to 3 take new delays at the first slot 0 after the last low-bank write, and sectors 4 to 7 at the first slot 1024 after the last high-bank write.", "``test=refill_phase``"
    R3, "The taper was read throughout the refill, so a host write to one channel halfway through left about 75 beams with the old value until the next ping.", serious, "A taper write during a refill is not applied and sets ``taper_blocked``.", "``test=taper_busy``"
    R4, "The frame was checked only when locking. A frame 16 cycles late made beams 0 to 3 use a sample 16 periods old with no flag, and 100 cycles broke the latency limit.", serious, "Every frame pair is checked against slot 80 within one cycle. A miss sets ``frame_miss``, zeroes the output and relocks.", "``test=frame_slip``"
