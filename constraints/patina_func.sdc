@@ -67,11 +67,10 @@ set_multicycle_path -setup -start 30 -from [get_clocks clk] -to [get_clocks ts_c
 set_multicycle_path -hold -start 61 -from [get_clocks clk] -to [get_clocks ts_clk]
 
 # sensor_if takes result and done at divider_q = 0, 33 clk cycles after the rising edge of ts_clk that
-# launched them and 31 cycles before the next, and setup is checked one cycle early, at 32. The phase follows
-# from the enable and ts_clk being decoded from the same counter inside sensor_if, and no assertion covers it.
+# launched them and 31 cycles before the next, and setup is checked one cycle early, at 32. The assertion
+# capture_phase in sensor_if, which every testbench run checks, proves that phase.
 set_multicycle_path -setup -end 32 -from [get_clocks ts_clk] -to [get_clocks clk]
-# Hold is checked against the capture 31 clk cycles before the launching edge, from the same divider_q decode
-# inside sensor_if, which no assertion covers.
+# Hold is checked against the capture 31 clk cycles before the launching edge (same capture_phase assertion).
 set_multicycle_path -hold -end 62 -from [get_clocks ts_clk] -to [get_clocks clk]
 
 # CLK: STATUS OUTPUT
