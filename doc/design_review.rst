@@ -4,28 +4,35 @@ PATINA-BF design review
 Before design work the plan of PATINA-BF was reviewed by engineers who had no
 part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported eleven faults (R1 to R11). A second review of the
-corrected plan found three more (S1 to S3). Each was fixed in the
-specification, and no target was relaxed. The last column names the testbench
-run (``test=NAME``) or the flow step that covers the case.
+corrected plan found three more (S1 to S3). The first synthesis then counted
+42,248 cells against about 32,000, so the chip was changed to two lanes, and the
+changed plan was reviewed once more in the same way (T1 to T4). Each fault was
+fixed in the specification, and no target was relaxed. Where the two-lane change
+replaced a fix, the row gives the fix in force. The last column names the
+testbench run (``test=NAME``) or the flow step that covers the case.
 
 .. csv-table::
    :header: "", "failing case", "severity", "fix or reason for none", "covered by"
    :widths: 4, 40, 8, 28, 20
 
-   R1, "The die was the core plus 230 um a side, but the I/O cell (180 um) and its bond pad (70 um) alone take 250 um, so every bond pad fell outside the die.", serious, "320 um a side, derived in the specification, and I/O fillers between pads.", "floorplan run, CI floorplan and scan script, DRC of the first full run, which found the kit's seal ring over the bond pads (open: the margin must be 42 um)"
-   R2, "A ping at slot 870 ended its writes 9,420 cycles later, but the delays switched at the next slot 0 (11,418 cycles), so groups 12 to 31 left after blanking with new weights and old delays.", serious, "Sectors 0 to 3 take new delays at the first slot 0 after the last low-bank write, and sectors 4 to 7 at the first slot 1024 after the last high-bank write.", "``test=refill_phase``"
+   R1, "The die was the core plus 230 um a side, but the I/O cell (180 um) and its bond pad (70 um) alone take 250 um, so every bond pad fell outside the die.", serious, "332 um a side, derived in the specification, and I/O fillers between pads. The seal ring's share is 42 um, since the first DRC found the kit's ring over the bond pads with 30 um.", "floorplan run, CI floorplan and scan script, DRC of the whole run"
+   R2, "A ping at slot 870 ended its writes 9,420 cycles later, but the delays switched at the next slot 0 (11,418 cycles), so groups 12 to 31 left after blanking with new weights and old delays.", serious, "Sectors ``2k`` and ``2k + 1`` take new delays at the first start of quarter ``k`` after the last write to bank set ``k``.", "``test=refill_phase``"
    R3, "The taper was read throughout the refill, so a host write to one channel halfway through left about 75 beams with the old value until the next ping.", serious, "A taper write during a refill is not applied and sets ``taper_blocked``.", "``test=taper_busy``"
-   R4, "The frame was checked only when locking. A frame 16 cycles late made beams 0 to 3 use a sample 16 periods old with no flag, and 100 cycles broke the latency limit.", serious, "Every frame pair is checked against slot 80 within one cycle. A miss sets ``frame_miss``, zeroes the output and relocks.", "``test=frame_slip``"
+   R4, "The frame was checked only when locking. A frame 16 cycles late made beams 0 to 3 use a sample 16 periods old with no flag, and 100 cycles broke the latency limit.", serious, "Every frame pair is checked against ``FRAME_SLOT`` within one cycle. A miss sets ``frame_miss``, zeroes the output and relocks.", "``test=frame_slip``"
    R5, "In scan shift the sensor clock came from a scanned divider and toggled on shift edges, leaving about -3 ns of setup at the sensor and -5 ns of hold on ``start``.", serious, "``test_mode`` holds ``ts_clk`` and ``out_clk`` low in the cell after each divider, and the shift constraints make them constant.", "sign-off timing in mode ``shift``, scan shift simulation"
-   R6, "The refill budget left out the guard cycles. At most 1,016 writes fit a half, so the worst phase ends about 1,000 cycles later than planned.", minor, "The budget counts the writes at the worst phase, which is a first write in the last 32 slots of a half.", "``test=refill_phase`` (``refill_cycles``)"
+   R6, "The refill budget left out the guard cycles. At most 1,016 writes fit a half, so the worst phase ends about 1,000 cycles later than planned.", minor, "The budget counts the writes and guard cycles at the worst phase.", "``test=refill_phase`` (``refill_cycles``)"
    R7, "A lane holds about 570 registers, more than one planned chain of about 450.", minor, "Two chains per lane, in different top chains, lengths from the first synthesis.", "scan shift simulation, CI floorplan and scan script"
    R8, "Beams left before the history held 15 periods since lock, so the longest delays read addresses not written since power-up.", minor, "``out_data`` stays zero until 15 locked periods and a completed refill.", "four-state simulation, ``test=valid_gate``"
    R9, "``spi_cs_n`` rising 25 ns after the last edge of a write, while the request crossed, could lose the write, write zero or write twice.", minor, "``spi_cs_n`` clears only the bit counter and shift register.", "``test=spi_edges``"
    R10, "The cell estimates ignored the kit's lack of a full adder. A 12x16 multiplier is about 850 cells, the lane about 4,900 and the chip about 36,000.", minor, "Estimates and cell limits raised. The first synthesis settles them.", "cell counts of the first synthesis in runs/"
    R11, "The latency table started at the capturing ``in_clk`` edge, but the limit counts from the pads, up to 16 cycles earlier.", minor, "The wait at the pads is in the budget.", "``test=workload`` (``latency_cycles``)"
-   S1, "A stopped ``in_clk`` or a missing ``in_frame`` gives no frame pair at all, so no miss was seen and beams kept coming from old samples.", serious, "The end of slot 82 without a frame pair is a miss.", "``test=frame_loss``"
+   S1, "A stopped ``in_clk`` or a missing ``in_frame`` gives no frame pair at all, so no miss was seen and beams kept coming from old samples.", serious, "The end of slot ``FRAME_SLOT + 2`` without a frame pair is a miss.", "``test=frame_loss``"
    S2, "The sensor has no reset pin. After a reset during a conversion, the first request could take the old conversion's result or meet done already high.", minor, "``sensor_if`` flushes for 20 sensor clock periods and until done is low, and ignores requests meanwhile.", "``test=sensor_reset``"
-   S3, "With ``LANES = 2`` a lane holds four banks, each read for a quarter period, and the half rule named no bank that a write may use.", minor, "Writes by quarter to any bank that the lane is not reading, with its own budget.", "none, because ``LANES = 2`` is not built"
+   S3, "With ``LANES = 2`` a lane holds four banks, each read for a quarter period, and the half rule named no bank that a write may use.", minor, "Writes by quarter, only to bank sets that the lanes are not reading, with a guard after each boundary and its own budget.", "the lane's assertion that no bank is read and written in one cycle, in every run, with writes to all four banks of both lanes across quarter boundaries in ``test=refill_phase``"
+   T1, "The plan's level table said the top is not placed in CI. The floorplan and scan target script needs the placed top for utilization, the sensor keep-out, pad sides, the turned history banks and the sensor supply, and a placed lane alone reads about 85%, which says nothing of the 52% target.", serious (plan only), "CI places both levels through global placement, the top on the lane's abstract, and runs the target script on both, as it already did with four lanes.", "CI steps ``place-bf_lane``, ``place-patina``, ``targets-bf_lane`` and ``targets-patina``"
+   T2, "A count of 15 periods that follows input frames ends near slot 2,110, so the bursts after it carried groups 32 to 63 whose deepest reads took a sample from before the lock (X after reset). Beams computed before the last bank write could also leave up to about 120 cycles after it.", minor, "The output opens on the output schedule, at the first ``out_frame`` word whose beams all read samples since the lock and were computed after the last bank write and the last delay switch.", "testbench assertion that no word before the opening ``out_frame`` is non-zero, from reset and after a ping (``test=valid_gate``), and the four-state simulation"
+   T3, "At the worst phase only bank set ``k`` is unfinished as quarter ``k - 1`` ends. Its beam must land before the guard, so the generator idles up to about 102 cycles before waiting through quarter ``k``, which the budget left out (9,574 cycles, not 9,472).", minor, "The budget counts that idle time, and the pick rule is stated: the unfinished set that the lanes read soonest goes first.", "``test=refill_phase`` at the worst phase, at a quarter boundary and at a random phase, each checking ``refill_cycles``"
+   T4, "The plan placed group 0 twice. With channel 63 written up to 23 cycles after the last word reaches the pads, a start 45 cycles before it would read channel 63 up to 5 cycles before its write, and group 0 would take the old sample wherever its delay is 0.", minor, "``slot`` is set once, at ``FRAME_SLOT`` = 2128 for the frame pair, so that channel 63 is read 12 cycles after its latest write.", "assertion in ``history`` that channel 63's read follows its write, in runs at the frame's earliest and latest capture phase, and ``latency_cycles`` of ``test=workload``"
 
 The resets as a whole are covered by ``test=resets`` (each reset alone, in
 mid-traffic, with an access in the first cycle after it) and

@@ -17,7 +17,7 @@ port                    dir    pad cell             edge   clock         functio
 ``in_clk``              in     sg13g2_IOPadIn       west   (clock)       digitizer's forwarded clock
 ``in_frame``            in     sg13g2_IOPadIn       west   ``in_clk``    high with word 0 of a period
 ``in_data[11:0]``       in     sg13g2_IOPadIn       west   ``in_clk``    sample words, scan chain heads in test mode
-``out_clk``             out    sg13g2_IOPadOut30mA  east   (clock)       forwarded beam clock, ``clk`` divided by 8
+``out_clk``             out    sg13g2_IOPadOut30mA  east   (clock)       forwarded beam clock, ``clk`` divided by 8, in bursts
 ``out_frame``           out    sg13g2_IOPadOut16mA  east   ``out_clk``   high with beam 0's I word
 ``out_data[15:0]``      out    sg13g2_IOPadOut16mA  east   ``out_clk``   beam words, in test mode [11:0] scan chain
                                                                          tails and [15:12] zero
@@ -57,14 +57,15 @@ Port timing
 Every budget below is the board's share of the period at the pins. The chip
 meets the rest at the slow and fast corners with a 10 pF load on every output.
 
-===========================  ============================  ===============================  ====================================================
-ports                        launched by                   sampled at                       board's share
-===========================  ============================  ===============================  ====================================================
-``in_data``, ``in_frame``    digitizer, rising ``in_clk``  next rising ``in_clk``           45% of the period (70.3 ns) after the launching edge
-``spi_mosi``, ``spi_cs_n``   host, falling ``spi_sclk``    next rising ``spi_sclk``         45% of the period (22.5 ns) after the falling edge
-``spi_miso``                 chip, rising ``spi_sclk``     host's next rising ``spi_sclk``  45% of the period (22.5 ns) before that edge
-``out_data``, ``out_frame``  chip, falling ``out_clk``     board's rising ``out_clk``       40% of the period (31.25 ns) before that edge
-===========================  ============================  ===============================  ====================================================
+===========================  ================================  ===============================  ====================================================
+ports                        launched by                       sampled at                       board's share
+===========================  ================================  ===============================  ====================================================
+``in_data``, ``in_frame``    digitizer, rising ``in_clk``      next rising ``in_clk``           45% of the period (70.3 ns) after the launching edge
+``spi_mosi``, ``spi_cs_n``   host, falling ``spi_sclk``        next rising ``spi_sclk``         45% of the period (22.5 ns) after the falling edge
+``spi_miso``                 chip, rising ``spi_sclk``         host's next rising ``spi_sclk``  45% of the period (22.5 ns) before that edge
+``out_data``, ``out_frame``  chip, ``clk`` four cycles before  board's rising ``out_clk``       40% of the period (31.25 ns) before that edge
+                             the rising ``out_clk`` edge
+===========================  ================================  ===============================  ====================================================
 
 Hold needs nothing from the board, so each input may change at the edge that
 samples it. ``test_mode`` and ``scan_en`` are static in each mode. ``ping`` is
@@ -75,34 +76,55 @@ section Resets.
 Input words
 -----------
 
-A period carries 128 words at one per rising ``in_clk`` edge, in the order
-channel 0 I, channel 0 Q, channel 1 I and so on to channel 63 Q. Each word is a
-12-bit two's complement value on ``in_data[11:0]``.
+``in_clk`` runs without a pause at 6.4 MHz, 256 periods per sample period. A
+period's 128 words come on 128 consecutive rising edges, in the order channel 0
+I, channel 0 Q, channel 1 I and so on to channel 63 Q, and the next 128 periods
+carry no word. Each word is a 12-bit two's complement value on
+``in_data[11:0]``.
 
-- ``in_frame`` is high with word 0 only. A word with ``in_frame`` high always
-  restarts the count at channel 0 I, and the next word is its Q.
-- The chip pairs each I word with the Q word that follows. A pair counts as the
-  frame pair when ``in_frame`` was high on its I word.
-- The digitizer sends periods back to back, so each ``in_frame`` follows the
-  previous one by exactly 128 words. A frame that moves is a miss (see Requests
-  that meet).
+- ``in_frame`` is high with word 0 only. The digitizer starts a period exactly
+  256 ``in_clk`` periods after the one before.
+- After a word with ``in_frame`` high the chip takes words 0 to 127 and pairs
+  each I word with the Q word that follows. A pair counts as the frame pair
+  when ``in_frame`` was high on its I word.
+- From word 128 on, ``in_data`` is ignored until the next ``in_frame``, so the
+  idle half may carry any value.
+- A word with ``in_frame`` high always restarts the count at channel 0 I, also
+  in the idle half or in the middle of a period. A frame that moves is a miss
+  (see Requests that meet).
 
 Output words
 ------------
 
-A period carries 256 words at one per ``out_clk`` period, in the order beam 0 I,
-beam 0 Q, beam 1 I and so on to beam 127 Q. Each word is a 16-bit two's
-complement value on ``out_data[15:0]``. ``out_frame`` is high with beam 0's I
-word and low with every other word.
+A period carries 256 words, in the order beam 0 I, beam 0 Q, beam 1 I and so on
+to beam 127 Q. Each word is a 16-bit two's complement value on
+``out_data[15:0]``. ``out_frame`` is high with beam 0's I word and low with
+every other word.
 
-``out_data`` and ``out_frame`` change on the ``clk`` edge that makes ``out_clk``
-fall, four ``clk`` cycles before the rising edge at which the board samples
-them, and hold for four cycles after it. ``out_clk`` runs without a pause from
-the release of ``rst_n`` and is low during reset and in test mode.
+Group ``g`` (beams ``2g`` and ``2g + 1``) leaves as a burst of four ``out_clk``
+pulses carrying beam ``2g`` I, beam ``2g`` Q, beam ``2g + 1`` I and beam
+``2g + 1`` Q. Each 64-cycle group gives four pulses of 78.125 ns and then four
+periods with ``out_clk`` low, so a period has 256 rising edges and every rising
+edge carries exactly one word. The board samples at the rising edge.
 
-While ``STATUS.output_valid`` is low, ``out_data`` and ``out_frame`` are zero. The
-words of period ``n`` start within the latency budget of *PATINA-BF
-specification* after the last input word of period ``n``.
+- ``out_data`` and ``out_frame`` change four ``clk`` cycles before each rising
+  ``out_clk`` edge and hold for four cycles after it. Between bursts they carry
+  no word.
+- ``out_clk`` is low between bursts, during reset and in test mode, and every
+  pulse is whole (39.06 ns high).
+- While the frame timer stays locked, every period gives exactly 256 rising
+  edges, four per group, at a fixed distance from the input frame. In the
+  period of a lock or relock the bursts follow the new ``slot``, and the number
+  of edges in that period is not specified. The output is zero then.
+
+While the output is closed, ``out_data`` and ``out_frame`` are zero. The output
+opens at an ``out_frame`` word, the first of a period whose beams all read
+samples taken since the lock and were all computed after the last bank write
+and the last delay switch of a completed refill (*PATINA-BF specification*,
+section Frame tracking and valid output). From then on every word matches the
+reference model, except within the refill limit after a ping, until a miss or
+a reset. The words of period ``n`` start within the latency budget of
+*PATINA-BF specification* after the last input word of period ``n``.
 
 SPI
 ---
@@ -157,7 +179,7 @@ address        name             access  reset   fields
 0x07           ``SWATH_START``  RW      0xD555  signed binary angle of beam 0 (-60 degrees)
 0x08           ``SWATH_STEP``   RW      171     signed binary angle between beams (0.94 degrees)
 0x09           ``PITCH_F0``     RW      750     element pitch times carrier frequency, unsigned, m/s
-0x0A           ``PITCH_FS``     RW      3000    element pitch times sample rate, unsigned, 1/16 m/s
+0x0A           ``PITCH_FS``     RW      1500    element pitch times sample rate, unsigned, 1/16 m/s
 0x0B           ``SENSOR``       W, R    0x0000  write [0] = 1 requests a conversion, read [15] result
                                                 valid and [9:0] last result
 0x40 to 0x7F   ``TAPER[c]``     RW      0xFFFF  taper of channel ``c`` = address - 0x40, unsigned,
@@ -167,16 +189,21 @@ address        name             access  reset   fields
 ``sensor_busy`` is also high during the sensor flush after reset, hence the reset
 value of ``STATUS``.
 
+- ``STATUS.locked`` is high while the frame timer is locked.
+- ``STATUS.output_valid`` is high while the output is open. It rises between
+  the decision at slot 0 and the opening ``out_frame`` word, and falls at a
+  miss or a reset.
 - ``STATUS.refill_busy`` is high from the synchronized ping to the last bank
-  write, when ``FLAGS.refill_done`` is set.
+  write, when ``FLAGS.refill_done`` is set. New delays can still wait for
+  their quarter after that (up to one period), and the output of the first
+  refill after reset opens only once they are in force.
 - ``FLAGS`` bits are set by their events and cleared by writing 1. ``frame_miss``
   is set at each frame miss, ``ping_overrun`` by a ping during a refill,
   ``taper_blocked`` by a blocked ``TAPER`` write and ``sensor_done`` when a
   conversion's result is taken.
 - ``ROLL``, ``SOUND_SPEED``, ``SWATH_START``, ``SWATH_STEP``, ``PITCH_F0`` and
   ``PITCH_FS`` are latched at each ping, so a write takes effect at the next
-  ping. The
-  generator reads ``TAPER`` throughout a refill, so the host writes it while no
+  ping. The generator reads ``TAPER`` throughout a refill, so the host writes it while no
   refill is busy, and it too takes effect at the next ping.
 - A ``SENSOR`` request is taken only while ``sensor_busy`` is low. ``sensor_busy``
   then stays high until the sensor's handshake has ended, and ``sensor_done`` is
@@ -203,8 +230,9 @@ input words, SPI frames and pings are ignored. After ``rst_n`` rises:
   high then may or may not start a refill.
 - ``sensor_busy`` is high during the sensor flush, and ``SENSOR`` requests are
   ignored until it ends.
-- ``out_data`` stays zero until a refill has completed and 15 periods have been
-  locked.
+- ``out_data`` stays zero until the output opens (see Output words), at the
+  earliest 15 locked periods after the lock and after the first refill's
+  delays are in force.
 
 A reset in the middle of a transfer loses the following.
 
@@ -227,7 +255,8 @@ A reset in the middle of a transfer loses the following.
    * - sensor conversion
      - result lost. The flush lets the sensor finish and clears its handshake.
    * - output word
-     - ``out_data`` and ``out_frame`` go to zero at once.
+     - ``out_data``, ``out_frame`` and ``out_clk`` go to zero at once, also
+       in the middle of a burst.
 
 Requests that meet
 ------------------
@@ -254,9 +283,15 @@ both.
    * - ping meeting the last bank write
      - free, either ``refill_done`` and a new refill, or ``ping_overrun`` and a
        restart
-   * - ping after ``refill_done`` while new delays wait for their half
+   * - ping after ``refill_done`` while new delays wait for their quarter
      - free for beams that leave within the refill limit of the last ping.
        Every later beam matches that ping's parameters.
+   * - ping before the output has opened
+     - the output opens only after that ping's refill has completed and every
+       sector pair has taken its new delays
+   * - ping while the output is open
+     - the output stays open. Beams that leave within the refill limit of the
+       ping can mix old and new weights and delays.
    * - write of a latched parameter at any time
      - stored at once and read back, used from the next ping
    * - write of a latched parameter within 100 ns of a ping
@@ -276,7 +311,13 @@ both.
    * - frame pair early, late or absent while locked
      - ``frame_miss`` set, ``out_data`` zero from the next word. A pair early by
        two cycles or more, or late by exactly two, relocks at the next frame.
-       A later pair relocks at once. Output resumes after 15 locked periods.
+       A later pair relocks at once. Output reopens after 15 locked periods.
+   * - ``in_frame`` in the idle half, or on a word other than word 0
+     - a new frame starts at word 0, and its frame pair is a miss as above.
+       The timer relocks, at the latest on the next regular frame, and the
+       output reopens 15 locked periods later.
+   * - ``in_data`` in the idle half
+     - ignored, no flag
    * - W1C write meeting a ``FLAGS`` event on the same bit in one cycle
      - the bit stays set
    * - read of ``FLAGS`` or ``STATUS`` meeting an event
@@ -290,13 +331,17 @@ both.
      - the pair waits one cycle, with nothing seen at the pins
    * - weight write meeting a lane read on one bank
      - never happens (see the ``bf_lane`` rules below)
+   * - two lanes' beams of one group
+     - both leave the lanes in the same cycle, and the burst sends beam ``2g``
+       (lane 0) first
 
 Lane ports
 ----------
 
 ``bf_lane`` runs on ``clk`` alone and registers every input. Inputs are on the
-west edge and outputs on the east edge, each output at the height of the input
-of the same name, and the supply pins are TopMetal1 stripes.
+west edge and outputs on the east edge, and the supply pins are TopMetal1
+stripes. Both lanes take their inputs from one register stage in the chip top,
+in the same cycle.
 
 =====================================================  ====  ==========  ==============================================
 port                                                   dir   bits        function
@@ -305,32 +350,30 @@ port                                                   dir   bits        functio
 ``scan_en``                                            in    1           scan shift enable, drives the clock gates
 ``scan_in``, ``scan_out``                              both  2           two scan chains, stitched in the layout
                                                                          (``scan_out`` is 0 in RTL)
-``lane_id``                                            in    2           lane number, tied at the top, bit 0 high in
-                                                                         the east lane of a row
+``lane_id``                                            in    1           lane number, tied at the top (``u_lane0`` 0,
+                                                                         ``u_lane1`` 1)
 ``out_shift``                                          in    5           ``CONTROL.out_shift``
 ``sample_in_tag_valid``                                in    1           tag valid, high in every slot
-``sample_in_group``, ``sample_in_channel``             in    5, 6        group and channel of the sample four cycles
+``sample_in_group``, ``sample_in_channel``             in    6, 6        group and channel of the sample four cycles
                                                                          later
 ``sample_in_valid``, ``sample_in_i``, ``sample_in_q``  in    1, 12, 12   the sample
-``sample_out_*``                                       out   as input    the sample bus one cycle later
-``weight_in_valid``, ``weight_in_lane``                in    1, 2        bank write, taken when the lane equals
+``weight_in_valid``, ``weight_in_lane``                in    1, 1        bank write, taken when the lane equals
                                                                          ``lane_id``
-``weight_in_bank``, ``weight_in_addr``                 in    1, 10       0 for the low bank, 1 for the high bank, and
-                                                                         the word address
+``weight_in_bank``, ``weight_in_addr``                 in    2, 10       bank 0 to 3 and the word address
+                                                                         ``{group[3:0], channel}``
 ``weight_in_data``                                     in    32          ``{I[15:0], Q[15:0]}``
-``weight_out_*``                                       out   as input    the weight-write bus one cycle later
-``beam_in_valid``, ``beam_in_i``, ``beam_in_q``        in    1, 16, 16   the west lane's beam, used by an east lane
-``beam_out_valid``, ``beam_out_i``, ``beam_out_q``     out   1, 16, 16   beams, one valid cycle each
+``beam_out_valid``, ``beam_out_i``, ``beam_out_q``     out   1, 16, 16   the group's beam, one valid cycle
 =====================================================  ====  ==========  ==============================================
 
 The rules at the lane's ports are:
 
 - The sample of a slot arrives ``SAMPLE_LEAD`` = 4 cycles after its tag.
+- The lane reads bank ``group[5:4]`` of the tag at address
+  ``{group[3:0], channel}``.
 - A write with ``weight_in_bank = k`` never arrives in a cycle whose valid tag
-  has ``group[4] = k``. A testbench assertion checks this at every lane.
-- A west lane (``lane_id[0]`` = 0) ignores ``beam_in`` and puts its beam on
-  ``beam_out`` 11 cycles after the tag of channel 63 arrives. An east lane
-  forwards each ``beam_in`` word two cycles later and puts its own beam out in
-  the cycle after the forwarded one.
+  has ``group[5:4] = k``. An assertion in the lane checks that no bank is read
+  and written in the same cycle.
+- The lane puts its beam on ``beam_out`` for one valid cycle, a fixed number of
+  cycles after the tag of channel 63 arrives. Both lanes use the same number.
 - ``out_shift`` may change at any time. The result of a group that is being
   rounded when it changes is not defined.

@@ -2,18 +2,19 @@ PATINA-BF specification
 =======================
 
 PATINA-BF is a receive beamformer for a multibeam sonar. It takes complex
-baseband samples of 64 channels at 50 kHz from the array's digitizer and
+baseband samples of 64 channels at 25 kHz from the array's digitizer and
 delivers 128 beams to the survey host. It is one IHP SG13G2 die in a 64-pin QFN
 whose pinout follows the previous part, so samples enter on the west edge and
 beams leave on the east edge.
 
-The core clock ``clk`` runs at 102.4 MHz, which is 2,048 cycles per sample
-period, and every cycle of the period does useful work. Four lanes each finish
-one beam every 64 cycles, so 32 groups of four beams fill the period exactly.
+The core clock ``clk`` runs at 102.4 MHz, which is 4,096 cycles per sample
+period, and every cycle of the period does useful work. Two lanes each finish
+one beam every 64 cycles, so 64 groups of two beams fill the period exactly.
 Each lane reads one 32-bit weight per cycle from its own two-port banks, and the
-four lanes together read 128 bits per cycle, which sets the throughput. The lane
-is hardened once as ``bf_lane`` and placed four times in the chip top
-``patina``.
+two lanes together read 64 bits per cycle, which sets the throughput. The lane
+is hardened once as ``bf_lane`` and placed twice in the chip top ``patina``.
+Each lane holds the four banks that it reads, so the coefficient read never
+leaves a partition.
 
 At each ping the weight generator recomputes the steering phases and the
 subarray delays from the registers that the host has written over SPI, applies
@@ -27,23 +28,44 @@ specified in *PATINA-BF interface*.
 Schedule
 --------
 
-We count the period with an 11-bit counter ``slot`` in ``frame_timer``. It runs
+We count the period with a 12-bit counter ``slot`` in ``frame_timer``. It runs
 from reset, is set by the frame lock and is then checked against every input
 frame (see Frame tracking). Everything else in the period is derived from it.
 
 ======================  =====================================================
 quantity                value at ``slot``
 ======================  =====================================================
-group ``g``             ``slot[10:6]``, 0 to 31
+group ``g``             ``slot[11:6]``, 0 to 63
 channel ``c``           ``slot[5:0]``, 0 to 63
-beam of lane ``L``      ``4g + L``
-sector ``s``            ``g div 4``, which holds beams ``16s`` to ``16s + 15``
-subarray ``a``          ``c div 8``, which holds channels ``8a`` to ``8a + 7``
-weight bank read        low for ``slot < 1024`` (sectors 0 to 3), high above
+beam of lane ``L``      ``2g + L``
+sector ``s``            ``slot[11:9]`` (groups ``8s`` to ``8s + 7``), which
+                        holds beams ``16s`` to ``16s + 15``
+subarray ``a``          ``slot[5:3]``, which holds channels ``8a`` to ``8a + 7``
+quarter ``q``           ``slot[11:10]`` (slots ``1024q`` to ``1024q + 1023``),
+                        which holds groups ``16q`` to ``16q + 15`` and
+                        sectors ``2q`` and ``2q + 1``
+weight bank read        bank ``q`` of each lane
 ======================  =====================================================
 
-The sizes live in the package ``patina_pkg``. ``LANES`` is the sizing parameter,
-and only ``LANES = 4`` is built and tested (see The two-lane alternative).
+The sizes live in the package ``patina_pkg``. ``LANES`` is the sizing
+parameter, and the lane takes its bank count from it, because a hardened block
+is placed with no parameter override. Only ``LANES = 2`` is built and tested.
+
+===================  ======  ==================================================
+constant             value   meaning
+===================  ======  ==================================================
+``LANES``            2       lanes, one beam of each group per lane
+``LANE_BITS``        1       width of a lane number
+``GROUPS``           64      groups per period
+``SLOTS``            4096    slots per period
+``QUARTER_SLOTS``    1024    slots per quarter
+``BANKS_PER_LANE``   4       weight banks in each lane (``8 / LANES``)
+``WRITE_GUARD``      8       slots without bank writes after each quarter
+                             boundary
+``MAX_DELAY``        14      largest subarray delay, in sample periods
+``SAMPLE_LEAD``      4       cycles from a tag to its sample at the lane ports
+``FRAME_SLOT``       2128    slot at which the frame pair reaches the timer
+===================  ======  ==================================================
 
 Number formats
 --------------
@@ -70,8 +92,9 @@ magnitude, so 64 channels stay below 2\ :sup:`33`.
 History and delays
 ------------------
 
-``input_port`` pairs the I and Q words of each channel and passes the pair into
-the core. ``history`` writes it into one of two single-port 512x32 banks:
+``input_port`` takes words 0 to 127 after each ``in_frame`` and ignores
+``in_data`` from word 128 until the next one. It pairs the I and Q words of each
+channel and passes the pair into the core. ``history`` writes it into one of two single-port 512x32 banks:
 
 - Channel ``c`` of period ``n`` lives in bank ``c mod 2`` at address
   ``16 * (c div 2) + (n mod 16)``.
@@ -80,19 +103,20 @@ the core. ``history`` writes it into one of two single-port 512x32 banks:
 - At slot 0, ``rd_period`` takes ``wr_period``. The read for slot ``64g + c``
   returns sample ``(rd_period - d(s, a)) mod 16`` of channel ``c``.
 - Bank ``c mod 2`` is read in slots of that parity, so each bank is free every
-  second cycle. A pair arrives every 32 cycles and waits at most one cycle for
-  its bank.
+  second cycle. During the input burst a pair arrives every 32 cycles and waits
+  at most one cycle for its bank.
 
 Beamforming of period ``n`` runs while period ``n + 1`` arrives, and each
 arriving sample overwrites the one taken 16 periods earlier. A delay can
 therefore reach back 14 periods at most, and the generator clamps to 14. After
 reset every delay is 0.
 
-``history`` drives the sample bus into lanes 0 and 2. The tag (``group``,
+``history`` drives one sample bus, which a single register stage in the west
+column passes to both lanes in the same cycle. The tag (``group``,
 ``channel``) of slot ``t`` leads its sample by ``SAMPLE_LEAD`` = 4 cycles, so
-each lane can address its bank in time for the weight to meet the sample. The
-sample of slot ``t`` reaches the lanes ``D_S`` cycles after slot ``t``, where the
-history fixes ``D_S`` between 4 and 10 to meet the bank rule in Lane pipeline.
+each lane can address its bank in time for the weight to meet the sample. Both
+lanes therefore compute the two beams of a group in step, and their beams leave
+in the same cycle.
 
 Weight and delay computation
 ----------------------------
@@ -104,7 +128,8 @@ looks at ``alpha_b = start + b * step - roll``, its weight for channel ``c`` is
 ``taper[c] * exp(-j * 2 * pi * phi)`` with the element phase
 ``phi = c * (pitch * f0 / v) * sin(alpha_b)`` in turns, and subarray ``a`` of
 sector ``s`` is delayed by ``8a * (pitch * fs / v) * sin(alpha_s)`` samples, with
-``alpha_s`` at the sector's centre.
+``alpha_s`` at the sector's centre and ``fs`` = 25 kHz. ``PITCH_FS`` holds
+``pitch * fs`` in 1/16 m/s, so its default of 1500 stands for a 3.75 mm pitch.
 
 The integer algorithm below is the normative definition. The reference model
 and the RTL both compute exactly this, and the testbench compares them word for
@@ -159,26 +184,38 @@ cosine and sine at one weight per cycle, and the taper multiply follows.
 Refill schedule
 ~~~~~~~~~~~~~~~
 
-Weight ``(b, c)`` lives in lane ``b mod 4``, in bank ``g div 16`` of that lane
-at address ``64 * (g mod 16) + c``, with ``g = b div 4``. The generator writes
-one word per cycle on the weight-write bus, only into banks that no lane is
-reading:
+Weight ``(b, c)`` lives in lane ``b mod 2``, in bank ``g div 16`` of that lane
+at address ``64 * (g mod 16) + c``, with ``g = b div 2``. Bank ``k`` of both
+lanes together is bank set ``k``, which holds beams ``32k`` to ``32k + 31`` and
+is read by the lanes in quarter ``k``. On the weight-write bus a word carries
+``weight_lane`` = ``b mod 2``, ``weight_bank`` = ``k`` and ``weight_addr`` =
+``{g[3:0], c}``.
 
-- High banks (beams 64 to 127) are written in slots 8 to 1023 and low banks
-  (beams 0 to 63) in slots 1032 to 2047, so ``WRITE_GUARD`` = 8 slots open each
-  half without writes.
-- The order within a bank set is free.
+The generator writes one word per cycle through port B of the banks. We count a
+write's slot at the generator's output register. The rules are:
+
+- In quarter ``q`` the generator writes only to bank sets other than ``q``, so
+  a lane never reads and writes one bank in the same quarter.
+- No word is written in the first ``WRITE_GUARD`` = 8 slots of a quarter. The
+  guard covers the reads of the quarter before, which are still in the lane's
+  pipeline, and the writes still on their way to the banks.
+- A beam's 64 weights go to one bank set.
+- The generator picks its next beam from the unfinished bank set that the lanes
+  read soonest, among the sets that it may write now. A set may be written now
+  if its reading quarter does not begin before the beam's last write lands.
 
 ``refill_busy`` is high from the synchronized ping to the last bank write, and
 ``refill_done`` is set at that write. The Refill budget gives its length.
 
-The new delays are double-buffered. Sectors 0 to 3 take theirs at the first
-slot 0 after the last low-bank write, and sectors 4 to 7 at the first slot 1024
-after the last high-bank write. No beam therefore combines new weights with old
-delays once the refill has ended, and every beam that leaves more than the
-refill limit after the last ping matches the reference model. Beams computed
-during a refill mix old and new values, and the host ignores them during
-transmit blanking.
+The new delays are double-buffered for each sector pair. Sectors ``2k`` and
+``2k + 1`` take theirs at the first start of quarter ``k`` after the last write
+to bank set ``k``, once the delay table is complete. Those sectors are computed
+only in quarter ``k``, from bank set ``k``, so every beam takes its new weights
+and its new delays in the same period. ``switch_pending`` is high from the ping
+until every sector pair has switched. Beams computed during a refill mix old and
+new values, and the host ignores them during transmit blanking. Every beam that
+leaves more than the refill limit after the last ping matches the reference
+model.
 
 A relock (see Frame tracking) can move ``slot`` during a refill. The writes
 follow the new slot, and the output is zero for the next 15 periods, so no beam
@@ -187,85 +224,106 @@ shows the move.
 Lane pipeline
 -------------
 
-Each lane registers every input. It forwards the sample bus and the weight-write
-bus out of its east edge from those registers, so the east lane of a row runs
-one cycle behind the west lane. Counted from the cycle in which the tag reaches
-the lane's input port, the bank address register is loaded in cycle 2 and the
-bank is read at its end. Registers at the bank's pins capture the word in cycle
-4, the weight is selected and the sample is in its input register in cycle 5,
-and the four 12x16 products, the complex sums and the accumulator follow in
-cycles 6, 7 and 8. Channel 0 loads the accumulator instead of adding to it.
-Rounding takes cycles 9 and 10, and the beam is on ``beam_out`` in cycle 11 in
-the west lane and cycle 13 in the east lane.
+Each lane registers every input, and both lanes take the sample bus and the
+weight-write bus from the same register stage. There is no forwarding from lane
+to lane. The lane stages are:
+
+1. input registers at every port
+2. bank address register, loaded with ``{group[3:0], channel}`` of the tag
+3. bank read on port A of all four banks
+4. capture of each bank's ``DOUT`` in a register at its pins
+5. weight select by quarter (``group[5:4]`` of the tag, delayed to the
+   capture), which meets the sample of the same slot
+6. four 12x16 products
+7. complex sums
+8. accumulator, loaded by channel 0 and added to by channels 1 to 63
+9. shift, rounding and saturation, then the beam on ``beam_out``
 
 For each channel the lane adds ``xI * wI - xQ * wQ`` to the real sum and
-``xI * wQ + xQ * wI`` to the imaginary sum. After channel 63 each sum becomes
+``xI * wQ + xQ * wI`` to the imaginary sum. The accumulator closes in one cycle
+(a 35-bit add). After channel 63 each sum becomes
 ``sat16((acc + (shift > 0 ? 2**(shift - 1) : 0)) >> shift)`` with ``shift`` =
 ``CONTROL.out_shift``. The rounding and result registers load once per group and
-have gated clocks.
+have gated clocks. The beam leaves as one ``beam_out_valid`` cycle, and both
+lanes' beams of group ``g`` leave in the same cycle.
 
-Port A reads and port B writes each bank. Inside the lane a write takes the
-same two cycles from the input port to the bank as a read address, so a
-collision on a bank shows at the lane's input ports. The rule there is that a
-write with ``weight_in_bank = k`` never arrives in a cycle whose valid tag has
-``group[4] = k``.
-
-The rule holds when the write issued in slot ``s`` reaches each lane no later
-than the tag of slot ``s`` and at most ``WRITE_GUARD`` cycles before it. The
-generator's write slots, the top register on the weight bus and the history's
-``D_S`` are chosen together to meet it, and a testbench assertion checks it at
-all four lanes.
-
-Beams ride a registered chain eastward. The west lane of a row puts its beam on
-``beam_out`` as one valid cycle. The east lane forwards it and sends its own
-beam in a later cycle, so row 0 (lanes 0 and 1) delivers beams ``4g`` and
-``4g + 1`` in that order and row 1 (lanes 2 and 3) delivers ``4g + 2`` and
-``4g + 3``.
+Port A reads and port B writes each bank. Inside the lane a write takes as
+many cycles from the input port to the bank as a read address, so a collision
+on a bank shows at the lane's input ports. The rule there is that a write with
+``weight_in_bank = k`` never arrives in a cycle whose valid tag has
+``group[5:4] = k``. The generator's write slots, its guard and the bus
+registers are chosen together to meet it, and an assertion in the lane checks
+that no bank is read and written in the same cycle.
 
 Output order and timing
 -----------------------
 
-``output_port`` collects the four beams of a group from both rows and, at a fixed
-slot after the group ends, moves them into an eight-word drain buffer while the
-previous group drains. Words leave one per ``out_clk`` period in the order
-``4g`` I, ``4g`` Q, ``4g + 1`` I and so on to ``4g + 3`` Q, so a period carries
-256 words and a group's eight words take exactly its 64 cycles.
+``output_port`` takes both lanes' beams of a group and sends the four words
+(beam ``2g`` I, ``2g`` Q, beam ``2g + 1`` I, ``2g + 1`` Q) as a burst of four
+``out_clk`` pulses while the next group is computed. A period therefore carries
+256 words in beam order, and a group's four words take 32 of its 64 cycles.
 
-``out_clk`` is ``clk`` divided by 8 (``div_q[2]`` of a free-running 3-bit
-counter). The output registers load at the ``clk`` edge that makes ``out_clk``
-fall, four cycles before the rising edge at which the board samples.
-``out_frame`` is high with beam 0's I word. The edge relation at the pins is
+``out_clk`` comes from ``div_q[2]`` of a free-running 3-bit counter, so it is
+``clk`` divided by 8, and it is gated in the ``clock_burst`` wrapper
+(``u_out_clk_gate``). The burst enable is a register that changes only while
+``div_q[2]`` is low, so every pulse that passes the gate is whole: four pulses
+per group, then four periods low. The output registers load at the ``clk`` edge
+at which ``div_q`` wraps to 0, four cycles before the rising edge at which the
+board samples, so every rising edge carries exactly one word. ``out_frame`` is
+high with beam 0's I word. The bursts keep a fixed phase to ``slot``, so the
+latency stays constant from ping to ping. The edge relation at the pins is
 given in *PATINA-BF interface*, section Output words.
 
 Frame tracking and valid output
 -------------------------------
 
 The digitizer marks word 0 of each period with ``in_frame``. The pair that
-carries it (the frame pair) reaches ``frame_timer`` at a fixed slot,
-``FRAME_SLOT`` = 80, which leaves the schedule guard of the latency budget
-between the write of channel 63 and its read in group 0.
+carries it (the frame pair) reaches ``frame_timer`` through the toggle
+synchronizer, and ``slot`` is set once, at lock, so that this cycle counts as
+``FRAME_SLOT`` = 2128. That single figure places group 0. Channel 63's pair
+reaches the core 126 ``in_clk`` periods (2,016 cycles) after the frame pair, at
+slot 48 of the next period, and its history write waits at most for one free
+bank cycle. Channel 63 is read in slot 63, so the read follows its latest write
+by the 12 cycles of schedule guard in the latency budget. Group 0 then starts
+about 28 cycles before the last input word reaches the pads. An assertion in
+``history`` checks that the read of channel 63 never comes before its write.
 
 - Unlocked, the next frame pair locks. ``slot`` is set so that this cycle counts
-  as slot 80.
-- Locked, a frame pair is accepted at slot 79, 80 or 81, the one cycle either
-  side being the synchronizer's uncertainty. ``slot`` is not adjusted.
-- Locked, a frame pair at any other slot is a miss. So is the end of slot 82
+  as slot 2128.
+- Locked, a frame pair is accepted at slot 2127, 2128 or 2129, the one cycle
+  either side being the synchronizer's uncertainty. ``slot`` is not adjusted.
+- Locked, a frame pair at any other slot is a miss. So is the end of slot 2130
   without a frame pair, which catches a stopped ``in_clk`` or a missing
   ``in_frame``.
 - A miss pulses ``frame_miss`` and drops the lock. The pair that caused a miss
-  does not lock, so a pair before slot 79 or at slot 82 relocks one period
-  later. A pair after slot 82 relocks at once, because the absence has already
-  been flagged.
+  does not lock, so a pair before slot 2127 or at slot 2130 relocks one period
+  later. A pair after slot 2130 relocks at once, because the absence has
+  already been flagged.
 
 ``locked_periods`` counts the slot-0 passes while locked and saturates at 15. A
 miss or a relock clears it.
 
-``output_valid`` is high when the timer is locked, ``locked_periods`` has
-reached 15 and a refill has completed since reset. Until then ``out_data`` and
-``out_frame`` are held at zero. Fifteen periods are what the deepest delay
-needs, because only then does every history address that a delay can reach hold
-a sample taken since the lock. A relock restarts the count, and the completed
-refill stays counted until the next reset.
+The output opens on the output schedule. At the start of each period's
+beamforming, while the output is closed, ``frame_timer`` decides whether that
+period's beams may leave. The decision is taken in slot 8, so that a last bank
+write issued in slot 4095 has landed. Delays switch only at quarter starts, so
+the beams of the period see no switch after slot 0. The output opens when:
+
+- the timer is locked and ``locked_periods`` has reached 15
+- a refill has completed since reset, with every bank write landed
+- ``switch_pending`` is low, so every sector pair has taken its new delays
+
+The decision is carried to that period's first output word, so the output
+opens at an ``out_frame`` word. Every beam of that period
+reads samples taken since the lock and was computed after the last bank write
+and the last delay switch. Fifteen periods are what the deepest delay needs,
+because only then does every history address that a delay can reach hold a
+sample taken since the lock. Until the output opens, ``out_data`` and
+``out_frame`` are held at zero.
+
+Once open, the output stays open until a miss or a reset. A later ping does not
+close it, and the completed refill stays counted until the next reset. A relock
+restarts the count of 15 periods.
 
 Clocking
 --------
@@ -277,20 +335,26 @@ clock           source                 period        domain
 ``clk``         south pad (shift)      40 ns         every register, through the test muxes
 ``in_clk``      west pad               156.25 ns     ``input_port`` capture, unknown phase
 ``spi_sclk``    north pad              50 ns         ``spi_target``, toggles only in a frame
-``out_clk``     ``clk`` divided by 8   78.125 ns     forwarded on the east pads
+``out_clk``     ``clk`` divided by 8   78.125 ns     forwarded on the east pads, gated between
+                                                     bursts
 ``ts_clk``      ``clk`` divided by 64  625 ns        the sensor only
 ==============  =====================  ============  =========================================
 
 ``in_clk`` comes from the same board reference as ``clk``, so its frequency is
 exactly one sixteenth of ``clk``, but its phase is unknown and it is timed as
-asynchronous. ``in_clk`` and ``spi_sclk`` pass the ``clock_mux`` wrappers
-(``u_in_clk_mux``, ``u_spi_clk_mux``), which select the ``clk`` pad in test
-mode.
+asynchronous. It runs without a pause, 256 periods per sample period, and the
+words of a period take the first 128 of them. ``in_clk`` and ``spi_sclk`` pass
+the ``clock_mux`` wrappers (``u_in_clk_mux``, ``u_spi_clk_mux``), which select
+the ``clk`` pad in test mode.
 
-Each divided clock leaves its counter through a ``clock_hold`` wrapper, an AND
-cell that ``test_mode`` holds low (``u_out_clk_hold``, ``u_ts_clk_hold``). The
-generated clocks are defined at that cell's output, never on the divider
-register. The output budget of ``out_data`` counts from the ``out_clk`` pin.
+Each divided clock leaves its counter through a wrapper whose last cell is an
+AND that ``test_mode`` holds low. For ``out_clk`` this is ``clock_burst``
+(``u_output_port.u_out_clk_gate``), in which ``u_inv`` (sg13g2_inv_1) inverts
+``test_mode`` and ``u_and`` (sg13g2_and3_1) combines ``div_q[2]``, the burst
+enable and the inverted ``test_mode``. For ``ts_clk`` it is ``clock_hold``
+(``u_sensor_if.u_ts_clk_hold``). The generated clocks are defined at the output
+of ``u_and``, never on the divider register. The output budget of ``out_data``
+counts from the ``out_clk`` pin.
 
 Every crossing is bounded as below. A ``set_max_delay`` of one ``clk`` period
 bounds each asynchronous path, and a testbench assertion on the divider phase
@@ -305,7 +369,8 @@ proves each multicycle path.
 - ``rst_n`` and ``ping`` pass two-register synchronizers (``reset_sync``,
   ``u_ping_sync``).
 - The output registers load at one ``div_q`` phase, which makes the path from
-  ``clk`` to ``out_clk`` a four-cycle multicycle path.
+  ``clk`` to ``out_clk`` a four-cycle multicycle path. The burst enable changes
+  only while ``div_q[2]`` is low, which an assertion also checks.
 - ``ts_clk`` rises as its 6-bit ``div_q`` goes from 31 to 32, and the ``start``
   register and the result and done capture registers load at ``div_q == 0``.
   ``start`` therefore changes 31 ``clk`` periods before the sampling edge and
@@ -359,7 +424,7 @@ or move ``start`` inside its hold window. The flush outlasts the longest
 conversion that the sensor's interface allows (16 periods) plus its done
 handshake, so it covers any state the sensor is left in. The SRAMs are not
 reset. The first refill and the first 15 locked periods replace their contents,
-and ``output_valid`` waits for both.
+and the output waits for both.
 
 Modes and scan
 --------------
@@ -371,10 +436,10 @@ Two modes are timed:
 
 In test mode every register is clocked from the ``clk`` pad through the clock
 muxes, the reset synchronizers pass ``rst_n`` straight through, ``out_clk`` and
-``ts_clk`` are held low by their ``clock_hold`` cells, and ``spi_cs_n`` resets
-nothing. ``scan_en`` drives the ``test_enable`` pin of every ``clock_gate``
-(sg13g2_slgcp_1), so gated registers shift. The shift constraints make
-``out_clk`` and ``ts_clk`` constant by case analysis, because the divider
+``ts_clk`` are held low in the cell after their dividers, and ``spi_cs_n``
+resets nothing. ``scan_en`` drives the ``test_enable`` pin of every
+``clock_gate`` (sg13g2_slgcp_1), so gated registers shift. The shift constraints
+make ``out_clk`` and ``ts_clk`` constant by case analysis, because the divider
 registers are scan data in that mode. Capture cycles (``test_mode`` high,
 ``scan_en`` low) run at the shift clock and are not a separate timed mode.
 
@@ -385,17 +450,17 @@ the first global placement:
 - The chain heads are ``in_data[11:0]`` and the tails ``out_data[11:0]``, which
   carry ``scan_tail[11:0]`` in test mode while ``out_data[15:12]`` are zero.
 - Each lane holds two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``, and the
-  eight lane chains lie in eight different top chains.
-- Chains are balanced from the register count of the first synthesis.
+  four lane chains lie in four different top chains.
+- Chains are balanced from the register count of the synthesis.
 - No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
 
 The floorplan follows the data from west to east. Samples enter at the west
-pads, the history banks broadcast them to both lane rows, the lanes pass beams
-east, and ``output_port`` sits at the east pads. The sensor sits in the north,
-below its analog supply pads.
+pads, the history banks and the bus register stage feed both lanes from the
+west column, the lanes send beams east, and ``output_port`` sits at the east
+pads. The sensor sits in the north, below its analog supply pads.
 
 ::
 
@@ -403,37 +468,32 @@ below its analog supply pads.
      +---------------------------------------------------------------+
      |  sensor + 25 um keep-out    spi_target, reg_file, taper        |
      |----------------------+-----------------------------+----------|
-     |  input_port          |  lane 2  ->  lane 3         |          |
-   W |  history bank 1      |                             |  output  | E
+     |  input_port          |  lane 1                     |          |
+   W |  history bank 1      |  banks 2, 3 over banks 0, 1 |  output  | E
      |  (pins east)         |-----------------------------|  _port   |
-     |  history bank 0      |  lane 0  ->  lane 1         |          |
-     |  weight_gen          |                             |          |
+     |  history bank 0      |  lane 0                     |          |
+     |  weight_gen          |  banks 2, 3 over banks 0, 1 |          |
      +---------------------------------------------------------------+
                 south pads: clk, rst_n, test_mode, scan_en, ping, supplies
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~
 
-Each side of the die adds 320 um to the core:
+Each side of the die adds 332 um to the core:
 
 ===================================================  ======
 item                                                 um
 ===================================================  ======
-seal ring and its margin                             30
+seal ring (its metal reaches 36.4 um in) and 5.6 um  42
+clearance
 bond pad outside the I/O cell                        70
 I/O cell (sg13g2 pad cells and corners, 180 deep)    180
 core ring                                            40
-**per side**                                         **320**
+**per side**                                         **332**
 ===================================================  ======
 
-With a core of 2,450 um the die is 3,090 um square, well within the 1.2:1
-aspect limit.
-
-The first DRC and LVS of the top showed that 30 um is short of the kit's seal
-ring, whose metal stack runs from 32.2 to 36.4 um inside the die edge, so the
-ring crosses every bond pad. The margin must be 42 um, which leaves 5.6 um to
-the ring, and the die grows to 3,114 um with the core unchanged. This change
-is not yet in the layout and stands as an open item of the sign-off. The pad ring then runs 2,890 um per side, of which 2,530 um lie
+With a core of 2,390 um the die is 3,054 um square, well within the 1.2:1
+aspect limit. The pad ring then runs 2,830 um per side, of which 2,470 um lie
 between the corner cells. The east edge carries the most pads, 24, and needs
 2,040 um for them with a 5 um I/O filler after each 80 um pad, so every edge
 fits with I/O fillers closing the rest.
@@ -445,55 +505,61 @@ spacing, and leaves 5 um to the core rows.
 Core size
 ~~~~~~~~~
 
-The core is planned at about 2,450 um square until 52% utilization fixes it at
-RTL freeze. Utilization counts the standard-cell area of all levels (fill, decap
+The core is planned at about 2,390 um square until 52% utilization fixes it at
+placement. Utilization counts the standard-cell area of all levels (fill, decap
 and taps aside) plus the SRAMs and the sensor, over the top's core area.
 
 The macros take 2.295 mm², of which the eight weight banks (685.49 x 385.37 um)
 take 2.113 mm², the two history banks (416.64 x 191.34 um) 0.159 mm² and the
-sensor (about 160 x 140 um) 0.022 mm². They fill 38.2% of a 2,450 um core, so
-52% is reached with 0.83 mm² of standard cells. The core side is
-``sqrt((2.295 mm² + cell area) / 0.52)``, and the first synthesis gives the cell
-area.
+sensor (about 160 x 140 um) 0.022 mm². The core side is
+``sqrt((2.295 mm² + cell area) / 0.52)``. The four-lane placement measured
+0.82 mm² of cells, of which each lane's logic took about 0.095 mm². Two lanes
+leave about 0.63 mm², and each lane's two further banks add capture registers
+and a wider select, so we plan with about 0.67 mm², which gives 2,390 um. The
+macros then fill 40.2% of the core.
 
-Across the core, the west column takes 700 um, the two lanes 720 um each with a
-60 um channel between them, the east column 200 um, and the channels between
-the columns and the lanes 25 um each.
-
-Down the core, the two lane rows take 2,000 um with a 60 um channel between
-them, which leaves 390 um for the north band. The sensor and its keep-out take
-190 um of that height, and the SPI block and register file sit beside it.
+Across the core, the lanes take 1,400 um, the east column about 250 um and the
+channels on either side of the lanes about 20 um each, which leaves about
+700 um for the west column. Down the core, the two lanes take 2,000 um with a
+60 um channel between them, which leaves about 330 um for the north band. The
+sensor and its keep-out take 190 um of that height, and the SPI block and
+register file sit beside it.
 
 Lanes
 ~~~~~
 
-The lane's size comes from its two banks. Both face the logic channel between
-them, the high bank at the top in R0 with its pins down and the low bank at the
-bottom in MX with its pins up.
+The lane's size comes from its four banks. All four face the logic channel
+between them. Banks 2 and 3 sit side by side at the top in R0 with their pins
+down, and banks 0 and 1 side by side at the bottom in MX with their pins up.
 
-- Across, 685.49 um of bank and 12.5 um on each side give a core 710.4 um wide.
+- Across, two banks of 685.49 um take 1,371 um. With about 10 um between them
+  and 4 um to each core edge the core is about 1,390 um wide.
 - Up, two banks of 385.37 um, 4 um from each bank to the core edge and a logic
   channel of at least 200 um give 978.7 um. We round the core to 990.36 um,
   which widens the channel to 211.6 um.
-- The outline adds about 5 um around the core and is 720 x 1,000 um.
+- The outline adds about 5 um around the core and is about 1,400 x 1,000 um.
 
-Inputs enter on the west edge and outputs leave on the east edge, each output at
-the height of its input, so the wires between the two lanes of a row run
-straight. The channel offers about 140,000 um² of rows. The placed lane logic
-takes 94,900 um² (670 scan registers and about 5,700 other cells), which is
-about 64% local density before the clock tree and repair.
+Inputs enter on the west edge and outputs leave on the east edge. The
+multiply-accumulate sits near the channel's west end, where the sample bus
+enters, and each bank's capture registers sit at its pins, so the words of the
+two eastern banks cross about 700 um of channel after their capture. The
+channel offers about 270,000 um² of rows. We expect the lane logic to take
+about 105,000 um² (94,900 um² at four lanes, and the capture registers of two
+more banks), which is below 40% local density before the clock tree and
+repair.
 
 West column
 ~~~~~~~~~~~
 
 The history banks are turned (R90) so that their pins face east. Each then
 takes 191.34 um of width and 416.64 um of height. They stand one above the other
-at the height of the channel between the lane rows, so the sample bus is equally
-long to both rows. With a 10 um halo each side the banks need 211 um, and
+at the height of the channel between the lanes, so the sample bus is equally
+long to both lanes. With a 10 um halo each side the banks need 211 um, and
 ``input_port`` needs about 80 um by the west pads. The rest of the 700 um holds
-the history logic east of the bank pins and ``weight_gen``, whose weight bus
-enters lanes 0 and 2 at their west edge. The column is wider than these units
-need, and it is the first to shrink when utilization fixes the core.
+the history logic east of the bank pins, the bus register stage and
+``weight_gen``, whose weight bus enters both lanes at their west edge. The
+column is wider than these units need, and it is the first to shrink when
+utilization fixes the core.
 
 North band
 ~~~~~~~~~~
@@ -508,8 +574,9 @@ SRAM read timing
 ~~~~~~~~~~~~~~~~
 
 Every bank's ``DOUT`` goes straight into a register within a few microns of its
-pin, and the bank's clock arrives no later than that register's. The slack left
-at the slow corner (1.08 V, 125 C) is:
+pin, and the bank's clock arrives no later than that register's. The quarter
+select follows the capture registers. The slack left at the slow corner
+(1.08 V, 125 C) is:
 
 ==================================  ==================  ==================
 term (ns)                           two-port 1024x32    single-port 512x32
@@ -560,19 +627,24 @@ the last word of period ``n`` (when the digitizer may first drive it) to the
 The limit is 96 ``clk`` cycles, constant from ping to ping within one
 ``out_clk`` period.
 
-===============================================================  ==========
+===============================================================  ==============
 step                                                             ``clk`` cycles
-===============================================================  ==========
+===============================================================  ==============
 wait at the pads for the capturing ``in_clk`` edge               up to 16
 ``in_clk`` capture, toggle synchronizer, pairing                 5
 history write, waiting for a free bank cycle                     2
 schedule guard before channel 63 is read                         12
 read, broadcast, lane input register                             4
-product, complex sum, accumulate                                 3
-round, beam chain through the east lane, output buffer           6
-wait for the next output word, output register                   9
+bank capture, quarter select, product, complex sum, accumulate   4
+round, lane output, output buffer                                5
+wait for the next ``out_clk`` pulse, output register             9
 **total planned (limit 96)**                                     **up to 57**
-===============================================================  ==========
+===============================================================  ==============
+
+Counted from the slot, channel 63 of group 0 is read in slot 63, and by the
+budget beam 0's I word is on ``out_data`` up to 22 cycles later, near slot 85.
+Group ``g``'s four words follow at 8-cycle steps from slot ``64g`` plus that
+offset, each four cycles before its rising ``out_clk`` edge.
 
 The latency is fixed by ``slot`` and not by the data. It varies only with the
 synchronizer's one cycle at the frame pair and with the phase of ``out_clk``
@@ -584,52 +656,40 @@ Refill budget
 The refill runs from a ping at its pad to the last bank write, within the
 specification's limit of 100 us (10,240 ``clk`` cycles).
 
-=========================================================  ==============
-step                                                       ``clk`` cycles
-=========================================================  ==============
-synchronizer and parameter latch                           4
-``recip``, sector sines and 64 delays                      150
-bank writes at the worst phase, at most 1,016 a half       9,256
-pipeline drain                                             30
-**total planned (limit 10,240)**                           **9,440**
-=========================================================  ==============
+=============================================================  ==============
+step                                                           ``clk`` cycles
+=============================================================  ==============
+synchronizer and parameter latch                               4
+``recip``, sector sines and 64 delays                          150
+8,192 writes at one a cycle, with up to 8 guard cycles at      8,264
+each of nine quarter boundaries
+idle before the wait below, since a beam must land before      up to 102
+the guard
+wait of up to one quarter, while only the bank set that the    1,024
+lanes read next is unfinished
+pipeline drain                                                 30
+**total planned (limit 10,240)**                               **9,574**
+=============================================================  ==============
 
-After eight halves each set has 4,064 words written and 32 left. A first write
-early in a half ends the writes 40 slots into the tenth half, 9,248 cycles after
-the first. A first write in the last 32 slots of a half leaves that set's
-remainder for the eleventh half and takes 9,256 cycles, which is the worst
-phase. The refill test pings at that phase and at slot 870.
-
-The two-lane alternative
-------------------------
-
-``LANES = 2`` is accepted but not built, and it has no test. Each lane then
-holds four banks, the period is 4,096 cycles and the sample rate is 25 kHz.
-Three lanes are excluded because neither 128 beams nor 8 banks divide by 3.
-
-A lane reads bank ``k`` in quarter ``k`` of the period (1,024 cycles each). The
-refill rule changes accordingly:
-
-- The generator writes in every quarter, to any bank that its lane is not
-  reading, with ``WRITE_GUARD`` slots open at each quarter boundary.
-- Sectors ``2k`` and ``2k + 1`` take their new delays at the first start of
-  quarter ``k`` after the last write to bank ``k``.
-
-Each quarter carries 1,016 writes, so the 8,192 words need eight quarters and 64
-writes of a ninth. With the 154 cycles before the first write and the drain, the
-refill ends after about 8,450 cycles, within the same limit. The package's
-``HALF_SLOTS`` and the generator's half test become quarter tests in that build.
+The pick rule finishes the sets in the order in which the lanes read them, so
+the set read next is usually finished first. The worst phase is a ping after
+which the last unwritten beams all belong to bank set ``k``, read in the next
+quarter, and the last of them just misses the end of quarter ``k - 1``. The
+generator then stops up to 64 + 8 cycles before that boundary (about 102 when
+the beam is picked at the CORDIC input), waits through quarter ``k`` and
+writes the beam in quarter ``k + 1``. The margin to the limit is about 666
+cycles. The refill test pings at that phase, at a quarter boundary and at a
+phase chosen at random.
 
 Measured size
 -------------
 
-The first synthesis at full size settles the planned size, and we keep these
-figures as the plan from here on. Cells are counted in the synthesized
-netlists (run 4 in ``runs/``), the top's without its pads, SRAMs, sensor and
-lanes.
+The first synthesis at full size was made with four lanes, and it decided the
+lane count. Cells are counted in the synthesized netlists, the top's without
+its pads, SRAMs, sensor and lanes.
 
 =====================================  ==================  ====================
-figure                                 first plan          measured
+figure                                 first plan          measured, 4 lanes
 =====================================  ==================  ====================
 cells, ``patina`` own logic            16,500              20,412
 cells, ``bf_lane``                     4,900               5,459
@@ -640,9 +700,10 @@ core side at 52% utilization           about 2,450 um      2,449 um placed
 
 The weight generator is the largest unit at 13,300 cells (its pipelined CORDIC
 about 4,300, the taper multiply 2,400, the delay tables and control 4,500), and
-the register file with its 64 taper words is 3,700. The chip is about 32%
-larger than the 32,000 cells of the requirements. ``LANES = 2`` would come to
-about 31,400 cells, but it halves the sample rate and cannot meet the frame
-goal of 2,048 cycles, so we keep four lanes and take the measured size as the
-plan. Timing, latency, refill and IR drop figures are in the README's table,
-each with the run that made it.
+the register file with its 64 taper words is 3,700. At four lanes the chip was
+about 32% larger than the 32,000 cells of the requirements. The requirements
+accept two to four lanes at 12.5 kHz of sample rate per lane, and two lanes
+come nearest that size at about 31,400 cells, so we build two lanes at a
+sample rate of 25 kHz. Three lanes are excluded, because neither 128 beams nor
+8 banks divide by 3. The top's own logic stays about the same, since every unit
+but the lanes serves the whole chip.

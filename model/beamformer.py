@@ -2,12 +2,21 @@ import math
 from dataclasses import dataclass, field
 
 # SIZES
+LANES = 2
 CHANNELS = 64
 BEAMS = 128
 SECTORS = 8
 SUBARRAYS = 8
 MAX_DELAY = 14
 HISTORY_DEPTH = MAX_DELAY + 1
+
+# SCHEDULE
+CORE_CLOCK = 102_400_000
+SAMPLE_RATE = 12_500 * LANES
+PERIOD_CYCLES = CORE_CLOCK // SAMPLE_RATE
+GROUPS = BEAMS // LANES
+BANKS_PER_LANE = 8 // LANES
+GROUPS_PER_BANK = GROUPS // BANKS_PER_LANE
 
 # CORDIC CONSTANTS
 TURN = 1 << 20
@@ -68,7 +77,7 @@ class Settings:
     swath_start: int = 0xD555
     swath_step: int = 171
     pitch_f0: int = 750
-    pitch_fs: int = 3000
+    pitch_fs: int = 1500
     out_shift: int = 0
     taper: list = field(default_factory=lambda: [0xFFFF] * CHANNELS)
 
@@ -147,6 +156,14 @@ def weight_angle(phase_step, channel):
 def weight(cosine, sine, taper):
     return (sat16((cosine * taper + (1 << 15)) >> 16),
             sat16((-sine * taper + (1 << 15)) >> 16))
+
+
+def weight_location(beam, channel):
+    group = beam // LANES
+    lane = beam % LANES
+    bank = group // GROUPS_PER_BANK
+    address = CHANNELS * (group % GROUPS_PER_BANK) + channel
+    return lane, bank, address
 
 
 def weight_table(settings):

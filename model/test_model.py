@@ -100,8 +100,8 @@ class DelayTest(unittest.TestCase):
 
     def test_default_span(self):
         table = bf.delay_table(bf.Settings())
-        self.assertEqual(table[0], [6, 5, 4, 4, 3, 2, 1, 0])
-        self.assertEqual(table[7], [0, 1, 2, 2, 3, 4, 5, 6])
+        self.assertEqual(table[0], [3, 3, 2, 2, 1, 1, 1, 0])
+        self.assertEqual(table[7], [0, 0, 1, 1, 2, 2, 2, 3])
 
 
 class WeightTest(unittest.TestCase):
@@ -169,6 +169,31 @@ class DatapathTest(unittest.TestCase):
         outputs = [model.push(n, bf.check_input(n)) for n in range(6, 21)]
         self.assertTrue(all(words is None for words in outputs[:-1]))
         self.assertEqual(len(outputs[-1]), 2 * bf.BEAMS)
+
+
+class ScheduleTest(unittest.TestCase):
+    def test_period(self):
+        self.assertEqual(bf.SAMPLE_RATE, 25_000)
+        self.assertEqual(bf.PERIOD_CYCLES, 4096)
+        self.assertEqual(bf.GROUPS * bf.CHANNELS, bf.PERIOD_CYCLES)
+
+    def test_every_word_once(self):
+        cells = {bf.weight_location(b, c) for b in range(bf.BEAMS) for c in range(bf.CHANNELS)}
+        self.assertEqual(len(cells), bf.BEAMS * bf.CHANNELS)
+        for lane, bank, address in cells:
+            self.assertLess(lane, bf.LANES)
+            self.assertLess(bank, bf.BANKS_PER_LANE)
+            self.assertLess(address, 1024)
+
+    def test_bank_sets(self):
+        # Bank k of both lanes holds beams 32k to 32k + 31, which the lanes
+        # read in quarter k of the period.
+        for b in range(bf.BEAMS):
+            lane, bank, address = bf.weight_location(b, 63)
+            self.assertEqual(lane, b % 2)
+            self.assertEqual(bank, b // 32)
+            self.assertEqual(address >> 6, (b // 2) % 16)
+            self.assertEqual(address & 63, 63)
 
 
 class PlaneWaveTest(unittest.TestCase):
