@@ -1,6 +1,10 @@
 THREADS ?= 4
 
-SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
+# The constraints source the sign-off command's SDC helper from its installed folder, and synthesis runs a
+# sourced file only from a folder that it is given. Without it the source line fails, which synthesis only
+# warns about (SDC-002), and every constraint that uses the helper is lost with it.
+SYNTH_SDC_DIR = /opt/signoff
+SYNTHESIZE = THREADS=$(THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
 # Gate-level runs name their testbench's top module next, then its files and plusargs. The kit's SRAM models
