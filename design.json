@@ -7,6 +7,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_hold.sv",
+    "rtl/clock_burst.sv",
     "rtl/sram_sp_512x32.sv",
     "rtl/sram_tp_1024x32.sv",
     "rtl/temp_sensor.sv",

@@ -26,6 +26,7 @@
       "rtl/reset_sync.sv",
       "rtl/clock_mux.sv",
       "rtl/clock_hold.sv",
+      "rtl/clock_burst.sv",
       "rtl/sram_sp_512x32.sv",
       "rtl/temp_sensor.sv",
       "rtl/input_port.sv",

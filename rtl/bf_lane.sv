@@ -1,4 +1,4 @@
-// Beamforming lane that accumulates one beam per group from its two weight banks.
+// Beamforming lane that accumulates one beam per group from its four weight banks.
 module bf_lane
   import patina_pkg::*;
 (
@@ -9,7 +9,7 @@ module bf_lane
   input  logic [1:0]             scan_in,                  // stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]             scan_out,
-  input  logic [1:0]             lane_id,
+  input  logic [LANE_BITS-1:0]   lane_id,
   input  logic [4:0]             out_shift,
 
   input  logic                   sample_in_tag_valid,
@@ -18,27 +18,13 @@ module bf_lane
   input  logic                   sample_in_valid,
   input  logic [SAMPLE_BITS-1:0] sample_in_i,
   input  logic [SAMPLE_BITS-1:0] sample_in_q,
-  output logic                   sample_out_tag_valid,
-  output logic [GROUP_BITS-1:0]  sample_out_group,
-  output logic [5:0]             sample_out_channel,
-  output logic                   sample_out_valid,
-  output logic [SAMPLE_BITS-1:0] sample_out_i,
-  output logic [SAMPLE_BITS-1:0] sample_out_q,
 
   input  logic                   weight_in_valid,
-  input  logic [1:0]             weight_in_lane,
+  input  logic [LANE_BITS-1:0]   weight_in_lane,
   input  logic [BANK_BITS-1:0]   weight_in_bank,
   input  logic [9:0]             weight_in_addr,
   input  logic [31:0]            weight_in_data,
-  output logic                   weight_out_valid,
-  output logic [1:0]             weight_out_lane,
-  output logic [BANK_BITS-1:0]   weight_out_bank,
-  output logic [9:0]             weight_out_addr,
-  output logic [31:0]            weight_out_data,
 
-  input  logic                   beam_in_valid,
-  input  logic [BEAM_BITS-1:0]   beam_in_i,
-  input  logic [BEAM_BITS-1:0]   beam_in_q,
   output logic                   beam_out_valid,
   output logic [BEAM_BITS-1:0]   beam_out_i,
   output logic [BEAM_BITS-1:0]   beam_out_q
@@ -49,14 +35,14 @@ module bf_lane
 
   // Cycles after the tag is at the input port (sample 4 cycles later):
   //   2  bank address register, read on the clock edge that ends the cycle
-  //   4  bank output captured
-  //   5  weight selected, sample in its input register
+  //   4  bank outputs captured
+  //   5  weight selected by quarter, sample in its input register
   //   6  products
   //   7  complex sums
   //   8  accumulator
   //   9  rounding constant added (last channel only)
   //   10 shifted and saturated result
-  //   11 west lane's beam on beam_out; 13 for the east lane's own beam
+  //   11 beam on beam_out
 
   // INPUT REGISTERS
   logic                   tag_valid_q;
@@ -66,14 +52,11 @@ module bf_lane
   logic [SAMPLE_BITS-1:0] sample_i_q;
   logic [SAMPLE_BITS-1:0] sample_q_q;
   logic                   weight_valid_q;
-  logic [1:0]             weight_lane_q;
+  logic [LANE_BITS-1:0]   weight_lane_q;
   logic [BANK_BITS-1:0]   weight_bank_q;
   logic [9:0]             weight_address_q;
   logic [31:0]            weight_data_q;
-  logic                   beam_valid_q;
-  logic [BEAM_BITS-1:0]   beam_i_q;
-  logic [BEAM_BITS-1:0]   beam_q_q;
-  logic [1:0]             lane_id_q;
+  logic [LANE_BITS-1:0]   lane_id_q;
   logic [4:0]             out_shift_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,9 +72,6 @@ module bf_lane
       weight_bank_q <= '0;
       weight_address_q <= '0;
       weight_data_q <= '0;
-      beam_valid_q <= 1'b0;
-      beam_i_q <= '0;
-      beam_q_q <= '0;
       lane_id_q <= '0;
       out_shift_q <= '0;
     end else begin
@@ -106,47 +86,31 @@ module bf_lane
       weight_bank_q <= weight_in_bank;
       weight_address_q <= weight_in_addr;
       weight_data_q <= weight_in_data;
-      beam_valid_q <= beam_in_valid;
-      beam_i_q <= beam_in_i;
-      beam_q_q <= beam_in_q;
       lane_id_q <= lane_id;
       out_shift_q <= out_shift;
     end
   end
 
-  // BUS FORWARDING
-  assign sample_out_tag_valid = tag_valid_q;
-  assign sample_out_group = tag_group_q;
-  assign sample_out_channel = tag_channel_q;
-  assign sample_out_valid = sample_valid_q;
-  assign sample_out_i = sample_i_q;
-  assign sample_out_q = sample_q_q;
-  assign weight_out_valid = weight_valid_q;
-  assign weight_out_lane = weight_lane_q;
-  assign weight_out_bank = weight_bank_q;
-  assign weight_out_addr = weight_address_q;
-  assign weight_out_data = weight_data_q;
-
   assign scan_out = 2'b00;
 
   // BANK WRITE
-  logic        write_low_q;
-  logic        write_high_q;
-  logic [9:0]  write_address_q;
-  logic [31:0] write_data_q;
-  logic        write_here;
+  logic [BANKS_PER_LANE-1:0] write_enable_q;
+  logic [9:0]                write_address_q;
+  logic [31:0]               write_data_q;
+  logic                      write_here;
 
   assign write_here = weight_valid_q && (weight_lane_q == lane_id_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_low_q <= 1'b0;
-      write_high_q <= 1'b0;
+      write_enable_q <= '0;
       write_address_q <= '0;
       write_data_q <= '0;
     end else begin
-      write_low_q <= write_here && (weight_bank_q == 1'b0);
-      write_high_q <= write_here && (weight_bank_q == 1'b1);
+      write_enable_q[0] <= write_here && (weight_bank_q == 2'd0);
+      write_enable_q[1] <= write_here && (weight_bank_q == 2'd1);
+      write_enable_q[2] <= write_here && (weight_bank_q == 2'd2);
+      write_enable_q[3] <= write_here && (weight_bank_q == 2'd3);
       if (weight_valid_q) begin
         write_address_q <= weight_address_q;
         write_data_q <= weight_data_q;
@@ -155,90 +119,135 @@ module bf_lane
   end
 
   // BANK READ
-  logic       read_low_q;
-  logic       read_high_q;
-  logic [9:0] read_address_q;
-  logic       read_high;
+  // Bank k holds groups 16k to 16k + 15 and is read in quarter k.
+  logic [BANKS_PER_LANE-1:0] read_enable_q;
+  logic [9:0]                read_address_q;
+  logic [BANK_BITS-1:0]      quarter;
 
-  assign read_high = tag_group_q[GROUP_BITS-1];
+  assign quarter = tag_group_q[GROUP_BITS-1 -: BANK_BITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_low_q <= 1'b0;
-      read_high_q <= 1'b0;
+      read_enable_q <= '0;
       read_address_q <= '0;
     end else begin
-      read_low_q <= tag_valid_q && !read_high;
-      read_high_q <= tag_valid_q && read_high;
+      read_enable_q[0] <= tag_valid_q && (quarter == 2'd0);
+      read_enable_q[1] <= tag_valid_q && (quarter == 2'd1);
+      read_enable_q[2] <= tag_valid_q && (quarter == 2'd2);
+      read_enable_q[3] <= tag_valid_q && (quarter == 2'd3);
       read_address_q <= {tag_group_q[3:0], tag_channel_q};
     end
   end
 
-  logic [31:0] low_read_data;
-  logic [31:0] high_read_data;
+  // The weight generator writes a bank set only in quarters in which the lanes
+  // do not read it, so the two ports never meet on a bank. The check starts 33
+  // cycles after reset, since the state before the first reset is random.
+  bank_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) |-> (read_enable_q & write_enable_q) == '0);
 
-  sram_tp_1024x32 u_bank_low (
+  logic [31:0] bank0_read_data;
+  logic [31:0] bank1_read_data;
+  logic [31:0] bank2_read_data;
+  logic [31:0] bank3_read_data;
+
+  sram_tp_1024x32 u_bank0 (
     .clk           (clk),
-    .read_enable   (read_low_q),
+    .read_enable   (read_enable_q[0]),
     .read_address  (read_address_q),
-    .read_data     (low_read_data),
-    .write_enable  (write_low_q),
+    .read_data     (bank0_read_data),
+    .write_enable  (write_enable_q[0]),
     .write_address (write_address_q),
     .write_data    (write_data_q)
   );
 
-  sram_tp_1024x32 u_bank_high (
+  sram_tp_1024x32 u_bank1 (
     .clk           (clk),
-    .read_enable   (read_high_q),
+    .read_enable   (read_enable_q[1]),
     .read_address  (read_address_q),
-    .read_data     (high_read_data),
-    .write_enable  (write_high_q),
+    .read_data     (bank1_read_data),
+    .write_enable  (write_enable_q[1]),
+    .write_address (write_address_q),
+    .write_data    (write_data_q)
+  );
+
+  sram_tp_1024x32 u_bank2 (
+    .clk           (clk),
+    .read_enable   (read_enable_q[2]),
+    .read_address  (read_address_q),
+    .read_data     (bank2_read_data),
+    .write_enable  (write_enable_q[2]),
+    .write_address (write_address_q),
+    .write_data    (write_data_q)
+  );
+
+  sram_tp_1024x32 u_bank3 (
+    .clk           (clk),
+    .read_enable   (read_enable_q[3]),
+    .read_address  (read_address_q),
+    .read_data     (bank3_read_data),
+    .write_enable  (write_enable_q[3]),
     .write_address (write_address_q),
     .write_data    (write_data_q)
   );
 
   // CHANNEL FLAGS
   // Index n holds the flag n cycles after the tag port.
-  logic [7:2]  first_q;
-  logic [12:2] last_q;
-  logic [4:3]  select_high_q;
+  logic [7:2]           first_q;
+  logic [10:2]          last_q;
+  logic [BANK_BITS-1:0] quarter_read_q;
+  logic [BANK_BITS-1:0] quarter_data_q;
+  logic [BANK_BITS-1:0] quarter_capture_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_q <= '0;
       last_q <= '0;
-      select_high_q <= '0;
+      quarter_read_q <= '0;
+      quarter_data_q <= '0;
+      quarter_capture_q <= '0;
     end else begin
       first_q <= {first_q[6:2], tag_channel_q == 6'd0};
-      last_q <= {last_q[11:2], tag_valid_q && (tag_channel_q == 6'd63)};
-      select_high_q <= {select_high_q[3], read_high_q};
+      last_q <= {last_q[9:2], tag_valid_q && (tag_channel_q == 6'd63)};
+      quarter_read_q <= quarter;
+      quarter_data_q <= quarter_read_q;
+      quarter_capture_q <= quarter_data_q;
     end
   end
 
   // WEIGHT CAPTURE
   // Bank outputs go straight into these registers, which sit at the bank pins,
   // because the read leaves too little of the cycle for any logic.
-  logic [31:0] low_capture_q;
-  logic [31:0] high_capture_q;
+  logic [31:0] bank0_capture_q;
+  logic [31:0] bank1_capture_q;
+  logic [31:0] bank2_capture_q;
+  logic [31:0] bank3_capture_q;
   logic [31:0] weight_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_capture_q <= '0;
-      high_capture_q <= '0;
+      bank0_capture_q <= '0;
+      bank1_capture_q <= '0;
+      bank2_capture_q <= '0;
+      bank3_capture_q <= '0;
     end else begin
-      low_capture_q <= low_read_data;
-      high_capture_q <= high_read_data;
+      bank0_capture_q <= bank0_read_data;
+      bank1_capture_q <= bank1_read_data;
+      bank2_capture_q <= bank2_read_data;
+      bank3_capture_q <= bank3_read_data;
     end
   end
 
+  // QUARTER SELECT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_word_q <= '0;
-    end else if (select_high_q[4]) begin
-      weight_word_q <= high_capture_q;
     end else begin
-      weight_word_q <= low_capture_q;
+      case (quarter_capture_q)
+        2'd0: weight_word_q <= bank0_capture_q;
+        2'd1: weight_word_q <= bank1_capture_q;
+        2'd2: weight_word_q <= bank2_capture_q;
+        default: weight_word_q <= bank3_capture_q;
+      endcase
     end
   end
 
@@ -372,17 +381,10 @@ module bf_lane
     end
   end
 
-  // BEAM CHAIN
-  // The west lane sends its beam alone. The east lane forwards the west beam
-  // and sends its own in the cycle after it.
-  logic east;
-  logic forward;
-  logic beam_out_valid_q;
+  // BEAM OUTPUT
+  logic                 beam_out_valid_q;
   logic [BEAM_BITS-1:0] beam_out_i_q;
   logic [BEAM_BITS-1:0] beam_out_q_q;
-
-  assign east = lane_id_q[0];
-  assign forward = east && beam_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -390,9 +392,9 @@ module bf_lane
       beam_out_i_q <= '0;
       beam_out_q_q <= '0;
     end else begin
-      beam_out_valid_q <= east ? (beam_valid_q || last_q[12]) : last_q[10];
-      beam_out_i_q <= forward ? beam_i_q : result_i_q;
-      beam_out_q_q <= forward ? beam_q_q : result_q_q;
+      beam_out_valid_q <= last_q[10];
+      beam_out_i_q <= result_i_q;
+      beam_out_q_q <= result_q_q;
     end
   end
 

@@ -7,6 +7,7 @@ module frame_timer
   input  logic                 pair_valid,
   input  logic                 pair_frame,
   input  logic                 refill_done_pulse,
+  input  logic                 switch_pending,
   output logic [SLOT_BITS-1:0] slot,
   output logic                 locked,
   output logic                 output_valid,
@@ -19,12 +20,20 @@ module frame_timer
   localparam logic [SLOT_BITS-1:0] LOCK_NEXT_SLOT = SLOT_BITS'(FRAME_SLOT + 1);
   localparam logic [3:0] VALID_PERIODS = 4'd15;
 
+  // The last bank write of a refill can leave the weight generator at slot
+  // 4095, land in its bank at slot 2 and be read at slot 4, and the done pulse
+  // and switch_pending follow it by a few cycles. The output decision is
+  // therefore taken at slot 8. Delays switch only at quarter starts, so
+  // nothing between slot 0 and slot 8 changes the beams of the period.
+  localparam logic [SLOT_BITS-1:0] DECISION_SLOT = SLOT_BITS'(8);
+
   logic [SLOT_BITS-1:0] slot_q;
   logic                 locked_q;
   logic                 frame_seen_q;
   logic [3:0]           locked_periods_q;
   logic                 refill_seen_q;
   logic                 frame_miss_q;
+  logic                 decision_q;
 
   // FRAME CHECK
   logic frame;
@@ -36,6 +45,8 @@ module frame_timer
   assign miss = locked_q && ((frame && !in_window) || (slot_q == MISS_SLOT && !frame_seen_q));
 
   // SLOT COUNTER AND LOCK
+  // locked_periods_q counts the slot-0 starts since lock, so at its limit of 15
+  // a delay of 14 reads the period of the locking frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= '0;
@@ -76,9 +87,23 @@ module frame_timer
     end
   end
 
+  // OUTPUT DECISION
+  // Taken at slot 8 for the beams computed from that period's slot 0, and
+  // dropped at once by a miss. Once open the output stays open through later
+  // pings, because the host ignores the beams of a refill during blanking.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_q <= 1'b0;
+    end else if (miss) begin
+      decision_q <= 1'b0;
+    end else if (slot_q == DECISION_SLOT && !decision_q) begin
+      decision_q <= locked_q && (locked_periods_q == VALID_PERIODS) && refill_seen_q && !switch_pending;
+    end
+  end
+
   assign slot = slot_q;
   assign locked = locked_q;
-  assign output_valid = locked_q && (locked_periods_q == VALID_PERIODS) && refill_seen_q;
+  assign output_valid = decision_q;
   assign frame_miss_pulse = frame_miss_q;
 
 endmodule

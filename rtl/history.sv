@@ -6,6 +6,7 @@ module history
   input  logic                                     rst_n,
   input  logic                                     scan_en,
   input  logic [SLOT_BITS-1:0]                     slot,
+  input  logic                                     locked,
   input  logic                                     pair_valid,
   input  logic                                     pair_frame,
   input  logic [5:0]                               pair_channel,
@@ -120,6 +121,34 @@ module history
   assign read_row = read_period_q - delay_q;
   assign read_address = {tag_channel_q[5:1], read_row};
   assign write_issue = pending_valid_q && (pending_bank_q != read_bank);
+
+  // CHANNEL 63 ORDER
+  // The frame slot puts the write of channel 63 about 12 cycles ahead of its
+  // read in group 0. Both use bank 1, so a read issued in the cycle after the
+  // write issue already comes after the write.
+  // The check starts at the first slot 0 after lock, since the read period
+  // before it was taken at a slot 0 of the unlocked counter.
+  logic [3:0] channel63_period_q;
+  logic       order_check_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel63_period_q <= '0;
+      order_check_q <= 1'b0;
+    end else begin
+      if (write_issue && pending_bank_q && pending_address_q[8:4] == 5'd31) begin
+        channel63_period_q <= pending_address_q[3:0];
+      end
+      if (!locked) begin
+        order_check_q <= 1'b0;
+      end else if (slot == '0) begin
+        order_check_q <= 1'b1;
+      end
+    end
+  end
+
+  channel63_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !locked || !order_check_q)
+    $past(rst_n, 33) && tag_valid_q && tag_channel_q == 6'd63 |-> channel63_period_q == read_period_q);
 
   // Index n holds the value n cycles after the slot.
   logic [1:0] bank_enable_q;

@@ -14,10 +14,15 @@ module input_port (
 );
 
   // WORD COUNT
+  // Words 0 to 127 follow in_frame. Later words are ignored until the next
+  // in_frame, which restarts at word 0 at any time.
   logic [6:0] word_count_q;
+  logic       taking_q;
   logic [6:0] word_index;
+  logic       take;
 
   assign word_index = in_frame ? 7'd0 : word_count_q;
+  assign take = in_frame || taking_q;
 
   // PAIRING
   // The pad inputs are captured straight into the pairing registers, so a pair
@@ -30,12 +35,14 @@ module input_port (
   always_ff @(posedge in_clk or negedge in_rst_n) begin
     if (!in_rst_n) begin
       word_count_q <= '0;
+      taking_q <= 1'b0;
       frame_hold_q <= 1'b0;
       i_hold_q <= '0;
       held_q <= '0;
       toggle_q <= 1'b0;
-    end else begin
+    end else if (take) begin
       word_count_q <= word_index + 7'd1;
+      taking_q <= word_index != 7'd127;
       if (!word_index[0]) begin
         frame_hold_q <= in_frame;
         i_hold_q <= in_data;

@@ -1,4 +1,4 @@
-// East beam output with its forwarded clock at an eighth of the core clock.
+// East beam output in bursts of four words on a gated eighth of the core clock.
 module output_port
   import patina_pkg::*;
 (
@@ -7,89 +7,105 @@ module output_port
   input  logic                 test_mode,
   input  logic [SLOT_BITS-1:0] slot,
   input  logic                 output_valid,
-  input  logic                 row0_valid,
-  input  logic [BEAM_BITS-1:0] row0_i,
-  input  logic [BEAM_BITS-1:0] row0_q,
-  input  logic                 row1_valid,
-  input  logic [BEAM_BITS-1:0] row1_i,
-  input  logic [BEAM_BITS-1:0] row1_q,
+  input  logic                 lane0_valid,
+  input  logic [BEAM_BITS-1:0] lane0_i,
+  input  logic [BEAM_BITS-1:0] lane0_q,
+  input  logic                 lane1_valid,
+  input  logic [BEAM_BITS-1:0] lane1_i,
+  input  logic [BEAM_BITS-1:0] lane1_q,
   output logic [BEAM_BITS-1:0] out_data,
   output logic                 out_frame,
   output logic                 out_clk
 );
 
-  // The beams of group g leave the rows at slots 64g + 78 and 64g + 79. Word 0
-  // of the group is sent at the first drain cycle from slot 64g + 80 on, and
-  // word 7 of the group before is sent by slot 64g + 79, so one buffer serves
-  // both groups.
-  localparam logic [SLOT_BITS-1:0] DRAIN_START = SLOT_BITS'(80);
+  // Both beams of group g leave the lanes at slot 64g + 76. Word 0 of the group
+  // is loaded at slot 64g + 80 and word 3 at 64g + 104, and out_clk rises four
+  // cycles after each load. The burst position counts slots from 64g + 80.
+  localparam logic [5:0] BURST_OFFSET = 6'd16;                  // 80 mod 64
+  localparam logic [SLOT_BITS-1:0] FIRST_PICK_SLOT = SLOT_BITS'(78);
 
-  // CLOCK DIVIDER
+  // POSITION AND DIVIDER
+  // position_q follows slot[5:0], and its low three bits are the divider. After
+  // a relock moves the slot counter, position_q waits in the quiet part of the
+  // group until the slot comes round to it, so out_clk never gets a short pulse.
+  logic [SLOT_BITS-1:0] slot_before_q;
+  logic [5:0] position_q;
+  logic [5:0] position_next;
+  logic [5:0] burst_now;
+  logic [5:0] burst_next;
+  logic       aligned;
+  logic       hold;
   logic [2:0] div_q;
 
+  assign aligned = position_q == slot_before_q[5:0] + 6'd1;
+  assign burst_now = position_q - BURST_OFFSET;
+  assign hold = !aligned && (burst_now >= 6'd33) && (burst_now <= 6'd56);
+  assign position_next = hold ? position_q : position_q + 6'd1;
+  assign burst_next = position_next - BURST_OFFSET;
+  assign div_q = position_q[2:0];
+
+  // The slot counter sits in the west column, so its value is registered here
+  // before any logic uses it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      div_q <= '0;
+      slot_before_q <= '0;
+      position_q <= '0;
     end else begin
-      div_q <= div_q + 3'd1;
+      slot_before_q <= slot;
+      position_q <= position_next;
     end
   end
 
-  clock_hold u_out_clk_hold (
+  // BURST ENABLE
+  // The enable rises at burst position 1 and falls at 33, both while div_q[2]
+  // is low, so the gate passes whole pulses at positions 4, 12, 20 and 28.
+  logic burst_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_enable_q <= 1'b0;
+    end else begin
+      burst_enable_q <= (burst_next >= 6'd1) && (burst_next <= 6'd32);
+    end
+  end
+
+  burst_enable_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && $changed(burst_enable_q) |-> !div_q[2] && !$past(div_q[2]));
+
+  clock_burst u_out_clk_gate (
     .clk_in    (div_q[2]),
+    .enable    (burst_enable_q),
     .test_mode (test_mode),
     .clk_out   (out_clk)
   );
 
   // BEAM BUFFER
-  // Words 0 to 3 come from row 0 and words 4 to 7 from row 1, the first beam
-  // of each row ahead of the second.
-  logic                 row0_previous_q;
-  logic                 row1_previous_q;
-  logic [BEAM_BITS-1:0] word_q [8];
+  // Words 0 and 1 are beam 2g (I, Q), words 2 and 3 beam 2g + 1.
+  logic [BEAM_BITS-1:0] word_q [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row0_previous_q <= 1'b0;
-      row1_previous_q <= 1'b0;
-    end else begin
-      row0_previous_q <= row0_valid;
-      row1_previous_q <= row1_valid;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 4; k++) begin
         word_q[k] <= '0;
       end
     end else begin
-      if (row0_valid && !row0_previous_q) begin
-        word_q[0] <= row0_i;
-        word_q[1] <= row0_q;
+      if (lane0_valid) begin
+        word_q[0] <= lane0_i;
+        word_q[1] <= lane0_q;
       end
-      if (row0_valid && row0_previous_q) begin
-        word_q[2] <= row0_i;
-        word_q[3] <= row0_q;
-      end
-      if (row1_valid && !row1_previous_q) begin
-        word_q[4] <= row1_i;
-        word_q[5] <= row1_q;
-      end
-      if (row1_valid && row1_previous_q) begin
-        word_q[6] <= row1_i;
-        word_q[7] <= row1_q;
+      if (lane1_valid) begin
+        word_q[2] <= lane1_i;
+        word_q[3] <= lane1_q;
       end
     end
   end
 
   // DRAIN
-  // Output registers load when div_q wraps to 0, four clk cycles ahead of the
-  // rising out_clk edge. The word is picked a cycle earlier into a stage
-  // register by the beam buffer, and the word select a cycle before that from
-  // the slot, because the buffer, the slot counter and the pads lie far apart.
-  logic [SLOT_BITS-1:0] next_position;
-  logic [2:0]           word_select_q;
+  // Output registers load when div_q wraps to 0 in the first half of the
+  // burst, four clk cycles ahead of the rising out_clk edge. The word is picked
+  // a cycle earlier into a stage register by the beam buffer, and the word
+  // select a cycle before that, because the buffer and the pads lie far apart.
+  logic [1:0]           word_select_q;
   logic                 first_word_q;
   logic                 pick_q;
   logic                 drain_q;
@@ -97,8 +113,9 @@ module output_port
   logic                 stage_first_q;
   logic [BEAM_BITS-1:0] out_data_q;
   logic                 out_frame_q;
+  logic [5:0]           pick_ahead;
 
-  assign next_position = slot - (DRAIN_START - SLOT_BITS'(2));
+  assign pick_ahead = burst_next + 6'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,10 +124,10 @@ module output_port
       pick_q <= 1'b0;
       drain_q <= 1'b0;
     end else begin
-      word_select_q <= next_position[5:3];
-      first_word_q <= (next_position[SLOT_BITS-1:3] == '0);
-      pick_q <= (div_q == 3'd5);
-      drain_q <= (div_q == 3'd6);
+      word_select_q <= pick_ahead[4:3];
+      first_word_q <= (slot_before_q == FIRST_PICK_SLOT - SLOT_BITS'(2)) && (burst_next == 6'd62);
+      pick_q <= (pick_ahead[2:0] == 3'd0) && !pick_ahead[5];
+      drain_q <= pick_q;
     end
   end
 
@@ -126,8 +143,9 @@ module output_port
 
   // OUTPUT GATE
   // The output opens only at the first word of a frame, because output_valid
-  // can rise while words of an earlier, unchecked period are still draining.
-  // It closes at the first word after output_valid falls.
+  // rises during the period whose words it admits, while words of the period
+  // before are still draining. It closes at the first word after
+  // output_valid falls.
   logic open_q;
   logic pass;
 
@@ -144,6 +162,12 @@ module output_port
       out_frame_q <= pass && stage_first_q;
     end
   end
+
+  // The clk to out_clk multicycle paths rest on this phase: out_data and
+  // out_frame change only four clk cycles before a rising out_clk edge.
+  out_data_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && ($past(out_data_q, 4) != $past(out_data_q, 5) || $past(out_frame_q, 4) != $past(out_frame_q, 5))
+    |-> burst_enable_q && div_q == 3'd4);
 
   assign out_data = out_data_q;
   assign out_frame = out_frame_q;

@@ -1,4 +1,4 @@
-// PATINA-BF chip top with its pad ring, control units and four beamforming lanes.
+// PATINA-BF chip top with its pad ring, control units and two beamforming lanes.
 module patina
   import patina_pkg::*;
 (
@@ -370,6 +370,7 @@ module patina
   logic                 refill_busy;
   logic                 refill_done;
   logic                 refill_overrun;
+  logic                 switch_pending;
 
   frame_timer u_frame_timer (
     .clk               (clk_core),
@@ -377,6 +378,7 @@ module patina
     .pair_valid        (pair_valid),
     .pair_frame        (pair_frame),
     .refill_done_pulse (refill_done),
+    .switch_pending    (switch_pending),
     .slot              (slot),
     .locked            (locked),
     .output_valid      (output_valid),
@@ -397,6 +399,7 @@ module patina
     .rst_n        (core_rst_n),
     .scan_en      (scan_en_core),
     .slot         (slot),
+    .locked       (locked),
     .pair_valid   (pair_valid),
     .pair_frame   (pair_frame),
     .pair_channel (pair_channel),
@@ -484,34 +487,35 @@ module patina
 
   // WEIGHT GENERATOR
   logic                 weight_valid;
-  logic [1:0]           weight_lane;
+  logic [LANE_BITS-1:0] weight_lane;
   logic [BANK_BITS-1:0] weight_bank;
   logic [9:0]           weight_address;
   logic [31:0]          weight_data;
 
   weight_gen u_weight_gen (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en_core),
-    .ping          (ping_core),
-    .slot          (slot),
-    .roll          (roll),
-    .sound_speed   (sound_speed),
-    .swath_start   (swath_start),
-    .swath_step    (swath_step),
-    .pitch_f0      (pitch_f0),
-    .pitch_fs      (pitch_fs),
-    .taper_addr    (taper_address),
-    .taper_data    (taper_data),
-    .weight_valid  (weight_valid),
-    .weight_lane   (weight_lane),
-    .weight_bank   (weight_bank),
-    .weight_addr   (weight_address),
-    .weight_data   (weight_data),
-    .delays        (delays),
-    .busy          (refill_busy),
-    .done_pulse    (refill_done),
-    .overrun_pulse (refill_overrun)
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en_core),
+    .ping           (ping_core),
+    .slot           (slot),
+    .roll           (roll),
+    .sound_speed    (sound_speed),
+    .swath_start    (swath_start),
+    .swath_step     (swath_step),
+    .pitch_f0       (pitch_f0),
+    .pitch_fs       (pitch_fs),
+    .taper_addr     (taper_address),
+    .taper_data     (taper_data),
+    .weight_valid   (weight_valid),
+    .weight_lane    (weight_lane),
+    .weight_bank    (weight_bank),
+    .weight_addr    (weight_address),
+    .weight_data    (weight_data),
+    .delays         (delays),
+    .busy           (refill_busy),
+    .done_pulse     (refill_done),
+    .overrun_pulse  (refill_overrun),
+    .switch_pending (switch_pending)
   );
 
   // TEMPERATURE SENSOR
@@ -545,7 +549,8 @@ module patina
   );
 
   // LANE BUS REGISTERS
-  // One register stage drives the west lane of each row.
+  // One register stage drives both lanes in the same cycle, so the two beams of
+  // a group leave the lanes together.
   logic                   bus_tag_valid_q;
   logic [GROUP_BITS-1:0]  bus_group_q;
   logic [5:0]             bus_channel_q;
@@ -553,7 +558,7 @@ module patina
   logic [SAMPLE_BITS-1:0] bus_i_q;
   logic [SAMPLE_BITS-1:0] bus_q_q;
   logic                   bus_weight_valid_q;
-  logic [1:0]             bus_weight_lane_q;
+  logic [LANE_BITS-1:0]   bus_weight_lane_q;
   logic [BANK_BITS-1:0]   bus_weight_bank_q;
   logic [9:0]             bus_weight_address_q;
   logic [31:0]            bus_weight_data_q;
@@ -587,178 +592,62 @@ module patina
   end
 
   // LANES
-  // Row 0 holds lanes 0 and 1, row 1 lanes 2 and 3. Each east lane takes both
-  // buses and the beam chain from its west neighbour.
-  logic                   west_tag_valid [2];
-  logic [GROUP_BITS-1:0]  west_group [2];
-  logic [5:0]             west_channel [2];
-  logic                   west_valid [2];
-  logic [SAMPLE_BITS-1:0] west_i [2];
-  logic [SAMPLE_BITS-1:0] west_q [2];
-  logic                   west_weight_valid [2];
-  logic [1:0]             west_weight_lane [2];
-  logic [BANK_BITS-1:0]   west_weight_bank [2];
-  logic [9:0]             west_weight_address [2];
-  logic [31:0]            west_weight_data [2];
-  logic                   west_beam_valid [2];
-  logic [BEAM_BITS-1:0]   west_beam_i [2];
-  logic [BEAM_BITS-1:0]   west_beam_q [2];
-  logic                   row_valid [2];
-  logic [BEAM_BITS-1:0]   row_i [2];
-  logic [BEAM_BITS-1:0]   row_q [2];
+  // Lane L computes beam 2g + L of group g.
+  logic                 lane0_valid;
+  logic [BEAM_BITS-1:0] lane0_i;
+  logic [BEAM_BITS-1:0] lane0_q;
+  logic                 lane1_valid;
+  logic [BEAM_BITS-1:0] lane1_i;
+  logic [BEAM_BITS-1:0] lane1_q;
 
   // Scan ports are joined when the chains are stitched.
   /* verilator lint_off PINCONNECTEMPTY */
   bf_lane u_lane0 (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .scan_en              (scan_en_core),
-    .scan_in              (2'b00),
-    .scan_out             (),
-    .lane_id              (2'd0),
-    .out_shift            (out_shift),
-    .sample_in_tag_valid  (bus_tag_valid_q),
-    .sample_in_group      (bus_group_q),
-    .sample_in_channel    (bus_channel_q),
-    .sample_in_valid      (bus_valid_q),
-    .sample_in_i          (bus_i_q),
-    .sample_in_q          (bus_q_q),
-    .sample_out_tag_valid (west_tag_valid[0]),
-    .sample_out_group     (west_group[0]),
-    .sample_out_channel   (west_channel[0]),
-    .sample_out_valid     (west_valid[0]),
-    .sample_out_i         (west_i[0]),
-    .sample_out_q         (west_q[0]),
-    .weight_in_valid      (bus_weight_valid_q),
-    .weight_in_lane       (bus_weight_lane_q),
-    .weight_in_bank       (bus_weight_bank_q),
-    .weight_in_addr       (bus_weight_address_q),
-    .weight_in_data       (bus_weight_data_q),
-    .weight_out_valid     (west_weight_valid[0]),
-    .weight_out_lane      (west_weight_lane[0]),
-    .weight_out_bank      (west_weight_bank[0]),
-    .weight_out_addr      (west_weight_address[0]),
-    .weight_out_data      (west_weight_data[0]),
-    .beam_in_valid        (1'b0),
-    .beam_in_i            ('0),
-    .beam_in_q            ('0),
-    .beam_out_valid       (west_beam_valid[0]),
-    .beam_out_i           (west_beam_i[0]),
-    .beam_out_q           (west_beam_q[0])
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en_core),
+    .scan_in             (2'b00),
+    .scan_out            (),
+    .lane_id             (1'b0),
+    .out_shift           (out_shift),
+    .sample_in_tag_valid (bus_tag_valid_q),
+    .sample_in_group     (bus_group_q),
+    .sample_in_channel   (bus_channel_q),
+    .sample_in_valid     (bus_valid_q),
+    .sample_in_i         (bus_i_q),
+    .sample_in_q         (bus_q_q),
+    .weight_in_valid     (bus_weight_valid_q),
+    .weight_in_lane      (bus_weight_lane_q),
+    .weight_in_bank      (bus_weight_bank_q),
+    .weight_in_addr      (bus_weight_address_q),
+    .weight_in_data      (bus_weight_data_q),
+    .beam_out_valid      (lane0_valid),
+    .beam_out_i          (lane0_i),
+    .beam_out_q          (lane0_q)
   );
 
   bf_lane u_lane1 (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .scan_en              (scan_en_core),
-    .scan_in              (2'b00),
-    .scan_out             (),
-    .lane_id              (2'd1),
-    .out_shift            (out_shift),
-    .sample_in_tag_valid  (west_tag_valid[0]),
-    .sample_in_group      (west_group[0]),
-    .sample_in_channel    (west_channel[0]),
-    .sample_in_valid      (west_valid[0]),
-    .sample_in_i          (west_i[0]),
-    .sample_in_q          (west_q[0]),
-    .sample_out_tag_valid (),
-    .sample_out_group     (),
-    .sample_out_channel   (),
-    .sample_out_valid     (),
-    .sample_out_i         (),
-    .sample_out_q         (),
-    .weight_in_valid      (west_weight_valid[0]),
-    .weight_in_lane       (west_weight_lane[0]),
-    .weight_in_bank       (west_weight_bank[0]),
-    .weight_in_addr       (west_weight_address[0]),
-    .weight_in_data       (west_weight_data[0]),
-    .weight_out_valid     (),
-    .weight_out_lane      (),
-    .weight_out_bank      (),
-    .weight_out_addr      (),
-    .weight_out_data      (),
-    .beam_in_valid        (west_beam_valid[0]),
-    .beam_in_i            (west_beam_i[0]),
-    .beam_in_q            (west_beam_q[0]),
-    .beam_out_valid       (row_valid[0]),
-    .beam_out_i           (row_i[0]),
-    .beam_out_q           (row_q[0])
-  );
-
-  bf_lane u_lane2 (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .scan_en              (scan_en_core),
-    .scan_in              (2'b00),
-    .scan_out             (),
-    .lane_id              (2'd2),
-    .out_shift            (out_shift),
-    .sample_in_tag_valid  (bus_tag_valid_q),
-    .sample_in_group      (bus_group_q),
-    .sample_in_channel    (bus_channel_q),
-    .sample_in_valid      (bus_valid_q),
-    .sample_in_i          (bus_i_q),
-    .sample_in_q          (bus_q_q),
-    .sample_out_tag_valid (west_tag_valid[1]),
-    .sample_out_group     (west_group[1]),
-    .sample_out_channel   (west_channel[1]),
-    .sample_out_valid     (west_valid[1]),
-    .sample_out_i         (west_i[1]),
-    .sample_out_q         (west_q[1]),
-    .weight_in_valid      (bus_weight_valid_q),
-    .weight_in_lane       (bus_weight_lane_q),
-    .weight_in_bank       (bus_weight_bank_q),
-    .weight_in_addr       (bus_weight_address_q),
-    .weight_in_data       (bus_weight_data_q),
-    .weight_out_valid     (west_weight_valid[1]),
-    .weight_out_lane      (west_weight_lane[1]),
-    .weight_out_bank      (west_weight_bank[1]),
-    .weight_out_addr      (west_weight_address[1]),
-    .weight_out_data      (west_weight_data[1]),
-    .beam_in_valid        (1'b0),
-    .beam_in_i            ('0),
-    .beam_in_q            ('0),
-    .beam_out_valid       (west_beam_valid[1]),
-    .beam_out_i           (west_beam_i[1]),
-    .beam_out_q           (west_beam_q[1])
-  );
-
-  bf_lane u_lane3 (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .scan_en              (scan_en_core),
-    .scan_in              (2'b00),
-    .scan_out             (),
-    .lane_id              (2'd3),
-    .out_shift            (out_shift),
-    .sample_in_tag_valid  (west_tag_valid[1]),
-    .sample_in_group      (west_group[1]),
-    .sample_in_channel    (west_channel[1]),
-    .sample_in_valid      (west_valid[1]),
-    .sample_in_i          (west_i[1]),
-    .sample_in_q          (west_q[1]),
-    .sample_out_tag_valid (),
-    .sample_out_group     (),
-    .sample_out_channel   (),
-    .sample_out_valid     (),
-    .sample_out_i         (),
-    .sample_out_q         (),
-    .weight_in_valid      (west_weight_valid[1]),
-    .weight_in_lane       (west_weight_lane[1]),
-    .weight_in_bank       (west_weight_bank[1]),
-    .weight_in_addr       (west_weight_address[1]),
-    .weight_in_data       (west_weight_data[1]),
-    .weight_out_valid     (),
-    .weight_out_lane      (),
-    .weight_out_bank      (),
-    .weight_out_addr      (),
-    .weight_out_data      (),
-    .beam_in_valid        (west_beam_valid[1]),
-    .beam_in_i            (west_beam_i[1]),
-    .beam_in_q            (west_beam_q[1]),
-    .beam_out_valid       (row_valid[1]),
-    .beam_out_i           (row_i[1]),
-    .beam_out_q           (row_q[1])
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en_core),
+    .scan_in             (2'b00),
+    .scan_out            (),
+    .lane_id             (1'b1),
+    .out_shift           (out_shift),
+    .sample_in_tag_valid (bus_tag_valid_q),
+    .sample_in_group     (bus_group_q),
+    .sample_in_channel   (bus_channel_q),
+    .sample_in_valid     (bus_valid_q),
+    .sample_in_i         (bus_i_q),
+    .sample_in_q         (bus_q_q),
+    .weight_in_valid     (bus_weight_valid_q),
+    .weight_in_lane      (bus_weight_lane_q),
+    .weight_in_bank      (bus_weight_bank_q),
+    .weight_in_addr      (bus_weight_address_q),
+    .weight_in_data      (bus_weight_data_q),
+    .beam_out_valid      (lane1_valid),
+    .beam_out_i          (lane1_i),
+    .beam_out_q          (lane1_q)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -771,12 +660,12 @@ module patina
     .test_mode    (test_mode_core),
     .slot         (slot),
     .output_valid (output_valid),
-    .row0_valid   (row_valid[0]),
-    .row0_i       (row_i[0]),
-    .row0_q       (row_q[0]),
-    .row1_valid   (row_valid[1]),
-    .row1_i       (row_i[1]),
-    .row1_q       (row_q[1]),
+    .lane0_valid  (lane0_valid),
+    .lane0_i      (lane0_i),
+    .lane0_q      (lane0_q),
+    .lane1_valid  (lane1_valid),
+    .lane1_i      (lane1_i),
+    .lane1_q      (lane1_q),
     .out_data     (out_data_core),
     .out_frame    (out_frame_core),
     .out_clk      (out_clk_core)

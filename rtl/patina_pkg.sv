@@ -2,7 +2,8 @@
 package patina_pkg;
 
   // SIZING
-  localparam int LANES = 4;                   // 4 planned, 2 accepted
+  localparam int LANES = 2;                   // 2 to 4 accepted, 2 built
+  localparam int LANE_BITS = $clog2(LANES);
   localparam int CHANNELS = 64;
   localparam int BEAMS = 128;
   localparam int SECTORS = 8;
@@ -13,13 +14,13 @@ package patina_pkg;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int SLOTS = GROUPS * CHANNELS;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int HALF_SLOTS = SLOTS / 2;
+  localparam int QUARTER_SLOTS = SLOTS / 4;
   localparam int BANKS_PER_LANE = 8 / LANES;
   localparam int BANK_BITS = $clog2(BANKS_PER_LANE);
   localparam int WRITE_GUARD = 8;
   localparam int MAX_DELAY = 14;
   localparam int SAMPLE_LEAD = 4;             // tag ahead of sample at each lane port
-  localparam int FRAME_SLOT = 80;             // slot of the frame pair at the frame timer
+  localparam int FRAME_SLOT = 2128;           // slot of the frame pair at the frame timer
 
   // FORMATS
   localparam int SAMPLE_BITS = 12;

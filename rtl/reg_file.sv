@@ -53,7 +53,7 @@ module reg_file
   localparam logic [15:0] RESET_SWATH_START = 16'hd555;
   localparam logic [15:0] RESET_SWATH_STEP  = 16'd171;
   localparam logic [15:0] RESET_PITCH_F0    = 16'd750;
-  localparam logic [15:0] RESET_PITCH_FS    = 16'd3000;
+  localparam logic [15:0] RESET_PITCH_FS    = 16'd1500;
 
   localparam int FLAG_BITS = 5;
 

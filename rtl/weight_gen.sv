@@ -16,21 +16,25 @@ module weight_gen
   output logic [5:0]                              taper_addr,
   input  logic [15:0]                             taper_data,
   output logic                                    weight_valid,
-  output logic [1:0]                              weight_lane,
+  output logic [LANE_BITS-1:0]                    weight_lane,
   output logic [BANK_BITS-1:0]                    weight_bank,
   output logic [9:0]                              weight_addr,
   output logic [31:0]                             weight_data,
   output logic [SECTORS*SUBARRAYS*DELAY_BITS-1:0] delays,
+  output logic                                    switch_pending,
   output logic                                    busy,
   output logic                                    done_pulse,
   output logic                                    overrun_pulse
 );
 
   localparam int ISSUE_LEAD = 20;                       // phase issue to output register
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int SETS = BANKS_PER_LANE;
+  localparam int SET_BEAMS = BEAMS / SETS;
+  localparam int SET_BEAM_BITS = $clog2(SET_BEAMS);
+  localparam int OFFSET_BITS = $clog2(QUARTER_SLOTS);
+  localparam int LAST_START = QUARTER_SLOTS - CHANNELS; // last offset at which a beam ends in its quarter
   localparam int TABLE_BITS = SECTORS * SUBARRAYS * DELAY_BITS;
-  localparam int HALF_TABLE = TABLE_BITS / 2;           // sectors 0 to 3
-  localparam logic [11:0] LAST_WRITE = 12'hfff;         // beam 63 of a set, channel 63
+  localparam int PAIR_BITS = TABLE_BITS / SETS;         // two sectors
 
   typedef enum logic [1:0] {
     JOB_K1,
@@ -67,11 +71,11 @@ module weight_gen
   logic busy_q;
   logic run;
   logic complete;
-  logic written_q [2];
+  logic [SETS-1:0] written_q;
   logic delays_done_q;
 
   assign run = busy_q & ~start;
-  assign complete = busy_q & written_q[0] & written_q[1] & delays_done_q;
+  assign complete = busy_q & (&written_q) & delays_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +93,7 @@ module weight_gen
 
   // DATAPATH CLOCK GATE
   // Every register below runs on the gated clock, which stops once the refill
-  // is complete. Registers read after that (delay table, write counts) hold.
+  // is complete. Registers read after that (delay table, written flags) hold.
   logic gate_enable;
   logic gclk;
 
@@ -154,53 +158,92 @@ module weight_gen
     end
   end
 
-  // SINE ENGINE
-  logic               window_q;                         // the issued phase lands in a write slot
-  logic               window_set_q;                     // bank set of that write slot
-  logic               upcoming_set_q;                   // bank set written a beam later
-  logic               want_beam [2];
-  logic               sector_wanted;
-  logic               sine_start;
-  logic               sine_for_sector;
-  logic               sine_set;
-  logic [15:0]        sine_theta;
-  logic               sine_busy;
-  logic               sine_done;
-  logic signed [15:0] sine;
-  logic               sine_job_sector_q;
-  logic [2:0]         sine_job_target_q;
-  logic               sine_valid_q;                     // sine held for the multiplier
-  logic               sine_sector_q;
-  logic [2:0]         sine_target_q;                    // bank set of a beam, or sector
-  logic               sine_taken;
-  logic [15:0]        alpha_q [2];
-  logic [16:0]        sector_offset_q;                  // (32s + 15) * step, modulo 2**17
-  logic [3:0]         sectors_requested_q;
-  logic               sector_active_q;                  // one sector at a time, up to its last delay
-  logic               k2_ready_q;
-  logic               delay_write_valid;
-  logic [5:0]         delay_write_index;
-  logic [3:0]         delay_write_value;
+  // WRITE SLOT PREDICTION
+  // A phase issued now reaches the output register ISSUE_LEAD cycles later,
+  // in its write slot. The slot counter is taken as free running, so after a
+  // relock the beam in flight can meet the lanes' reads, while the output is
+  // still held at zero.
+  // The lane writes its bank three cycles after the write slot and reads it
+  // four cycles after the read slot. A write in the last slot before quarter k
+  // therefore lands two cycles before the first read of set k, and the guard
+  // keeps the first write after a boundary eight cycles clear of the last read.
+  logic [SLOT_BITS-1:0] predicted_slot;
+  logic [BANK_BITS-1:0] upcoming_quarter;               // quarter of the last write of the next beam
+  logic                 window_q;                       // write slot outside the guard
 
-  assign sector_wanted = k2_ready_q & ~sectors_requested_q[3] & ~sector_active_q;
+  assign predicted_slot = slot + SLOT_BITS'(ISSUE_LEAD + 1);
+  assign upcoming_quarter = BANK_BITS'((slot + SLOT_BITS'(ISSUE_LEAD + 2 * CHANNELS - 1)) >> OFFSET_BITS);
 
-  // Beams of the set written a beam from now come first, so that the first
-  // beam of a refill is ready for the half in which it will be written.
-  always_comb begin
-    sine_for_sector = 1'b0;
-    sine_set = upcoming_set_q;
-    if (want_beam[upcoming_set_q]) begin
-      sine_set = upcoming_set_q;
-    end else if (want_beam[~upcoming_set_q]) begin
-      sine_set = ~upcoming_set_q;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= 1'b0;
     end else begin
-      sine_for_sector = 1'b1;
+      window_q <= predicted_slot[OFFSET_BITS-1:0] >= OFFSET_BITS'(WRITE_GUARD);
     end
   end
 
-  assign sine_start = run & ~sine_busy & ~sine_done & ~sine_valid_q
-                    & (want_beam[0] | want_beam[1] | sector_wanted);
-  assign sine_theta = sine_for_sector ? (base_q + sector_offset_q[16:1]) : alpha_q[sine_set];
+  // SINE ENGINE
+  logic [SETS-1:0]      want_beam;
+  logic                 sector_wanted;
+  logic                 sine_start;
+  logic                 sine_for_sector;
+  logic [BANK_BITS-1:0] sine_set;
+  logic [BANK_BITS-1:0] sine_candidate;
+  logic                 sine_for_sector_q;
+  logic [BANK_BITS-1:0] sine_set_q;
+  logic                 sine_job_wanted;
+  logic [15:0]          sine_theta;
+  logic                 sine_busy;
+  logic                 sine_done;
+  logic signed [15:0]   sine;
+  logic                 sine_job_sector_q;
+  logic [2:0]           sine_job_target_q;
+  logic                 sine_valid_q;                   // sine held for the multiplier
+  logic                 sine_sector_q;
+  logic [2:0]           sine_target_q;                  // bank set of a beam, or sector
+  logic                 sine_taken;
+  logic [15:0]          alpha_q [SETS];
+  logic [16:0]          sector_offset_q;                // (32s + 15) * step, modulo 2**17
+  logic [3:0]           sectors_requested_q;
+  logic                 sector_active_q;                // one sector at a time, up to its last delay
+  logic                 k2_ready_q;
+  logic                 delay_write_valid;
+  logic [5:0]           delay_write_index;
+  logic [3:0]           delay_write_value;
+
+  assign sector_wanted = k2_ready_q & ~sectors_requested_q[3] & ~sector_active_q;
+
+  // Sets are served in the order the lanes read them after the next beam's
+  // last write, the order in which that beam is picked. The choice is
+  // registered and checked again at the request, since a request blocks the
+  // engine for longer than the choice can be stale.
+  always_comb begin
+    sine_for_sector = 1'b1;
+    sine_set = '0;
+    for (int distance = SETS; distance >= 1; distance--) begin
+      sine_candidate = upcoming_quarter + BANK_BITS'(distance);
+      if (want_beam[sine_candidate]) begin
+        sine_for_sector = 1'b0;
+        sine_set = sine_candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_for_sector_q <= 1'b1;
+      sine_set_q <= '0;
+    end else if (start) begin
+      sine_for_sector_q <= 1'b1;
+    end else begin
+      sine_for_sector_q <= sine_for_sector;
+      sine_set_q <= sine_set;
+    end
+  end
+
+  assign sine_job_wanted = sine_for_sector_q ? sector_wanted : want_beam[sine_set_q];
+  assign sine_start = run & ~sine_busy & ~sine_done & ~sine_valid_q & sine_job_wanted;
+  assign sine_theta = sine_for_sector_q ? (base_q + sector_offset_q[16:1]) : alpha_q[sine_set_q];
 
   cordic_iter u_sine (
     .clk   (gclk),
@@ -230,14 +273,14 @@ module weight_gen
       sector_active_q <= 1'b0;
     end else begin
       if (sine_start) begin
-        sine_job_sector_q <= sine_for_sector;
-        if (sine_for_sector) begin
+        sine_job_sector_q <= sine_for_sector_q;
+        if (sine_for_sector_q) begin
           sine_job_target_q <= sectors_requested_q[2:0];
         end else begin
-          sine_job_target_q <= {2'b00, sine_set};
+          sine_job_target_q <= 3'(sine_set_q);
         end
       end
-      if (sine_start && sine_for_sector) begin
+      if (sine_start && sine_for_sector_q) begin
         sector_offset_q <= sector_offset_q + (step_wide << 5);
         sectors_requested_q <= sectors_requested_q + 4'd1;
         sector_active_q <= 1'b1;
@@ -366,165 +409,184 @@ module weight_gen
     end
   end
 
-  // BEAM QUEUES AND PHASE ISSUE
-  // Each bank set keeps its own issue position, because a beam in progress at
-  // the end of a half continues in that set's next half.
-  logic [SLOT_BITS-1:0] predicted_slot;
-  logic [SLOT_BITS-1:0] upcoming_slot;
-  logic                 issue;
-  logic [6:0]           requested_q [2];
-  logic [1:0]           reserved_q [2];                 // beams requested and not yet issued
-  logic [1:0]           filled_q [2];                   // phase steps ready
-  logic [23:0]          delta_q [2];
-  logic [23:0]          ahead_q [2];
-  logic [5:0]           beam_q [2];
-  logic [5:0]           channel_q [2];
-  logic [23:0]          phase_q [2];                    // channel phase plus rounding, turns Q.24
-  logic                 issued_q [2];
+  // PHASE STEP QUEUES
+  // Each set holds one ready phase step, requested in its own beam order.
+  logic [SETS-1:0]        open;                         // beams left to start
+  logic                   reserved_q [SETS];            // step requested and not yet started
+  logic                   filled_q [SETS];              // step ready
+  logic [SET_BEAM_BITS:0] requested_q [SETS];
+  logic [23:0]            ready_step_q [SETS];
+  logic                   begin_beam;
+  logic [BANK_BITS-1:0]   pick_set_q;
 
-  assign predicted_slot = slot + SLOT_BITS'(ISSUE_LEAD + 1);
-  assign upcoming_slot = slot + SLOT_BITS'(ISSUE_LEAD + CHANNELS + 1);
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_q <= 1'b0;
-      window_set_q <= 1'b0;
-      upcoming_set_q <= 1'b0;
-    end else begin
-      window_q <= predicted_slot[SLOT_BITS-2:0] >= (SLOT_BITS-1)'(WRITE_GUARD);
-      window_set_q <= ~predicted_slot[SLOT_BITS-1];
-      upcoming_set_q <= ~upcoming_slot[SLOT_BITS-1];
-    end
-  end
-
-  assign issue = run & window_q & ~issued_q[window_set_q] & (filled_q[window_set_q] != 2'd0);
-
-  for (genvar set = 0; set < 2; set++) begin : g_set
+  for (genvar set = 0; set < SETS; set++) begin : g_set
     logic request;
     logic push;
-    logic advance;
     logic pop;
 
-    assign want_beam[set] = ~requested_q[set][6] & (reserved_q[set] != 2'd2);
-    assign request = sine_start & ~sine_for_sector & (sine_set == 1'(set));
-    assign push = multiply_done & (multiply_job_q == JOB_BEAM) & (multiply_target_q[0] == 1'(set));
-    assign advance = issue & (window_set_q == 1'(set));
-    assign pop = advance & (channel_q[set] == 6'd63);
+    assign want_beam[set] = ~requested_q[set][SET_BEAM_BITS] & ~reserved_q[set];
+    assign open[set] = ~requested_q[set][SET_BEAM_BITS] | reserved_q[set];
+    assign request = sine_start & ~sine_for_sector_q & (sine_set_q == BANK_BITS'(set));
+    assign push = multiply_done & (multiply_job_q == JOB_BEAM) & (multiply_target_q == 3'(set));
+    assign pop = begin_beam & (pick_set_q == BANK_BITS'(set));
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         alpha_q[set] <= '0;
         requested_q[set] <= '0;
-        reserved_q[set] <= '0;
-        filled_q[set] <= '0;
-        delta_q[set] <= '0;
-        ahead_q[set] <= '0;
-        beam_q[set] <= '0;
-        channel_q[set] <= '0;
-        phase_q[set] <= '0;
-        issued_q[set] <= 1'b0;
+        reserved_q[set] <= 1'b0;
+        filled_q[set] <= 1'b0;
+        ready_step_q[set] <= '0;
       end else if (start) begin
-        if (set == 0) begin
-          alpha_q[set] <= base_angle;
-        end else begin
-          alpha_q[set] <= base_angle + {swath_step[9:0], 6'd0};
-        end
+        alpha_q[set] <= base_angle + 16'(swath_step * 16'(set * SET_BEAMS));
         requested_q[set] <= '0;
-        reserved_q[set] <= '0;
-        filled_q[set] <= '0;
-        beam_q[set] <= '0;
-        channel_q[set] <= '0;
-        phase_q[set] <= 24'd128;
-        issued_q[set] <= 1'b0;
+        reserved_q[set] <= 1'b0;
+        filled_q[set] <= 1'b0;
       end else begin
         if (request) begin
           alpha_q[set] <= alpha_q[set] + step_q;
-          requested_q[set] <= requested_q[set] + 7'd1;
+          requested_q[set] <= requested_q[set] + 1'b1;
+          reserved_q[set] <= 1'b1;
+        end else if (pop) begin
+          reserved_q[set] <= 1'b0;
         end
-        reserved_q[set] <= reserved_q[set] + 2'(request) - 2'(pop);
-
-        // Phase step queue
-        if (push && !pop) begin
-          filled_q[set] <= filled_q[set] + 2'd1;
-          if (filled_q[set] == 2'd0) begin
-            delta_q[set] <= product_delta;
-          end else begin
-            ahead_q[set] <= product_delta;
-          end
-        end else if (pop && !push) begin
-          filled_q[set] <= filled_q[set] - 2'd1;
-          delta_q[set] <= ahead_q[set];
-        end else if (pop && push) begin
-          if (filled_q[set] == 2'd1) begin
-            delta_q[set] <= product_delta;
-          end else begin
-            delta_q[set] <= ahead_q[set];
-            ahead_q[set] <= product_delta;
-          end
-        end
-
-        // Channel phase accumulation
-        if (advance) begin
-          channel_q[set] <= channel_q[set] + 6'd1;
-          if (pop) begin
-            phase_q[set] <= 24'd128;
-            beam_q[set] <= beam_q[set] + 6'd1;
-            issued_q[set] <= beam_q[set] == 6'd63;
-          end else begin
-            phase_q[set] <= phase_q[set] + delta_q[set];
-          end
+        if (push) begin
+          filled_q[set] <= 1'b1;
+          ready_step_q[set] <= product_delta;
+        end else if (pop) begin
+          filled_q[set] <= 1'b0;
         end
       end
     end
   end
 
-  // WEIGHT PIPELINE
-  logic               late_valid;
-  logic               late_set;
-  logic               pipe_valid;
-  logic               pipe_set;
-  logic signed [15:0] pipe_cos;
-  logic signed [15:0] pipe_sin;
-  logic [5:0]         late_channel_q [2];
-  logic [15:0]        taper_q;
-  logic               scale_valid_q;
-  logic               scale_set_q;
-  logic signed [15:0] scaled_i;
-  logic signed [15:0] scaled_q;
+  // BEAM PICK
+  // A beam goes to the unfinished set that the lanes read soonest among those
+  // unread until its last write. A beam that straddles a quarter boundary
+  // pauses over the guard, so it may not take the set read next. The pick is
+  // registered a cycle ahead, which is safe because the sets left change only
+  // when a beam starts, and the next pick is a beam later.
+  logic [BANK_BITS-1:0] predicted_quarter;
+  logic                 straddle;
+  logic                 pick_found;
+  logic [BANK_BITS-1:0] pick_set;
+  logic [BANK_BITS-1:0] pick_candidate;
+  logic                 pick_found_q;
 
+  assign predicted_quarter = predicted_slot[SLOT_BITS-1 -: BANK_BITS];
+  assign straddle = predicted_slot[OFFSET_BITS-1:0] > OFFSET_BITS'(LAST_START);
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_set = '0;
+    for (int distance = SETS - 1; distance >= 1; distance--) begin
+      pick_candidate = predicted_quarter + BANK_BITS'(distance);
+      if (open[pick_candidate] && (distance > 1 || !straddle)) begin
+        pick_found = 1'b1;
+        pick_set = pick_candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_found_q <= 1'b0;
+      pick_set_q <= '0;
+    end else begin
+      pick_found_q <= pick_found;
+      pick_set_q <= pick_set;
+    end
+  end
+
+  // PHASE ISSUE
+  logic                 issue;
+  logic [BANK_BITS-1:0] issue_set;
+  logic [23:0]          step_operand;
+  logic                 active_q;
+  logic [BANK_BITS-1:0] active_set_q;
+  logic [5:0]           channel_q;
+  logic [23:0]          delta_q;
+  logic [23:0]          phase_q;                        // channel phase plus rounding, turns Q.24
+
+  assign begin_beam = run & window_q & ~active_q & pick_found_q & filled_q[pick_set_q];
+  assign issue = begin_beam | (run & window_q & active_q);
+  assign issue_set = active_q ? active_set_q : pick_set_q;
+  assign step_operand = active_q ? delta_q : ready_step_q[pick_set_q];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      active_set_q <= '0;
+      channel_q <= '0;
+      delta_q <= '0;
+      phase_q <= '0;
+    end else if (start) begin
+      active_q <= 1'b0;
+      channel_q <= '0;
+      phase_q <= 24'd128;
+    end else if (issue) begin
+      channel_q <= channel_q + 6'd1;
+      if (channel_q == 6'd63) begin
+        active_q <= 1'b0;
+        phase_q <= 24'd128;
+      end else begin
+        phase_q <= phase_q + step_operand;
+      end
+      if (!active_q) begin
+        active_q <= 1'b1;
+        active_set_q <= pick_set_q;
+        delta_q <= ready_step_q[pick_set_q];
+      end
+    end
+  end
+
+  // WEIGHT PIPELINE
+  logic                 late_valid;
+  logic                 pipe_valid;
+  logic [BANK_BITS-1:0] pipe_set;
+  logic signed [15:0]   pipe_cos;
+  logic signed [15:0]   pipe_sin;
+  logic [5:0]           late_channel_q;
+  logic [15:0]          taper_q;
+  logic                 scale_valid_q;
+  logic [BANK_BITS-1:0] scale_set_q;
+  logic signed [15:0]   scaled_i;
+  logic signed [15:0]   scaled_q;
+
+  // The set tag is needed only at the output, since the taper address is counted.
+  /* verilator lint_off PINCONNECTEMPTY */
   cordic_pipe #(
-    .TAG_BITS (1)
+    .TAG_BITS (BANK_BITS)
   ) u_cordic_pipe (
     .clk        (gclk),
     .rst_n      (rst_n),
     .clear      (start),
     .in_valid   (issue),
-    .in_theta   (phase_q[window_set_q][23:8]),
-    .in_tag     (window_set_q),
+    .in_theta   (phase_q[23:8]),
+    .in_tag     (issue_set),
     .late_valid (late_valid),
-    .late_tag   (late_set),
+    .late_tag   (),
     .out_valid  (pipe_valid),
     .out_tag    (pipe_set),
     .out_cos    (pipe_cos),
     .out_sin    (pipe_sin)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // Weights leave the pipeline in issue order, so each set's channel and
-  // write position are counted here instead of travelling with the phase.
+  // Beams leave the pipeline whole and in issue order, so one channel count
+  // serves the taper and another the bank write.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      late_channel_q[0] <= '0;
-      late_channel_q[1] <= '0;
+      late_channel_q <= '0;
       taper_q <= '0;
       scale_valid_q <= 1'b0;
-      scale_set_q <= 1'b0;
+      scale_set_q <= '0;
     end else if (start) begin
-      late_channel_q[0] <= '0;
-      late_channel_q[1] <= '0;
+      late_channel_q <= '0;
       scale_valid_q <= 1'b0;
     end else begin
       if (late_valid) begin
-        late_channel_q[late_set] <= late_channel_q[late_set] + 6'd1;
+        late_channel_q <= late_channel_q + 6'd1;
       end
       taper_q <= taper_data;
       scale_valid_q <= pipe_valid;
@@ -532,7 +594,7 @@ module weight_gen
     end
   end
 
-  assign taper_addr = late_channel_q[late_set];
+  assign taper_addr = late_channel_q;
 
   taper_scale u_taper_scale (
     .clk      (gclk),
@@ -545,18 +607,19 @@ module weight_gen
   );
 
   // BANK WRITE
-  logic                  output_load;
-  logic [11:0]           write_count_q [2];             // beam in set and channel of the next write
-  logic [11:0]           write_count;
-  logic [6:0]            write_beam;
-  logic [GROUP_BITS-1:0] write_group;
-  logic                  last_write;
+  logic                     output_load;
+  logic [5:0]               write_channel_q;
+  logic [SET_BEAM_BITS-1:0] write_beam_q [SETS];        // beam in set of the next write
+  logic [SET_BEAM_BITS-1:0] write_beam;
+  logic [GROUP_BITS-1:0]    write_group;
+  logic                     beam_end;
+  logic                     last_write;
 
   assign output_load = run & scale_valid_q;
-  assign write_count = write_count_q[scale_set_q];
-  assign write_beam = {scale_set_q, write_count[11:6]};
-  assign write_group = write_beam[6:LANE_BITS];
-  assign last_write = output_load & (write_count == LAST_WRITE);
+  assign write_beam = write_beam_q[scale_set_q];
+  assign write_group = {scale_set_q, write_beam[SET_BEAM_BITS-1:LANE_BITS]};
+  assign beam_end = write_channel_q == 6'd63;
+  assign last_write = output_load & beam_end & (&write_beam);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,26 +631,31 @@ module weight_gen
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      write_count_q[0] <= '0;
-      write_count_q[1] <= '0;
-      written_q[0] <= 1'b0;
-      written_q[1] <= 1'b0;
+      write_channel_q <= '0;
+      for (int set = 0; set < SETS; set++) begin
+        write_beam_q[set] <= '0;
+      end
+      written_q <= '0;
       weight_lane <= '0;
       weight_bank <= '0;
       weight_addr <= '0;
     end else if (start) begin
-      write_count_q[0] <= '0;
-      write_count_q[1] <= '0;
-      written_q[0] <= 1'b0;
-      written_q[1] <= 1'b0;
+      write_channel_q <= '0;
+      for (int set = 0; set < SETS; set++) begin
+        write_beam_q[set] <= '0;
+      end
+      written_q <= '0;
     end else if (output_load) begin
-      write_count_q[scale_set_q] <= write_count + 12'd1;
+      write_channel_q <= write_channel_q + 6'd1;
+      if (beam_end) begin
+        write_beam_q[scale_set_q] <= write_beam + 1'b1;
+      end
       if (last_write) begin
         written_q[scale_set_q] <= 1'b1;
       end
-      weight_lane <= 2'(write_beam[LANE_BITS-1:0]);
-      weight_bank <= write_group[GROUP_BITS-1:GROUP_BITS-BANK_BITS];
-      weight_addr <= {write_group[3:0], write_count[5:0]};
+      weight_lane <= write_beam[LANE_BITS-1:0];
+      weight_bank <= write_group[GROUP_BITS-1 -: BANK_BITS];
+      weight_addr <= {write_group[GROUP_BITS-BANK_BITS-1:0], write_channel_q};
     end
   end
 
@@ -629,44 +697,35 @@ module weight_gen
   end
 
   // DELAY TABLE SWITCH
-  // Sectors 0 to 3 take their new delays at the first slot 0 after the last
-  // low-bank write, sectors 4 to 7 at the first slot 1024 after the last
-  // high-bank write, so that no beam leaves with new weights and old delays.
-  logic low_pending_q;
-  logic high_pending_q;
-  logic switch_low;
-  logic switch_high;
+  // Sectors 2k and 2k+1 take their new delays at the first start of quarter k
+  // after the last write to bank set k, so that no beam leaves with new
+  // weights and old delays.
+  logic [SETS-1:0] switch_wait_q;                       // pair not yet switched since the ping
+  logic [SETS-1:0] switch_now;
 
-  assign switch_low = low_pending_q & delays_done_q & (slot == SLOT_BITS'(SLOTS - 1));
-  assign switch_high = high_pending_q & delays_done_q & (slot == SLOT_BITS'(HALF_SLOTS - 1));
+  for (genvar pair = 0; pair < SETS; pair++) begin : g_pair
+    assign switch_now[pair] = switch_wait_q[pair] & written_q[pair] & delays_done_q
+                            & (slot == SLOT_BITS'(pair * QUARTER_SLOTS + SLOTS - 1));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_pending_q <= 1'b0;
-      high_pending_q <= 1'b0;
+      switch_wait_q <= '0;
       delays <= '0;
     end else begin
-      if (start) begin
-        low_pending_q <= 1'b0;
-      end else if (last_write && !scale_set_q) begin
-        low_pending_q <= 1'b1;
-      end else if (switch_low) begin
-        low_pending_q <= 1'b0;
-      end
-      if (start) begin
-        high_pending_q <= 1'b0;
-      end else if (last_write && scale_set_q) begin
-        high_pending_q <= 1'b1;
-      end else if (switch_high) begin
-        high_pending_q <= 1'b0;
-      end
-      if (switch_low) begin
-        delays[HALF_TABLE-1:0] <= next_delays_q[HALF_TABLE-1:0];
-      end
-      if (switch_high) begin
-        delays[TABLE_BITS-1:HALF_TABLE] <= next_delays_q[TABLE_BITS-1:HALF_TABLE];
+      for (int pair = 0; pair < SETS; pair++) begin
+        if (start) begin
+          switch_wait_q[pair] <= 1'b1;
+        end else if (switch_now[pair]) begin
+          switch_wait_q[pair] <= 1'b0;
+        end
+        if (switch_now[pair]) begin
+          delays[pair * PAIR_BITS +: PAIR_BITS] <= next_delays_q[pair * PAIR_BITS +: PAIR_BITS];
+        end
       end
     end
   end
+
+  assign switch_pending = |switch_wait_q;
 
 endmodule
