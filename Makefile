@@ -69,7 +69,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	SYNTH_TOP=$(1) SYNTH_FILES="$$(call rtl_files,$(1))" SYNTH_INCLUDE="$$(call include_dirs,$(1))" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_TECH_LEF=$(TECH_LEF) \
-	SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	SYNTH_SDC=$(SDC_$(1)) SYNTH_REPORTS=$(BUILD)/$(1)/reports \
 	SYNTH_STAGES=$(BUILD)/$(1)/stages SYNTH_NETLIST=$$@ $(SYNTHESIZE) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	cp $(SDC_$(1)) $(BUILD)/$(1)/synth.sdc
 	grep -v '^ *set_driving_cell' $(SDC_$(1)) > $(BUILD)/$(1)/views.sdc
@@ -272,7 +272,8 @@ targets-bf_lane: $(BUILD)/bf_lane/3_place.odb
 	$(PYTHON) flow/check_targets.py bf_lane $(BUILD)/bf_lane/3_place.def --settings $(call settings,bf_lane) --lef $(LEFS_bf_lane)
 
 targets-patina: $(BUILD)/patina/3_place.odb
-	$(PYTHON) flow/check_targets.py patina $(BUILD)/patina/3_place.def --settings $(call settings,patina) --lef $(LEFS_patina)
+	$(PYTHON) flow/check_targets.py patina $(BUILD)/patina/3_place.def --settings $(call settings,patina) --lef $(LEFS_patina) \
+	  $(LEFS_bf_lane) --block bf_lane=$(BUILD)/bf_lane/3_place.def
 
 # GATE-LEVEL CHECKS
 # Scan shift and reset simulations and flat timing of the final netlists in BUILD, which these targets only read.

@@ -14,16 +14,16 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set inputs [get_ports {rst_n lane_id* out_shift* scan_in* sample_in_* weight_in_* beam_in_*}]
-set outputs [get_ports {scan_out* sample_out_* weight_out_* beam_out_*}]
+set inputs [get_ports {rst_n lane_id* out_shift* scan_in* sample_in_* weight_in_*}]
+set outputs [get_ports {scan_out* beam_out_*}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
 set_load 0.05 $outputs
 
-# SAMPLE BUS, WEIGHT BUS, BEAM CHAIN AND CONTROL
-# Every port is registered inside the lane. Inputs may arrive half a cycle after the clock and outputs must
-# leave within 30% of it, which leaves 20% of the cycle for the wire and buffers between two lanes, or between
-# a lane and the top's registers.
+# SAMPLE BUS, WEIGHT BUS, BEAMS AND CONTROL
+# Every port is registered inside the lane. Inputs may arrive half a cycle after the clock, because the top's
+# bus registers reach both lanes' west edges over about 0.5 mm. Outputs must leave within 30% of the cycle,
+# which leaves the rest for the wire to the output port in the east column.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 20.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs

@@ -3,11 +3,12 @@ create_clock -name clk -period 9.765625 [get_ports clk]
 create_clock -name in_clk -period 156.25 [get_ports in_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
-# The output clock is clk divided by 8 in output_port. It is created on the gate after the divider register,
-# which test mode holds low, and forwarded to its pad, where the east outputs are timed against it.
-create_generated_clock -name out_clk -source [get_ports clk] -divide_by 8 [get_pins u_output_port.u_out_clk_hold.u_and/X]
+# The output clock is clk divided by 8 in output_port and passed in bursts of four pulses. It is created on
+# the gate after the divider register, which the burst enable opens and test mode holds low, and forwarded to
+# its pad, where the east outputs are timed against it. The gaps between bursts only remove edges.
+create_generated_clock -name out_clk -source [get_ports clk] -divide_by 8 [get_pins u_output_port.u_out_clk_gate.u_and/X]
 # The forwarded copy of out_clk at its pin, against which the board samples out_data and out_frame.
-create_generated_clock -name out_clk_pin -source [get_pins u_output_port.u_out_clk_hold.u_and/X] -master_clock out_clk -combinational [get_ports out_clk]
+create_generated_clock -name out_clk_pin -source [get_pins u_output_port.u_out_clk_gate.u_and/X] -master_clock out_clk -combinational [get_ports out_clk]
 
 # The sensor clock is clk divided by 64 in sensor_if, created on the gate after the divider register.
 create_generated_clock -name ts_clk -source [get_ports clk] -divide_by 64 [get_pins u_sensor_if.u_ts_clk_hold.u_and/X]
@@ -48,12 +49,12 @@ set_false_path -hold -from [get_clocks in_clk] -to [get_clocks clk]
 set_output_delay -clock out_clk_pin -max 31.25 [get_ports {out_data* out_frame}]
 set_output_delay -clock out_clk_pin -min 0.0 [get_ports {out_data* out_frame}]
 
-# The output registers load when div_q wraps to 0, four clk cycles before out_clk rises. The testbench
-# assertion out_data_phase proves that out_data and out_frame change only four clk cycles before a rising
-# out_clk, so setup is checked from the clk edge four cycles ahead of that edge.
+# The output registers load when div_q wraps to 0 within a burst, four clk cycles before out_clk rises. The
+# assertion out_data_phase in output_port proves that out_data and out_frame change only four clk cycles
+# before a rising out_clk, so setup is checked from the clk edge four cycles ahead of that edge.
 set_multicycle_path -setup -start 4 -from [get_clocks clk] -to [get_clocks out_clk_pin]
-# Hold is checked against the next load, four clk cycles after the rising out_clk edge, which follows from
-# the same out_data_phase assertion and the out_clk period of eight cycles (out_clk_half_period).
+# Hold is checked against the next load, at least four clk cycles after the rising out_clk edge, which
+# follows from the same out_data_phase assertion and the testbench's out_clk_half_period assertion.
 set_multicycle_path -hold -start 7 -from [get_clocks clk] -to [get_clocks out_clk_pin]
 
 # CLK: SENSOR ON TS_CLK

@@ -52,15 +52,53 @@ def read_settings(paths):
 
 def lef_sizes(paths):
     sizes = {}
+    classes = {}
+    pins = {}
     for path in paths:
         macro = None
+        pin = None
         for line in open(path):
             words = line.split()
             if words[:1] == ['MACRO']:
                 macro = words[1]
             elif words[:1] == ['SIZE'] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+            elif words[:1] == ['CLASS'] and macro and macro not in classes:
+                classes[macro] = ' '.join(words[1:]).rstrip(' ;')
+            elif words[:1] == ['PIN'] and macro:
+                pin = words[1]
+            elif words[:1] == ['RECT'] and pin and (macro, pin) not in pins:
+                values = [float(v) for v in words[1:5]]
+                pins[(macro, pin)] = ((values[0] + values[2]) / 2, (values[1] + values[3]) / 2)
+            elif words[:1] == ['END'] and words[1:2] == [pin]:
+                pin = None
+    return sizes, classes, pins
+
+
+def read_nets(path, wanted):
+    """Connections of the nets that touch a pin named in wanted, as (component, pin) lists."""
+    text = open(path).read()
+    found = re.search(r'\nNETS \d+ ;(.*?)\nEND NETS', text, re.S)
+    nets = []
+    if found:
+        for match in re.finditer(r'\n    - (\S+)(.*?);', found.group(1), re.S):
+            pairs = [(c.replace('\\', ''), p) for c, p in re.findall(r'\( (\S+) (\S+) \)', match.group(2))]
+            if any(wanted(c, p) for c, p in pairs):
+                nets.append(pairs)
+    return nets
+
+
+def pin_position(component, offset, sizes):
+    master, x, y, orient, _ = component
+    width, height = sizes[master]
+    dx, dy = offset
+    if orient == 'FS':
+        dy = height - dy
+    elif orient == 'S':
+        dx, dy = width - dx, height - dy
+    elif orient == 'FN':
+        dx = width - dx
+    return x + dx, y + dy
 
 
 # CHECKS
@@ -112,58 +150,116 @@ def common_checks(checks, components, pins, settings):
     return flops
 
 
-def check_lane(checks, die, components, pins, settings, sizes):
+def check_lane(checks, die, components, pins, settings, sizes, pin_offsets, def_file):
     width = die[2] - die[0]
     height = die[3] - die[1]
-    print(f'NOTE  lane outline {width:.1f} x {height:.1f} um')
+    print(f'NOTE  lane outline {width:.2f} x {height:.2f} um')
 
     # MACROS
-    high = [value for name, value in components.items() if name.endswith('u_bank_high.u_macro')]
-    low = [value for name, value in components.items() if name.endswith('u_bank_low.u_macro')]
-    checks.expect(len(high) == 1 and len(low) == 1, 'one high and one low weight bank')
-    if high and low:
-        checks.expect(high[0][3] == 'N' and high[0][4] == 'FIXED', f'high bank fixed in R0, pins down ({high[0][3]})')
-        checks.expect(low[0][3] == 'FS' and low[0][4] == 'FIXED', f'low bank fixed in MX, pins up ({low[0][3]})')
-        channel_bottom = footprint(low[0], sizes)[3]
-        channel_top = footprint(high[0], sizes)[1]
-        checks.expect(channel_top > channel_bottom, f'high bank above low bank, channel {channel_top - channel_bottom:.1f} um')
-        cells = [footprint(value, sizes) for value in components.values()
-                 if value[0].startswith('sg13g2_') and not value[0].startswith('sg13g2_fill')]
-        outside = [box for box in cells if box[1] < channel_bottom - 0.01 or box[3] > channel_top + 0.01]
-        checks.expect(not outside, f'standard cells only in the channel between the banks ({len(outside)} outside)')
-        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
-        density = area / (width * (channel_top - channel_bottom))
-        print(f'NOTE  channel density {100 * density:.1f}% of {width:.1f} x {channel_top - channel_bottom:.1f} um')
+    banks = {}
+    for index in range(4):
+        found = [value for name, value in components.items()
+                 if name.startswith(f'u_bank{index}.') and value[0] == 'RM_IHPSG13_2P_1024x32_c2_bm_bist']
+        checks.expect(len(found) == 1, f'one weight bank u_bank{index}')
+        if found:
+            banks[index] = found[0]
+    if len(banks) < 4:
+        return
+    for index in (0, 1):
+        checks.expect(banks[index][3] == 'FS' and banks[index][4] == 'FIXED',
+                      f'bank {index} fixed in MX at the bottom, pins up ({banks[index][3]})')
+    for index in (2, 3):
+        checks.expect(banks[index][3] == 'N' and banks[index][4] == 'FIXED',
+                      f'bank {index} fixed in R0 at the top, pins down ({banks[index][3]})')
+    boxes = {index: footprint(value, sizes) for index, value in banks.items()}
+    checks.expect(boxes[0][2] <= boxes[1][0] and boxes[2][2] <= boxes[3][0], 'banks 0 and 2 west of banks 1 and 3')
+    channel_bottom = max(boxes[0][3], boxes[1][3])
+    channel_top = min(boxes[2][1], boxes[3][1])
+    checks.expect(channel_top - channel_bottom >= 200.0, f'logic channel of {channel_top - channel_bottom:.1f} um, at least 200')
+    cells = [footprint(value, sizes) for value in components.values()
+             if value[0].startswith('sg13g2_') and not value[0].startswith('sg13g2_fill')]
+    outside = [box for box in cells if box[1] < channel_bottom - 0.01 or box[3] > channel_top + 0.01]
+    checks.expect(not outside, f'standard cells only in the channel between the banks ({len(outside)} outside)')
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
+    print(f'NOTE  channel density {100 * area / (width * (channel_top - channel_bottom)):.1f}% '
+          f'of {width:.1f} x {channel_top - channel_bottom:.1f} um')
+
+    # MULTIPLY-ACCUMULATE
+    accumulators = sorted(value[1] for name, value in components.items()
+                          if re.match(r'(acc|product)_', name) and value[0].startswith('sg13g2_sdfrbp'))
+    if accumulators:
+        print(f'NOTE  product and accumulator registers from {accumulators[0]:.0f} to {accumulators[-1]:.0f} um, '
+              f'median {accumulators[len(accumulators) // 2]:.0f} um from the west edge')
+
+    # CAPTURE REGISTERS
+    distance_limit = float(settings['capture_distance'][0])
+    bank_names = {name for name in components if re.match(r'u_bank\d\.', name)}
+    nets = read_nets(def_file, lambda c, p: c in bank_names and p.startswith('A_DOUT'))
+    worst = 0.0
+    captured = 0
+    for pairs in nets:
+        source = [(c, p) for c, p in pairs if c in bank_names]
+        loads = [c for c, p in pairs if c not in bank_names and c in components]
+        if len(source) != 1 or len(loads) != 1 or not components[loads[0]][0].startswith('sg13g2_sdfrbp'):
+            checks.expect(False, f'{source[0][0]}/{source[0][1]} drives one register alone')
+            continue
+        bank, pin = source[0]
+        x, y = pin_position(components[bank], pin_offsets[(components[bank][0], pin)], sizes)
+        box = footprint(components[loads[0]], sizes)
+        gap = max(box[0] - x, x - box[2], 0.0) + max(box[1] - y, y - box[3], 0.0)
+        worst = max(worst, gap)
+        captured += 1
+    checks.expect(captured == 128 and worst <= distance_limit,
+                  f'128 read data pins each captured within {distance_limit:.0f} um ({captured} found, farthest {worst:.1f} um)')
 
     # PINS
     west = die[0]
-    east = die[2]
+    east_edge = die[2]
     for name, (layer, x, y, direction) in sorted(pins.items()):
-        base = name.split('[')[0]
-        if re.match(r'(sample|weight|beam)_in_', base):
+        if name.startswith('beam_out') or name.startswith('scan_out'):
+            checks.expect(x is not None and abs(x - east_edge) < 1.0, f'output {name} on the east edge')
+        else:
             checks.expect(x is not None and abs(x - west) < 1.0, f'input {name} on the west edge')
-            partner = name.replace('_in_', '_out_', 1)
-            if base.startswith('beam_in_'):
-                continue
-            other = pins.get(partner)
-            checks.expect(other is not None and other[1] is not None and abs(other[1] - east) < 1.0
-                          and abs(other[2] - y) < 0.01, f'output {partner} on the east edge at the height of {name}')
-    beam_out = [name for name in pins if name.startswith('beam_out_')]
-    checks.expect(all(abs(pins[name][1] - east) < 1.0 for name in beam_out), 'beam chain outputs on the east edge')
+    checks.expect(not [name for name in pins if re.match(r'(sample|weight)_out_|beam_in_', name)],
+                  'no lane-to-lane forwarding ports')
 
     # SCAN
     scan_ports = [name for name in pins if name.startswith('scan_in') or name.startswith('scan_out')]
     checks.expect(len(scan_ports) == 4, f'scan_in[1:0] and scan_out[1:0] present ({len(scan_ports)} pins)')
 
 
-def check_top(checks, die, components, pins, blockages, settings, sizes):
+def check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks):
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = max(width, height) / min(width, height)
-    checks.expect(aspect <= 1.2, f'die {width:.0f} x {height:.0f} um, aspect {aspect:.3f} within 1.2')
+    checks.expect(aspect <= 1.2, f'die {width:.2f} x {height:.2f} um, aspect {aspect:.3f} within 1.2')
     core = [float(v) for v in settings['core']]
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
-    checks.expect(min(margins) >= 300.0, f'core margin at least 300 um on each side ({min(margins):.1f})')
+    checks.expect(min(margins) >= 332.0, f'core margin at least 332 um on each side ({min(margins):.2f})')
+
+    # UTILIZATION
+    cells = 0.0
+    macros = 0.0
+    for name, value in components.items():
+        master = value[0]
+        if master in blocks:
+            cells += blocks[master][0]
+            macros += blocks[master][1]
+            continue
+        kind = classes.get(master, '').split()
+        area = sizes[master][0] * sizes[master][1] if master in sizes else 0.0
+        if kind[:1] == ['CORE'] and kind[1:2] not in (['SPACER'], ['WELLTAP']):
+            cells += area
+        elif kind[:1] == ['BLOCK']:
+            macros += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * (cells + macros) / core_area
+    target = float(settings['utilization_target'][0])
+    if blocks:
+        checks.expect(abs(utilization - target) <= 1.0,
+                      f'utilization {utilization:.2f}% ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros) within a point of {target:.0f}%')
+    else:
+        checks.expect(False, 'utilization needs the lane placement (--block bf_lane=DEF)')
 
     # PADS AND BOND PADS
     edges = {'IO_WEST': 'west', 'IO_EAST': 'east', 'IO_NORTH': 'north', 'IO_SOUTH': 'south'}
@@ -179,25 +275,36 @@ def check_top(checks, die, components, pins, blockages, settings, sizes):
             checks.expect(min(near, key=near.get) == edge, f'pad {name} on the {edge} edge')
     pad_count = sum(1 for value in components.values() if value[0].startswith('sg13g2_IOPad'))
     checks.expect(pad_count == 64, f'64 pads ({pad_count})')
+    seal = 42.0
     bonds = [footprint(value, sizes) for name, value in components.items() if value[0].startswith('bondpad')]
-    checks.expect(len(bonds) == 64 and all(box[0] >= die[0] and box[1] >= die[1] and box[2] <= die[2] and box[3] <= die[3]
-                                           for box in bonds), f'64 bond pads inside the die ({len(bonds)})')
+    clearance = min((min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3]) for box in bonds), default=0.0)
+    checks.expect(len(bonds) == 64 and clearance >= seal - 0.01,
+                  f'64 bond pads at least {seal:.0f} um inside the die edge, clear of the seal ring ({len(bonds)}, {clearance:.2f} um)')
 
-    # MACROS
-    lanes = sorted((name, value) for name, value in components.items() if value[0] == 'bf_lane')
-    checks.expect(len(lanes) == 4, f'four lanes ({len(lanes)})')
-    checks.expect(all(value[3] == 'N' and value[4] == 'FIXED' for _, value in lanes), 'lanes fixed in R0')
-    if len(lanes) == 4:
-        position = {name: value for name, value in lanes}
-        row0 = [position.get('u_lane0'), position.get('u_lane1')]
-        row1 = [position.get('u_lane2'), position.get('u_lane3')]
-        if None not in row0 + row1:
-            checks.expect(row0[0][1] < row0[1][1] and row1[0][1] < row1[1][1], 'lane 0 west of lane 1, lane 2 west of lane 3')
-            checks.expect(abs(row0[0][2] - row0[1][2]) < 0.01 and abs(row1[0][2] - row1[1][2]) < 0.01, 'lanes of a row at one height')
-            checks.expect(row1[0][2] > row0[0][2], 'row of lanes 2 and 3 above the row of lanes 0 and 1')
+    # LANES
+    lanes = {name: value for name, value in components.items() if value[0] == 'bf_lane'}
+    checks.expect(sorted(lanes) == ['u_lane0', 'u_lane1'], f'two lanes u_lane0 and u_lane1 ({", ".join(sorted(lanes))})')
+    checks.expect(all(value[3] == 'N' and value[4] == 'FIXED' for value in lanes.values()), 'lanes fixed in R0')
+    channel_low = channel_high = None
+    if sorted(lanes) == ['u_lane0', 'u_lane1']:
+        south = footprint(lanes['u_lane0'], sizes)
+        north = footprint(lanes['u_lane1'], sizes)
+        checks.expect(abs(south[0] - north[0]) < 0.01, 'lane west edges lined up')
+        channel_low, channel_high = south[3], north[1]
+        channel = channel_high - channel_low
+        checks.expect(abs(channel - float(settings['lane_channel'][0])) < 4.0,
+                      f'lane 0 south of lane 1 with a {channel:.2f} um channel')
+
+    # HISTORY BANKS
     banks = [value for name, value in components.items() if value[0] == 'RM_IHPSG13_1P_512x32_c2_bm_bist']
     checks.expect(len(banks) == 2 and all(value[3] in ('W', 'FE') and value[4] == 'FIXED' for value in banks),
                   'history banks fixed with their pins facing east')
+    if len(banks) == 2 and channel_low is not None:
+        boxes = sorted(footprint(value, sizes) for value in banks)
+        boxes.sort(key=lambda box: box[1])
+        middle = (channel_low + channel_high) / 2
+        checks.expect(boxes[0][3] <= middle <= boxes[1][1] and middle - boxes[0][3] < 60.0 and boxes[1][1] - middle < 60.0,
+                      'history banks one below and one above the channel between the lanes')
 
     # SENSOR AND KEEP-OUT
     sensor = components.get('u_temp_sensor')
@@ -232,17 +339,33 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--settings', nargs='+', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--block', action='append', default=[], help='MASTER=DEF of a placed hardened block')
     args = parser.parse_args()
 
     die, components, pins, blockages = read_def(args.def_file)
     settings = read_settings(args.settings)
-    sizes = lef_sizes(args.lef)
+    sizes, classes, pin_offsets = lef_sizes(args.lef)
+    blocks = {}
+    for item in args.block:
+        master, path = item.split('=', 1)
+        inner = read_def(path)[1]
+        block_cells = 0.0
+        block_macros = 0.0
+        for value in inner.values():
+            kind = classes.get(value[0], '').split()
+            area = sizes[value[0]][0] * sizes[value[0]][1] if value[0] in sizes else 0.0
+            if kind[:1] == ['CORE'] and kind[1:2] not in (['SPACER'], ['WELLTAP']):
+                block_cells += area
+            elif kind[:1] == ['BLOCK']:
+                block_macros += area
+        blocks[master] = (block_cells, block_macros)
+        print(f'NOTE  {master}: {block_cells:.0f} um2 of standard cells, {block_macros:.0f} um2 of macros')
     checks = Checks()
     flops = common_checks(checks, components, pins, settings)
     if args.level == 'bf_lane':
-        check_lane(checks, die, components, pins, settings, sizes)
+        check_lane(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
     else:
-        check_top(checks, die, components, pins, blockages, settings, sizes)
+        check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks)
     checks.note(f'scan chains are not stitched yet, so chain count and length are not judged ({len(flops)} scan registers)')
     print(f'{checks.passed} passed, {checks.failed} failed')
     return 1 if checks.failed else 0

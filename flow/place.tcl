@@ -37,8 +37,12 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block [$db findMaster [dict get $scan_swap $master]] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
   }
@@ -52,6 +56,71 @@ global_connect
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# CAPTURE REGISTERS
+# An SRAM read leaves too little of the cycle for wire, so the register that an output pin drives alone is
+# moved to the first row outside the macro's halo, under the pin, before legalization. Timing-driven placement
+# can leave a buffer between them, which is taken out first.
+proc only_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 2 || [$net getBTermCount] > 0} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      return $other
+    }
+  }
+}
+
+set scan_registers [dict values $scan_swap]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo_y [expr {round([lindex $macro_halo 1] * [$block getDefUnits])}]
+set captured 0
+set unbuffered 0
+set capture_macros [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in $capture_masters ? $inst : [continue]}
+}]
+foreach inst $capture_macros {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set load [only_load $iterm]
+    if {$load eq ""} {
+      continue
+    }
+    set buffer [$load getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      set output [lindex [lmap pin [$buffer getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      set load [only_load $output]
+      if {$load eq "" || [[[$load getInst] getMaster] getName] ni $scan_registers} {
+        continue
+      }
+      set buffered_net [$output getNet]
+      $load disconnect
+      $load connect [$iterm getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered_net
+      incr unbuffered
+    }
+    set register [$load getInst]
+    if {[[$register getMaster] getName] ni $scan_registers} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - $halo_y - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo_y}]
+    }
+    $register setLocation $x $y
+    incr captured
+  }
+}
+puts "capture registers at macro pins: $captured, buffers taken out: $unbuffered"
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR AND LEGALIZATION

@@ -258,15 +258,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pad_net [[[$block findInst $pad_name] findITerm $pad_pin] getNet]
     set gate_pin [$pad_net getFirstOutput]
     set gate [$gate_pin getInst]
+    # Synthesis maps the gate as it likes: only an input that passes the register's value unchanged may carry it.
     set data_net ""
-    foreach pin {A B} {
+    set data_pins {}
+    foreach {pattern pins} $scan_tail_gates {
+      if {[string match $pattern [[$gate getMaster] getName]]} {
+        set data_pins $pins
+      }
+    }
+    foreach pin $data_pins {
       set net [[$gate findITerm $pin] getNet]
       set source [$net getFirstOutput]
       if {$source ne "NULL" && [[[$source getInst] getMaster] getName] in $scan_masters} {
         set data_net $net
       }
     }
-    if {$data_net eq "" || ![string match $scan_tail_gate [[$gate getMaster] getName]]} {
+    if {$data_net eq ""} {
       error "the driver of $tail is not a test-mode gate after an output register"
     }
     lassign [center $gate] x y

@@ -39,8 +39,9 @@ name = "shift"
 sdc = ["constraints/bf_lane_shift.sdc"]
 
 # PORT BUDGETS
-# Every port is registered. Inputs may arrive half a cycle after the clock and outputs leave within 30% of
-# it, which leaves 20% of the cycle for the wires between lanes and between a lane and the top.
+# Every port is registered. Inputs may arrive half a cycle after the clock, for the wire from the top's bus
+# registers to both lanes, and outputs leave within 30% of it, which leaves the rest for the wire to the output
+# port.
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
@@ -75,4 +76,4 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "bf_lane_tb"
 files = ["tb/bf_lane_tb.sv"]
-plusargs = ["+lane=0 +seed=1", "+lane=3 +seed=2"]
+plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2"]

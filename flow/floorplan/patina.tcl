@@ -91,26 +91,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # LANES
-# Two rows of two lanes. Each lane's outputs face the next lane's inputs across a straight channel.
+# Lane 0 stands south of lane 1 with a routing channel between them and their west edges lined up, so the bus
+# registers in the west column reach both at one distance.
 set lane_names [instances_of bf_lane]
-if {[llength $lane_names] != 4} {
-  error "expected four lanes, found [llength $lane_names]"
+if {$lane_names ne {u_lane0 u_lane1}} {
+  error "expected lanes u_lane0 and u_lane1, found $lane_names"
 }
-set lane_master [[$block findInst [lindex $lane_names 0]] getMaster]
+set lane_master [[$block findInst u_lane0] getMaster]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-foreach name $lane_names index {0 1 2 3} {
-  set x [snap [expr {$lane_x + ($index % 2) * ($lane_width + $lane_channel)}] $cell_x_pitch]
-  set y [snap [expr {$lane_y + ($index / 2) * ($lane_height + $lane_channel)}] 3.78]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+set lane_x [snap [expr {$core_ux - $east_column - $lane_width}] $cell_x_pitch]
+set lane_y(0) [snap [expr {$core_ly + $south_channel}] 3.78]
+set lane_y(1) [snap [expr {$lane_y(0) + $lane_height + $lane_channel}] 3.78]
+foreach index {0 1} {
+  place_macro -macro_name u_lane$index -location [list $lane_x $lane_y($index)] -orientation R0 -exact
 }
-set row_gap_middle [expr {$lane_y + $lane_height + $lane_channel / 2.0}]
-if {$lane_x + 2 * $lane_width + $lane_channel > $core_ux} {
-  error "the lanes reach past the core's east edge"
+set channel_middle [expr {($lane_y(0) + $lane_height + $lane_y(1)) / 2.0}]
+set lanes_top [expr {$lane_y(1) + $lane_height}]
+if {$lanes_top > $core_uy} {
+  error "the lanes reach past the core's north edge"
 }
 
 # HISTORY BANKS
-# Turned by R90 so that their pins face east, one bank above and one below the channel between the lane rows.
+# Turned by R90 so that their pins face east, one bank below and one above the channel between the lanes.
 set bank_names [instances_of $history_master]
 if {[llength $bank_names] != 2} {
   error "expected two history banks, found [llength $bank_names]"
@@ -118,11 +121,14 @@ if {[llength $bank_names] != 2} {
 set bank_master [[$block findInst [lindex $bank_names 0]] getMaster]
 set bank_width [microns [$bank_master getHeight]]
 set bank_height [microns [$bank_master getWidth]]
-set bank_x [snap [expr {$history_east_x - $bank_width}] $cell_x_pitch]
-set bank_y(0) [snap [expr {$row_gap_middle - $lane_channel / 2.0 - $bank_height}] 3.78]
-set bank_y(1) [snap [expr {$row_gap_middle + $lane_channel / 2.0}] 3.78]
+set bank_x [snap [expr {$lane_x - $history_gap - $bank_width}] $cell_x_pitch]
+set bank_y(0) [snap [expr {$channel_middle - $lane_channel / 2.0 - $bank_height}] 3.78]
+set bank_y(1) [snap [expr {$channel_middle + $lane_channel / 2.0}] 3.78]
 foreach name $bank_names index {0 1} {
   place_macro -macro_name $name -location [list $bank_x $bank_y($index)] -orientation R90 -exact
+}
+if {$bank_x - $core_lx < $input_column} {
+  error "the history banks leave no input column by the west pads"
 }
 
 # SENSOR
@@ -171,3 +177,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
       [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]
   }
 }
+

@@ -8,9 +8,17 @@ foreach corner {slow fast typ} {
 }
 
 # FLOORPLAN
-set die {0 0 720 1000}
-set core {4.8 3.78 715.2 994.14}
-set bank_margin 4.0                 ;# between a bank and the core edge
+set bank_size {685.49 385.37}
+set bank_gap 11.1
+set bank_margin 4.0
+set logic_channel 211.62
+set core_inset {4.8 3.78}
+lassign $bank_size bank_width bank_height
+lassign $core_inset inset_x inset_y
+set core_width [expr {2 * $bank_width + $bank_gap + 2 * $bank_margin}]
+set core_height [expr {2 * $bank_height + $logic_channel + 2 * $bank_margin}]
+set core [list $inset_x $inset_y [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]
+set die [list 0 0 [expr {$core_width + 2 * $inset_x}] [expr {$core_height + 2 * $inset_y}]]
 set macro_halo {20 6}               ;# rows kept clear beside and along a bank
 set pin_layer Metal3
 set pin_pitch 1.26                  ;# three Metal3 tracks
@@ -26,6 +34,8 @@ set bank_strap_pitch 16.0           ;# two straps of each net within a bank's 47
 
 # PLACEMENT
 set place_density 0.55
+set capture_masters [list $bank_master]
+set capture_distance 10.0          ;# from a read data pin to its register
 set scan_enable {port scan_en}
 set analog_ports {}
 set picture_resolution 1.0              ;# um per pixel
@@ -43,6 +53,6 @@ set cts_max_skew 0.15
 set early_clock_masters [list $bank_master]
 
 # ROUTING
-# Metal3 keeps more of its capacity, since the banks' pin rows crowd the channel's edges (no overflow at
-# global route, against one edge with the common values).
-set route_layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep more of their capacity, since the four banks' pin rows crowd the channel's edges and
+# the words of the eastern banks cross it.
+set route_layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}

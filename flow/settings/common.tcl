@@ -35,6 +35,7 @@ set scan_swap {
 }
 set tie_low {sg13g2_tielo L_LO}
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set capture_masters {}              ;# macros whose outputs each drive one register at the pin
 set max_fanout 8                    ;# the library's limit, which binds clock nets too
 
 # SCAN

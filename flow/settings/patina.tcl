@@ -17,9 +17,9 @@ foreach corner {slow fast typ} {
 lappend dont_use sg13g2_IOPad*
 
 # FLOORPLAN
-set die {0 0 3090 3090}
-set core {319.68 321.30 2770.08 2770.74}
-set io_offset 100.0                 ;# seal ring margin and bond pad
+set die {0 0 3052.80 3054.24}
+set core {332.16 332.64 2720.64 2721.60}
+set io_offset 112.0                 ;# seal ring and its clearance (42 um), then the bond pad (70 um)
 set io_depth 180.0
 set bond_pad bondpad_70x70
 set port_layer_name Metal5          ;# the top signal layer, on the pad pin and the bond pad
@@ -45,10 +45,11 @@ set pads(IO_SOUTH) {
   u_pad_south_iovdd0 u_pad_south_iovss0 u_pad_clk u_pad_rst_n u_pad_test_mode u_pad_scan_en
   u_pad_ping u_pad_south_vdd u_pad_south_vss
 }
-set lane_x 1060.0                   ;# west column of about 740 um
-set lane_y 450.0
+set east_column 270.0               ;# between the lanes and the core's east edge
+set south_channel 20.0
 set lane_channel 60.0
-set history_east_x 811.0            ;# room for the history logic between the banks' pins and the lanes
+set history_gap 200.0               ;# history logic and bus registers between the banks' pins and the lanes
+set input_column 80.0               ;# input_port by the west pads
 set sensor_margin 4.0               ;# between the sensor and the core's north edge
 set sensor_halo 25.0
 set sensor_east_clearance 1000.0    ;# least distance to the east pads
@@ -65,6 +66,7 @@ set history_strap {2.2 15.0 3.0}
 
 # PLACEMENT
 set place_density 0.5
+set utilization_target 52.0         ;# cells of all levels, SRAMs and sensor over the core, at placement
 set scan_enable {pin u_pad_scan_en p2c}
 set analog_ports {ts_avdd ts_avss}  ;# the sensor's supply, which carries no timing
 set picture_resolution 4.0
@@ -80,7 +82,7 @@ for {set bit 0} {$bit < 12} {incr bit} {
 set scan_partitions [list bf_lane $lane_views/scan_chains.txt]
 set scan_controls {scan_en test_mode}
 set scan_test_mode {u_pad_test_mode p2c}
-set scan_tail_gate sg13g2_and2_*      ;# the output gate that test mode holds low
+set scan_tail_gates {sg13g2_and2_* {A B} sg13g2_nor2b_* B_N}  ;# output gates that test mode holds low, with their data pins
 set scan_tail_mux sg13g2_mux2_1
 set scan_column_width 60.0
 set scan_head_clock in_clk            ;# the clock of the west data inputs
