@@ -15,10 +15,12 @@ The testbench is ``tb/patina_tb.sv`` with its package ``tb/patina_tb_pkg.sv``
 and four included parts:
 
 - ``digitizer.svh`` generates ``in_clk`` at exactly 16 ``clk`` periods and
-  launches each word on the falling edge. Samples are a hash of the run's
-  seed, the period and the channel, so the expected beams of any period can be
-  formed again when they are checked. The digitizer can move a frame by a
-  word, stretch or stop ``in_clk`` and drop ``in_frame``.
+  launches each word on the falling edge. A period is 128 words followed by
+  128 ``in_clk`` periods with no word, in which ``in_data`` carries noise.
+  Samples are a hash of the run's seed, the period and the channel, so the
+  expected beams of any period can be formed again when they are checked. The
+  digitizer can move a frame by a word or into the idle half, stretch, stop or
+  step ``in_clk`` and drop ``in_frame``.
 - ``beam_monitor.svh`` takes each word at the rising ``out_clk`` edge, as the
   board does, and forms the expected beams from the model's weight and delay
   files in ``tests/cases``. At start-up it reproduces the model's
@@ -29,22 +31,22 @@ and four included parts:
   data bits of a read.
 - ``tests.svh`` holds the runs.
 
-The lane has a small bench of its own, ``tb/bf_lane_tb.sv``, because nothing
-of the lane shows at the chip's pins in reset or in the cycles after it. It
-drives the lane's ports by their rules (a valid tag in every slot, the sample
-four cycles behind its tag, no write to the bank that the tag reads) with
-random data, and asserts ``rst_n`` at random points for 64 cycles while the
-inputs keep changing. Every cycle it checks that the sample and weight buses
-leave exactly one cycle after they enter, that ``beam_out_valid`` rises only
-11 cycles (west lane) or 13 cycles (east lane) after the tag of channel 63,
-that an east lane forwards ``beam_in`` two cycles later and a west lane ignores
-it, and that every output is zero 1 ns after ``rst_n`` falls and until the
-first clock edge after it rises. Its two runs are ``+lane=0`` and ``+lane=3``.
-
 ``clk`` takes its period from ``+period_ns``. The ``in_clk`` edges sit at a
 fraction of a ``clk`` period after a ``clk`` edge, chosen from the seed, so
 that each run meets the crossing at another phase. ``test_mode`` and
 ``scan_en`` stay low, because scan is tested at gate level.
+
+The lane has a small bench of its own, ``tb/bf_lane_tb.sv``. It drives the
+lane's ports by their rules (a valid tag in every slot, the sample four cycles
+behind its tag, no write to the bank set that the tag reads) with random data
+and random weight writes to the other three banks, and asserts ``rst_n`` for
+64 cycles while the inputs keep changing, at random points and in cycles with a
+beam on ``beam_out``. It checks that
+``beam_out_valid`` rises exactly 11 cycles after the tag of channel 63, that
+``scan_out`` is zero, and that every output is zero 1 ns after ``rst_n`` falls
+and until the first clock edge after it rises. Its two runs are ``+lane=0``
+and ``+lane=1``. A release counts only the top's testbench, which must meet
+the lane's mutant bar alone.
 
 Power-up
 ~~~~~~~~
@@ -65,49 +67,78 @@ random start values. Every run therefore begins with a power-up sequence:
    1 us before its first frame.
 
 The run's own resets follow. No output is judged before step 2, and every run
-thus checks a minimum-length reset from the simulator's start state.
+thus checks a minimum-length reset from the simulator's start state. An
+assertion in the RTL that is not held off until the first reset fails in step
+1 from a random or unknown start, in the sign-off simulator and in the
+four-state simulator alike.
 
 The sensor model counts a conversion only after it has seen ``start`` low at
 a rising ``ts_clk`` edge. The 32 cycles before the power-up reset are shorter
-than one ``ts_clk`` period, so the chip's start state can give the model one
-such edge at most, and no conversion is counted before reset. The readings
-that ``sensor_reset`` expects then start with the first conversion after it.
+than one ``ts_clk`` period, so no conversion is counted before reset.
+
+What the output must be
+~~~~~~~~~~~~~~~~~~~~~~~
 
 What a word must be depends on when it leaves:
 
-- Zero, with ``out_frame`` low, from reset until the frame of period ``P + 14``,
-  where ``P`` is the first period whose word 0 meets the input port out of
-  reset. That frame must be the first valid one.
-- Equal to the model for the loaded parameter set once the output is valid.
+- Zero, with ``out_frame`` low, from reset until the frame of period
+  ``P + 14``, where ``P`` is the first period whose word 0 meets the input
+  port out of reset. That frame must be the first non-zero one, and from it
+  every word must equal the model.
+- After a ping that follows a long lock with no refill (``valid_gate``), zero
+  until the output opens at an ``out_frame`` word, and the model from there
+  on. The opening frame's beamforming must begin at or after the refill's
+  interrupt (less 4 cycles for the path from the last bank write to ``irq``),
+  and at the first or second slot 0 after it, since the last delay switch can
+  wait up to one period.
 - Not checked from the host's ``CONTROL`` write before a ping until 10,240
   cycles after the ping. Every word after that must match the new set.
 - Zero again from shortly after a frame miss until 14 periods after the frame
-  that relocks.
+  that relocks, which must be the first non-zero frame.
+
+The bench finds the start of a frame's beamforming from its estimate of
+``slot``, which counts from the frame pair's capture at ``FRAME_SLOT`` (2128)
+and is right within one cycle.
 
 Assertions
 ----------
 
-Concurrent assertions at the ports check the divider phase behind the
-``out_clk`` multicycle path: ``out_clk`` toggles every fourth ``clk`` edge, and
-``out_data`` and ``out_frame`` change only four ``clk`` cycles before a rising
-``out_clk``. Two more check the latency against the limit of 96 cycles and its
-spread against one ``out_clk`` period on every checked frame. Every output must
-be low while ``rst_n`` is low and known once reset has acted.
+Concurrent assertions and checks at the ports cover the output clock and the
+multicycle path behind it:
 
-After every release of ``rst_n`` the testbench checks that ``out_clk`` is low
-after each of the first five ``clk`` edges and high after the sixth. The core
-leaves reset at the second edge, the divider counts from zero from the third,
-and ``div_q[2]`` rises when it reaches 4. A release within 0.1 ns of a ``clk``
-edge is not checked.
+- ``out_clk`` is high for exactly four ``clk`` cycles and low for at least
+  four.
+- ``out_data`` and ``out_frame`` change only four ``clk`` cycles before a
+  rising ``out_clk``.
+- While frames are checked, rising ``out_clk`` edges come 8 cycles apart in a
+  burst and 40 cycles apart between bursts, each burst has four, and
+  ``out_frame`` falls on the first edge of a burst. With 256 words between
+  consecutive ``out_frame`` words and 4,096 cycles between their frames, this
+  gives exactly 256 rising edges per period and four per 64-cycle group. Each
+  edge is also timed in real time.
+- The latency of every checked frame is within 96 cycles, and within one
+  ``out_clk`` period (8 cycles) of every other latency of the run.
+- Every output is low while ``rst_n`` is low, and known once reset has acted.
 
-The sensor handshake is checked inside the sensor model
-(``views/temp_sensor_model.sv``), since its pins are not ports of the chip.
+The RTL carries its own assertions, which every run exercises. ``history``
+checks that channel 63 is read after its history write, ``bf_lane`` checks
+that no bank is read on port A and written on port B in the same cycle, and
+``output_port`` checks that the burst enable changes only while ``div_q[2]``
+is low and that the output registers load four cycles before a rising edge.
+Every refill writes all 8,192 words, so it writes both lanes and all four
+banks of each, across at least eight quarter boundaries. The sensor handshake
+is checked inside the sensor model (``views/temp_sensor_model.sv``), since its
+pins are not ports of the chip.
 
 Figures
 -------
 
-The run named ``workload`` prints ``frame_cycles``, and every run with checked
-frames prints the latency figures.
+Every run with checked frames prints the latency figures and every run with a
+refill prints ``refill_cycles``. The run named ``workload`` prints all four.
+
+``frame_cycles``
+   The mean number of ``clk`` cycles between the first words of consecutive
+   checked frames.
 
 ``latency_cycles``
    The number of ``clk`` edges after the ``in_clk`` rising edge that precedes
@@ -117,37 +148,51 @@ frames prints the latency figures.
 
 ``latency_spread_cycles``
    The largest minus the smallest latency over every checked frame of the run,
-   before and after each ping and relock.
-
-``frame_cycles``
-   The mean number of ``clk`` cycles between the first words of consecutive
-   checked frames.
+   before and after each ping, relock and capture step.
 
 ``refill_cycles``
    The number of ``clk`` edges from the rising ``ping`` at its pad to the
-   rising ``irq`` with only ``IRQ_ENABLE.refill_done`` set. It includes the
-   cycles from the last bank write to the pin, so it is an upper bound of the
-   specification's figure.
+   rising ``irq`` with only ``IRQ_ENABLE.refill_done`` enabled. The bank writes
+   are not visible at the pins, so the last one is seen through
+   ``refill_done``, which it sets. The figure includes the cycles from that
+   write to the pin, so it is an upper bound of the specification's figure.
+   The worst over the run is printed.
 
-The bank writes are not visible at the pins, so ``refill_phase`` finds the
-worst phase by search. For most ping phases the refill ends at a fixed place
-in the half grid, so the refill shortens by one cycle for each cycle that the
-ping comes later. Where the end moves to a later half it jumps up. A binary
-search over one half period of ping slots, starting at slot 870, finds that
-jump from the end time alone. The ping just after it is the worst phase.
+Refill phases
+~~~~~~~~~~~~~
 
-That fixed place is checked too. A refill whose first write is early in a half
-writes in every write slot and ends with the last 32 words of a set in slots 8
-to 39 of a half. ``refill_done`` is set at the last write and ``irq`` follows a
-cycle later, so the refill from slot 870 must raise ``irq`` at slot 41 of a
-half, within the one slot of error in the bench's slot estimate. Every ping of
-the search that does not jump must end at exactly the same place. A generator
-that falls behind the write slots even once ends later.
+``refill_phase`` pings at a quarter boundary (slot 2048), at a slot drawn from
+the seed and at the worst phase. The bench holds its own copy of the write
+schedule of the specification: one write a cycle, none in the first 8 slots
+of a quarter, none into the set that the lanes read in that quarter, and each
+beam from the unfinished set that the lanes read soonest among those whose
+reading quarter begins after the beam's last write. The schedule gives the
+cycles from the first write to the last for any first slot.
 
-The search loads the ``clamped`` and ``rounding`` sets in turn. In the
-``rounding`` set the delay sum of sector 0, subarray 7 lies just above a
-rounding boundary, so a delay sum that loses a low-order bit moves the delays
-of sector 0.
+- The refill from the quarter boundary gives one offset (ping to first write,
+  plus last write to ``irq``), the first that reproduces its length.
+- The refill from the random slot must then take the schedule's length within
+  2 cycles.
+- The schedule gives the worst ping slot over one quarter of slots, where the
+  last beams left all belong to the set that the lanes read next and the last
+  beam of that set just misses the end of the quarter before. The bench pings
+  there, moved by 2, 0, 4, -2 and 6 slots in turn until one refill is within
+  8 cycles of the worst length, since the offset mixes the cycles before the
+  first write with those after the last.
+
+Each refill must end within 10,240 cycles, and every beam from 10,240 cycles
+after each ping is checked, for at least one whole frame.
+
+Capture phase
+~~~~~~~~~~~~~
+
+The frame timer accepts the frame pair one cycle either side of the slot at
+which it locked. ``workload`` steps ``in_clk`` one ``clk`` cycle later after
+four checked frames, so every frame pair arrives at slot 2129 (the latest
+capture, with channel 63 written closest to its read), then two cycles
+earlier, so it arrives at slot 2127 (the earliest), and then back. At each
+step it checks two frames against the model and the latency limits, and
+expects no frame miss.
 
 Runs
 ----
@@ -157,70 +202,93 @@ Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
 The gate-level check repeats every run from three random start states and
 from all ones.
 
-================  ===========================================================  ============  ==========
-run               checks                                                       review case   status
-================  ===========================================================  ============  ==========
-``workload``      sustained input over about 30 periods, two parameter sets     R11           passes   
-                  and a refill, every beam of every checked frame, figures
-``refill_phase``  worst ping phase by search, refill within 10,240 cycles,      R2, R6        passes
-                  end of the refill at its fixed place in the half, every
-                  beam 10,240 cycles after pings at slot 870 and at the
-                  worst phase, sets ``clamped`` and ``rounding`` in turn
-``taper_busy``    taper write during a refill is not applied, sets               R3            passes   
-                  ``taper_blocked``, beams keep the old taper
-``frame_slip``    frame one word late, one word early and 100 cycles late,       R4            passes   
+================  ===========================================================  ============
+run               checks                                                       review case
+================  ===========================================================  ============
+``workload``      sustained input over about 37 periods, two parameter sets,   R11, T4
+                  a refill, the latest and earliest capture phase, every beam
+                  of every checked frame, all four figures
+``refill_phase``  pings at a quarter boundary, at a random slot and at the     R2, R6, T3
+                  worst slot of the write schedule, each refill within 10,240
+                  cycles and as long as the schedule gives, every beam after
+                  10,240 cycles
+``taper_busy``    a refill restarted by a second ping 100 cycles after the     R3
+                  first, during the sector sines, sets ``ping_overrun``; a
+                  taper write during it is not applied and sets
+                  ``taper_blocked``; beams keep the old taper
+``frame_slip``    frame one word late, one word early and 100 cycles late,     R4
                   each with flag, interrupt, zero output, relock, beams and
                   latency
-``frame_loss``    one missing ``in_frame`` and ``in_clk`` stopped for 3,000      S1            passes   
-                  cycles, as ``frame_slip``
-``valid_gate``    zero output while locked for 16 periods with no refill,       R8            passes
-                  and until the refill completes
-``spi_edges``     register map and reset values, write ended 25 ns and 5 ns      R9            passes
+``frame_loss``    one missing ``in_frame``, ``in_clk`` stopped for 3,000        R4
+                  cycles, and a frame that starts 64 ``in_clk`` periods early
+                  in the idle half, each as ``frame_slip``
+``valid_gate``    zero output while locked for 16 periods with no refill,      R8, T2
+                  until the refill completes, then opening at an
+                  ``out_frame`` word in the first or second period after it
+``spi_edges``     register map and reset values, write ended 25 ns and 5 ns     R9
                   after its last edge, cut writes and reads, ``spi_cs_n``
                   at its minimum, flags, W1C and ``irq``
-``sensor_reset``  reset at five points of a conversion, requests during the     S2            passes
-                  flush ignored, next conversion returns the right result
-``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),       resets        passes   
+``sensor_reset``  reset at five points of a conversion, requests during the    R5
+                  flush ignored, next conversion returns the right result,
+                  then ``test_mode`` high for four groups with ``out_clk``
+                  and ``out_data`` low
+``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),      resets
                   word 0 on the last edge in reset and on the first after it,
                   first host frame 1 us after reset
-``reset_sweep``   random start, then ``rst_n`` and ``spi_cs_n`` together         resets        passes
+``reset_sweep``   random start, then ``rst_n`` and ``spi_cs_n`` together        resets
                   at their minimum, a write during reset, ``rst_n`` in each
                   cycle of the pair and write crossings (8) and of a read
                   and its answer (16), then a bring-up
-================  ===========================================================  ============  ==========
+================  ===========================================================  ============
 
 The minimum ``rst_n`` low time is four ``in_clk`` periods (64 ``clk`` cycles),
 and every reset in the runs has that length except the one that must hold a
 whole host frame. We take half an ``spi_sclk`` period (25 ns) as the minimum
 ``spi_cs_n`` high time between frames.
 
-All ten runs take about 6 s of processor time together in the sign-off
-simulator on RTL, and about 8 s in the four-state simulator. Two of the twelve
-run slots are free. The lane's own bench adds two runs of under a second.
-
 Results
 -------
 
-Every run passes on the RTL at the commit of the README's figures, both in
-the sign-off run of the testbench (lock, design and bench at both levels) and
-in the four-state simulator. On the RTL every run also passes from the random
-start states 1 to 5 in both simulators (``+verilator+rand+reset+2`` with
-``+verilator+seed+N``, and the chip in two states with a random start in the
-four-state simulator).
+The table gives each run on the two-lane RTL, with its processor time in the
+sign-off simulator (Verilator) and its wall time in the four-state simulator,
+each run measured alone. Every run passes in both. ``reset_sweep`` also passes
+in the four-state simulator from random start states 1 to 3 of the chip.
 
-==========================  ========================  ==========
-figure                      measured                  limit
-==========================  ========================  ==========
-``frame_cycles``            2,048.00                  2,048
-``latency_cycles``          59 (52 to 59 by run)      96
-``latency_spread_cycles``   6 (after a 100-cycle      8
-                            frame move)
-``refill_cycles``           9,345, ping at slot 905   10,240
-==========================  ========================  ==========
+================  ========  ==========  =================================================
+run               sign-off  four-state  figures
+================  ========  ==========  =================================================
+``workload``      0.49 s    0.92 s      frame 4,096.00, latency 52, spread 2, refill 9,107
+``refill_phase``  0.45 s    0.39 s      latency 51, refill 9,440 (worst slot 873)
+``taper_busy``    0.43 s    0.77 s      latency 51, refill 8,345
+``frame_slip``    1.06 s    0.86 s      latency 51, spread 0, refill 8,345
+``frame_loss``    1.42 s    0.80 s      latency 51, spread 0, refill 8,345
+``valid_gate``    0.46 s    0.32 s      latency 51, refill 9,080
+``spi_edges``     0.39 s    0.38 s
+``sensor_reset``  0.20 s    0.45 s
+``resets``        0.83 s    0.62 s      latency 51, refill 8,345
+``reset_sweep``   0.31 s    0.52 s      latency 51, refill 8,337
+================  ========  ==========  =================================================
 
-The latency differs between runs because ``out_clk`` runs free from reset, so
-the wait for the next output word depends on where the frame falls against
-it. Within a run it changes only on a relock.
+In the sign-off run of the testbench the ten runs took 8.3 s together at the
+top, and with the lane's own bench 7.5 s at the lane. Two of the twelve run
+slots are free.
+
+==========================  ==================================  ==========
+figure                      measured                            limit
+==========================  ==================================  ==========
+``frame_cycles``            4,096.00 (``workload``)             4,096
+``latency_cycles``          52 (50 to 52 by capture phase)      96
+``latency_spread_cycles``   2 (``workload``, capture steps)     8
+``refill_cycles``           9,440 (``refill_phase``, slot 873)  10,240
+==========================  ==================================  ==========
+
+The latency is 51 cycles at the phase of the lock and moves by one cycle with
+each capture step, because the output keeps its place in ``slot`` while the
+last word moves. A relock after a moved frame returns it to 51. In
+``refill_phase`` the quarter boundary gave 8,345 cycles and an offset of 90,
+the random slot 1187 gave 8,345 cycles as the schedule predicts, and the
+worst slot of the schedule (871) gave 9,440 at the first try, exactly the
+schedule's length.
 
 Mutants
 ~~~~~~~
@@ -229,68 +297,69 @@ The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic at each level. The lane's mutants sit in ``u_lane0`` and are
 judged by the top's testbench and the lane's own bench together.
 
-========  =======  ==============  =====  ==================
-level     group    caught          bar    survivors
-========  =======  ==============  =====  ==================
-patina    all      27 of 30        26     6, 23, 30
-patina    control  18 of 20        14     94, 96
-bf_lane   all      27 of 30        26     20, 26, 31
-bf_lane   control  19 of 20        14     91
-========  =======  ==============  =====  ==================
+========  =======  ===========  =====  ======================
+level     group    caught       bar    survivors
+========  =======  ===========  =====  ======================
+patina    all      27 of 30     26     6, 20, 25
+patina    control  16 of 20     14     94, 97, 101, 110
+bf_lane   all      26 of 30     26     17, 27, 28, 33
+bf_lane   control  11 of 12     14     96
+========  =======  ===========  =====  ======================
 
-Three checks were added for the survivors of the first run. The ``out_clk``
-start after reset catches a core reset that bypasses its synchronizer, the end
-of the refill at its fixed place catches a generator that recomputes its delay
-scale while it should write, and the ``rounding`` set catches a lost bit of the
-delay sum. The lane's own bench catches two registers that do not clear at
-once in reset.
+Coverage over the ten runs is 99.8% of lines and 99.5% of branches at the
+top, and 100% of both in the lane. The two points not reached at the top are
+the sensor interface's wait for ``done`` to fall after the flush, which the
+sensor model never leaves high, and the clamp of the weight generator's
+phase scale above 2\ :sup:`24`, which no parameter set reaches.
+
+Two checks were added for the survivors of the first draw on the two-lane
+RTL. ``sensor_reset`` now ends with ``test_mode`` high, which catches an
+``out_clk`` gate that ignores it (patina 22), and the lane's own bench now
+also resets in a cycle with a beam on ``beam_out``, which catches a
+``beam_out_valid`` register without reset (bf_lane 102). ``taper_busy`` now
+restarts its refill during the sector sines.
 
 No test reaches the survivors below:
 
 - patina 6 loads the SPI request's data one cycle early. The held word has
   been still for two ``clk`` cycles by then, so the value is the same.
-- patina 23 cuts the test clock of the ``in_clk`` mux, which acts only with
-  ``test_mode`` high, and the runs keep it low.
-- patina 30 and 94 change the phase-step queue when a beam's last channel is
-  issued in the same cycle as the next beam's phase step arrives with one step
-  queued. Pings at every one of the 2,048 slots never brought the generator
-  into that state, because it keeps two steps ahead.
-- patina 96 lets the generator run in the cycle of a ping that restarts a
-  refill. Its one extra bank write is rewritten by the restarted refill, and
-  beams during a refill are not checked.
-- bf_lane 20 adds the product of an invalid sample. Samples are valid in
-  every slot out of reset.
-- bf_lane 26 and 31 are registers without reset that the clock clears within
-  the 64-cycle reset. The one trace is a write of zero to address 0 of the low
-  bank, which the refill that valid output waits for rewrites.
-- bf_lane 91 reads the low bank in every cycle, and reads have no side effect.
+- patina 20 takes the core reset past its synchronizer, so the core leaves
+  reset one or two edges earlier. The specification places the bursts only
+  near their slot, and ``slot`` counts from that release, so nothing at the
+  pins moves by a fixed amount.
+- patina 25 cuts the test clock of the ``in_clk`` mux, which acts only in test
+  mode, where the RTL ties the scan tails low.
+- patina 94 lets a sector sine raise the beam request of bank set 1. During
+  sector sines the selected set is 0, except in the cycle after a ping, and no
+  sine can start in that cycle because the reciprocal is not ready.
+- patina 97 lets the generator run in the cycle of a ping that restarts a
+  refill. Restarts 100, 1,000, 3,001 and 4,500 cycles after the first ping all
+  gave beams equal to the model with this change made by hand.
+- patina 101 moves the range in which ``output_port`` waits after a relock
+  from burst positions 33 to 56 to 57 to 63. Both lie in the quiet part of
+  the group, so every pulse stays whole, and the number of edges in the period
+  of a relock is not specified while the output is zero.
+- patina 110 copies the sine job's target every cycle instead of at the end
+  of the job. The target changes only when the next job starts, and that waits
+  until the result has been taken.
+- bf_lane 17 and 27 hold the product and tag valid bits high. Samples and
+  tags are valid in every slot out of reset, and the output stays zero for 15
+  periods after it.
+- bf_lane 28, 33 and 96 are registers without reset (``last_q``,
+  ``weight_valid_q``) that the clock clears in the first cycle of the 64-cycle
+  reset, while the registers they feed are held in reset.
 
-At a release only the design's own testbench counts. The top's testbench alone
-catches 25 of the lane's 30 mutants (83.3%), under the bar of 26.
+The lane draw gave only 12 control mutants that are not equivalent. The
+top's testbench alone catches 26 of the lane's 30 (86.7%) and 8 of those 12
+(66.7%). The lane's own bench catches the other three: ``beam_out_valid``
+stuck at 1, inverted and without reset. The first two change nothing at the
+top, because ``output_port`` loads a beam word whenever the lane's valid is
+high and the word itself changes only once per group. At a release, where
+only the top's testbench counts, the lane's control figure is therefore
+under its bar of 70%.
 
-Findings
---------
-
-The first runs found three faults, all fixed:
-
-1. When ``output_valid`` rose, the last eight to ten words of the previous
-   frame were still draining, and they left without ``out_frame`` ahead of the
-   first valid frame. Their beams took samples from before the lock (delay 14
-   reaches period ``P - 1``), which the valid-output rule is there to prevent.
-   The output now opens only at the first word of a frame.
-2. Under a random start state the sensor model's hold check fired at time 0,
-   where ``ts_clk`` and ``start`` both take their first values. The model now
-   judges no edge at time 0, and a change of ``start`` at time 0 does not
-   count against the setup time of the first rising edge.
-3. From random start states most runs failed on the RTL too, with
-   ``spi_miso`` high in a read frame or 1 ns after ``rst_n`` fell, and with a
-   first sensor reading one conversion ahead. The testbench had asserted
-   ``rst_n`` after one ``clk`` edge with ``spi_cs_n`` high, so the core, input
-   and SPI frame resets never fell in the simulator. The power-up sequence
-   above mends this, and the sensor model no longer counts a conversion begun
-   before reset.
-
-Weaknesses that remain:
+Not covered
+-----------
 
 - Reads have no side effects, so a spurious read request after a cut read
   frame cannot be seen at the pins. R9 is checked by register contents only.
@@ -299,3 +368,14 @@ Weaknesses that remain:
   has already completed in this design.
 - ``refill_cycles`` is measured at ``irq``, so it includes the cycles from the
   last bank write to the pin.
+- The bench cannot see which sector pair switches its delays when, so the
+  opening after a ping is held to the first or second slot 0 after the
+  refill's interrupt rather than to one period. A pair that switched before its
+  set was complete would still show as beams that differ from the model.
+- The search for the worst refill phase rests on the bench's copy of the write
+  schedule. A generator that writes in another order and still meets every
+  rule would fail the random-phase length check, and its own worst phase would
+  not be searched.
+- In simulation the frame pair arrives at the same slot in every period of a
+  lock. The earliest and latest capture are made by stepping ``in_clk`` a whole
+  ``clk`` cycle, not by a synchronizer that resolves late.

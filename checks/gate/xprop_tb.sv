@@ -53,7 +53,8 @@ module patina_xprop_tb;
   end
 
   // DIGITIZER
-  // Words change on the falling edge of in_clk, 128 to a period, with in_frame on word 0.
+  // Words change on the falling edge of in_clk, 128 of them in each period of 256, with in_frame on word 0.
+  // The idle half carries random data, which the chip ignores.
   initial begin
     int word;
 
@@ -62,7 +63,7 @@ module patina_xprop_tb;
       @(negedge in_clk);
       in_frame = word == 0;
       in_data = 12'($urandom());
-      word = (word + 1) % 128;
+      word = (word + 1) % 256;
     end
   end
 
