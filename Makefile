@@ -149,21 +149,28 @@ GDS_BLACKBOXES_patina = temp_sensor
 GDS_patina = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
   $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(BUILD)/bf_lane/final.gds
 
-# A block's GDS is its merged layout. The chip adds the kit's seal ring around the die, then the kit's metal
-# fill inside it. Activ and GatPoly fill is left out, because it takes the kit's script hours on this die.
+# A block's GDS is its merged layout. The chip adds the kit's seal ring around the die and the kit's metal fill
+# inside it, then fill of our own: Activ and GatPoly, which the kit's script takes hours to place on this die,
+# and metal in the routing channels that the kit's grid misses. Metal fill is kept off the sensor by marking
+# its outline on each metal's nofill layer before the kit's fill runs.
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+SENSOR_HALO = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/patina.tcl)
 finish_gds_bf_lane = cp $(1) $(2)
+FINISH_SCRIPTS_patina = flow/fill_keepout.py flow/fill.py flow/settings/patina.tcl
 define finish_gds_patina
 	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/patina/final.def); \
 	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
 	  -rd input=$(1) -rd output=$(BUILD)/patina/sealed.gds > $(BUILD)/patina/logs/sealring.log 2>&1 \
 	  || { tail -30 $(BUILD)/patina/logs/sealring.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/fill_keepout.py -rd gds=$(BUILD)/patina/sealed.gds -rd def_file=$(BUILD)/patina/final.def \
+	  -rd "lefs=$(LEFS_patina)" -rd instance=u_temp_sensor > $(BUILD)/patina/logs/keepout.log 2>&1 \
+	  || { tail -30 $(BUILD)/patina/logs/keepout.log; exit 1; }
 	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(BUILD)/patina/sealed.gds \
 	  > $(BUILD)/patina/logs/fill.log 2>&1 || { tail -30 $(BUILD)/patina/logs/fill.log; exit 1; }
-	$(KLAYOUT) -zz -r flow/clear_keepout.py -rd gds=$(2) -rd def_file=$(BUILD)/patina/final.def \
-	  -rd instance=u_temp_sensor -rd width=160.32 -rd height=139.86 > $(BUILD)/patina/logs/keepout.log 2>&1 \
-	  || { tail -30 $(BUILD)/patina/logs/keepout.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/fill.py -rd gds=$(2) -rd def_file=$(BUILD)/patina/final.def -rd "lefs=$(LEFS_patina)" \
+	  -rd keepout=u_temp_sensor -rd halo=$(SENSOR_HALO) > $(BUILD)/patina/logs/own_fill.log 2>&1 \
+	  || { tail -30 $(BUILD)/patina/logs/own_fill.log; exit 1; }
 endef
 
 define finish_rules
@@ -201,7 +208,7 @@ $(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(GDS_$(1))
 	  > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $(FINISH_SCRIPTS_$(1))
 	$$(call finish_gds_$(1),$$<,$$@)
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/picture.tcl
@@ -230,6 +237,15 @@ layout:
 	$(MAKE) gds-bf_lane
 	$(MAKE) views-bf_lane
 	$(MAKE) gds-patina
+	$(MAKE) power-sources
+
+# POWER SOURCES
+# The top's supply feed points in signoff/patina.sources.toml are written from its final DEF and committed
+# with the layout. make layout writes them again after the top's GDS, and so does make power-sources.
+.PHONY: power-sources
+power-sources: $(BUILD)/patina/final.def
+	$(OPENROAD) -python -no_splash -exit flow/power_sources.py --def $(BUILD)/patina/final.def \
+	  --lef $(TECH_LEF) $(LEFS_patina) --out signoff/patina.sources.toml 2>&1 | grep -v '^\[INFO'
 
 # HAND-OFF VIEWS
 # The kit's extraction rules hold one model, so each corner's SPEF carries the same nominal extraction, as in
@@ -336,8 +352,8 @@ early-patina: $(BUILD)/patina/synth.v
 # solutions of its whole sign-off run. Every script runs, and the target fails if any of them failed.
 SIGNOFF_OUT_bf_lane ?= $(BUILD)/signoff/bf_lane
 SIGNOFF_OUT_patina ?= $(BUILD)/signoff/patina
-# The utilization target, in percent, is set to 52 once the RTL is frozen. Until then it is only reported.
-UTILIZATION_TARGET ?=
+# The utilization target, in percent, which the core was sized to at the RTL freeze.
+UTILIZATION_TARGET ?= 52
 
 .PHONY: checks checks-bf_lane checks-patina
 checks:

@@ -38,6 +38,14 @@ class Index:
     def at(self, x, y):
         return self.cells.get((int(x // BUCKET), int(y // BUCKET)), [])
 
+    def along(self, x0, y0, x1, y1):
+        found = {}
+        for ix in range(int(min(x0, x1) // BUCKET), int(max(x0, x1) // BUCKET) + 1):
+            for iy in range(int(min(y0, y1) // BUCKET), int(max(y0, y1) // BUCKET) + 1):
+                for rect, _ in self.cells.get((ix, iy), []):
+                    found[rect] = rect
+        return list(found)
+
 
 def inside(rect, x, y, slack=0.0):
     return rect[0] - slack <= x <= rect[2] + slack and rect[1] - slack <= y <= rect[3] + slack
@@ -45,6 +53,41 @@ def inside(rect, x, y, slack=0.0):
 
 def touch(first, second):
     return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def span(rect, x0, y0, x1, y1, slack=1e-3):
+    """The part of the segment from (x0, y0) to (x1, y1) inside rect, as parameters from 0 to 1, or None."""
+    low, high = 0.0, 1.0
+    for start, step, lower, upper in ((x0, x1 - x0, rect[0] - slack, rect[2] + slack),
+                                      (y0, y1 - y0, rect[1] - slack, rect[3] + slack)):
+        if step == 0:
+            if not lower <= start <= upper:
+                return None
+            continue
+        first, second = (lower - start) / step, (upper - start) / step
+        low, high = max(low, min(first, second)), min(high, max(first, second))
+    return (low, high) if low <= high else None
+
+
+def carried_width(rects, x0, y0, x1, y1):
+    """The narrowest width along a segment that shapes of one layer carry end to end, or None where they leave a
+    gap. At each point the widest shape there counts, and a shape's width is its narrower side."""
+    spans = []
+    for rect in rects:
+        part = span(rect, x0, y0, x1, y1)
+        if part:
+            spans.append((part, min(rect[2] - rect[0], rect[3] - rect[1])))
+    if not spans:
+        return None
+    cuts = sorted({0.0, 1.0} | {value for part, _ in spans for value in part})
+    width = None
+    for low, high in zip(cuts, cuts[1:] or cuts):
+        middle = (low + high) / 2
+        here = [size for part, size in spans if part[0] <= middle <= part[1]]
+        if not here:
+            return None
+        width = max(here) if width is None else min(width, max(here))
+    return width
 
 
 def distance(rect, x, y):
@@ -86,10 +129,14 @@ def main(verdict):
             via.current = 0.0
             reach = tuple(v + d for v, d in zip(via.um, (-args.via_reach, -args.via_reach, args.via_reach, args.via_reach)))
             via_index[via.cut_layer].add(reach, via)
+            # The grid's solution also runs segments through the metal of a via stack, between its cuts.
+            for name, rect, is_cut in via.shapes:
+                if not is_cut:
+                    wire_index[name].add(tuple(v / dbu for v in rect), None)
 
         # LINES
-        # A segment takes the narrower side of the narrowest shape that holds its ends, which is never wider
-        # than the metal that carries it.
+        # A segment must be carried end to end by shapes of its layer, where it can cross from a pad cell's pin
+        # to the next or from a pin onto a rail. Its width is the narrowest along it, so never wider than the metal.
         worst = {}
         unmatched = []
         rows = 0
@@ -102,34 +149,38 @@ def main(verdict):
                 rows += 1
                 x0, y0, x1, y1, amps = float(x0), float(y0), float(x1), float(y1), abs(float(current))
                 if layer0 == layer1:
-                    nearby = [rect for rect, _ in wire_index[layer0].at(x0, y0)]
-                    nearby += [rect for rect, _ in wire_index[layer0].at(x1, y1)]
-                    holders = [rect for rect in nearby if inside(rect, x0, y0, 1e-3) and inside(rect, x1, y1, 1e-3)]
-                    if not holders:
-                        # A cell's own pin meets the rail beside it, so the row runs across both shapes.
-                        first = [rect for rect in nearby if inside(rect, x0, y0, 1e-3)]
-                        second = [rect for rect in nearby if inside(rect, x1, y1, 1e-3)]
-                        if any(touch(a, b) for a in first for b in second):
-                            holders = first + second
-                    if not holders:
+                    width = carried_width(wire_index[layer0].along(x0, y0, x1, y1), x0, y0, x1, y1)
+                    if width is None:
                         unmatched.append(f'{layer0} ({x0}, {y0})-({x1}, {y1})')
                         continue
-                    width = min(min(rect[2] - rect[0], rect[3] - rect[1]) for rect in holders)
                     density = 1e3 * amps / width
                     if density > worst.get(layer0, (-1.0,))[0]:
                         worst[layer0] = (density, f'{width:.2f} um wide at ({x0:.2f}, {y0:.2f})')
                     continue
 
-                # A via row joins a node on each metal, which can lie a little outside the cuts. Rows are summed
-                # into the nearest via of their cut layer, then shared over its cuts.
+                # A via row joins a node on each metal. One node lies at the cuts, and the other can be the
+                # grid's node on a strap that covers them, a few um away. Rows are summed into the nearest via of
+                # their cut layer that reaches both nodes, then shared over its cuts.
                 cut = cut_between.get(frozenset((layer0, layer1)))
-                xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
-                near = [(distance(via.um, xm, ym), id(via), via) for _, via in via_index[cut].at(xm, ym)] if cut else []
-                near = [item for item in near if item[0] <= args.via_reach]
-                if not near:
-                    unmatched.append(f'{layer0}-{layer1} ({x0}, {y0})')
+                ends = ((layer0, x0, y0), (layer1, x1, y1))
+                near = {}
+                for _, x, y in ends if cut else ():
+                    for _, via in via_index[cut].at(x, y):
+                        near[id(via)] = via
+                best = None
+                for via in near.values():
+                    gaps = [distance(via.um, x, y) for _, x, y in ends]
+                    if min(gaps) > args.via_reach:
+                        continue
+                    if all(gap <= args.via_reach or any(inside(rect, x, y, 1e-3) and touch(rect, via.um)
+                                                        for rect, _ in wire_index[layer].at(x, y))
+                           for gap, (layer, x, y) in zip(gaps, ends)):
+                        if best is None or min(gaps) < best[0]:
+                            best = (min(gaps), via)
+                if best is None:
+                    unmatched.append(f'{layer0}-{layer1} ({x0}, {y0})-({x1}, {y1})')
                     continue
-                min(near)[2].current += amps
+                best[1].current += amps
 
         if not verdict.check(rows > 0, f'{rail}: {rows} segments and vias in the solution'):
             continue

@@ -1,4 +1,4 @@
-include = "signoff/patina.limits.toml"
+include = ["signoff/patina.limits.toml", "signoff/patina.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -56,34 +56,6 @@ name = "bf_lane"
 lef = "$build/bf_lane/bf_lane.lef"
 gds = "$build/bf_lane/final.gds"
 lib = { slow = "$build/bf_lane/bf_lane_slow.lib", typical = "$build/bf_lane/bf_lane_typ.lib", fast = "$build/bf_lane/bf_lane_fast.lib" }
-
-# POWER SOURCES
-# The core grid takes its supply where the core ring's TopMetal2 straps meet the pad ring on the west and
-# east edges, since the I/O cells join every pad's supply bus by abutment. The I/O supplies are fed at their
-# bond pads, and each sensor supply where its wire leaves the analog pad.
-[power]
-sources.VDD = [
-  ["TopMetal2", 260.00, 964.00], ["TopMetal2", 260.00, 1087.99], ["TopMetal2", 260.00, 1707.99],
-  ["TopMetal2", 260.00, 2203.99], ["TopMetal2", 260.00, 2327.99], ["TopMetal2", 2830.00, 948.00],
-  ["TopMetal2", 2830.00, 1051.99], ["TopMetal2", 2830.00, 1675.99], ["TopMetal2", 2830.00, 2195.99],
-  ["TopMetal2", 2830.00, 2299.99],
-]
-sources.VSS = [
-  ["TopMetal2", 270.00, 990.65], ["TopMetal2", 270.00, 1114.65], ["TopMetal2", 270.00, 1594.00],
-  ["TopMetal2", 270.00, 1734.65], ["TopMetal2", 270.00, 2230.66], ["TopMetal2", 270.00, 2354.66],
-  ["TopMetal2", 2820.00, 974.65], ["TopMetal2", 2820.00, 1078.65], ["TopMetal2", 2820.00, 1582.00],
-  ["TopMetal2", 2820.00, 1702.65], ["TopMetal2", 2820.00, 2222.66], ["TopMetal2", 2820.00, 2326.66],
-]
-sources.IOVDD = [
-  ["TopMetal2", 65.00, 984.00], ["TopMetal2", 65.00, 2224.00], ["TopMetal2", 501.00, 65.00],
-  ["TopMetal2", 891.00, 3025.00], ["TopMetal2", 3025.00, 968.00], ["TopMetal2", 3025.00, 2216.00],
-]
-sources.IOVSS = [
-  ["TopMetal2", 65.00, 1108.00], ["TopMetal2", 65.00, 2348.00], ["TopMetal2", 762.00, 65.00],
-  ["TopMetal2", 1108.00, 3025.00], ["TopMetal2", 3025.00, 1072.00], ["TopMetal2", 3025.00, 2320.00],
-]
-sources.ts_avdd_sensor = [["Metal2", 474.61, 2810.50]]
-sources.ts_avss_sensor = [["Metal2", 691.61, 2810.50]]
 
 # CROSSINGS
 [[crossing]]

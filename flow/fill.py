@@ -1,0 +1,176 @@
+import re
+import sys
+import time
+
+import klayout.db as db
+
+# Variables from the command line (-rd NAME=VALUE): gds (filled in place), def_file, lefs, keepout (an instance)
+# and halo (um kept free of Activ and GatPoly fill around it).
+start = time.time()
+keepout_name = globals().get('keepout', '')
+halo_um = float(globals().get('halo', 0))
+
+ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
+FRONT_END = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0)]  # Activ to nBuLay
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+METALS = {'Metal1': (8, 'x'), 'Metal2': (10, 'y'), 'Metal3': (30, 'x'), 'Metal4': (50, 'y'), 'Metal5': (67, 'x')}
+TILE = 250.0                        # um
+
+# Activ and GatPoly share one 5 um pattern: Activ 4.4 x 3.2 um and a GatPoly bar of 4.0 x 0.9 um, 0.45 um apart.
+FRONT_PITCH = 5.0
+ACTIV_BOX = (0.3, 0.3, 4.7, 3.5)
+GATPOLY_BOX = (0.5, 3.95, 4.5, 4.85)
+FRONT_MARGIN = 1.1                  # AFil.c and GFil.d to GFil.f
+# Metal fill of 1 um width, 0.42 um from metal and from other fill (MFil.c and M*Fil.b), in strips along the
+# layer's direction and in squares where a strip does not fit.
+METAL_WIDTH = 1.0
+STRIP_LENGTH = 4.0
+METAL_SPACE = 0.42
+TRANS_SPACE = 1.0                   # M*Fil.d
+
+layout = db.Layout()
+layout.read(gds)
+top = layout.top_cell()
+
+
+def to_db(value):
+    return int(round(value / layout.dbu))
+
+
+def box(x0, y0, x1, y1):
+    return db.Box(to_db(x0), to_db(y0), to_db(x1), to_db(y1))
+
+
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for layer, rect in shapes:
+        cell.shapes(layout.layer(*layer)).insert(box(*rect))
+    return cell.cell_index()
+
+
+def fill_in_tiles(area, passes, clearance=None):
+    """Fill each tile of the area with the first pattern, and what is left with the next. Each polygon takes
+    its own grid origin, so a narrow channel between wires is filled wherever its width allows."""
+    step = to_db(TILE)
+    bounds = area.bbox()
+    for x in range(bounds.left // step * step, bounds.right, step):
+        for y in range(bounds.bottom // step * step, bounds.top, step):
+            tile = db.Box(x, y, x + step, y + step)
+            part = area & db.Region(tile)
+            if clearance and not part.is_empty():
+                part -= clearance(part.bbox().enlarged(to_db(1.0), to_db(1.0)))
+            for cell, pitch_box in passes:
+                if part.is_empty():
+                    break
+                left = db.Region()
+                top.fill_region(part, cell, pitch_box, None, left)
+                part = left
+
+
+def flat(layer_number, datatypes=None, within=None):
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == layer_number and (datatypes is None or info.datatype in datatypes):
+            shapes = top.begin_shapes_rec(index) if within is None else top.begin_shapes_rec_overlapping(index, within)
+            region.insert(shapes)
+    return region
+
+
+# CELL OUTLINES
+sizes = {}
+ring_masters = set()
+blocks = set()
+for lef in lefs.split():
+    for name, body in re.findall(r'^MACRO\s+(\S+)(.*?)^END\s+\1\s*$', open(lef).read(), re.S | re.M):
+        size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', body, re.M)
+        if size:
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+        kind = re.search(r'^\s*CLASS\s+(\S+)', body, re.M)
+        if kind and kind.group(1) in ('PAD', 'ENDCAP'):
+            ring_masters.add(name)
+        if kind and kind.group(1) == 'BLOCK':
+            blocks.add(name)
+
+text = open(def_file).read()
+units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+section = re.search(r'\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS', text, re.S)
+if not section:
+    sys.exit(f'{def_file} has no COMPONENTS section')
+cells = db.Region()
+ring = db.Region()
+macros = db.Region()
+keepout = None
+for name, master, x, y, orientation in re.findall(
+        r'^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', section.group(1), re.M):
+    if master not in sizes:
+        sys.exit(f'no LEF size for {master} ({name})')
+    width, height = sizes[master]
+    if orientation in ('W', 'E', 'FW', 'FE'):
+        width, height = height, width
+    x, y = int(x) / units, int(y) / units
+    outline = box(x, y, x + width, y + height)
+    cells.insert(outline)
+    if master in ring_masters:
+        ring.insert(outline)
+    if master in blocks:
+        macros.insert(outline)
+    if name == keepout_name:
+        keepout = outline
+if keepout_name and keepout is None:
+    sys.exit(f'{keepout_name} is not placed in {def_file}')
+
+# The I/O cells abut in a closed ring, and fill of our own stays inside it.
+inside = ring.merged().holes()
+if inside.is_empty():
+    sys.exit('the I/O cells do not close a ring')
+
+# ACTIV AND GATPOLY
+# Sign-off allows no device layer over a cell, so this fill keeps clear of every cell outline, of front-end
+# shapes drawn in the top cell, and of the sensor with its halo.
+blocked = cells.merged()
+for layer in FRONT_END:
+    index = layout.find_layer(*layer)
+    if index is not None:
+        blocked += db.Region(top.shapes(index))
+blocked = blocked.sized(to_db(FRONT_MARGIN))
+if keepout:
+    blocked.insert(keepout.enlarged(to_db(halo_um), to_db(halo_um)))
+front_area = inside - blocked
+front_cell = fill_cell('FEOL_FILL', [(ACTIV_FILL, ACTIV_BOX), (GATPOLY_FILL, GATPOLY_BOX)])
+fill_in_tiles(front_area, [(front_cell, box(0, 0, FRONT_PITCH, FRONT_PITCH))])
+activ = db.Region(top.begin_shapes_rec(layout.layer(*ACTIV_FILL))).area() * layout.dbu ** 2
+gatpoly = db.Region(top.begin_shapes_rec(layout.layer(*GATPOLY_FILL))).area() * layout.dbu ** 2
+print(f'Activ fill {activ:.0f} um2 and GatPoly fill {gatpoly:.0f} um2 in {front_area.area() * layout.dbu ** 2:.0f} um2')
+if activ == 0:
+    sys.exit('no Activ fill was placed')
+
+# METAL1 TO METAL5
+# The kit's fill places its squares on one grid for the whole die, so it misses most of the narrow channels
+# that routing leaves between wires in the standard-cell area. This pass fills them, outside the macros.
+# Every datatype of a layer counts as metal, so the nofill marks over the sensor keep it clear too.
+open_area = inside - macros.merged().sized(to_db(METAL_SPACE))
+trans = flat(TRANS[0], [TRANS[1]]).sized(to_db(TRANS_SPACE)) + flat(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
+pitch = METAL_WIDTH + METAL_SPACE
+for name, (number, direction) in METALS.items():
+    layer = (number, 22)
+    long_side = STRIP_LENGTH + METAL_SPACE
+    if direction == 'x':
+        strip = (METAL_SPACE / 2, METAL_SPACE / 2, METAL_SPACE / 2 + STRIP_LENGTH, METAL_SPACE / 2 + METAL_WIDTH)
+        strip_box = box(0, 0, long_side, pitch)
+    else:
+        strip = (METAL_SPACE / 2, METAL_SPACE / 2, METAL_SPACE / 2 + METAL_WIDTH, METAL_SPACE / 2 + STRIP_LENGTH)
+        strip_box = box(0, 0, pitch, long_side)
+    strip_cell = fill_cell(f'{name.upper()}_FILL_STRIP', [(layer, strip)])
+    square_cell = fill_cell(f'{name.upper()}_FILL_SQUARE',
+                            [(layer, (METAL_SPACE / 2, METAL_SPACE / 2, pitch - METAL_SPACE / 2, pitch - METAL_SPACE / 2))])
+    before = flat(number, [22]).area()
+    fill_in_tiles(open_area, [(strip_cell, strip_box), (square_cell, box(0, 0, pitch, pitch))],
+                  lambda near: flat(number, within=near).sized(to_db(METAL_SPACE)) + trans)
+    added = (flat(number, [22]).area() - before) * layout.dbu ** 2
+    print(f'{name} fill added {added:.0f} um2')
+
+layout.write(gds)
+print(f'fill done in {time.time() - start:.0f} s')
