@@ -88,7 +88,8 @@ carry no word. Each word is a 12-bit two's complement value on
   each I word with the Q word that follows. A pair counts as the frame pair
   when ``in_frame`` was high on its I word.
 - From word 128 on, ``in_data`` is ignored until the next ``in_frame``, so the
-  idle half may carry any value.
+  idle half may carry any value. After reset the chip also ignores every word
+  until the first ``in_frame``.
 - A word with ``in_frame`` high always restarts the count at channel 0 I, also
   in the idle half or in the middle of a period. A frame that moves is a miss
   (see Requests that meet).

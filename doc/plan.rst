@@ -202,14 +202,26 @@ write's slot at the generator's output register. The rules are:
 - A beam's 64 weights go to one bank set.
 - The generator picks its next beam from the unfinished bank set that the lanes
   read soonest, among the sets that it may write now. A set may be written now
-  if its reading quarter does not begin before the beam's last write lands.
+  if its reading quarter does not begin before the beam's last write lands. A
+  beam whose first write falls after slot 960 of quarter ``q`` runs on past the
+  guard into quarter ``q + 1``, so it never takes set ``q + 1``.
+- A beam's 64 writes use consecutive write slots and pause only over a guard.
+
+A write counted in slot ``w`` reaches its bank at the clock edge that ends
+cycle ``w + 3`` (the top's bus register, the lane's input register and its
+write register), and the read of slot ``s`` takes place at the edge that ends
+``s + 4``. The last write before quarter ``k`` therefore lands 2 cycles before
+the first read of set ``k``, and the first write after a boundary 8 cycles
+after the last read of the quarter before. The rule holds as long as the read
+lag exceeds the write lag by 0 to 8 cycles, and it is 1 cycle here.
 
 ``refill_busy`` is high from the synchronized ping to the last bank write, and
 ``refill_done`` is set at that write. The Refill budget gives its length.
 
 The new delays are double-buffered for each sector pair. Sectors ``2k`` and
 ``2k + 1`` take theirs at the first start of quarter ``k`` after the last write
-to bank set ``k``, once the delay table is complete. Those sectors are computed
+to bank set ``k``, once the delay table is complete. The switch is made in the
+cycle of slot ``1024k - 1``, so the new delays apply from slot ``1024k``. Those sectors are computed
 only in quarter ``k``, from bank set ``k``, so every beam takes its new weights
 and its new delays in the same period. ``switch_pending`` is high from the ping
 until every sector pair has switched. Beams computed during a refill mix old and
@@ -219,7 +231,10 @@ model.
 
 A relock (see Frame tracking) can move ``slot`` during a refill. The writes
 follow the new slot, and the output is zero for the next 15 periods, so no beam
-shows the move.
+shows the move. The beam in flight at the move can then meet the lanes' reads
+of its bank set for the rest of that beam. The two-port banks allow it, but the
+lane's assertion that the ports never meet would fire. No test covers this
+case.
 
 Lane pipeline
 -------------
@@ -263,9 +278,11 @@ Output order and timing
 ``out_clk`` pulses while the next group is computed. A period therefore carries
 256 words in beam order, and a group's four words take 32 of its 64 cycles.
 
-``out_clk`` comes from ``div_q[2]`` of a free-running 3-bit counter, so it is
-``clk`` divided by 8, and it is gated in the ``clock_burst`` wrapper
-(``u_out_clk_gate``). The burst enable is a register that changes only while
+``out_clk`` comes from ``div_q[2]``, the third bit of a 6-bit position counter
+that follows ``slot[5:0]``, so it is ``clk`` divided by 8, and it is gated in
+the ``clock_burst`` wrapper (``u_out_clk_gate``). After a relock moves ``slot``
+the counter waits in the quiet part of a group until ``slot`` comes round to
+it, so ``out_clk`` never gives a short pulse. The burst enable is a register that changes only while
 ``div_q[2]`` is low, so every pulse that passes the gate is whole: four pulses
 per group, then four periods low. The output registers load at the ``clk`` edge
 at which ``div_q`` wraps to 0, four cycles before the rising edge at which the
@@ -506,7 +523,9 @@ Core size
 ~~~~~~~~~
 
 The core is planned at about 2,390 um square until 52% utilization fixes it at
-placement. Utilization counts the standard-cell area of all levels (fill, decap
+placement. The first two-lane placement measured 0.669 mm² of cells, and the
+core was fixed at 2,388.48 x 2,388.96 um on the row and site grid, so the die is
+3,052.80 x 3,054.24 um. Utilization counts the standard-cell area of all levels (fill, decap
 and taps aside) plus the SRAMs and the sensor, over the top's core area.
 
 The macros take 2.295 mm², of which the eight weight banks (685.49 x 385.37 um)
@@ -538,11 +557,15 @@ down, and banks 0 and 1 side by side at the bottom in MX with their pins up.
   channel of at least 200 um give 978.7 um. We round the core to 990.36 um,
   which widens the channel to 211.6 um.
 - The outline adds about 5 um around the core and is about 1,400 x 1,000 um.
+  The layout gives a core of 1,390.08 x 990.36 um (2,896 sites, 262 rows) and
+  an outline of 1,399.68 x 997.92 um.
 
-Inputs enter on the west edge and outputs leave on the east edge. The
-multiply-accumulate sits near the channel's west end, where the sample bus
-enters, and each bank's capture registers sit at its pins, so the words of the
-two eastern banks cross about 700 um of channel after their capture. The
+Inputs enter on the west edge and outputs leave on the east edge. Each bank's
+capture registers sit at its pins. We planned the multiply-accumulate near the
+channel's west end, where the sample bus enters. A fence there made global
+routing overflow at its edge, because the capture registers of all four banks
+along the channel feed the quarter select, so the placer is left free and puts
+the multiply-accumulate mid-channel, about 730 um from the west edge. The
 channel offers about 270,000 um² of rows. We expect the lane logic to take
 about 105,000 um² (94,900 um² at four lanes, and the capture registers of two
 more banks), which is below 40% local density before the clock tree and
@@ -641,10 +664,11 @@ wait for the next ``out_clk`` pulse, output register             9
 **total planned (limit 96)**                                     **up to 57**
 ===============================================================  ==============
 
-Counted from the slot, channel 63 of group 0 is read in slot 63, and by the
-budget beam 0's I word is on ``out_data`` up to 22 cycles later, near slot 85.
-Group ``g``'s four words follow at 8-cycle steps from slot ``64g`` plus that
-offset, each four cycles before its rising ``out_clk`` edge.
+Counted from the slot, channel 63 of group 0 is read in slot 63, and both
+lanes' beams of group ``g`` leave in slot ``64g + 76``. Word ``w`` of group
+``g`` is loaded into the output registers at the edge into slot
+``64g + 80 + 8w``, and ``out_clk`` rises four cycles later, at
+``64g + 84 + 8w``. Beam 0's I word is therefore on ``out_data`` from slot 80.
 
 The latency is fixed by ``slot`` and not by the data. It varies only with the
 synchronizer's one cycle at the frame pair and with the phase of ``out_clk``
@@ -688,15 +712,15 @@ The first synthesis at full size was made with four lanes, and it decided the
 lane count. Cells are counted in the synthesized netlists, the top's without
 its pads, SRAMs, sensor and lanes.
 
-=====================================  ==================  ====================
-figure                                 first plan          measured, 4 lanes
-=====================================  ==================  ====================
-cells, ``patina`` own logic            16,500              20,412
-cells, ``bf_lane``                     4,900               5,459
-cells, all levels                      36,000              42,248
-standard-cell area, all levels         0.83 mm² at 52%     0.82 mm² placed
-core side at 52% utilization           about 2,450 um      2,449 um placed
-=====================================  ==================  ====================
+=====================================  ================  ==================  ====================
+figure                                 first plan        measured, 4 lanes   measured, 2 lanes
+=====================================  ================  ==================  ====================
+cells, ``patina`` own logic            16,500            20,412              20,633
+cells, ``bf_lane``                     4,900             5,459               5,457
+cells, all levels                      36,000            42,248              31,547
+standard-cell area, all levels         0.83 mm² at 52%   0.82 mm² placed     0.68 mm² routed
+core side at 52% utilization           about 2,450 um    2,449 um placed     2,388.48 x 2,388.96
+=====================================  ================  ==================  ====================
 
 The weight generator is the largest unit at 13,300 cells (its pipelined CORDIC
 about 4,300, the taper multiply 2,400, the delay tables and control 4,500), and
@@ -707,3 +731,9 @@ come nearest that size at about 31,400 cells, so we build two lanes at a
 sample rate of 25 kHz. Three lanes are excluded, because neither 128 beams nor
 8 banks divide by 3. The top's own logic stays about the same, since every unit
 but the lanes serves the whole chip.
+
+The synthesis of the two-lane RTL counts 31,547 cells over all levels, within
+1.5% of the requirements' estimate. The lane kept its size, because the capture
+registers and select of two more banks replace the forwarding registers and
+beam chain of the four-lane lane. The weight generator grew by 48 registers for
+its four bank sets.
