@@ -152,7 +152,9 @@ GDS_patina = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 # A block's GDS is its merged layout. The chip adds the kit's seal ring around the die and the kit's metal fill
 # inside it, then fill of our own: Activ and GatPoly, which the kit's script takes hours to place on this die,
 # and metal in the routing channels that the kit's grid misses. Metal fill is kept off the sensor by marking
-# its outline on each metal's nofill layer before the kit's fill runs.
+# its outline on each metal's nofill layer before the kit's fill runs. The kit's seal ring script draws its
+# width along y and its height along x (3,054.24 um across for a die of 3,052.80 x 3,054.24), so the die's
+# height is passed as its width and the reverse.
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 SENSOR_HALO = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/patina.tcl)
@@ -160,7 +162,7 @@ finish_gds_bf_lane = cp $(1) $(2)
 FINISH_SCRIPTS_patina = flow/fill_keepout.py flow/fill.py flow/settings/patina.tcl
 define finish_gds_patina
 	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/patina/final.def); \
-	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
+	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/sealring.py -rd width=$${size#* } -rd height=$${size% *} \
 	  -rd input=$(1) -rd output=$(BUILD)/patina/sealed.gds > $(BUILD)/patina/logs/sealring.log 2>&1 \
 	  || { tail -30 $(BUILD)/patina/logs/sealring.log; exit 1; }
 	$(KLAYOUT) -zz -r flow/fill_keepout.py -rd gds=$(BUILD)/patina/sealed.gds -rd def_file=$(BUILD)/patina/final.def \

@@ -387,7 +387,13 @@ proves each multicycle path.
   ``u_ping_sync``).
 - The output registers load at one ``div_q`` phase, which makes the path from
   ``clk`` to ``out_clk`` a four-cycle multicycle path. The burst enable changes
-  only while ``div_q[2]`` is low, which an assertion also checks.
+  only while ``div_q[2]`` is low, which an assertion also checks. No clock
+  reaches the inputs of ``u_and``, since ``out_clk`` is created at its output,
+  so the timer sets no gating check on the enable. The enable and ``div_q[2]``
+  both come from ``clk`` registers, and the enable changes only at an edge
+  after which ``div_q[2]`` has already been low for a whole cycle, and at least
+  two cycles before it rises again, so the gate needs no timing check to pass
+  whole pulses.
 - ``ts_clk`` rises as its 6-bit ``div_q`` goes from 31 to 32, and the ``start``
   register and the result and done capture registers load at ``div_q == 0``.
   ``start`` therefore changes 31 ``clk`` periods before the sampling edge and

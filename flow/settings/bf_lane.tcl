@@ -29,7 +29,9 @@ set core_strap_layer TopMetal1
 set core_strap_width 4.0
 set core_strap_pitch 50.0
 set core_strap_offset 20.0
-set bank_strap_width 2.0
+# The straps are the only Metal5 over the banks, and no fill reaches into the lane, so their width sets the
+# Metal5 density of the chip's 800 um windows over the lanes (at 2 um one read 24.8% against 25%).
+set bank_strap_width 3.0
 set bank_strap_pitch 16.0           ;# two straps of each net within a bank's 47 um supply pins
 
 # PLACEMENT
