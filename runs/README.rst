@@ -10,6 +10,9 @@ give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
 verdict lines of the whole runs. ``signoff.csv`` holds the figures that the
 last whole runs recorded.
 
+Runs 1 to 9 are of the four-lane build, whose size decided the change to two
+lanes. From run 10 on the chip has two lanes of four banks.
+
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overflow  DRC           area um2  record
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
@@ -25,6 +28,14 @@ run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overf
 8    patina   GDS, first DRC and LVS           +0.067    0         +0.091  0         not finished  n/a       ``07_top_decks.rst``
 9    bf_lane  whole sign-off, SIGNOFF PASS     +1.530    0         +0.070  0         0             100,462   ``08_first_whole_runs.rst``
 9    patina   whole sign-off, FAIL (drc, lvs)  +0.067    0         +0.091  0         104           464,073   ``08_first_whole_runs.rst``
+10   bf_lane  two lanes, GDS                   +1.156    0         +0.050  0         0 (router)    106,424   ``09_two_lane_layout.rst``
+10   patina   two lanes, GDS, sign-off timing  +0.031    0         +0.063  0         0 (router)    463,022   ``09_two_lane_layout.rst``
+11   patina   region variants, global route    -1.268    n/a       n/a     0 to 626  n/a           n/a       ``09_two_lane_layout.rst``
+12   patina   four-lane copy, fill and margin  n/a       n/a       n/a     n/a       0 (density)   n/a       ``10_seal_ring_and_fill.rst``
+13   bf_lane  whole sign-off, SIGNOFF PASS     +1.553    0         +0.068  0         0             106,424   ``11_two_lane_whole_runs.rst``
+13   patina   whole sign-off, FAIL (drc)       +0.031    0         +0.063  0         28            463,022   ``11_two_lane_whole_runs.rst``
+14   bf_lane  whole sign-off, SIGNOFF PASS     +1.553    0         +0.068  0         0             106,424   ``12_two_lane_signoff.rst``
+14   patina   whole sign-off, SIGNOFF PASS     +0.031    0         +0.063  0         0             463,022   ``12_two_lane_signoff.rst``
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
