@@ -250,25 +250,69 @@ power-sources: $(BUILD)/patina/final.def
 	  --lef $(TECH_LEF) $(LEFS_patina) --out signoff/patina.sources.toml 2>&1 | grep -v '^\[INFO'
 
 # HAND-OFF VIEWS
-# The kit's extraction rules hold one model, so each corner's SPEF carries the same nominal extraction, as in
-# the lane's timing views. Sign-off extracts its own corners.
-HANDOFF = $(BUILD)/views
-VIEW_CORNERS = slow typ fast
+# make views copies from a complete build folder and rebuilds nothing, so it follows make signoff. The
+# parasitics are those that each level's whole sign-off run extracted, one corner at a time with that corner's
+# RC, so both runs must exist and be of the GDS in BUILD, which their reports name by its hash. Each corner's
+# lane Liberty comes from a session that loaded that corner alone. Next to the committed SDCs, which source the
+# sign-off command's helper, each mode's SDC goes out as sign-off's timer wrote it at the slow corner.
+HANDOFF = $(BUILD)/handoff
+VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_MODES = func shift
-views: layout
+view_corner = $(word 1,$(subst :, ,$(1)))
+signoff_corner = $(word 2,$(subst :, ,$(1)))
+
+define check_signoff_run
+	@for file in $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(SIGNOFF_OUT_$(1))/report.json \
+	  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(corner)).spef); do \
+	  test -f $$file || { echo "views: $$file is missing, so make signoff has not run on $(BUILD)"; exit 1; }; \
+	done
+	@grep -q "$$(sha256sum < $(BUILD)/$(1)/final.gds | cut -c1-64)" $(SIGNOFF_OUT_$(1))/report.json \
+	  || { echo "views: the sign-off run in $(SIGNOFF_OUT_$(1)) is not of $(BUILD)/$(1)/final.gds"; exit 1; }
+endef
+
+views: pad-list
+	$(call check_signoff_run,bf_lane)
+	$(call check_signoff_run,patina)
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/patina/final.gds $(HANDOFF)/patina.gds
 	cp $(BUILD)/bf_lane/final.gds $(HANDOFF)/bf_lane.gds
-	cp $(BUILD)/bf_lane/bf_lane.lef $(VIEWS)/temp_sensor.lef $(HANDOFF)/
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  for mode in $(VIEW_MODES); do cp constraints/$${level}_$$mode.sdc $(HANDOFF)/; done; \
-	done
-	for corner in $(VIEW_CORNERS); do \
-	  cp $(BUILD)/bf_lane/bf_lane_$$corner.lib $(VIEWS)/temp_sensor_$$corner.lib $(HANDOFF)/; \
-	  cp $(BUILD)/bf_lane/views_$$corner.spef $(HANDOFF)/bf_lane_$$corner.spef; \
-	  cp $(BUILD)/patina/final.spef $(HANDOFF)/patina_$$corner.spef; \
-	done
+	cp $(BUILD)/bf_lane/bf_lane.lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(PAD_LIST) $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
+	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(HANDOFF)/ && \
+	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(level)_$(mode)_effective.sdc &&)) true
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/bf_lane/bf_lane_$(call view_corner,$(corner)).lib \
+	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(HANDOFF)/ &&) true
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $(HANDOFF)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+
+# CLOCK TREES
+# Each level's tree at the slow and fast corners, in a session of its own, on the parasitics of its whole
+# sign-off run. The report goes to the level's reports folder.
+TREE_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+.PHONY: clock-tree
+clock-tree:
+	@$(foreach level,$(LEVELS),$(foreach corner,$(TREE_CORNERS),echo "clock tree $(level) $(call view_corner,$(corner))" && \
+	  LEVEL=$(level) CORNER=$(call view_corner,$(corner)) \
+	  SPEF=$(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef $(LAYOUT) flow/clock_tree_report.tcl \
+	  > $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log 2>&1 \
+	  || { tail -5 $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log; exit 1; } &&)) true
+
+# PAD LIST
+# Written from the top's final DEF and checked against the pinout of the interface document, and written only
+# when the two agree. The top's sign-off run holds the committed copy in views/ equal to it, so it is built
+# before that run.
+PAD_LIST = $(BUILD)/patina/patina_pads.csv
+PINOUT ?= doc/interface.rst
+
+.PHONY: pad-list
+pad-list:
+	@test -f $(BUILD)/patina/final.def || { echo "pad-list: $(BUILD)/patina/final.def is missing, run make layout first"; exit 1; }
+	@rm -f $(PAD_LIST)
+	$(OPENROAD) -python -no_splash -exit flow/pad_list.py --def $(BUILD)/patina/final.def --lef $(TECH_LEF) $(LEFS_patina) \
+	  --pinout $(PINOUT) --out $(PAD_LIST) 2>&1 | grep -v '^\[INFO'
+
+signoff-patina: pad-list
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan held off.

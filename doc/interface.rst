@@ -21,19 +21,23 @@ port                    dir    pad cell             edge   clock         functio
 ``out_frame``           out    sg13g2_IOPadOut16mA  east   ``out_clk``   high with beam 0's I word
 ``out_data[15:0]``      out    sg13g2_IOPadOut16mA  east   ``out_clk``   beam words, in test mode [11:0] scan chain
                                                                          tails and [15:12] zero
+``ts_avdd``             inout  sg13g2_IOPadAnalog   north  none          sensor supply, 1.2 V, apart from the core
+``ts_avss``             inout  sg13g2_IOPadAnalog   north  none          sensor ground, apart from the core
 ``spi_sclk``            in     sg13g2_IOPadIn       north  (clock)       SPI clock, idle low
 ``spi_cs_n``            in     sg13g2_IOPadIn       north  ``spi_sclk``  SPI select, active low
 ``spi_mosi``            in     sg13g2_IOPadIn       north  ``spi_sclk``  host to chip data
 ``spi_miso``            out    sg13g2_IOPadOut16mA  north  ``spi_sclk``  chip to host data, always driven
 ``irq``                 out    sg13g2_IOPadOut16mA  north  ``clk``       interrupt, active high level
-``ts_avdd``             inout  sg13g2_IOPadAnalog   north  none          sensor supply, 1.2 V, apart from the core
-``ts_avss``             inout  sg13g2_IOPadAnalog   north  none          sensor ground, apart from the core
 ``clk``                 in     sg13g2_IOPadIn       south  (clock)       core clock, shift clock in test mode
 ``rst_n``               in     sg13g2_IOPadIn       south  none          reset, active low
 ``test_mode``           in     sg13g2_IOPadIn       south  static        test mode (scan)
 ``scan_en``             in     sg13g2_IOPadIn       south  static        scan shift enable, low in ``func``
 ``ping``                in     sg13g2_IOPadIn       south  none          rising edge starts a refill
 ======================  =====  ===================  =====  ============  =========================================
+
+The table lists each edge's signal pads in their order along the edge, from
+south to north on the west and east edges and from west to east on the north
+and south edges, with the bits of a bus in ascending order.
 
 Each edge also carries one core supply pair (sg13g2_IOPadVdd and
 sg13g2_IOPadVss) and IO supply pairs (sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss):
@@ -226,9 +230,10 @@ input words, SPI frames and pings are ignored. After ``rst_n`` rises:
 - Input words are captured from the fourth rising ``in_clk`` edge at the
   latest, and the timer locks on the first frame pair.
 - The host starts no SPI frame within 1 us.
-- A ping is taken once the core has left reset, two ``clk`` cycles after
-  release. The host keeps ``ping`` low across the release, because a ping held
-  high then may or may not start a refill.
+- A ping is taken once the core has left reset. The core samples it first at
+  the third rising ``clk`` edge after ``rst_n`` rises, and a ping that has
+  fallen before that edge is lost. The host keeps ``ping`` low across the
+  release, because a ping held high then may or may not start a refill.
 - ``sensor_busy`` is high during the sensor flush, and ``SENSOR`` requests are
   ignored until it ends.
 - ``out_data`` stays zero until the output opens (see Output words), at the
@@ -376,5 +381,6 @@ The rules at the lane's ports are:
   and written in the same cycle.
 - The lane puts its beam on ``beam_out`` for one valid cycle, a fixed number of
   cycles after the tag of channel 63 arrives. Both lanes use the same number.
+  The beam words change only in that cycle and hold until the next beam.
 - ``out_shift`` may change at any time. The result of a group that is being
   rounded when it changes is not defined.

@@ -141,3 +141,9 @@ reason = "the 10 pF board load is above the output pads' capacitance limit but w
 # as a release over 10,000 cells does, and every run prints that it did.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The pad list is written from the final DEF by make pad-list, which make signoff runs before this run.
+[[rebuilt]]
+committed = "views/patina_pads.csv"
+built = "$build/patina/patina_pads.csv"

@@ -1,0 +1,270 @@
+PATINA-BF integration notes
+===========================
+
+PATINA-BF is one IHP SG13G2 die of 3,052.80 x 3,054.24 um with 64 pads, for a
+64-pin QFN that keeps the previous part's board pinout. Samples enter on the
+west edge, beams leave on the east edge, the host reaches the registers over
+SPI on the north edge, and the core clock, reset, test controls and ``ping``
+come in on the south edge. These notes are for chip integration, the board
+team and the test team. The ports, registers and their timing are specified in
+*PATINA-BF interface*, and clocks, resets and scan in *PATINA-BF
+specification*. We repeat only what an integrator needs to find and where each
+figure was measured.
+
+Hand-off views
+--------------
+
+``make views`` copies the views into ``build/handoff``. It rebuilds nothing, so
+it runs after ``make signoff`` and stops if either level's whole sign-off run
+is missing or is not of the GDS in the build folder.
+
+==================================  ======================================================
+file                                content
+==================================  ======================================================
+``patina.gds``                      the chip, with seal ring and fill
+``bf_lane.gds``                     the hardened lane, already merged into the chip's GDS
+``bf_lane.lef``                     the lane's abstract
+``bf_lane_<corner>.lib``            the lane's timing model at ``slow``, ``typ`` and
+                                    ``fast``
+``patina.v``, ``bf_lane.v``         the final netlists, without supply pins
+``<level>_<mode>.sdc``              the committed constraints of ``func`` and ``shift``
+``<level>_<mode>_effective.sdc``    the same constraints as sign-off's timer wrote them
+``<level>_<corner>.spef``           the parasitics of each level's whole sign-off run
+``temp_sensor.lef``, ``.lib``       the sensor's views, which we wrote by hand
+``temp_sensor_model.sv``            the sensor's behavioural model
+``patina_pads.csv``                 the pad list
+==================================  ======================================================
+
+Sign-off extracts each corner with that corner's RC, and the SPEF files are
+those extractions, one per corner and level. Each corner's lane Liberty comes
+from a session that loaded only that corner's libraries. The sensor's views are
+committed sources and are copied as they are.
+
+The committed lane constraints source the sign-off command's SDC helper. The
+``_effective`` files stand alone. They were written at the slow corner, so
+their two derate lines for the analog pad name the slow I/O library.
+
+Pinout and pad list
+-------------------
+
+The pad list (``views/patina_pads.csv``) is written by ``make pad-list`` from
+the top's final DEF. It finds the pads by their LEF class and each bond pad as
+the cover cell nearest to its pad, so no name list is involved. Each row gives
+the side, the order along it (west and east from south to north, north and
+south from west to east), the pad instance, the bond pad centre in um from the
+die's lower left corner, the cell, the net and the supply domain. The script
+checks the list against the pinout in *PATINA-BF interface*, section Pads
+(signal, edge, order, cell and the pad counts of each edge), and writes nothing
+if they disagree. The top's sign-off run holds the committed copy equal to the
+one just built.
+
+=====  ===================================================  ==========  ========  =====
+edge   signal pads, in order                                core pairs  IO pairs  total
+=====  ===================================================  ==========  ========  =====
+west   ``in_clk``, ``in_frame``, ``in_data[0..11]``         1           2         20
+east   ``out_clk``, ``out_frame``, ``out_data[0..15]``      1           2         24
+north  ``ts_avdd``, ``ts_avss``, ``spi_sclk``,              1           1         11
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``
+south  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,      1           1         9
+       ``ping``
+=====  ===================================================  ==========  ========  =====
+
+Supplies
+--------
+
+The chip has eight core supply pads (``VDD`` and ``VSS``, one pair on each
+edge) and twelve IO supply pads (``IOVDD`` and ``IOVSS``, two pairs on the west
+and east edges and one on the north and south edges). The pad ring joins each
+supply around the die by abutment, and the core ring on TopMetal1 and TopMetal2
+takes ``VDD`` and ``VSS`` from all four edges. The core runs at 1.2 V, and the
+I/O cells are timed at 3.0, 3.3 and 3.6 V of ``IOVDD`` at the three corners.
+
+The sensor has its own 1.2 V supply on ``ts_avdd`` and ``ts_avss``, two
+sg13g2_IOPadAnalog pads in the west half of the north edge. On the die they run
+straight to the sensor's supply pins and stay separate nets in LVS, and our
+sensor supply check confirms that they touch no core grid shape. They must
+never be tied to ``VDD`` or ``VSS``, in the package or on the board, and the
+board feeds them from a source of their own. The pad list marks them with the
+domain ``u_temp_sensor``.
+
+Power-up and reset
+------------------
+
+Every register resets asynchronously, so ``rst_n`` takes effect without a
+clock. The board holds ``rst_n`` low while the supplies come up and then for at
+least its minimum length, with ``clk`` and ``in_clk`` running, because the
+release passes two-register synchronizers in both clocks.
+
+===========================  ========================================  =========================================
+reset                        what it clears                            minimum length
+===========================  ========================================  =========================================
+``rst_n``                    every register                            625 ns (four ``in_clk`` periods, 64
+                                                                       ``clk`` cycles)
+sensor flush                 the sensor handshake, after every         12.5 us, longer while done stays high
+                             ``rst_n``
+``spi_cs_n`` high            the SPI bit counter and shift register    *PATINA-BF interface*, section SPI
+===========================  ========================================  =========================================
+
+After ``rst_n`` rises:
+
+- The core leaves reset at the second ``clk`` edge and ``input_port`` at the
+  second ``in_clk`` edge. Input words are taken from the fourth ``in_clk`` edge
+  at the latest, and the frame timer locks on the first frame pair.
+- The host starts no SPI frame within 1 us.
+- ``ping`` is held low across the release, and a ping is taken from two ``clk``
+  cycles after it.
+- ``SENSOR`` requests are ignored until the flush ends (``STATUS.sensor_busy``
+  low).
+- ``out_data`` stays zero until the output opens, 15 locked periods after the
+  lock and once the first refill's delays are in force.
+
+Clocks and board budgets
+------------------------
+
+===============  ==========  ===================================================================
+clock            period      at the pins
+===============  ==========  ===================================================================
+``clk``          9.766 ns    south pad, 102.4 MHz, and the 25 MHz shift clock in test mode
+``in_clk``       156.25 ns   west pad, runs without a pause, words on the first 128 of each
+                             256 periods, asynchronous to ``clk``
+``out_clk``      78.125 ns   east pad, ``clk`` divided by 8, four whole pulses per 64-cycle
+                             group and low in between
+``spi_sclk``     50 ns       north pad, SPI mode 0, toggles only in a frame
+===============  ==========  ===================================================================
+
+``out_clk`` is gated after its divider (``u_output_port.u_out_clk_gate``), and
+its enable changes only while the divided clock is low, so every pulse is whole.
+It is low between bursts, during reset and in test mode. The board samples
+``out_data`` and ``out_frame`` at the rising ``out_clk`` edge, and they change
+four ``clk`` cycles before it.
+
+The constraints give the board these shares of each period, at a 10 pF load on
+every output. The chip meets the rest at the slow and fast corners.
+
+=============================  =================================  =================================
+ports                          reference                          board's share
+=============================  =================================  =================================
+``in_data``, ``in_frame``      rising ``in_clk``                  45% (70.3 ns) after the launching
+                                                                  edge
+``spi_mosi``, ``spi_cs_n``     falling ``spi_sclk``               45% (22.5 ns) after it
+``spi_miso``                   host's next rising ``spi_sclk``    45% (22.5 ns) before it
+``out_data``, ``out_frame``    rising ``out_clk`` at the pin      40% (31.25 ns) before it
+=============================  =================================  =================================
+
+Hold needs nothing from the board. ``ping`` is asynchronous and stays high and
+low for at least 40 ns each. ``test_mode`` and ``scan_en`` are static in each
+mode.
+
+Test mode and scan
+------------------
+
+Two modes are timed, ``func`` with ``test_mode`` and ``scan_en`` low, and
+``shift`` with both high and ``clk`` at 25 MHz. In test mode every register is
+clocked from the ``clk`` pad through the clock muxes, the reset synchronizers
+pass ``rst_n`` straight through, and ``out_clk`` and ``ts_clk`` are held low in
+the AND cell after their dividers. The tester holds ``rst_n`` high while the
+chains shift. Capture cycles (``test_mode`` high, ``scan_en`` low) run at the
+shift clock.
+
+- 12 chains, with heads on ``in_data[11:0]`` and tails on ``out_data[11:0]``,
+  while ``out_data[15:12]`` are zero.
+- 465 or 466 registers a chain, counted by ``make scan-sim`` in the sign-off run
+  of commit ``cdc00e0``, which shifted every chain exactly.
+- Each lane holds two chains, and the four lane chains lie in four different
+  top chains.
+
+Clock trees
+-----------
+
+``make clock-tree`` times each level's final database at the slow and fast
+corners, one corner a session, on the parasitics of its whole sign-off run and
+without derates. It takes a register for each clock that reaches its clock pin,
+lists macro pins apart, and fails if a clock reaches no register, macro or
+output port. The figures below are from that script on the clean build of the
+layout of commit ``cdc00e0`` (record ``runs/16_handoff_views.rst``).
+
+=========  ============  =========  =======================  =======================
+level      clock         registers  insertion, slow (ns)     insertion, fast (ns)
+                                    min / mean / max         min / mean / max
+=========  ============  =========  =======================  =======================
+bf_lane    ``clk``       707        1.077 / 1.110 / 1.163    0.443 / 0.454 / 0.486
+patina     ``clk``       4,033      2.316 / 2.378 / 2.534    0.946 / 1.001 / 1.048
+patina     ``in_clk``    55         1.423 / 1.491 / 1.511    0.594 / 0.613 / 0.620
+patina     ``spi_sclk``  80         2.233 / 2.246 / 2.252    0.943 / 0.948 / 0.951
+=========  ============  =========  =======================  =======================
+
+The skew over each clock's registers is 0.086 ns (slow) and 0.043 ns (fast) in
+the lane, and 0.218 ns and 0.102 ns for ``clk`` at the top. The lane's figures
+count from its ``clk`` port with the sg13g2_buf_4 driver that its constraints
+give.
+
+The SRAMs are clocked early on purpose, so that each bank's read data meets its
+capture register. The lane's banks see the clock at 0.51 to 0.56 ns (slow) and
+the history banks at 0.91 ns. The sensor's ``clk`` pin sees ``ts_clk`` at
+3.15 ns and 1.29 ns, and the ``out_clk`` pad at 8.08 ns and 3.45 ns after the
+``clk`` pad, which the output budget already counts.
+
+The top's tree treats each lane's ``clk`` pin as a sink with the insertion
+delay that the lane's Liberty gives as its clock tree path. At the slow corner
+the lane pins see the clock at 1.575 and 1.581 ns with a 0.107 ns slew, for
+which the lane's Liberty gives 0.84 ns to its registers, so the lane's
+registers are clocked about 2.42 ns after the pad against 2.38 ns for the top's
+own. At the fast corner the pins see 0.646 and 0.655 ns, the Liberty adds about
+0.40 ns, and the two differ by about 0.05 ns.
+
+The lane abstract
+-----------------
+
+The lane's LEF covers every layer that the lane uses, up to TopMetal1, whose
+stripes are its supply pins. The top reaches them from TopMetal2 with vias
+only. Inputs are on the west edge and outputs on the east edge, all on Metal3.
+The top's flow does not rely on the abstract's antenna figures and places an
+antenna diode beside each lane input and each gate that a lane output drives.
+
+The lane's Liberty is a timing model of its ports. It holds no path inside the
+lane, so the top's sign-off leaves those out, and ``make flat-timing`` times
+the chip flat with both lanes' netlists and the parasitics of both whole runs.
+Each corner's model was written from constraints without the driving cell, and
+its timing rests on one nominal extraction of the lane, while sign-off scales
+each corner's RC.
+
+Hand-off note
+-------------
+
+=========================================================  ============  ==================================  =================
+figure                                                     limit         measured                            run
+=========================================================  ============  ==================================  =================
+latency, last west word to beam 0's first word at the      96 cycles     52 cycles (50 to 52 by capture      ``make signoff``,
+east pads                                                                phase)                              commit ``cdc00e0``
+latency spread from ping to ping                           8 cycles      2 cycles                            ``make signoff``,
+                                                                                                             commit ``cdc00e0``
+sensor interface slack, setup, slow / fast                 >= 0 ns       269.6 ns / 272.7 ns                 ``make flat-timing``,
+                                                                                                             commit ``cdc00e0``
+sensor interface slack, hold, slow / fast                  >= 0 ns       307.2 ns / 306.5 ns                 ``make flat-timing``,
+                                                                                                             commit ``cdc00e0``
+=========================================================  ============  ==================================  =================
+
+The latencies are the testbench's ``workload`` figures in the whole sign-off
+run, and the slacks are ``make flat-timing`` in the ``func`` mode, both from
+``make signoff`` on a clean checkout of commit ``cdc00e0`` (record
+``runs/12_two_lane_signoff.rst``, which gives the worst of each pair). These
+figures will be measured again at the release.
+
+Known weaknesses and open items
+-------------------------------
+
+- At a release only the top's testbench counts, and it catches 8 of the lane's
+  12 non-equivalent control mutants (66.7%, bar 70%). The three that only the
+  lane's own bench catches change nothing at the chip's pins.
+- The weight generator's and register file's wiring is piled up in the
+  north-west around the sensor, because the 64-word taper table is read every
+  cycle by the generator and by the host read-back.
+- The multiply-accumulate sits mid-channel in the lane and not at its west end,
+  because a fence there overflowed global routing.
+- A relock during a refill can let the beam in flight meet the lanes' reads of
+  its bank. The output is zero then, but the lane's assertion would fire, and
+  no test covers the case.
+- The kit's extra DRC rules are not run at the top, so the fill is held to the
+  main and density rules only.
+- The lane's Liberty at each corner rests on one nominal extraction (see The
+  lane abstract). Flat timing on sign-off's parasitics covers the difference.
