@@ -428,8 +428,10 @@ module patina
   logic [15:0] swath_step;
   logic [15:0] pitch_f0;
   logic [15:0] pitch_fs;
+  logic        taper_write;
   logic [5:0]  taper_address;
-  logic [15:0] taper_data;
+  logic [15:0] taper_write_data;
+  logic [15:0] taper_read_data;
   logic        sensor_request;
   logic        sensor_busy;
   logic        sensor_result_valid;
@@ -455,7 +457,6 @@ module patina
   reg_file u_reg_file (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
-    .scan_en             (scan_en_core),
     .req_valid           (request_valid),
     .req_write           (request_write),
     .req_addr            (request_address),
@@ -479,8 +480,10 @@ module patina
     .swath_step          (swath_step),
     .pitch_f0            (pitch_f0),
     .pitch_fs            (pitch_fs),
+    .taper_write         (taper_write),
     .taper_addr          (taper_address),
-    .taper_data          (taper_data),
+    .taper_wdata         (taper_write_data),
+    .taper_rdata         (taper_read_data),
     .sensor_request      (sensor_request),
     .irq                 (irq_core)
   );
@@ -504,8 +507,10 @@ module patina
     .swath_step     (swath_step),
     .pitch_f0       (pitch_f0),
     .pitch_fs       (pitch_fs),
+    .taper_write    (taper_write),
     .taper_addr     (taper_address),
-    .taper_data     (taper_data),
+    .taper_wdata    (taper_write_data),
+    .taper_rdata    (taper_read_data),
     .weight_valid   (weight_valid),
     .weight_lane    (weight_lane),
     .weight_bank    (weight_bank),

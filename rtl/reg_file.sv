@@ -1,10 +1,9 @@
-// Host registers, channel taper, status flags and interrupt.
+// Host registers, status flags and interrupt.
 module reg_file
   import patina_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [6:0]  req_addr,
@@ -28,8 +27,10 @@ module reg_file
   output logic [15:0] swath_step,
   output logic [15:0] pitch_f0,
   output logic [15:0] pitch_fs,
-  input  logic [5:0]  taper_addr,
-  output logic [15:0] taper_data,
+  output logic        taper_write,
+  output logic [5:0]  taper_addr,        // host write and read-back
+  output logic [15:0] taper_wdata,
+  input  logic [15:0] taper_rdata,
   output logic        sensor_request,
   output logic        irq
 );
@@ -70,12 +71,10 @@ module reg_file
   logic [FLAG_BITS-1:0] irq_enable_q;
 
   logic write;
-  logic taper_write;
   logic taper_blocked;
   logic [FLAG_BITS-1:0] flag_events;
   logic [FLAG_BITS-1:0] flag_clear;
   logic [15:0] read_data;
-  logic [15:0] host_taper;
 
   assign write = req_valid & req_write;
   assign taper_write = write & req_addr[6] & ~refill_busy;
@@ -155,41 +154,17 @@ module reg_file
     end
   end
 
-  // TAPER
-  // Each word has its own clock gate, opened only by a host write to it. The
-  // words are stored inverted so that they reset to 0xffff.
-  logic [15:0] taper_inverted [CHANNELS];
-
-  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_taper
-    logic        word_clock;
-    logic [15:0] word_q;
-
-    clock_gate u_taper_gate (
-      .clk         (clk),
-      .enable      (taper_write & (req_addr[5:0] == 6'(channel))),
-      .test_enable (scan_en),
-      .gclk        (word_clock)
-    );
-
-    always_ff @(posedge word_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        word_q <= '0;
-      end else begin
-        word_q <= ~req_wdata;
-      end
-    end
-
-    assign taper_inverted[channel] = word_q;
-  end
-
-  assign taper_data = ~taper_inverted[taper_addr];
-  assign host_taper = ~taper_inverted[req_addr[5:0]];
+  // TAPER PORT
+  // The table sits in the weight generator beside its reader. Its read-back is
+  // combinational, so a taper read is answered in the same cycle as any other.
+  assign taper_addr = req_addr[5:0];
+  assign taper_wdata = req_wdata;
 
   // READ
   always_comb begin
     read_data = '0;
     if (req_addr[6]) begin
-      read_data = host_taper;
+      read_data = taper_rdata;
     end else begin
       case (req_addr)
         ADDR_ID: begin

@@ -13,8 +13,10 @@ module weight_gen
   input  logic [15:0]                             swath_step,
   input  logic [15:0]                             pitch_f0,
   input  logic [15:0]                             pitch_fs,
-  output logic [5:0]                              taper_addr,
-  input  logic [15:0]                             taper_data,
+  input  logic                                    taper_write,
+  input  logic [5:0]                              taper_addr,
+  input  logic [15:0]                             taper_wdata,
+  output logic [15:0]                             taper_rdata,
   output logic                                    weight_valid,
   output logic [LANE_BITS-1:0]                    weight_lane,
   output logic [BANK_BITS-1:0]                    weight_bank,
@@ -547,6 +549,7 @@ module weight_gen
   logic signed [15:0]   pipe_cos;
   logic signed [15:0]   pipe_sin;
   logic [5:0]           late_channel_q;
+  logic [15:0]          taper_data;
   logic [15:0]          taper_q;
   logic                 scale_valid_q;
   logic [BANK_BITS-1:0] scale_set_q;
@@ -594,8 +597,37 @@ module weight_gen
     end
   end
 
-  assign taper_addr = late_channel_q;
+  // TAPER TABLE
+  // Each word has its own clock gate, opened only by a host write to it. The
+  // words are stored inverted so that they reset to 0xffff.
+  logic [15:0] taper_inverted [CHANNELS];
 
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_taper
+    logic        word_clock;
+    logic [15:0] word_q;
+
+    clock_gate u_taper_gate (
+      .clk         (clk),
+      .enable      (taper_write & (taper_addr == 6'(channel))),
+      .test_enable (scan_en),
+      .gclk        (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word_q <= '0;
+      end else begin
+        word_q <= ~taper_wdata;
+      end
+    end
+
+    assign taper_inverted[channel] = word_q;
+  end
+
+  assign taper_data = ~taper_inverted[late_channel_q];
+  assign taper_rdata = ~taper_inverted[taper_addr];
+
+  // TAPER MULTIPLY
   taper_scale u_taper_scale (
     .clk      (gclk),
     .rst_n    (rst_n),
