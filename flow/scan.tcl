@@ -258,6 +258,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pad_net [[[$block findInst $pad_name] findITerm $pad_pin] getNet]
     set gate_pin [$pad_net getFirstOutput]
     set gate [$gate_pin getInst]
+    # Timing repair may put buffers or an inverter pair between the gate and the pad. The multiplexer then
+    # drives the first of them, and an odd count of inverters would invert the chain, so it stops the stage.
+    set inverters 0
+    while {[regexp {^sg13g2_(buf|inv)_} [[$gate getMaster] getName] -> kind]} {
+      if {$kind eq "inv"} {
+        incr inverters
+      }
+      set pad_net [[$gate findITerm A] getNet]
+      set gate_pin [$pad_net getFirstOutput]
+      set gate [$gate_pin getInst]
+    }
+    if {$inverters % 2} {
+      error "an odd number of inverters lies between the test-mode gate and $tail"
+    }
     # Synthesis maps the gate as it likes: only an input that passes the register's value unchanged may carry it.
     set data_net ""
     set data_pins {}
