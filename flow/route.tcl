@@ -12,6 +12,41 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router goes on after an overflow, so each global route is followed by this check. The per-layer table
+# comes with a full route only, and the congestion report file is written only when an edge overflows.
+proc stop_on_overflow {stage log report} {
+  set layers {}
+  set table 0
+  foreach line [split $log \n] {
+    if {[regexp {^Layer\s+Resource\s+Demand} $line]} {
+      set table 1
+    } elseif {$table && [regexp {^(\S+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> layer edges]} {
+      if {$layer ne "Total" && $edges > 0} {
+        lappend layers "$layer $edges"
+      }
+    }
+  }
+  if {$log ne "" && !$table} {
+    puts "ERROR: no congestion table in the global router's output after $stage"
+    exit 1
+  }
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  if {$edges == 0 && $layers eq ""} {
+    return
+  }
+  if {$layers eq ""} {
+    set layers "by layer not reported"
+  }
+  puts "ERROR: global route overflow after $stage: $edges gcell edges over capacity, overflow in tracks\
+    [join $layers {, }], listed in $report. Detailed routing is not started."
+  exit 1
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
@@ -117,7 +152,9 @@ if {$diodes > 0} {
 # GLOBAL ROUTE
 # The router names its congestion reports only when an edge overflows, so older ones are removed first.
 file delete -force $reports/6_route_congestion.rpt $reports/6_route_congestion_repaired.rpt
-global_route -congestion_iterations $route_iterations -congestion_report_file $reports/6_route_congestion.rpt -verbose
+tee -variable route_log [list global_route -congestion_iterations $route_iterations \
+  -congestion_report_file $reports/6_route_congestion.rpt -verbose]
+stop_on_overflow "global routing" $route_log $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/6_route_global_slack.txt
 report_tns -digits 3 >> $reports/6_route_global_slack.txt
@@ -130,6 +167,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+stop_on_overflow "repair" "" $reports/6_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
