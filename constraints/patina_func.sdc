@@ -3,15 +3,31 @@ create_clock -name clk -period 9.765625 [get_ports clk]
 create_clock -name in_clk -period 156.25 [get_ports in_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
-# The output clock is clk divided by 8 in output_port and passed in bursts of four pulses. It is created on
-# the gate after the divider register, which the burst enable opens and test mode holds low, and forwarded to
-# its pad, where the east outputs are timed against it. The gaps between bursts only remove edges.
-create_generated_clock -name out_clk -source [get_ports clk] -divide_by 8 [get_pins u_output_port.u_out_clk_gate.u_and/X]
+# DIVIDED CLOCKS
+# out_clk is clk divided by 8 in output_port (div_q[2]) and passed in bursts of four pulses by an AND gate, which
+# the burst enable opens and test mode holds low. ts_clk is clk divided by 64 in sensor_if (divider_q[5]) behind
+# a gate that only test mode closes. The gaps between bursts only remove edges.
+# Once the tree is built, each divided clock is created on its divider register and carried through its gate
+# by a combinational copy, so that the gate has a clock on one input and its enable on the other. Until then
+# they stay on the gate outputs. With the divider clocks present, the tree builder took the dividers' loads into
+# the clk tree and built no tree behind the gates.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # The output divider register.
+  create_generated_clock -name out_clk_div -source [get_ports clk] -divide_by 8 [get_pins {u_output_port.position_q[2]$_DFF_PN0_/Q}]
+  # The copy is combinational so that its latency runs from the divider through the gate, and not through the enable register.
+  create_generated_clock -name out_clk -source [get_pins {u_output_port.position_q[2]$_DFF_PN0_/Q}] -master_clock out_clk_div -combinational [get_pins u_output_port.u_out_clk_gate.u_and/X]
+  # The sensor divider register.
+  create_generated_clock -name ts_clk_div -source [get_ports clk] -divide_by 64 [get_pins {u_sensor_if.divider_q[5]$_DFF_PN0_/Q}]
+  # The sensor clock after its gate, combinational for the same reason.
+  create_generated_clock -name ts_clk -source [get_pins {u_sensor_if.divider_q[5]$_DFF_PN0_/Q}] -master_clock ts_clk_div -combinational [get_pins u_sensor_if.u_ts_clk_hold.u_and/X]
+} else {
+  # The output clock on its gate, for placement and the tree.
+  create_generated_clock -name out_clk -source [get_ports clk] -divide_by 8 [get_pins u_output_port.u_out_clk_gate.u_and/X]
+  # The sensor clock on its gate, for placement and the tree.
+  create_generated_clock -name ts_clk -source [get_ports clk] -divide_by 64 [get_pins u_sensor_if.u_ts_clk_hold.u_and/X]
+}
 # The forwarded copy of out_clk at its pin, against which the board samples out_data and out_frame.
 create_generated_clock -name out_clk_pin -source [get_pins u_output_port.u_out_clk_gate.u_and/X] -master_clock out_clk -combinational [get_ports out_clk]
-
-# The sensor clock is clk divided by 64 in sensor_if, created on the gate after the divider register.
-create_generated_clock -name ts_clk -source [get_ports clk] -divide_by 64 [get_pins u_sensor_if.u_ts_clk_hold.u_and/X]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -56,6 +72,26 @@ set_multicycle_path -setup -start 4 -from [get_clocks clk] -to [get_clocks out_c
 # Hold is checked against the next load, at least four clk cycles after the rising out_clk edge, which
 # follows from the same out_data_phase assertion and the testbench's out_clk_half_period assertion.
 set_multicycle_path -hold -start 7 -from [get_clocks clk] -to [get_clocks out_clk_pin]
+
+# OUT_CLK_DIV: BURST GATE
+# The timer infers a gating check only where the gated clock reaches a register, and out_clk reaches only its
+# pad. The burst enable is therefore held to the same rule by two data checks at the gate: settled before
+# out_clk_div rises and held until after it falls. The sensor's gate needs none, since its only other input is
+# test mode, which is constant here.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  # Enable setup to the rising edge of the divided clock at the gate.
+  set_data_check -rise_from [get_pins u_output_port.u_out_clk_gate.u_and/A] -to [get_pins u_output_port.u_out_clk_gate.u_and/B] -setup 0.0
+  # Enable hold past the falling edge of the divided clock at the gate.
+  set_data_check -fall_from [get_pins u_output_port.u_out_clk_gate.u_and/A] -to [get_pins u_output_port.u_out_clk_gate.u_and/B] -hold 0.0
+  # A data check is timed on a single edge by default. The assertion burst_enable_phase in output_port proves
+  # that the enable changes only on a clk edge with div_q[2] low in the cycles before and after it, so setup
+  # is checked from the clk edge one cycle ahead of the rising edge. Hold is checked from the clk edge one
+  # cycle after the falling edge, which is the data check's default and rests on the same assertion.
+  set_multicycle_path -setup -start 1 -through [get_pins u_output_port.u_out_clk_gate.u_and/B] -to [get_clocks out_clk_div]
+  # The layout flow's timer also infers a gating check here, whose hold it takes against the falling edge
+  # after each launch. It is turned off, so that the flow repairs against the same checks as sign-off.
+  set_disable_inferred_clock_gating [get_cells u_output_port.u_out_clk_gate.u_and]
+}
 
 # CLK: SENSOR ON TS_CLK
 # sensor_if loads start at divider_q = 0, one clk cycle after ts_clk falls and 31 cycles before the rising

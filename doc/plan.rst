@@ -369,9 +369,14 @@ AND that ``test_mode`` holds low. For ``out_clk`` this is ``clock_burst``
 (``u_output_port.u_out_clk_gate``), in which ``u_inv`` (sg13g2_inv_1) inverts
 ``test_mode`` and ``u_and`` (sg13g2_and3_1) combines ``div_q[2]``, the burst
 enable and the inverted ``test_mode``. For ``ts_clk`` it is ``clock_hold``
-(``u_sensor_if.u_ts_clk_hold``). The generated clocks are defined at the output
-of ``u_and``, never on the divider register. The output budget of ``out_data``
-counts from the ``out_clk`` pin.
+(``u_sensor_if.u_ts_clk_hold``). Once the clock tree is built, each divided
+clock is created on its divider register (``out_clk_div`` on ``div_q[2]``,
+``ts_clk_div`` on the sensor divider's bit 5), and ``out_clk`` and ``ts_clk``
+are combinational copies at the output of ``u_and``, so each gate has a clock
+on one input. Before the tree they are created at the gate outputs, because the
+tree builder otherwise takes the dividers' loads into the ``clk`` tree and
+builds no tree behind the gates. The output budget of ``out_data`` counts from
+the ``out_clk`` pin.
 
 Every crossing is bounded as below. A ``set_max_delay`` of one ``clk`` period
 bounds each asynchronous path, and a testbench assertion on the divider phase
@@ -387,13 +392,14 @@ proves each multicycle path.
   ``u_ping_sync``).
 - The output registers load at one ``div_q`` phase, which makes the path from
   ``clk`` to ``out_clk`` a four-cycle multicycle path. The burst enable changes
-  only while ``div_q[2]`` is low, which an assertion also checks. No clock
-  reaches the inputs of ``u_and``, since ``out_clk`` is created at its output,
-  so the timer sets no gating check on the enable. The enable and ``div_q[2]``
-  both come from ``clk`` registers, and the enable changes only at an edge
-  after which ``div_q[2]`` has already been low for a whole cycle, and at least
-  two cycles before it rises again, so the gate needs no timing check to pass
-  whole pulses.
+  only while ``div_q[2]`` is low, at an edge after which ``div_q[2]`` has
+  already been low for a whole cycle and at least two cycles before it rises
+  again (assertion ``burst_enable_phase``). The timer infers a gating check
+  only where a gated clock reaches a register, and ``out_clk`` reaches only its
+  pad, so two data checks at ``u_and`` time the enable against
+  ``out_clk_div``: setup to its rising edge from the ``clk`` edge one cycle
+  ahead, and hold past its falling edge. The sensor's gate needs no check,
+  because its other input is ``test_mode``, which is constant in ``func``.
 - ``ts_clk`` rises as its 6-bit ``div_q`` goes from 31 to 32, and the ``start``
   register and the result and done capture registers load at ``div_q == 0``.
   ``start`` therefore changes 31 ``clk`` periods before the sampling edge and

@@ -57,6 +57,19 @@ lef = "$build/bf_lane/bf_lane.lef"
 gds = "$build/bf_lane/final.gds"
 lib = { slow = "$build/bf_lane/bf_lane_slow.lib", typical = "$build/bf_lane/bf_lane_typ.lib", fast = "$build/bf_lane/bf_lane_fast.lib" }
 
+# DIVIDER CLOCKS
+# After the tree, each divided clock is created on its divider register and carried through its gate as
+# out_clk and ts_clk, which the specification's limits name. The divider registers' clocks run at the same rates.
+[[timing.clock]]
+name = ["out_clk_div"]
+modes = ["func"]
+period_ns = 78.125
+
+[[timing.clock]]
+name = ["ts_clk_div"]
+modes = ["func"]
+period_ns = 625.0
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

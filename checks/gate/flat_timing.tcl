@@ -25,7 +25,8 @@ foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
+# The standard cells are timed by the platform's copy of their Liberty, as in the layout flow and sign-off.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_corner($corner).lib
 read_liberty $views/temp_sensor_$corner.lib
 foreach sram $srams {
@@ -40,8 +41,9 @@ link_design -hier patina
 
 # CONSTRAINTS AND PARASITICS
 # With the sign-off runs' folders given, each corner reads that run's own extraction of each level. Else
-# both corners read the layout flow's single extraction, whose port nets carry the bond pad and the pad pin
-# meeting without a wire and read about 1.8 ns too slow.
+# each corner reads the layout flow's extraction scaled to that corner.
+# The divider clocks and the burst gate's data checks exist only once the tree is built.
+set ::clock_tree_built 1
 read_sdc $constraints/patina_$mode.sdc
 set_propagated_clock [all_clocks]
 set spef_corner(slow) slow_1p08V_125C
@@ -50,8 +52,8 @@ if {$::env(GATE_SPEF_TOP) ne ""} {
   set top_spef $::env(GATE_SPEF_TOP)/parasitics/$spef_corner($corner).spef
   set lane_spef $::env(GATE_SPEF_LANE)/parasitics/$spef_corner($corner).spef
 } else {
-  set top_spef $build/patina/final.spef
-  set lane_spef $build/bf_lane/final.spef
+  set top_spef $build/patina/final_$corner.spef
+  set lane_spef $build/bf_lane/final_$corner.spef
 }
 puts "parasitics $top_spef $lane_spef"
 read_spef $top_spef
