@@ -14,6 +14,7 @@ SIMULATE_GATE = poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 EQUIVALENCE = tools/equiv.sh
 
-# The layout tool's extractor drops every parasitic when a net's pins meet without a wire, as at the pads,
-# whose bond pad, pad pin and port overlap. This option keeps the rest for the flow's own timing reports.
+# The layout tool's extractor drops every parasitic when a net's pins meet without a wire. The finish stage
+# takes the pad ports off their nets before extraction, but the sensor's supply nets still meet so, and this
+# option keeps the rest for the flow's own timing reports.
 export EXTRACT_OPTIONS = -allow_connection_faults
