@@ -286,6 +286,11 @@ both.
    * - ping while ``refill_busy``
      - the refill restarts with the parameters latched again, ``ping_overrun``
        is set, and the abandoned refill sets no ``refill_done``
+   * - lock or relock while ``refill_busy``
+     - the refill restarts as at a ping and writes every bank set again. No
+       ``ping_overrun`` is set, the abandoned refill sets no ``refill_done``,
+       and the restarted one ends within the refill limit counted from the
+       lock (see Lock during a refill)
    * - ping meeting the last bank write
      - free, either ``refill_done`` and a new refill, or ``ping_overrun`` and a
        restart
@@ -340,6 +345,27 @@ both.
    * - two lanes' beams of one group
      - both leave the lanes in the same cycle, and the burst sends beam ``2g``
        (lane 0) first
+
+Lock during a refill
+~~~~~~~~~~~~~~~~~~~~
+
+The refill limit holds for a ping while ``STATUS.locked`` is high, so the host
+pings only once ``STATUS`` shows the lock, after reset as after a miss. A lock
+moves ``slot``, and the chip therefore restarts a busy refill at the lock. This
+holds for the first lock after reset as much as for a relock.
+
+After a miss during a refill the pins show the following:
+
+- ``out_data`` and ``out_frame`` are zero from the word after the miss until
+  the output reopens. ``out_clk`` keeps its bursts, which follow the new
+  ``slot`` from the relock on.
+- ``FLAGS.frame_miss`` is set at the miss and ``STATUS.locked`` falls until the
+  relock. ``STATUS.refill_busy`` stays high across the restart.
+- ``FLAGS.refill_done`` is set once, by the restarted refill, within the
+  refill limit of the relock. The restart sets no ``ping_overrun``.
+- The output reopens at an ``out_frame`` word 15 locked periods after the
+  relock, as after reset (see Output words), and every word from there on
+  matches the reference model for the parameters of the last ping.
 
 Lane ports
 ----------

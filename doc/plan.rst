@@ -229,12 +229,16 @@ new values, and the host ignores them during transmit blanking. Every beam that
 leaves more than the refill limit after the last ping matches the reference
 model.
 
-A relock (see Frame tracking) can move ``slot`` during a refill. The writes
-follow the new slot, and the output is zero for the next 15 periods, so no beam
-shows the move. The beam in flight at the move can then meet the lanes' reads
-of its bank set for the rest of that beam. The two-port banks allow it, but the
-lane's assertion that the ports never meet would fire. No test covers this
-case.
+A lock (see Frame tracking) moves ``slot``, so during a refill the beam in
+flight and the writes in the generator's pipeline would no longer match the
+lanes' reads and could meet them on a bank. A rising ``locked`` while a refill
+is busy therefore restarts the refill exactly as a ping does, which clears the
+pipeline and writes every bank set again, but it raises no overrun flag. This
+holds for the first lock after reset as much as for a relock. The refill limit
+applies to a ping while the input is locked, and a refill that a lock restarts
+ends within the limit counted from that lock. The host pings once the status
+register shows lock. The output is zero for 15 periods after any lock, so the
+restarted refill has ended long before it reopens.
 
 Lane pipeline
 -------------
@@ -440,6 +444,14 @@ Since every register clears asynchronously, ``rst_n`` needs no clock to take
 effect. Its minimum length is far above the reset tree's skew and any register's
 minimum reset pulse, and spans four periods of ``in_clk``, the slowest clock it
 reaches.
+
+The core's registers leave reset at the second rising ``clk`` edge after
+``rst_n`` rises, and they take their first input at the third. That edge is
+the first at which the core accepts a transfer. Its synchronizers (``ping``,
+the pair toggle from ``input_port`` and the SPI request toggle) sample their
+inputs there, so a ping that is high at that edge starts a refill and one that
+has fallen before it is lost. ``slot`` counts from 0 in the cycle after the
+release, so the lanes' first beam leaves at slot 76 of that count.
 
 The ``spi_sclk`` domain is released on ``clk``, which is safe because the host
 starts no frame within 1 us of ``rst_n`` rising. The held SPI word, both toggles

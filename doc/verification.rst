@@ -130,6 +130,21 @@ banks of each, across at least eight quarter boundaries. The sensor handshake
 is checked inside the sensor model (``views/temp_sensor_model.sv``), since its
 pins are not ports of the chip.
 
+``output_port`` also checks the lanes' beam ports where it takes them, for
+both ``u_lane0`` and ``u_lane1``:
+
+- ``beam_out_valid`` is high exactly in the cycles at slot ``64g + 76``. The
+  check waits until ``slot`` has counted on for 14 cycles, since the tags in
+  the lanes' pipelines still follow the old count after a relock or reset.
+- ``beam_out_i`` and ``beam_out_q`` change only in a valid cycle.
+- Every lane output is zero at the first ``clk`` edge of a reset.
+
+These checks sit in the consumer and not in the lane, because a lane mutant
+replaces the lane's RTL with a netlist that has no assertions. Two faulty
+copies of the lane were built outside the project to see them fail, one with
+``beam_out_valid`` a cycle early and one whose I word changed a cycle after
+its valid.
+
 Figures
 -------
 
@@ -156,7 +171,8 @@ refill prints ``refill_cycles``. The run named ``workload`` prints all four.
    are not visible at the pins, so the last one is seen through
    ``refill_done``, which it sets. The figure includes the cycles from that
    write to the pin, so it is an upper bound of the specification's figure.
-   The worst over the run is printed.
+   For a refill that a lock restarts, the count starts at the lock instead
+   (see Lock during a refill). The worst over the run is printed.
 
 Refill phases
 ~~~~~~~~~~~~~
@@ -177,11 +193,42 @@ cycles from the first write to the last for any first slot.
   last beams left all belong to the set that the lanes read next and the last
   beam of that set just misses the end of the quarter before. The bench pings
   there, moved by 2, 0, 4, -2 and 6 slots in turn until one refill is within
-  8 cycles of the worst length, since the offset mixes the cycles before the
+  2 cycles of the worst length, since the offset mixes the cycles before the
   first write with those after the last.
 
 Each refill must end within 10,240 cycles, and every beam from 10,240 cycles
 after each ping is checked, for at least one whole frame.
+
+Lock during a refill
+~~~~~~~~~~~~~~~~~~~~
+
+The refill limit holds for a ping while the input is locked, so every bring-up
+reads ``STATUS`` until ``locked`` is high before its first ping. A lock moves
+``slot``, and a lock during a refill restarts it. ``relock_refill`` checks this
+for the first lock after reset and for a relock:
+
+- First lock. The digitizer stays idle through reset and programming, the
+  host pings, and the first frame pair follows about 3,000 cycles later.
+- Relock. A refill pinged at the worst phase ends with the beams of set 2,
+  which wait through quarter 2 and are written from slot 3080. The frame of
+  that period comes 60 words late, so the timer misses it at slot 2130 and
+  relocks on the late pair at slot 3088, which sets ``slot`` to 2129, in the
+  quarter that reads set 2. The bench turns the worst ping slot by whole
+  quarters until the last set is the one that the relock lands in.
+
+The bench takes the lock as 4 cycles after the ``in_clk`` edge that captures
+the frame pair. For both cases it reports the refill from the ping and from
+the lock, and checks the following:
+
+- The refill ends at least 8,192 cycles after the lock, because writing every
+  weight again takes one cycle a word, and within 10,240 cycles of it.
+- ``FLAGS`` then holds ``refill_done``, and ``frame_miss`` after the relock,
+  but never ``ping_overrun``. After the relock no flag is set again until the
+  output has reopened. In both cases ``irq`` rises exactly once from the ping
+  until the output is open.
+- ``out_data`` is zero from 8 cycles after the expected miss (the word after
+  it) until period ``P + 14``, where ``P`` is the period whose frame locks, and
+  every word from that frame on matches the model of the last ping's set.
 
 Capture phase
 ~~~~~~~~~~~~~
@@ -202,44 +249,52 @@ Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
 The gate-level check repeats every run from three random start states and
 from all ones.
 
-================  ===========================================================  ============
-run               checks                                                       review case
-================  ===========================================================  ============
-``workload``      sustained input over about 37 periods, two parameter sets,   R11, T4
-                  a refill, the latest and earliest capture phase, every beam
-                  of every checked frame, all four figures
-``refill_phase``  pings at a quarter boundary, at a random slot and at the     R2, R6, T3
-                  worst slot of the write schedule, each refill within 10,240
-                  cycles and as long as the schedule gives, every beam after
-                  10,240 cycles
-``taper_busy``    a refill restarted by a second ping 100 cycles after the     R3
-                  first, during the sector sines, sets ``ping_overrun``; a
-                  taper write during it is not applied and sets
-                  ``taper_blocked``; beams keep the old taper
-``frame_slip``    frame one word late, one word early and 100 cycles late,     R4
-                  each with flag, interrupt, zero output, relock, beams and
-                  latency
-``frame_loss``    one missing ``in_frame``, ``in_clk`` stopped for 3,000        R4
-                  cycles, and a frame that starts 64 ``in_clk`` periods early
-                  in the idle half, each as ``frame_slip``
-``valid_gate``    zero output while locked for 16 periods with no refill,      R8, T2
-                  until the refill completes, then opening at an
-                  ``out_frame`` word in the first or second period after it
-``spi_edges``     register map and reset values, write ended 25 ns and 5 ns     R9
-                  after its last edge, cut writes and reads, ``spi_cs_n``
-                  at its minimum, flags, W1C and ``irq``
-``sensor_reset``  reset at five points of a conversion, requests during the    R5
-                  flush ignored, next conversion returns the right result,
-                  then ``test_mode`` high for four groups with ``out_clk``
-                  and ``out_data`` low
-``resets``        ``rst_n`` alone in mid-traffic (refill, read and beams),      resets
-                  word 0 on the last edge in reset and on the first after it,
-                  first host frame 1 us after reset
-``reset_sweep``   random start, then ``rst_n`` and ``spi_cs_n`` together        resets
-                  at their minimum, a write during reset, ``rst_n`` in each
-                  cycle of the pair and write crossings (8) and of a read
-                  and its answer (16), then a bring-up
-================  ===========================================================  ============
+=================  ===========================================================  ============
+run                checks                                                       review case
+=================  ===========================================================  ============
+``workload``       sustained input over about 37 periods, two parameter sets,   R11, T4
+                   a refill, the latest and earliest capture phase, every beam
+                   of every checked frame, all four figures
+``refill_phase``   pings at a quarter boundary, at a random slot and at the     R2, R6, T3
+                   worst slot of the write schedule, each refill within 10,240
+                   cycles and as long as the schedule gives, every beam after
+                   10,240 cycles
+``taper_busy``     a refill restarted by a second ping 100 cycles after the     R3
+                   first, during the sector sines, sets ``ping_overrun``; a
+                   taper write during it is not applied and sets
+                   ``taper_blocked``; beams keep the old taper
+``frame_slip``     frame one word late, one word early and 100 cycles late,     R4
+                   each with flag, interrupt, zero output, relock, beams and
+                   latency
+``frame_loss``     one missing ``in_frame``, ``in_clk`` stopped for 3,000        R4
+                   cycles, and a frame that starts 64 ``in_clk`` periods early
+                   in the idle half, each as ``frame_slip``
+``relock_refill``  a ping before the first lock after reset, then a refill at    R4, T3
+                   the worst phase whose last beam is written while the timer
+                   relocks on a frame 60 words late. Each refill restarted at
+                   the lock and within 10,240 cycles of it, no
+                   ``ping_overrun``, one interrupt, zero output, reopening
+                   with the model
+``valid_gate``     zero output while locked for 16 periods with no refill,      R8, T2
+                   until the refill completes, then opening at an
+                   ``out_frame`` word in the first or second period after it
+``spi_edges``      register map and reset values, write ended 25 ns and 5 ns     R9
+                   after its last edge, cut writes and reads, ``spi_cs_n``
+                   at its minimum, flags, W1C and ``irq``
+``sensor_reset``   reset at five points of a conversion, requests during the    R5
+                   flush ignored, next conversion returns the right result,
+                   then ``test_mode`` high for four groups with ``out_clk``
+                   and ``out_data`` low
+``resets``         ``rst_n`` alone in mid-traffic (refill, read and beams),      resets
+                   word 0 on the last edge in reset and on the first after it,
+                   first host frame 1 us after reset
+``reset_sweep``    random start, then ``rst_n`` and ``spi_cs_n`` together        resets
+                   at their minimum, a write during reset, ``rst_n`` in each
+                   cycle of the pair and write crossings (8), of a read and
+                   its answer (16) and of a 64-cycle group, a ping that falls
+                   just before the core's first input edge and one that rises
+                   just before it, then a bring-up
+=================  ===========================================================  ============
 
 The minimum ``rst_n`` low time is four ``in_clk`` periods (64 ``clk`` cycles),
 and every reset in the runs has that length except the one that must hold a
@@ -249,29 +304,67 @@ whole host frame. We take half an ``spi_sclk`` period (25 ns) as the minimum
 Results
 -------
 
-The table gives each run on the two-lane RTL, with its processor time in the
-sign-off simulator (Verilator) and its wall time in the four-state simulator,
-each run measured alone. Every run passes in both. ``reset_sweep`` also passes
-in the four-state simulator from random start states 1 to 3 of the chip.
+The table gives each run on the RTL of commit ``8aa0aa8`` with the lock
+restart in the weight generator and the lane-port checks of ``output_port``,
+with its processor time in the sign-off simulator (Verilator, four runs at a
+time on a shared machine) and its wall time in the four-state simulator (one
+run at a time, with the compile). The four-state run of ``reset_sweep`` starts
+from random state 1. Figures are from the sign-off simulator. The four-state
+simulator draws other SPI phases, so a refill from a ping at once can differ
+there (``frame_loss`` 8,596).
 
-================  ========  ==========  =================================================
-run               sign-off  four-state  figures
-================  ========  ==========  =================================================
-``workload``      0.49 s    0.92 s      frame 4,096.00, latency 52, spread 2, refill 9,107
-``refill_phase``  0.45 s    0.39 s      latency 51, refill 9,440 (worst slot 873)
-``taper_busy``    0.43 s    0.77 s      latency 51, refill 8,345
-``frame_slip``    1.06 s    0.86 s      latency 51, spread 0, refill 8,345
-``frame_loss``    1.42 s    0.80 s      latency 51, spread 0, refill 8,345
-``valid_gate``    0.46 s    0.32 s      latency 51, refill 9,080
-``spi_edges``     0.39 s    0.38 s
-``sensor_reset``  0.20 s    0.45 s
-``resets``        0.83 s    0.62 s      latency 51, refill 8,345
-``reset_sweep``   0.31 s    0.52 s      latency 51, refill 8,337
-================  ========  ==========  =================================================
+=================  ========  ==========  =================================================
+run                sign-off  four-state  figures
+=================  ========  ==========  =================================================
+``workload``       1.10 s    0.88 s      frame 4,096.00, latency 52, spread 2, refill 9,105
+``refill_phase``   0.98 s    0.71 s      latency 51, refill 9,440 (worst slot 873)
+``taper_busy``     0.84 s    0.46 s      latency 51, refill 8,345
+``frame_slip``     1.82 s    0.79 s      latency 51, spread 0, refill 8,438
+``frame_loss``     2.23 s    0.63 s      latency 51, spread 0, refill 8,345
+``relock_refill``  1.67 s    0.64 s      latency 51, spread 0, refill 9,440, 8,343 from
+                                         the first lock and from the relock
+``valid_gate``     0.66 s    0.48 s      latency 51, refill 9,080
+``spi_edges``      0.61 s    0.39 s
+``sensor_reset``   0.24 s    0.45 s
+``resets``         1.08 s    0.65 s      latency 51, refill 8,952
+``reset_sweep``    0.66 s    0.94 s      latency 51, refill 8,345
+=================  ========  ==========  =================================================
 
-In the sign-off run of the testbench the ten runs took 8.3 s together at the
-top, and with the lane's own bench 7.5 s at the lane. Two of the twelve run
-slots are free.
+The eleven runs took 46 s of wall time together in the sign-off run of the
+testbench at the top, and 47 s at the lane, where they run again through
+``u_lane0`` and ``u_lane1``. Both passed with the lock and design checks. One
+of the twelve run slots is free.
+
+In ``relock_refill`` the first lock came 3,211 cycles after the ping, and the
+refill ended 11,554 cycles after the ping and 8,343 after the lock. At the
+relock the ping was at slot 1897, the timer relocked at cycle 127,580 (slot
+3088 of the old count), and the refill ended 17,726 cycles after its ping and
+8,343 after the relock.
+
+The run was also made against two faulty weight generators, each failing as
+expected:
+
+- Without the lock restart, the first refill ends 5,134 cycles after the lock
+  (``refill ended 5134 cycles after the lock, too soon to write every weight
+  again``), and ``u_lane1.bank_ports_apart`` fires at the relock.
+- With ``ping_overrun`` also set by a lock restart, ``FLAGS`` reads 0006 after
+  the first lock and 0007 after the relock, and the flag is still set after the
+  reopening.
+
+Waiting for the lock before the first ping moved these figures, none of them
+near a limit:
+
+=================  ====================  ==========  ==========
+run                refill                before      after
+=================  ====================  ==========  ==========
+``workload``       reload at once        9,107       9,105
+``frame_slip``     first refill          8,345       8,438
+``resets``         after a reset         8,345       8,952
+``reset_sweep``    first refill          8,337       8,345
+=================  ====================  ==========  ==========
+
+Latency, spread, frame cycles and the worst refill of ``refill_phase`` did not
+move.
 
 ==========================  ==================================  ==========
 figure                      measured                            limit
@@ -295,68 +388,84 @@ Mutants
 
 The sign-off mutants check draws 30 mutants over all modules and 20 more in
 control logic at each level. The lane's mutants sit in ``u_lane0`` and are
-judged by the top's testbench and the lane's own bench together.
+judged by the top's testbench and the lane's own bench together, and at a
+release by the top's testbench alone. A lane mutant replaces only the lane, so
+the checks on its beam ports in ``output_port`` stay in force.
 
-========  =======  ===========  =====  ======================
-level     group    caught       bar    survivors
-========  =======  ===========  =====  ======================
-patina    all      27 of 30     26     6, 20, 25
-patina    control  16 of 20     14     94, 97, 101, 110
-bf_lane   all      26 of 30     26     17, 27, 28, 33
-bf_lane   control  11 of 12     14     96
-========  =======  ===========  =====  ======================
+========  =======  ===========  ===========  =====  ==========================
+level     group    caught       at release   bar    survivors
+========  =======  ===========  ===========  =====  ==========================
+patina    all      28 of 30     28 of 30     26     6, 25
+patina    control  16 of 20     16 of 20     14     93, 96, 100, 108
+bf_lane   all      26 of 30     26 of 30     26     17, 27, 28, 33
+bf_lane   control  11 of 12     11 of 12     14     96
+========  =======  ===========  ===========  =====  ==========================
 
-Coverage over the ten runs is 99.8% of lines and 99.5% of branches at the
-top, and 100% of both in the lane. The two points not reached at the top are
-the sensor interface's wait for ``done`` to fall after the flush, which the
-sensor model never leaves high, and the clamp of the weight generator's
-phase scale above 2\ :sup:`24`, which no parameter set reaches.
+The lane draw gives only 12 control mutants that are not equivalent, so its
+control bar is 70%. The top's testbench now catches ``beam_out_valid`` stuck
+at 1, inverted and without reset (bf_lane 90, 94 and 102) through
+``lane_beam_reset``, the first two at the power-up reset and the third in the
+reset sweep over a group. The core reset past its synchronizer (patina 20) is
+caught by the ping that falls just before the core's first input edge.
 
-Two checks were added for the survivors of the first draw on the two-lane
-RTL. ``sensor_reset`` now ends with ``test_mode`` high, which catches an
-``out_clk`` gate that ignores it (patina 22), and the lane's own bench now
-also resets in a cycle with a beam on ``beam_out``, which catches a
-``beam_out_valid`` register without reset (bf_lane 102). ``taper_busy`` now
-restarts its refill during the sector sines.
+The release column is the share that the whole run reports for the top's
+testbench alone. A release run was not made, because it runs every check and
+takes no ``--only``.
 
-No test reaches the survivors below:
+Every other survivor changes nothing that the specification lets a test see:
 
-- patina 6 loads the SPI request's data one cycle early. The held word has
-  been still for two ``clk`` cycles by then, so the value is the same.
-- patina 20 takes the core reset past its synchronizer, so the core leaves
-  reset one or two edges earlier. The specification places the bursts only
-  near their slot, and ``slot`` counts from that release, so nothing at the
-  pins moves by a fixed amount.
-- patina 25 cuts the test clock of the ``in_clk`` mux, which acts only in test
-  mode, where the RTL ties the scan tails low.
-- patina 94 lets a sector sine raise the beam request of bank set 1. During
-  sector sines the selected set is 0, except in the cycle after a ping, and no
-  sine can start in that cycle because the reciprocal is not ready.
-- patina 97 lets the generator run in the cycle of a ping that restarts a
-  refill. Restarts 100, 1,000, 3,001 and 4,500 cycles after the first ping all
-  gave beams equal to the model with this change made by hand.
-- patina 101 moves the range in which ``output_port`` waits after a relock
-  from burst positions 33 to 56 to 57 to 63. Both lie in the quiet part of
-  the group, so every pulse stays whole, and the number of edges in the period
-  of a relock is not specified while the output is zero.
-- patina 110 copies the sine job's target every cycle instead of at the end
-  of the job. The target changes only when the next job starts, and that waits
-  until the result has been taken.
-- bf_lane 17 and 27 hold the product and tag valid bits high. Samples and
-  tags are valid in every slot out of reset, and the output stays zero for 15
-  periods after it.
-- bf_lane 28, 33 and 96 are registers without reset (``last_q``,
-  ``weight_valid_q``) that the clock clears in the first cycle of the 64-cycle
-  reset, while the registers they feed are held in reset.
+- patina 6 inverts the load condition of the SPI request registers
+  (``rtl/spi_target.sv`` lines 94 to 99), so they load in every cycle but the
+  one of a new request. The held word is written with its toggle at an
+  ``spi_sclk`` edge (lines 59 to 68) and is still for the two synchronizer
+  cycles before that request, so the registers already hold the same value.
+  ``spi_edges`` ends writes 25 ns and 5 ns after their last edge.
+- patina 25 cuts the test clock of the ``in_clk`` mux (``rtl/clock_mux.sv``
+  line 9), which is selected only in test mode. There the RTL ties the scan
+  tails low, so no register of ``input_port`` reaches a pin. The scan shift
+  simulation through every chain covers that clock at gate level.
+- patina 93 lets a sector sine raise the beam request of bank set 1
+  (``rtl/weight_gen.sv`` line 450). During sector sines the selected set is
+  0, except in the cycle after a ping, and no sine can start in that cycle
+  because the reciprocal is not ready (``recip_ready_q``).
+- patina 96 lets the generator run in the cycle of a ping or lock that
+  restarts a refill (``rtl/weight_gen.sv`` line 98). The registers that
+  ``run`` enables are cleared by ``start`` in that cycle, which takes priority,
+  except ``weight_valid``. At most one word of the abandoned beam is then
+  written again to the address of the write before it, and the restarted
+  refill writes every address once more. ``taper_busy`` restarts a refill 100
+  cycles after its ping and ``relock_refill`` restarts two at a lock, and both
+  check every beam after the refill against the model.
+- patina 100 moves the range in which ``output_port`` waits after a relock
+  from burst positions 33 to 56 to 57 to 63 (``rtl/output_port.sv`` line 42).
+  Both lie in the quiet part of the group, so every pulse stays whole, and the
+  number of edges in the period of a relock is not specified while the output
+  is zero. ``frame_slip`` and ``frame_loss`` check the bursts from the
+  reopening on.
+- patina 108 copies the sine job's target every cycle instead of at the end
+  of the job (``rtl/weight_gen.sv`` line 311). The target changes only when
+  the next job starts, and that waits until the result has been taken.
+- bf_lane 17 and 27 hold the product and tag valid bits high
+  (``rtl/bf_lane.sv`` lines 78 and 295). In the chip both are high in every
+  cycle out of reset (``history`` sets its tag valid in every cycle), and the
+  first cycles after a reset carry the zero sample and tag of the reset
+  registers, in a group whose beam the output holds at zero for 15 periods.
+- bf_lane 28 is ``last_q`` without reset (``rtl/bf_lane.sv`` lines 201 to
+  211). Its input is zero in reset, so the clock clears all nine stages within
+  the first nine cycles of the 64-cycle minimum reset.
+- bf_lane 33 and 96 are ``weight_valid_q`` without reset (``rtl/bf_lane.sv``
+  line 84). In the chip its input comes from the top's bus register, which the
+  same reset clears, so it loads zero at the first edge in reset. The lane's
+  own bench drives random writes during reset, where the mutant makes one write
+  to bank 0 in the first cycle after release, but that bench does not check
+  bank contents.
 
-The lane draw gave only 12 control mutants that are not equivalent. The
-top's testbench alone catches 26 of the lane's 30 (86.7%) and 8 of those 12
-(66.7%). The lane's own bench catches the other three: ``beam_out_valid``
-stuck at 1, inverted and without reset. The first two change nothing at the
-top, because ``output_port`` loads a beam word whenever the lane's valid is
-high and the word itself changes only once per group. At a release, where
-only the top's testbench counts, the lane's control figure is therefore
-under its bar of 70%.
+Coverage over the eleven runs is 99.8% of lines (1,092 of 1,094) and 99.5% of
+branches (392 of 394) at the top, and 100% of both in the lane. The two points
+not reached at the top
+are the sensor interface's wait for ``done`` to fall after the flush, which the
+sensor model never leaves high, and the clamp of the weight generator's phase
+scale above 2\ :sup:`24`, which no parameter set reaches.
 
 Not covered
 -----------
@@ -376,6 +485,13 @@ Not covered
   schedule. A generator that writes in another order and still meets every
   rule would fail the random-phase length check, and its own worst phase would
   not be searched.
+- The lock is not visible at the pins, so a refill that a lock restarts is
+  measured from the bench's estimate of it, 4 cycles after the capturing
+  ``in_clk`` edge, and the zero output after a miss is checked from 8 cycles
+  after the expected miss. Both estimates are right within a cycle or two.
+- Only one relock phase is run during a refill (slot 3088, while the last beam
+  is written). A relock during the sector sines or in the middle of the writes
+  is not run.
 - In simulation the frame pair arrives at the same slot in every period of a
   lock. The earliest and latest capture are made by stepping ``in_clk`` a whole
   ``clk`` cycle, not by a synchronizer that resolves late.

@@ -79,6 +79,30 @@ module output_port
     .clk_out   (out_clk)
   );
 
+  // LANE BEAM PORTS
+  // Each lane gives one beam_out_valid cycle per group, at slot 64g + 76 in
+  // both lanes, and its beam words change only in that cycle. The slot check
+  // waits until the slot has counted on for 14 cycles, since the tags in the
+  // lanes' pipelines still follow the old count after a relock or reset.
+  // Lane outputs are also zero at the first edge of a reset, which clears
+  // them asynchronously.
+  localparam logic [5:0] BEAM_SLOT = 6'd12;                     // 76 mod 64
+
+  lane0_beam_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && slot == $past(slot, 14) + SLOT_BITS'(14) |-> lane0_valid == (slot[5:0] == BEAM_SLOT));
+
+  lane1_beam_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && slot == $past(slot, 14) + SLOT_BITS'(14) |-> lane1_valid == (slot[5:0] == BEAM_SLOT));
+
+  lane0_beam_held: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && ($changed(lane0_i) || $changed(lane0_q)) |-> lane0_valid);
+
+  lane1_beam_held: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 33) && ($changed(lane1_i) || $changed(lane1_q)) |-> lane1_valid);
+
+  lane_beam_reset: assert property (@(posedge clk)
+    !rst_n && $past(rst_n) |-> !lane0_valid && !lane1_valid && {lane0_i, lane0_q, lane1_i, lane1_q} == '0);
+
   // BEAM BUFFER
   // Words 0 and 1 are beam 2g (I, Q), words 2 and 3 beam 2g + 1.
   logic [BEAM_BITS-1:0] word_q [4];

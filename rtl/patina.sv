@@ -501,6 +501,7 @@ module patina
     .scan_en        (scan_en_core),
     .ping           (ping_core),
     .slot           (slot),
+    .locked         (locked),
     .roll           (roll),
     .sound_speed    (sound_speed),
     .swath_start    (swath_start),

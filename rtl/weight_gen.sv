@@ -7,6 +7,7 @@ module weight_gen
   input  logic                                    scan_en,
   input  logic                                    ping,
   input  logic [SLOT_BITS-1:0]                    slot,
+  input  logic                                    locked,
   input  logic [15:0]                             roll,
   input  logic [15:0]                             sound_speed,
   input  logic [15:0]                             swath_start,
@@ -67,10 +68,28 @@ module weight_gen
     end
   end
 
-  assign start = ping_sync & ~ping_last_q;
+  // A lock moves the slot counter, so the beam in flight and the writes in
+  // the pipeline no longer match the lanes' reads. A lock during a refill
+  // therefore restarts it as a ping does, which clears the pipeline, but
+  // raises no overrun.
+  logic ping_start;
+  logic lock_start;
+  logic locked_last_q;
+  logic busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_last_q <= 1'b0;
+    end else begin
+      locked_last_q <= locked;
+    end
+  end
+
+  assign ping_start = ping_sync & ~ping_last_q;
+  assign lock_start = busy_q & locked & ~locked_last_q;
+  assign start = ping_start | lock_start;
 
   // REFILL STATUS
-  logic busy_q;
   logic run;
   logic complete;
   logic [SETS-1:0] written_q;
@@ -87,7 +106,7 @@ module weight_gen
     end else begin
       busy_q <= start | (busy_q & ~complete);
       done_pulse <= complete & ~start;
-      overrun_pulse <= start & busy_q;
+      overrun_pulse <= ping_start & busy_q;
     end
   end
 
@@ -162,9 +181,8 @@ module weight_gen
 
   // WRITE SLOT PREDICTION
   // A phase issued now reaches the output register ISSUE_LEAD cycles later,
-  // in its write slot. The slot counter is taken as free running, so after a
-  // relock the beam in flight can meet the lanes' reads, while the output is
-  // still held at zero.
+  // in its write slot. The slot counter is taken as free running, which holds
+  // because a lock restarts the refill.
   // The lane writes its bank three cycles after the write slot and reads it
   // four cycles after the read slot. A write in the last slot before quarter k
   // therefore lands two cycles before the first read of set k, and the guard
