@@ -11,9 +11,12 @@ if {$stage eq "final"} {
   set ::clock_tree_built 1
   read_sdc $build/views.sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/views_$::env(CORNER).spef
-  read_spef $build/views_$::env(CORNER).spef
+  # The finish stage's extraction, scaled to this corner where it has a scale, as the block is signed off.
+  set spef $build/final_$::env(CORNER).spef
+  if {![file exists $spef]} {
+    set spef $build/final.spef
+  }
+  read_spef $spef
 } else {
   read_sdc $build/views.sdc
   estimate_parasitics -placement
