@@ -107,12 +107,14 @@ sensor flush                 the sensor handshake, after every         12.5 us, 
 
 After ``rst_n`` rises:
 
-- The core leaves reset at the second ``clk`` edge and ``input_port`` at the
-  second ``in_clk`` edge. Input words are taken from the fourth ``in_clk`` edge
+- The core leaves reset at the second ``clk`` edge and accepts its first
+  transfer at the third, and ``input_port`` leaves reset at the second
+  ``in_clk`` edge. Input words are taken from the fourth ``in_clk`` edge
   at the latest, and the frame timer locks on the first frame pair.
 - The host starts no SPI frame within 1 us.
 - ``ping`` is held low across the release, and a ping is taken from two ``clk``
-  cycles after it.
+  cycles after it. The host sends the first ping once ``STATUS`` shows lock,
+  because a lock during a refill restarts it.
 - ``SENSOR`` requests are ignored until the flush ends (``STATUS.sensor_busy``
   low).
 - ``out_data`` stays zero until the output opens, 15 locked periods after the
@@ -224,9 +226,10 @@ antenna diode beside each lane input and each gate that a lane output drives.
 The lane's Liberty is a timing model of its ports. It holds no path inside the
 lane, so the top's sign-off leaves those out, and ``make flat-timing`` times
 the chip flat with both lanes' netlists and the parasitics of both whole runs.
-Each corner's model was written from constraints without the driving cell, and
-its timing rests on one nominal extraction of the lane, while sign-off scales
-each corner's RC.
+Each corner's model was written from constraints without the driving cell, in
+a session that loaded that corner alone, on the lane's extraction scaled to the
+corner as sign-off scales it (capacitance times 1.12 at the slow corner and
+0.88 at the fast one).
 
 Hand-off note
 -------------
@@ -253,18 +256,19 @@ figures will be measured again at the release.
 Known weaknesses and open items
 -------------------------------
 
-- At a release only the top's testbench counts, and it catches 8 of the lane's
-  12 non-equivalent control mutants (66.7%, bar 70%). The three that only the
-  lane's own bench catches change nothing at the chip's pins.
-- The weight generator's and register file's wiring is piled up in the
-  north-west around the sensor, because the 64-word taper table is read every
-  cycle by the generator and by the host read-back.
+- A lock during a refill restarts the refill, so the host must ping only once
+  ``STATUS`` shows lock. A refill cut by a lock ends within the refill limit
+  counted from that lock, not from the ping.
+- The weight generator's wiring is still piled up in the north-west around the
+  sensor. Moving the taper table into the generator removed the wide
+  multiplexers between the two units but did not move the placement, because
+  synthesis is flat (``runs/13_taper_table.rst``).
 - The multiply-accumulate sits mid-channel in the lane and not at its west end,
   because a fence there overflowed global routing.
-- A relock during a refill can let the beam in flight meet the lanes' reads of
-  its bank. The output is zero then, but the lane's assertion would fire, and
-  no test covers the case.
-- The kit's extra DRC rules are not run at the top, so the fill is held to the
-  main and density rules only.
-- The lane's Liberty at each corner rests on one nominal extraction (see The
-  lane abstract). Flat timing on sign-off's parasitics covers the difference.
+- ``out_clk`` reaches only its pad, so the timer infers no clock-gating check on
+  the burst enable. Two data checks at the gate stand in for it
+  (``runs/14_gated_clocks.rst``).
+- The layout flow's extracted timing is within 30 ps of sign-off's in every
+  path group but two, ``clk`` setup (74 ps pessimistic) and ``out_clk_pin``
+  setup (42 ps optimistic), which come from the two extractors' capacitance
+  (``runs/15_extraction_and_overflow.rst``).
