@@ -33,8 +33,9 @@ and four included parts:
 
 ``clk`` takes its period from ``+period_ns``. The ``in_clk`` edges sit at a
 fraction of a ``clk`` period after a ``clk`` edge, chosen from the seed, so
-that each run meets the crossing at another phase. ``test_mode`` and
-``scan_en`` stay low, because scan is tested at gate level.
+that each run meets the crossing at another phase. ``scan_en`` stays low, and
+``test_mode`` rises only at the end of ``sensor_reset``, because scan is tested
+at gate level.
 
 The lane has a small bench of its own, ``tb/bf_lane_tb.sv``. It drives the
 lane's ports by their rules (a valid tag in every slot, the sample four cycles
@@ -283,8 +284,9 @@ run                checks                                                       
                    at its minimum, flags, W1C and ``irq``
 ``sensor_reset``   reset at five points of a conversion, requests during the    R5
                    flush ignored, next conversion returns the right result,
-                   then ``test_mode`` high for four groups with ``out_clk``
-                   and ``out_data`` low
+                   then ``test_mode`` raised inside an ``out_clk`` pulse and
+                   held for four groups with ``out_clk``, ``out_frame`` and
+                   ``out_data[15:12]`` low
 ``resets``         ``rst_n`` alone in mid-traffic (refill, read and beams),      resets
                    word 0 on the last edge in reset and on the first after it,
                    first host frame 1 us after reset
