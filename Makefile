@@ -430,6 +430,16 @@ checks-patina:
 	  --lef $(TECH_LEF) $(LEFS_patina) 2>&1 | grep -v '^\[INFO' || failed=1; \
 	exit $$failed
 
+# THE KIT'S EXTRA DRC RULES AT THE TOP
+# Whole runs leave the extra rules out at the top, as a release over 10,000 cells does. This runs the DRC check
+# alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. It takes about 45
+# minutes on three jobs.
+.PHONY: drc-extra-patina
+drc-extra-patina: $(BUILD)/patina/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/patina.toml > $(BUILD)/patina_extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/patina_extra.toml
+	signoff run $(BUILD)/patina_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/patina.extra
+
 # SIGN-OFF
 # Both levels are built to GDS and signed off whole, the lane first, because the top's run needs the lane's.
 # Then our own checks and the gate-level scripts run. Every step runs, so one failure does not hide another.
