@@ -24,14 +24,32 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# A forwarded clock has no register. Its sinks are the ports that its source drives through buffers and pads.
-proc driven_ports {source_pin} {
+# REGISTERS AND CLOCK SOURCES
+# The search for a clock's ports stops at registers and macros, so that it follows the clock and not the
+# data that the clock's registers launch. A divider clock drives no register itself but the clock created
+# at its gate, which counts as its sink.
+set stops $macro_masters
+foreach cell [all_registers -cells] {
+  dict set stops [get_full_name $cell] 1
+}
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_sources [get_full_name $source] [get_name $clock]
+  }
+}
+
+# A forwarded or divided clock has no register. Its sinks are the ports, and the sources of other clocks,
+# that its source drives through buffers, gates and pads.
+proc driven_sinks {source_pin} {
+  global stops clock_sources
   set block [ord::get_db_block]
   set start [$block findITerm $source_pin]
   if {$start eq "NULL"} {
-    return [expr {[$block findBTerm $source_pin] eq "NULL" ? {} : [list $source_pin]}]
+    return [list [expr {[$block findBTerm $source_pin] eq "NULL" ? {} : [list $source_pin]}] {}]
   }
   set ports {}
+  set clocks {}
   set front [list $start]
   set seen {}
   while {[llength $front] > 0} {
@@ -49,8 +67,18 @@ proc driven_ports {source_pin} {
         if {[$load isOutputSignal] || [$load getSigType] in {POWER GROUND}} {
           continue
         }
-        foreach other [[$load getInst] getITerms] {
+        set inst [$load getInst]
+        # The database escapes brackets in instance names, and the timer does not.
+        set inst_name [string map {\\ ""} [$inst getName]]
+        if {[dict exists $stops $inst_name] || [dict exists $stops [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
           if {[$other isOutputSignal] || ([$other getIoType] eq "INOUT" && [$other getSigType] eq "SIGNAL")} {
+            set pin_name "$inst_name/[[$other getMTerm] getName]"
+            if {[dict exists $clock_sources $pin_name]} {
+              lappend clocks {*}[dict get $clock_sources $pin_name]
+            }
             lappend next $other
           }
         }
@@ -58,7 +86,7 @@ proc driven_ports {source_pin} {
     }
     set front $next
   }
-  return [lsort -unique $ports]
+  return [list [lsort -unique $ports] [lsort -unique $clocks]]
 }
 
 # SINKS AND ARRIVALS
@@ -84,17 +112,20 @@ foreach clock [all_clocks] {
     }
   }
   set ports {}
+  set derived {}
   if {[llength $registers] + [llength $macros] == 0} {
     foreach source [get_property $clock sources] {
-      foreach port [driven_ports [get_full_name $source]] {
+      lassign [driven_sinks [get_full_name $source]] driven clocks
+      foreach port $driven {
         if {[get_property [get_ports $port] direction] eq "output"} {
           lappend ports [list $port [get_property [get_ports $port] arrival_max_rise] \
             [get_property [get_ports $port] slew_max_rise]]
         }
       }
+      lappend derived {*}[lsearch -all -inline -not -exact $clocks $name]
     }
   }
-  if {[llength $registers] + [llength $macros] + [llength $ports] == 0} {
+  if {[llength $registers] + [llength $macros] + [llength $ports] + [llength $derived] == 0} {
     lappend failed $name
     continue
   }
@@ -112,6 +143,9 @@ foreach clock [all_clocks] {
   foreach entry [concat $macros $ports] {
     lassign $entry pin arrival slew
     puts $out [format "  %-40s arrival %.3f ns, slew %.3f ns" $pin $arrival $slew]
+  }
+  foreach other $derived {
+    puts $out "  drives clock $other"
   }
 }
 close $out
