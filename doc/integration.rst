@@ -170,8 +170,8 @@ shift clock.
 
 - 12 chains, with heads on ``in_data[11:0]`` and tails on ``out_data[11:0]``,
   while ``out_data[15:12]`` are zero.
-- 465 or 466 registers a chain, counted by ``make scan-sim`` in the sign-off run
-  of commit ``cdc00e0``, which shifted every chain exactly.
+- 465 or 466 registers a chain, counted by ``make scan-sim`` in ``make
+  signoff`` on commit ``e2bb36c``, which shifted every chain exactly.
 - Each lane holds two chains, and the four lane chains lie in four different
   top chains.
 
@@ -181,38 +181,41 @@ Clock trees
 ``make clock-tree`` times each level's final database at the slow and fast
 corners, one corner a session, on the parasitics of its whole sign-off run and
 without derates. It takes a register for each clock that reaches its clock pin,
-lists macro pins apart, and fails if a clock reaches no register, macro or
-output port. The figures below are from that script on the clean build of the
-layout of commit ``cdc00e0`` (record ``runs/16_handoff_views.rst``).
+lists macro pins apart, and fails if a clock reaches no register, macro, output
+port or other clock. The figures below are from that script on the build of
+``make signoff`` on commit ``e2bb36c`` (record ``runs/18_release.rst``).
 
 =========  ============  =========  =======================  =======================
 level      clock         registers  insertion, slow (ns)     insertion, fast (ns)
                                     min / mean / max         min / mean / max
 =========  ============  =========  =======================  =======================
-bf_lane    ``clk``       707        1.077 / 1.110 / 1.163    0.443 / 0.454 / 0.486
-patina     ``clk``       4,033      2.316 / 2.378 / 2.534    0.946 / 1.001 / 1.048
-patina     ``in_clk``    55         1.423 / 1.491 / 1.511    0.594 / 0.613 / 0.620
-patina     ``spi_sclk``  80         2.233 / 2.246 / 2.252    0.943 / 0.948 / 0.951
+bf_lane    ``clk``       707        1.068 / 1.093 / 1.143    0.426 / 0.434 / 0.462
+patina     ``clk``       4,034      2.239 / 2.364 / 2.446    0.907 / 0.976 / 1.009
+patina     ``in_clk``    55         1.258 / 1.338 / 1.347    0.523 / 0.554 / 0.558
+patina     ``spi_sclk``  80         2.262 / 2.272 / 2.282    0.949 / 0.953 / 0.958
 =========  ============  =========  =======================  =======================
 
-The skew over each clock's registers is 0.086 ns (slow) and 0.043 ns (fast) in
-the lane, and 0.218 ns and 0.102 ns for ``clk`` at the top. The lane's figures
+The skew over each clock's registers is 0.074 ns (slow) and 0.036 ns (fast) in
+the lane, and 0.207 ns and 0.102 ns for ``clk`` at the top. The lane's figures
 count from its ``clk`` port with the sg13g2_buf_4 driver that its constraints
 give.
 
 The SRAMs are clocked early on purpose, so that each bank's read data meets its
-capture register. The lane's banks see the clock at 0.51 to 0.56 ns (slow) and
-the history banks at 0.91 ns. The sensor's ``clk`` pin sees ``ts_clk`` at
-3.15 ns and 1.29 ns, and the ``out_clk`` pad at 8.08 ns and 3.45 ns after the
-``clk`` pad, which the output budget already counts.
+capture register. The lane's banks see the clock at 0.53 to 0.56 ns (slow) and
+the history banks at 0.88 and 0.89 ns. The sensor's ``clk`` pin sees ``ts_clk``
+at 3.11 ns (slow) and 1.26 ns (fast), and the ``out_clk`` pad at 7.87 ns and
+3.34 ns after the ``clk`` pad, which the output budget already counts. The
+divider clocks ``out_clk_div`` and ``ts_clk_div`` reach no register. Their
+sinks are the clocks created at their gates.
 
 The top's tree treats each lane's ``clk`` pin as a sink with the insertion
 delay that the lane's Liberty gives as its clock tree path. At the slow corner
-the lane pins see the clock at 1.575 and 1.581 ns with a 0.107 ns slew, for
-which the lane's Liberty gives 0.84 ns to its registers, so the lane's
-registers are clocked about 2.42 ns after the pad against 2.38 ns for the top's
-own. At the fast corner the pins see 0.646 and 0.655 ns, the Liberty adds about
-0.40 ns, and the two differ by about 0.05 ns.
+the lane pins see the clock at 1.591 and 1.483 ns with a 0.13 ns slew, and the
+lane's own tree adds 1.07 to 1.14 ns from its pin, so the lane's registers are
+clocked about 2.6 ns after the pad against 2.36 ns on average for the top's
+own. At the fast corner the pins see 0.664 and 0.619 ns and the lane adds about
+0.43 ns. Sign-off's ``clocks`` check at the top and flat timing of both levels
+pass with this offset.
 
 The lane abstract
 -----------------
@@ -237,21 +240,21 @@ Hand-off note
 =========================================================  ============  ==================================  =================
 figure                                                     limit         measured                            run
 =========================================================  ============  ==================================  =================
-latency, last west word to beam 0's first word at the      96 cycles     52 cycles (50 to 52 by capture      ``make signoff``,
-east pads                                                                phase)                              commit ``cdc00e0``
+latency, last west word to beam 0's first word at the      96 cycles     52 cycles (51 to 52 over the runs)  ``make signoff``,
+east pads                                                                                                    commit ``e2bb36c``
 latency spread from ping to ping                           8 cycles      2 cycles                            ``make signoff``,
-                                                                                                             commit ``cdc00e0``
-sensor interface slack, setup, slow / fast                 >= 0 ns       269.6 ns / 272.7 ns                 ``make flat-timing``,
-                                                                                                             commit ``cdc00e0``
-sensor interface slack, hold, slow / fast                  >= 0 ns       307.2 ns / 306.5 ns                 ``make flat-timing``,
-                                                                                                             commit ``cdc00e0``
+                                                                                                             commit ``e2bb36c``
+sensor interface slack, setup, slow / fast                 >= 0 ns       269.87 ns / 272.71 ns               ``make flat-timing``,
+                                                                                                             commit ``e2bb36c``
+sensor interface slack, hold, slow / fast                  >= 0 ns       307.19 ns / 306.20 ns               ``make flat-timing``,
+                                                                                                             commit ``e2bb36c``
 =========================================================  ============  ==================================  =================
 
-The latencies are the testbench's ``workload`` figures in the whole sign-off
-run, and the slacks are ``make flat-timing`` in the ``func`` mode, both from
-``make signoff`` on a clean checkout of commit ``cdc00e0`` (record
-``runs/12_two_lane_signoff.rst``, which gives the worst of each pair). These
-figures will be measured again at the release.
+The latencies are the testbench's figures in the top's whole sign-off run (the
+worst run, and the lowest and highest over the runs), and the slacks are
+``make flat-timing`` in the ``func`` mode, both from ``make signoff`` on a clean
+checkout of commit ``e2bb36c``, whose design files are those of release 1.0
+(record ``runs/18_release.rst``).
 
 Known weaknesses and open items
 -------------------------------
