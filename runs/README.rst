@@ -36,7 +36,16 @@ run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overf
 13   patina   whole sign-off, FAIL (drc)       +0.031    0         +0.063  0         28            463,022   ``11_two_lane_whole_runs.rst``
 14   bf_lane  whole sign-off, SIGNOFF PASS     +1.553    0         +0.068  0         0             106,424   ``12_two_lane_signoff.rst``
 14   patina   whole sign-off, SIGNOFF PASS     +0.031    0         +0.063  0         0             463,022   ``12_two_lane_signoff.rst``
+15   patina   taper table moved, global route  +0.026    0         +0.091  0         n/a           n/a       ``13_taper_table.rst``
+16   patina   divider clocks, tree to GDS      +0.084    0         +0.060  0         0 (router)    n/a       ``14_gated_clocks.rst``
+17   patina   flow extraction, finish stage    +0.028    0         +0.066  0         n/a           n/a       ``15_extraction_and_overflow.rst``
+18   patina   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       64 (Pad.dR)   n/a       ``17_extra_drc_rules.rst``
+19   bf_lane  whole sign-off, SIGNOFF PASS     +1.558    0         +0.048  0         0             106,650   ``18_release.rst``
+19   patina   whole sign-off, SIGNOFF PASS     +0.034    0         +0.082  0         0             452,810   ``18_release.rst``
+20   bf_lane  release, SIGNOFF PASS            +1.558    0         +0.048  0         0             106,650   ``18_release.rst``
+20   patina   release, SIGNOFF PASS            +0.034    0         +0.082  0         0             452,810   ``18_release.rst``
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
-``04_own_checks.rst``.
+``04_own_checks.rst``. The hand-off views, pad list and clock-tree report are
+in ``16_handoff_views.rst``.
