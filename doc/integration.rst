@@ -259,6 +259,11 @@ checkout of commit ``e2bb36c``, whose design files are those of release 1.0
 Known weaknesses and open items
 -------------------------------
 
+- Every bond pad opening is 7.7 um from the seal ring's Activ, where the kit
+  recommends 25 um for wedge-wedge wire bonding (rule Pad.dR, the only extra
+  DRC rule of the kit that fails, ``runs/17_extra_drc_rules.rst``). The
+  package's bonding process must be checked against this before assembly.
+
 - A lock during a refill restarts the refill, so the host must ping only once
   ``STATUS`` shows lock. A refill cut by a lock ends within the refill limit
   counted from that lock, not from the ping.
