@@ -507,7 +507,7 @@ pads. The sensor sits in the north, below its analog supply pads.
 
                 north pads: spi_*, irq, ts_avdd, ts_avss, supplies
      +---------------------------------------------------------------+
-     |  sensor + 25 um keep-out    spi_target, reg_file, taper        |
+     |  sensor + 25 um keep-out    spi_target, reg_file               |
      |----------------------+-----------------------------+----------|
      |  input_port          |  lane 1                     |          |
    W |  history bank 1      |  banks 2, 3 over banks 0, 1 |  output  | E
@@ -748,7 +748,9 @@ core side at 52% utilization           about 2,450 um    2,449 um placed     2,3
 
 The weight generator is the largest unit at 13,300 cells (its pipelined CORDIC
 about 4,300, the taper multiply 2,400, the delay tables and control 4,500), and
-the register file with its 64 taper words is 3,700. At four lanes the chip was
+the register file with its 64 taper words is 3,700, counted at the four-lane
+build. The taper words have since moved into the weight generator, beside
+their reader (``runs/13_taper_table.rst``). At four lanes the chip was
 about 32% larger than the 32,000 cells of the requirements. The requirements
 accept two to four lanes at 12.5 kHz of sample rate per lane, and two lanes
 come nearest that size at about 31,400 cells, so we build two lanes at a
