@@ -71,8 +71,8 @@ survivors are those listed in ``doc/verification.rst`` (top 6, 25, 93, 96,
 100, 108, lane 17, 27, 28, 33, 96). The ``record`` check holds every main
 figure within 2% of ``runs/signoff.csv``. The top's DRC notes that the kit's
 extra rules were not run, as for every release of over 10,000 cells. The lane
-release ran with a newer ``flow/clock_tree_report.tcl`` in the working tree,
-which no check reads. The verdict lines are in
+release, and the top's until its first seconds, ran with a newer
+``flow/clock_tree_report.tcl`` in the working tree, which no check reads. The verdict lines are in
 ``runs/signoff/bf_lane_release.txt`` and ``runs/signoff/patina_release.txt``.
 
 Views and clock trees
