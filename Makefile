@@ -13,7 +13,9 @@ export BUILD_ROOT := $(BUILD)
 export VIEWS ?= views
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STDCELL_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The flow platform's copy of the standard-cell Liberty is the one that sign-off reads, so synthesis, layout and
+# sign-off all time the cells from one revision.
+STDCELL_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # LEVELS

@@ -1,11 +1,3 @@
-# CELL LIBERTY
-# The standard cells are timed by the platform's copy of the kit's Liberty, which is the view that sign-off
-# reads. The kit's own revision has larger pin capacitances and slower arcs, and put the longest core paths
-# 0.3 ns behind sign-off.
-foreach corner [array names libs] {
-  set libs($corner) [lmap lib $libs($corner) {string map [list $kit/sg13g2_stdcell/lib/ $platform/lib/] $lib}]
-}
-
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $libs($corner) {

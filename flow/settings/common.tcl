@@ -9,9 +9,9 @@ file mkdir $reports
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
 set corners {slow fast}
-set libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set libs(slow) [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libs(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set libs(typ) [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 set sram_corner(typ) typ_1p20V_25C
