@@ -110,8 +110,8 @@ foreach inst [$block getInsts] {
 }
 
 # BLOCK ANTENNAS
-# A hardened block's abstract has no antenna figures, so a diode is placed beside each of its inputs and beside
-# each gate that it drives.
+# The lane's abstract gives its pins' antenna areas. A diode still goes beside each of its inputs and beside
+# each gate that it drives, as a margin on the nets that cross its edge, which the kit's rule judges flat.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach inst [$block getInsts] {
