@@ -120,10 +120,9 @@ set_max_delay 9.765 -ignore_clock_latency -to [get_ports irq]
 # the rising edge, and the board takes 45% of the period each way. The chip has the rest of the half period
 # plus the insertion delay of spi_sclk, which closes once the clock tree is built.
 set_input_delay -clock spi_sclk -clock_fall -max 22.5 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_cs_n]
-# The board gives no hold time, so spi_mosi may change at the rising edge that samples it. spi_cs_n keeps
-# its falling-edge minimum, because it moves at least 25 ns away from every rising edge.
-set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports spi_mosi]
+# Neither input moves before the falling edge, so each is held for half a period after the rising edge
+# that samples it.
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max 22.5 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 

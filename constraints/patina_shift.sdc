@@ -24,10 +24,18 @@ set_load 10.0 [get_ports {out_clk out_data* out_frame spi_miso irq}]
 # TESTER BUDGETS
 # The tester drives the chain heads on in_data and samples the tails on out_data, with 45% of the period
 # on the way in and 40% on the way out. The other inputs and outputs are held to the same budgets.
-set_input_delay -clock clk -max 18.0 [get_ports {in_clk in_data* in_frame spi_sclk spi_cs_n spi_mosi}]
-set_input_delay -clock clk -min 0.0 [get_ports {in_clk in_data* in_frame spi_sclk spi_cs_n spi_mosi}]
+set_input_delay -clock clk -max 18.0 [get_ports {in_clk in_data* in_frame spi_sclk spi_cs_n}]
+set_input_delay -clock clk -min 0.0 [get_ports {in_clk in_data* in_frame spi_sclk spi_cs_n}]
 set_output_delay -clock clk -max 16.0 [get_ports {out_data* out_frame spi_miso irq}]
 set_output_delay -clock clk -min 0.0 [get_ports {out_data* out_frame spi_miso irq}]
+
+# SPI DATA INPUT
+# spi_mosi carries no scan data, and the tester drives it from the falling edge of clk with the same 45%,
+# as the SPI host does from spi_sclk. The SPI registers are clocked through the whole core tree and the
+# clock mux in this mode, so a launch at the rising edge would need about 2.6 ns of hold cells on spi_mosi,
+# which the functional window of the same pins cannot take.
+set_input_delay -clock clk -clock_fall -max 18.0 [get_ports spi_mosi]
+set_input_delay -clock clk -clock_fall -min 0.0 [get_ports spi_mosi]
 
 # ASYNCHRONOUS INPUTS
 # rst_n reaches every reset pin directly in test mode and ping enters through a synchronizer, and both are

@@ -153,9 +153,42 @@ ports                          reference                          board's share
 ``out_data``, ``out_frame``    rising ``out_clk`` at the pin      40% (31.25 ns) before it
 =============================  =================================  =================================
 
-Hold needs nothing from the board. ``ping`` is asynchronous and stays high and
-low for at least 40 ns each. ``test_mode`` and ``scan_en`` are static in each
-mode.
+The west inputs need no hold time from the board. The SPI host changes
+``spi_mosi`` and ``spi_cs_n`` only after a falling ``spi_sclk`` edge (mode 0),
+so both are held for half a period after the rising edge that samples them.
+``ping`` is asynchronous and stays high and low for at least 40 ns each.
+``test_mode`` and ``scan_en`` are static in each mode.
+
+SPI input margin
+~~~~~~~~~~~~~~~~
+
+Between the end of the board's share and the rising edge, the SPI inputs leave
+the chip 2.5 ns, plus the insertion delay of ``spi_sclk`` at the SPI registers
+(about 1.0 ns at the slow corner). Hold is taken against the rising edge half a
+period before the falling edge that launches them. In scan shift the tester
+drives ``spi_mosi`` from the falling ``clk`` edge, as *PATINA-BF interface*,
+section Port timing, gives.
+
+==================================  ==========  ==========
+slack (ns)                          slow        fast
+==================================  ==========  ==========
+``spi_mosi`` setup, ``func``        +1.518      +1.929
+``spi_mosi`` hold, ``func``         +24.526     +24.779
+``spi_cs_n`` recovery, ``func``     +1.034      +1.714
+``spi_cs_n`` removal, ``func``      +25.520     +25.198
+``spi_mosi`` setup, ``shift``       +2.192      +1.906
+``spi_mosi`` hold, ``shift``        +18.229     +19.252
+==================================  ==========  ==========
+
+These figures are provisional. They come from sign-off's timing group on the
+layout of release 1.0 rebuilt from the clock tree on with the present
+constraints (run record *SPI input window*), the hold of ``spi_mosi`` from a
+path report on the same database and parasitics. The next release run will
+replace them. The narrowest SPI margin is the recovery of ``spi_cs_n`` at the
+slow corner, set by the buffer tree from its pad to 53 reset pins in the SPI
+target. It is no longer the chip's narrowest input margin, since the hold of
+``in_data`` at the fast corner is narrower in the same run (+0.729 ns in
+``func`` and +0.317 ns in ``shift``).
 
 Test mode and scan
 ------------------

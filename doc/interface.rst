@@ -65,14 +65,22 @@ meets the rest at the slow and fast corners with a 10 pF load on every output.
 ports                        launched by                       sampled at                       board's share
 ===========================  ================================  ===============================  ====================================================
 ``in_data``, ``in_frame``    digitizer, rising ``in_clk``      next rising ``in_clk``           45% of the period (70.3 ns) after the launching edge
-``spi_mosi``, ``spi_cs_n``   host, falling ``spi_sclk``        next rising ``spi_sclk``         45% of the period (22.5 ns) after the falling edge
+``spi_mosi``, ``spi_cs_n``   host, falling ``spi_sclk``        next rising ``spi_sclk``         0 to 45% of the period (22.5 ns) after the falling edge
 ``spi_miso``                 chip, rising ``spi_sclk``         host's next rising ``spi_sclk``  45% of the period (22.5 ns) before that edge
 ``out_data``, ``out_frame``  chip, ``clk`` four cycles before  board's rising ``out_clk``       40% of the period (31.25 ns) before that edge
                              the rising ``out_clk`` edge
 ===========================  ================================  ===============================  ====================================================
 
-Hold needs nothing from the board, so each input may change at the edge that
-samples it. ``test_mode`` and ``scan_en`` are static in each mode. ``ping`` is
+The west inputs need no hold time from the board, so they may change at the
+edge that samples them. The SPI host works in mode 0 and changes ``spi_mosi``
+and ``spi_cs_n`` only after a falling ``spi_sclk`` edge, within the board's
+share, so both stay valid for half a period after the rising edge that samples
+them. A host or board that can move either input earlier than the falling edge
+is outside this interface. In scan shift the tester drives ``spi_mosi`` from
+the falling ``clk`` edge, within 45% of the period after it, and the other
+clocked inputs from the rising edge.
+
+``test_mode`` and ``scan_en`` are static in each mode. ``ping`` is
 asynchronous and must stay high and low for at least 40 ns each. ``rst_n`` is
 asynchronous, and its minimum length is given in *PATINA-BF specification*,
 section Resets.

@@ -44,6 +44,7 @@ run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overf
 19   patina   whole sign-off, SIGNOFF PASS     +0.034    0         +0.082  0         0             452,810   ``18_release.rst``
 20   bf_lane  release, SIGNOFF PASS            +1.558    0         +0.048  0         0             106,650   ``18_release.rst``
 20   patina   release, SIGNOFF PASS            +0.034    0         +0.082  0         0             452,810   ``18_release.rst``
+21   patina   SPI window, tree to finish       +1.034    0         +0.084  0         n/a           n/a       ``19_spi_window.rst``
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in

@@ -94,11 +94,6 @@ set early_clock_masters [list $history_master]
 # Only the trunk gets double spacing, since the gated branches beside the register file left one gcell edge
 # over its capacity at global route.
 set cts_ndr root_only
-# spi_mosi leaves the SPI registers 2.5 ns of setup in the functional mode, and needs hold against the core
-# clock in scan shift, where the SPI registers are clocked through the whole core tree and the clock mux.
-# Two delay cells in front of the mux's functional input move the functional window about 1 ns later, so
-# that the hold cells which shift needs fit in it.
-set clock_input_delays {u_spi_clk_mux.u_mux A0 {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}}
 
 # ROUTING
 set antenna_blocks {bf_lane}
