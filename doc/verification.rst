@@ -39,15 +39,38 @@ at gate level.
 
 The lane has a small bench of its own, ``tb/bf_lane_tb.sv``. It drives the
 lane's ports by their rules (a valid tag in every slot, the sample four cycles
-behind its tag, no write to the bank set that the tag reads) with random data
-and random weight writes to the other three banks, and asserts ``rst_n`` for
-64 cycles while the inputs keep changing, at random points and in cycles with a
-beam on ``beam_out``. It checks that
-``beam_out_valid`` rises exactly 11 cycles after the tag of channel 63, that
-``scan_out`` is zero, and that every output is zero 1 ns after ``rst_n`` falls
-and until the first clock edge after it rises. Its two runs are ``+lane=0``
-and ``+lane=1``. A release counts only the top's testbench, which must meet
-the lane's mutant bar alone.
+behind its tag, no write to the bank set that the tag reads) with random
+samples and random weight writes to the other three banks. It asserts
+``rst_n`` for 64 cycles at six random points, three of them in cycles with a
+beam on ``beam_out``. The inputs keep changing in reset, and a weight write is
+requested in every cycle of it.
+
+The bench keeps a model of the lane's four banks. A word is unknown to it until
+the bench writes it, because the banks have no reset. After the first reset
+the bench writes every word of all four banks once, one word a cycle, and then
+runs a whole period. Each later reset is released in the last 256 slots of a
+period, so that group 0 reads bank 0 from address 0 soon after the release.
+Every second reset sets ``out_shift`` between 15 and 23, where one weight moves
+the beam word and the sums rarely saturate. The model applies a read and a
+write driven in the same cycle at the same edge, as the lane does, and drops a
+write that a reset overtakes. It expects no other write, in reset or after it.
+
+The bench checks the following:
+
+- ``beam_out_valid`` rises exactly 11 cycles after the tag of channel 63.
+- ``beam_out_i`` and ``beam_out_q`` equal the rounded and saturated sums of
+  the model in every beam whose 64 weights the model knows.
+- At least one beam is checked after every reset.
+- ``scan_out`` is zero.
+- Every output is zero 1 ns after ``rst_n`` falls and until the first clock
+  edge after it rises.
+
+Its two runs are ``+lane=0`` and ``+lane=1``, of about 14,000 cycles each.
+On the RTL each run checks between 167 and 171 beam words, depending on the
+simulator and its seed. Sign-off runs this bench in the coverage and mutants
+checks but not at gate level, where ``scan_out`` carries the scan chain tails.
+A release counts only the top's testbench, which must meet the lane's mutant
+bar alone.
 
 Power-up
 ~~~~~~~~
@@ -126,6 +149,11 @@ checks that channel 63 is read after its history write, ``bf_lane`` checks
 that no bank is read on port A and written on port B in the same cycle, and
 ``output_port`` checks that the burst enable changes only while ``div_q[2]``
 is low and that the output registers load four cycles before a rising edge.
+The check in ``history`` is off while ``scan_en`` is high, because a shift
+loads its registers with scan data. With ``test_mode`` high and ``scan_en``
+low it stays on. The input port then runs from the ``clk`` pad, outside any
+schedule of the specification, so a firing there would be harmless.
+``sensor_reset`` holds test mode for four groups without one.
 Every refill writes all 8,192 words, so it writes both lanes and all four
 banks of each, across at least eight quarter boundaries. The sensor handshake
 is checked inside the sensor model (``views/temp_sensor_model.sv``), since its
@@ -399,8 +427,8 @@ level     group    caught       at release   bar    survivors
 ========  =======  ===========  ===========  =====  ==========================
 patina    all      28 of 30     28 of 30     26     6, 25
 patina    control  16 of 20     16 of 20     14     93, 96, 100, 108
-bf_lane   all      26 of 30     26 of 30     26     17, 27, 28, 33
-bf_lane   control  11 of 12     11 of 12     14     96
+bf_lane   all      27 of 30     26 of 30     26     17, 27, 28
+bf_lane   control  12 of 12     11 of 12     14     none
 ========  =======  ===========  ===========  =====  ==========================
 
 The lane draw gives only 12 control mutants that are not equivalent, so its
@@ -409,6 +437,17 @@ at 1, inverted and without reset (bf_lane 90, 94 and 102) through
 ``lane_beam_reset``, the first two at the power-up reset and the third in the
 reset sweep over a group. The core reset past its synchronizer (patina 20) is
 caught by the ping that falls just before the core's first input edge.
+
+The lane rows come from the sign-off mutants run with the lane bench's bank
+model. With the lane bench of release 1.0 the lane caught 26 of 30 and 11 of
+12, because bf_lane 33 and 96 (``weight_valid_q`` without reset,
+``rtl/bf_lane.sv`` lines 70 and 84) survived. Such a lane loads the write
+request that the lane bench drives in reset, and writes zero to address 0 of
+bank 0 in the first cycle after the release. The first checked beam of group
+0 after each reset that follows the fill shows it, five times in
+``lane=0,seed=1`` (first ``beam 0008/ffa0, expected fffe/ff93 from the bank
+model``). The top's testbench cannot see it, because the bus register that
+feeds this input is cleared by the same reset.
 
 The release column is the share that the whole run reports for the top's
 testbench alone. A release run was not made, because it runs every check and
@@ -455,12 +494,6 @@ Every other survivor changes nothing that the specification lets a test see:
 - bf_lane 28 is ``last_q`` without reset (``rtl/bf_lane.sv`` lines 201 to
   211). Its input is zero in reset, so the clock clears all nine stages within
   the first nine cycles of the 64-cycle minimum reset.
-- bf_lane 33 and 96 are ``weight_valid_q`` without reset (``rtl/bf_lane.sv``
-  line 84). In the chip its input comes from the top's bus register, which the
-  same reset clears, so it loads zero at the first edge in reset. The lane's
-  own bench drives random writes during reset, where the mutant makes one write
-  to bank 0 in the first cycle after release, but that bench does not check
-  bank contents.
 
 Coverage over the eleven runs is 99.8% of lines (1,092 of 1,094) and 99.5% of
 branches (392 of 394) at the top, and 100% of both in the lane. The two points

@@ -127,7 +127,8 @@ module history
   // read in group 0. Both use bank 1, so a read issued in the cycle after the
   // write issue already comes after the write.
   // The check starts at the first slot 0 after lock, since the read period
-  // before it was taken at a slot 0 of the unlocked counter.
+  // before it was taken at a slot 0 of the unlocked counter. It is off while
+  // scan_en is high, because a shift loads these registers with scan data.
   logic [3:0] channel63_period_q;
   logic       order_check_q;
 
@@ -147,7 +148,8 @@ module history
     end
   end
 
-  channel63_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || !locked || !order_check_q)
+  channel63_read_after_write: assert property (@(posedge clk)
+    disable iff (!rst_n || scan_en || !locked || !order_check_q)
     $past(rst_n, 33) && tag_valid_q && tag_channel_q == 6'd63 |-> channel63_period_q == read_period_q);
 
   // Index n holds the value n cycles after the slot.
