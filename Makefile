@@ -233,6 +233,14 @@ $(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
 tool-versions:
 	@$(TOOL_VERSIONS)
 
+# DIE CORNER
+# The south-west corner of the chip's GDS: seal ring, bond pad openings, I/O cells and the core ring.
+CORNER_LAYERS = 1/0 8/0 9/0 39/0 126/0 134/0
+.PHONY: corner-picture
+corner-picture: $(BUILD)/patina/final.gds
+	$(PYTHON) flow/corner_picture.py $< $(BUILD)/patina/corner.png --window 0 0 460 460 \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --show $(CORNER_LAYERS) --size 600
+
 # BOTH LEVELS TO GDS
 # The top is placed on the lane's views, which come from the routed lane only when a new make reads the
 # build folder, so each level runs in a make of its own.

@@ -520,28 +520,46 @@ pads. The sensor sits in the north, below its analog supply pads.
 Die and pad ring
 ~~~~~~~~~~~~~~~~
 
-Each side of the die adds 332 um to the core:
+Each side of the die adds about 332 um to the core. The bond pads set the
+outer part. The kit recommends 25 um from a bond pad's passivation opening to
+the seal ring's Activ for wedge bonding (rule Pad.dR), and the seal ring's
+Activ reaches 36.4 um in from the die edge. The opening of the 70 um bond pad
+starts 2.135 um inside it, and the pad abuts the pad pin strip at the outer
+edge of its I/O cell. It cannot move onto the cell, because the cell's Activ
+starts 6 um in and the kit wants 11.2 um between an opening and Activ inside
+the chip (Pad.d1R).
 
-===================================================  ======
-item                                                 um
-===================================================  ======
-seal ring (its metal reaches 36.4 um in) and 5.6 um  42
-clearance
-bond pad outside the I/O cell                        70
-I/O cell (sg13g2 pad cells and corners, 180 deep)    180
-core ring                                            40
-**per side**                                         **332**
-===================================================  ======
+=========================================================  ========
+item                                                       um
+=========================================================  ========
+seal ring, to the inner edge of its Activ                  36.4
+opening to seal ring (Pad.dR)                              25.0
+bond pad beyond its opening                                67.9
+**least I/O cell offset**                                  **129.3**
+I/O cell offset as placed                                  130.0
+I/O cell (sg13g2 pad cells and corners, 180 deep)          180.0
+core ring (21.0) and its clearance                         22.2
+**per side (west)**                                        **332.2**
+=========================================================  ========
 
-With a core of 2,390 um the die is 3,054 um square, well within the 1.2:1
-aspect limit. The pad ring then runs 2,830 um per side, of which 2,470 um lie
-between the corner cells. The east edge carries the most pads, 24, and needs
-2,040 um for them with a 5 um I/O filler after each 80 um pad, so every edge
-fits with I/O fillers closing the rest.
+The pad rows snap to whole microns from the die's origin, so the east cells sit
+0.8 um and the north cells 0.24 um further in than the offset gives, and the
+openings lie 25.7 to 26.5 um from the seal ring. With a core of 2,390 um the
+die is 3,054 um square, well within the 1.2:1 aspect limit. The pad ring runs
+2,790 um per side, of which 2,430 um lie between the corner cells. The east
+edge carries the most pads, 24, and needs 2,040 um for them with a 5 um I/O
+filler after each 80 um pad, so every edge fits with I/O fillers closing the
+rest.
 
-The 40 um core ring holds a VDD and a VSS ring of about 15 um each on TopMetal1
-and TopMetal2, 5 um apart because TopMetal2 lines over 5 um wide need that
-spacing, and leaves 5 um to the core rows.
+The core ring fits between the core and the I/O cells, whose TopMetal1 ends
+2 um short of their inner edge. The gap is narrowest on the east side,
+21.36 um. Each of the VDD and VSS rings is 7 um wide on TopMetal1 and
+TopMetal2, 5 um apart because TopMetal2 lines over 5 um wide need that spacing
+where they run side by side, and 2 um off the core. The ring then takes 21 um,
+stays outside the east cells and leaves 2.36 um to their TopMetal1, above the
+1.64 um minimum. The narrower ring carries the core current of about 32 mA from eight
+supply pads, far below the DC limits of the top metals. The measured drop and
+current density are in *Power grid*.
 
 Core size
 ~~~~~~~~~
@@ -750,7 +768,7 @@ The weight generator is the largest unit at 13,300 cells (its pipelined CORDIC
 about 4,300, the taper multiply 2,400, the delay tables and control 4,500), and
 the register file with its 64 taper words is 3,700, counted at the four-lane
 build. The taper words have since moved into the weight generator, beside
-their reader (``runs/13_taper_table.rst``). At four lanes the chip was
+their reader (run record *Taper table beside its reader*). At four lanes the chip was
 about 32% larger than the 32,000 cells of the requirements. The requirements
 accept two to four lanes at 12.5 kHz of sample rate per lane, and two lanes
 come nearest that size at about 31,400 cells, so we build two lanes at a

@@ -19,7 +19,9 @@ lappend dont_use sg13g2_IOPad*
 # FLOORPLAN
 set die {0 0 3052.80 3054.24}
 set core {332.16 332.64 2720.64 2721.60}
-set io_offset 112.0                 ;# seal ring and its clearance (42 um), then the bond pad (70 um)
+# The bond pad's opening must lie 25 um inside the seal ring's Activ (36.4 um from the die edge) for wedge
+# bonding, and starts 2.135 um inside the 70 um bond pad, so the I/O cells start at least 129.27 um in.
+set io_offset 130.0
 set io_depth 180.0
 set bond_pad bondpad_70x70
 set port_layer_name Metal5          ;# the top signal layer, on the pad pin and the bond pad
@@ -57,9 +59,12 @@ set macro_halo {20 6}
 
 # POWER
 set rail_width 0.44
-set ring_width 10.0
-set ring_spacing 6.0
-set ring_core_offset 4.0
+# The pad rows snap to whole microns, which leaves 21.36 um between the core and the east I/O cells. Two
+# 7 um rings 5 um apart and 2 um off the core stay outside the cells, 2.36 um from their TopMetal1, and
+# the 5 um keeps the wide TopMetal2 sides at the kit's spacing for long parallel lines.
+set ring_width 7.0
+set ring_spacing 5.0
+set ring_core_offset 2.0
 set topmetal1_strap {6.0 100.0 25.0}  ;# width, pitch, offset
 set topmetal2_strap {6.0 100.0 25.0}
 set history_strap {2.2 15.0 3.0}
