@@ -216,7 +216,7 @@ corners, one corner a session, on the parasitics of its whole sign-off run and
 without derates. It takes a register for each clock that reaches its clock pin,
 lists macro pins apart, and fails if a clock reaches no register, macro, output
 port or other clock. The figures below are from that script on the build of
-``make signoff`` on commit ``e2bb36c`` (record ``runs/18_release.rst``).
+``make signoff`` on commit ``e2bb36c`` (run record *Release 1.0*).
 
 =========  ============  =========  =======================  =======================
 level      clock         registers  insertion, slow (ns)     insertion, fast (ns)
@@ -287,14 +287,14 @@ The latencies are the testbench's figures in the top's whole sign-off run (the
 worst run, and the lowest and highest over the runs), and the slacks are
 ``make flat-timing`` in the ``func`` mode, both from ``make signoff`` on a clean
 checkout of commit ``e2bb36c``, whose design files are those of release 1.0
-(record ``runs/18_release.rst``).
+(run record *Release 1.0*).
 
 Known weaknesses and open items
 -------------------------------
 
 - Every bond pad opening is 7.7 um from the seal ring's Activ, where the kit
   recommends 25 um for wedge-wedge wire bonding (rule Pad.dR, the only extra
-  DRC rule of the kit that fails, ``runs/17_extra_drc_rules.rst``). The
+  DRC rule of the kit that fails, *The kit's extra DRC rules at the top*). The
   package's bonding process must be checked against this before assembly.
 
 - A lock during a refill restarts the refill, so the host must ping only once
@@ -303,13 +303,13 @@ Known weaknesses and open items
 - The weight generator's wiring is still piled up in the north-west around the
   sensor. Moving the taper table into the generator removed the wide
   multiplexers between the two units but did not move the placement, because
-  synthesis is flat (``runs/13_taper_table.rst``).
+  synthesis is flat (run record *Taper table beside its reader*).
 - The multiply-accumulate sits mid-channel in the lane and not at its west end,
   because a fence there overflowed global routing.
 - ``out_clk`` reaches only its pad, so the timer infers no clock-gating check on
   the burst enable. Two data checks at the gate stand in for it
-  (``runs/14_gated_clocks.rst``).
+  (run record *Divided clocks timed through their gates*).
 - The layout flow's extracted timing is within 30 ps of sign-off's in every
   path group but two, ``clk`` setup (74 ps pessimistic) and ``out_clk_pin``
   setup (42 ps optimistic), which come from the two extractors' capacitance
-  (``runs/15_extraction_and_overflow.rst``).
+  (run record *Pad port extraction and the global-route overflow stop*).
