@@ -430,6 +430,7 @@ checks-patina:
 	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/patina/final.def \
 	  --lef $(TECH_LEF) $(LEFS_patina) --ir $(SIGNOFF_OUT_patina)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
 	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/patina/final.gds || failed=1; \
+	$(PYTHON) checks/lane_gds.py --chip $(BUILD)/patina/final.gds --lane $(BUILD)/bf_lane/final.gds || failed=1; \
 	$(PYTHON) checks/ir_levels.py --top $(SIGNOFF_OUT_patina) --block $(SIGNOFF_OUT_bf_lane) \
 	  --top-def $(BUILD)/patina/final.def --master bf_lane || failed=1; \
 	$(PYTHON) checks/utilization.py --def $(BUILD)/patina/final.def --block bf_lane=$(BUILD)/bf_lane/final.def \
