@@ -23,9 +23,13 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# A black box without a layout of its own stays an empty cell.
+# A black box without a layout of its own stays an empty cell. A cell that an earlier file already filled is
+# renamed, not added to, because the two SRAMs' libraries share leaf names with different contents and the
+# lane's GDS holds its own copies of the kit's cells.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.RenameCell
 for gds_file in gds_files:
-    layout.read(gds_file)
+    layout.read(gds_file, gds_options)
 
 missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell() and not cell.is_top())
 used = set()
