@@ -23,6 +23,8 @@ FRONT_PITCH = 5.0
 ACTIV_BOX = (0.3, 0.3, 4.7, 3.5)
 GATPOLY_BOX = (0.5, 3.95, 4.5, 4.85)
 FRONT_MARGIN = 1.1                  # AFil.c and GFil.d to GFil.f
+SEAL_CLEARANCE = 42.0               # from the die edge, 5.6 um inside the seal ring's metal
+BOND_PAD_CLEARANCE = 10.0           # beyond the 9.07 um that keeps Activ 11.2 um from an opening (Pad.d1R)
 # Metal fill of 1 um width, 0.42 um from metal and from other fill (MFil.c and M*Fil.b), in strips along the
 # layer's direction and in squares where a strip does not fit.
 METAL_WIDTH = 1.0
@@ -83,6 +85,7 @@ def flat(layer_number, datatypes=None, within=None):
 sizes = {}
 ring_masters = set()
 blocks = set()
+bond_masters = set()
 for lef in lefs.split():
     for name, body in re.findall(r'^MACRO\s+(\S+)(.*?)^END\s+\1\s*$', open(lef).read(), re.S | re.M):
         size = re.search(r'^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;', body, re.M)
@@ -93,15 +96,22 @@ for lef in lefs.split():
             ring_masters.add(name)
         if kind and kind.group(1) == 'BLOCK':
             blocks.add(name)
+        if kind and kind.group(1) == 'COVER':
+            bond_masters.add(name)
 
 text = open(def_file).read()
 units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
 section = re.search(r'\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS', text, re.S)
 if not section:
     sys.exit(f'{def_file} has no COMPONENTS section')
+die = re.search(r'^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text, re.M)
+if not die:
+    sys.exit(f'{def_file} has no rectangular DIEAREA')
+die = [int(value) / units for value in die.groups()]
 cells = db.Region()
 ring = db.Region()
 macros = db.Region()
+bond_pads = db.Region()
 keepout = None
 for name, master, x, y, orientation in re.findall(
         r'^\s*- (\S+) (\S+) [^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', section.group(1), re.M):
@@ -117,12 +127,14 @@ for name, master, x, y, orientation in re.findall(
         ring.insert(outline)
     if master in blocks:
         macros.insert(outline)
+    if master in bond_masters:
+        bond_pads.insert(outline)
     if name == keepout_name:
         keepout = outline
 if keepout_name and keepout is None:
     sys.exit(f'{keepout_name} is not placed in {def_file}')
 
-# The I/O cells abut in a closed ring, and fill of our own stays inside it.
+# The I/O cells abut in a closed ring, and our metal fill stays inside it.
 inside = ring.merged().holes()
 if inside.is_empty():
     sys.exit('the I/O cells do not close a ring')
@@ -138,7 +150,12 @@ for layer in FRONT_END:
 blocked = blocked.sized(to_db(FRONT_MARGIN))
 if keepout:
     blocked.insert(keepout.enlarged(to_db(halo_um), to_db(halo_um)))
-front_area = inside - blocked
+# The band between the seal ring and the I/O cells takes Activ and GatPoly fill too, since the chip's Activ
+# density is close to its minimum. It keeps clear of the seal ring and of the bond pads, where the wires land.
+band = db.Region(box(die[0] + SEAL_CLEARANCE, die[1] + SEAL_CLEARANCE, die[2] - SEAL_CLEARANCE, die[3] - SEAL_CLEARANCE))
+band -= ring.merged() + inside
+band -= bond_pads.sized(to_db(BOND_PAD_CLEARANCE))
+front_area = (inside + band) - blocked
 front_cell = fill_cell('FEOL_FILL', [(ACTIV_FILL, ACTIV_BOX), (GATPOLY_FILL, GATPOLY_BOX)])
 fill_in_tiles(front_area, [(front_cell, box(0, 0, FRONT_PITCH, FRONT_PITCH))])
 activ = db.Region(top.begin_shapes_rec(layout.layer(*ACTIV_FILL))).area() * layout.dbu ** 2
