@@ -147,6 +147,19 @@ for layer in FRONT_END:
     index = layout.find_layer(*layer)
     if index is not None:
         blocked += db.Region(top.shapes(index))
+# The seal ring's corners reach further in than its sides, so its own front-end shapes are taken from the
+# strips between the die edge and the I/O cells.
+ring_outline = (ring.merged() + inside).bbox()
+die_box = box(*die)
+strips = [db.Box(die_box.left, die_box.bottom, die_box.right, ring_outline.bottom),
+          db.Box(die_box.left, ring_outline.top, die_box.right, die_box.top),
+          db.Box(die_box.left, die_box.bottom, ring_outline.left, die_box.top),
+          db.Box(ring_outline.right, die_box.bottom, die_box.right, die_box.top)]
+for layer in FRONT_END:
+    index = layout.find_layer(*layer)
+    if index is not None:
+        for strip in strips:
+            blocked += db.Region(top.begin_shapes_rec_overlapping(index, strip)) & db.Region(strip)
 blocked = blocked.sized(to_db(FRONT_MARGIN))
 if keepout:
     blocked.insert(keepout.enlarged(to_db(halo_um), to_db(halo_um)))
