@@ -3,34 +3,34 @@ bf_lane,bench_frame_cycles,4096
 bf_lane,bench_latency_cycles,52
 bf_lane,bench_latency_spread_cycles,2
 bf_lane,bench_refill_cycles,9105
-bf_lane,cell_area_um2,106654
+bf_lane,cell_area_um2,105790
 bf_lane,core_area_um2,273234
 bf_lane,die_area_um2,1.39677e+06
 bf_lane,excepted_endpoints,0
 bf_lane,exceptions,2
-bf_lane,hold_slack_ns,0.048395
+bf_lane,hold_slack_ns,0.059176
 bf_lane,period_ns,9.76562
-bf_lane,power_mw,11.8726
-bf_lane,setup_slack_ns,1.55815
-bf_lane,synth_cells,5453
+bf_lane,power_mw,11.7966
+bf_lane,setup_slack_ns,1.49831
+bf_lane,synth_cells,5475
 bf_lane,timed_endpoints,4748
-bf_lane,wire_length_um,406889
+bf_lane,wire_length_um,406003
 patina,bench_frame_cycles,4096
 patina,bench_latency_cycles,52
 patina,bench_latency_spread_cycles,2
 patina,bench_refill_cycles,9105
-patina,cell_area_um2,452811
+patina,cell_area_um2,452281
 patina,core_area_um2,5.70598e+06
 patina,die_area_um2,9.32398e+06
 patina,die_aspect_ratio,1.00047
-patina,excepted_endpoints,8824
+patina,excepted_endpoints,8852
 patina,exceptions,23
-patina,hold_slack_ns,0.081936
+patina,hold_slack_ns,0.079415
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
-patina,power_mw,38.5874
-patina,setup_slack_ns,0.033975
-patina,synth_cells,19922
-patina,timed_endpoints,25648
-patina,wire_length_um,1.41636e+06
+patina,power_mw,38.5561
+patina,setup_slack_ns,1.28031
+patina,synth_cells,19933
+patina,timed_endpoints,25646
+patina,wire_length_um,1.44009e+06
