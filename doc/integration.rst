@@ -58,6 +58,12 @@ checks the list against the pinout in *PATINA-BF interface*, section Pads
 if they disagree. The top's sign-off run holds the committed copy equal to the
 one just built.
 
+Each bond pad opening lies 25.7 um (west and south edges), 26.0 um (north)
+or 26.5 um (east) inside the seal ring's Activ, where the kit recommends 25 um
+for wedge-wedge wire bonding. The bond pads are 70 um square at an 80 um pitch
+or more, with their centres 95 um from the die edge on the west and south
+edges, 95.8 um on the east edge and 95.24 um on the north edge.
+
 =====  ===================================================  ==========  ========  =====
 edge   signal pads, in order                                core pairs  IO pairs  total
 =====  ===================================================  ==========  ========  =====
@@ -164,7 +170,7 @@ SPI input margin
 
 Between the end of the board's share and the rising edge, the SPI inputs leave
 the chip 2.5 ns, plus the insertion delay of ``spi_sclk`` at the SPI registers
-(about 1.0 ns at the slow corner). Hold is taken against the rising edge half a
+(about 1.2 ns at the slow corner). Hold is taken against the rising edge half a
 period before the falling edge that launches them. In scan shift the tester
 drives ``spi_mosi`` from the falling ``clk`` edge, as *PATINA-BF interface*,
 section Port timing, gives.
@@ -172,23 +178,22 @@ section Port timing, gives.
 ==================================  ==========  ==========
 slack (ns)                          slow        fast
 ==================================  ==========  ==========
-``spi_mosi`` setup, ``func``        +1.518      +1.929
-``spi_mosi`` hold, ``func``         +24.526     +24.779
-``spi_cs_n`` recovery, ``func``     +1.034      +1.714
-``spi_cs_n`` removal, ``func``      +25.520     +25.198
-``spi_mosi`` setup, ``shift``       +2.192      +1.906
-``spi_mosi`` hold, ``shift``        +18.229     +19.252
+``spi_mosi`` setup, ``func``        +1.573      +1.959
+``spi_cs_n`` recovery, ``func``     +1.280      +1.823
+``spi_cs_n`` removal, ``func``      +25.295     +25.097
+``spi_mosi`` setup, ``shift``       +2.270      +1.927
 ==================================  ==========  ==========
 
-These figures are provisional. They come from sign-off's timing group on the
-layout of release 1.0 rebuilt from the clock tree on with the present
-constraints (run record *SPI input window*), the hold of ``spi_mosi`` from a
-path report on the same database and parasitics. The next release run will
-replace them. The narrowest SPI margin is the recovery of ``spi_cs_n`` at the
-slow corner, set by the buffer tree from its pad to 53 reset pins in the SPI
-target. It is no longer the chip's narrowest input margin, since the hold of
-``in_data`` at the fast corner is narrower in the same run (+0.729 ns in
-``func`` and +0.317 ns in ``shift``).
+The figures are sign-off's, from the top's whole run in ``make signoff`` on
+commit ``d15ee18`` (run record *Release 1.1*). Sign-off's slack table names a
+register as the worst start at the endpoints of ``spi_mosi`` for hold, so its
+hold margin is not in it. On the layout of release 1.0 rebuilt with these
+constraints, a path report gave +24.5 ns at both corners in ``func`` and
++18.2 ns or more in ``shift`` (run record *SPI input window*). The narrowest
+SPI margin is the recovery of ``spi_cs_n`` at the slow corner, set by the
+buffer tree from its pad to 53 reset pins in the SPI target. It is not the
+chip's narrowest input margin. The hold of ``in_data`` at the fast corner is
+narrower in the same run (+0.732 ns in ``func`` and +0.331 ns in ``shift``).
 
 Test mode and scan
 ------------------
@@ -204,7 +209,7 @@ shift clock.
 - 12 chains, with heads on ``in_data[11:0]`` and tails on ``out_data[11:0]``,
   while ``out_data[15:12]`` are zero.
 - 465 or 466 registers a chain, counted by ``make scan-sim`` in ``make
-  signoff`` on commit ``e2bb36c``, which shifted every chain exactly.
+  signoff`` on commit ``d15ee18``, which shifted every chain exactly.
 - Each lane holds two chains, and the four lane chains lie in four different
   top chains.
 
@@ -216,38 +221,40 @@ corners, one corner a session, on the parasitics of its whole sign-off run and
 without derates. It takes a register for each clock that reaches its clock pin,
 lists macro pins apart, and fails if a clock reaches no register, macro, output
 port or other clock. The figures below are from that script on the build of
-``make signoff`` on commit ``e2bb36c`` (run record *Release 1.0*).
+``make signoff`` on commit ``d15ee18`` (run record *Release 1.1*).
 
 =========  ============  =========  =======================  =======================
 level      clock         registers  insertion, slow (ns)     insertion, fast (ns)
                                     min / mean / max         min / mean / max
 =========  ============  =========  =======================  =======================
-bf_lane    ``clk``       707        1.068 / 1.093 / 1.143    0.426 / 0.434 / 0.462
-patina     ``clk``       4,034      2.239 / 2.364 / 2.446    0.907 / 0.976 / 1.009
-patina     ``in_clk``    55         1.258 / 1.338 / 1.347    0.523 / 0.554 / 0.558
-patina     ``spi_sclk``  80         2.262 / 2.272 / 2.282    0.949 / 0.953 / 0.958
+bf_lane    ``clk``       707        1.091 / 1.132 / 1.181    0.426 / 0.447 / 0.476
+patina     ``clk``       4,034      2.290 / 2.408 / 2.473    0.920 / 0.968 / 0.991
+patina     ``in_clk``    55         1.368 / 1.374 / 1.400    0.556 / 0.568 / 0.579
+patina     ``spi_sclk``  80         1.161 / 1.178 / 1.184    0.474 / 0.480 / 0.483
 =========  ============  =========  =======================  =======================
 
-The skew over each clock's registers is 0.074 ns (slow) and 0.036 ns (fast) in
-the lane, and 0.207 ns and 0.102 ns for ``clk`` at the top. The lane's figures
+The skew over each clock's registers is 0.090 ns (slow) and 0.051 ns (fast) in
+the lane, and 0.182 ns and 0.071 ns for ``clk`` at the top. ``spi_sclk`` reaches
+its registers about 1.1 ns earlier than at release 1.0, since the two delay
+cells in front of its clock mux are gone. The lane's figures
 count from its ``clk`` port with the sg13g2_buf_4 driver that its constraints
 give.
 
 The SRAMs are clocked early on purpose, so that each bank's read data meets its
-capture register. The lane's banks see the clock at 0.53 to 0.56 ns (slow) and
-the history banks at 0.88 and 0.89 ns. The sensor's ``clk`` pin sees ``ts_clk``
-at 3.11 ns (slow) and 1.26 ns (fast), and the ``out_clk`` pad at 7.87 ns and
+capture register. The lane's banks see the clock at 0.53 to 0.57 ns (slow) and
+the history banks at 0.90 ns. The sensor's ``clk`` pin sees ``ts_clk`` at
+3.16 ns (slow) and 1.27 ns (fast), and the ``out_clk`` pad at 7.87 ns and
 3.34 ns after the ``clk`` pad, which the output budget already counts. The
 divider clocks ``out_clk_div`` and ``ts_clk_div`` reach no register. Their
 sinks are the clocks created at their gates.
 
 The top's tree treats each lane's ``clk`` pin as a sink with the insertion
 delay that the lane's Liberty gives as its clock tree path. At the slow corner
-the lane pins see the clock at 1.591 and 1.483 ns with a 0.13 ns slew, and the
-lane's own tree adds 1.07 to 1.14 ns from its pin, so the lane's registers are
-clocked about 2.6 ns after the pad against 2.36 ns on average for the top's
-own. At the fast corner the pins see 0.664 and 0.619 ns and the lane adds about
-0.43 ns. Sign-off's ``clocks`` check at the top and flat timing of both levels
+the lane pins see the clock at 1.507 and 1.484 ns with a 0.13 ns slew, and the
+lane's own tree adds 1.09 to 1.18 ns from its pin, so the lane's registers are
+clocked about 2.6 ns after the pad against 2.41 ns on average for the top's
+own. At the fast corner the pins see 0.608 and 0.587 ns and the lane adds about
+0.45 ns. Sign-off's ``clocks`` check at the top and flat timing of both levels
 pass with this offset.
 
 The lane abstract
@@ -274,29 +281,28 @@ Hand-off note
 figure                                                     limit         measured                            run
 =========================================================  ============  ==================================  =================
 latency, last west word to beam 0's first word at the      96 cycles     52 cycles (51 to 52 over the runs)  ``make signoff``,
-east pads                                                                                                    commit ``e2bb36c``
+east pads                                                                                                    commit ``d15ee18``
 latency spread from ping to ping                           8 cycles      2 cycles                            ``make signoff``,
-                                                                                                             commit ``e2bb36c``
-sensor interface slack, setup, slow / fast                 >= 0 ns       269.87 ns / 272.71 ns               ``make flat-timing``,
-                                                                                                             commit ``e2bb36c``
-sensor interface slack, hold, slow / fast                  >= 0 ns       307.19 ns / 306.20 ns               ``make flat-timing``,
-                                                                                                             commit ``e2bb36c``
+                                                                                                             commit ``d15ee18``
+sensor interface slack, setup, slow / fast                 >= 0 ns       269.83 ns / 272.69 ns               ``make flat-timing``,
+                                                                                                             commit ``d15ee18``
+sensor interface slack, hold, slow / fast                  >= 0 ns       307.24 ns / 306.20 ns               ``make flat-timing``,
+                                                                                                             commit ``d15ee18``
 =========================================================  ============  ==================================  =================
 
 The latencies are the testbench's figures in the top's whole sign-off run (the
 worst run, and the lowest and highest over the runs), and the slacks are
 ``make flat-timing`` in the ``func`` mode, both from ``make signoff`` on a clean
-checkout of commit ``e2bb36c``, whose design files are those of release 1.0
-(run record *Release 1.0*).
+checkout of commit ``d15ee18``, whose design files are those of release 1.1
+(run record *Release 1.1*).
 
 Known weaknesses and open items
 -------------------------------
 
-- Every bond pad opening is 7.7 um from the seal ring's Activ, where the kit
-  recommends 25 um for wedge-wedge wire bonding (rule Pad.dR, the only extra
-  DRC rule of the kit that fails, *The kit's extra DRC rules at the top*). The
-  package's bonding process must be checked against this before assembly.
-
+- The bond pad openings meet the kit's 25 um from the seal ring for
+  wedge-wedge bonding. The package's bonding process must still be checked
+  against that distance before assembly (run record *Bond pads clear of the
+  seal ring*).
 - A lock during a refill restarts the refill, so the host must ping only once
   ``STATUS`` shows lock. A refill cut by a lock ends within the refill limit
   counted from that lock, not from the ping.
@@ -309,7 +315,9 @@ Known weaknesses and open items
 - ``out_clk`` reaches only its pad, so the timer infers no clock-gating check on
   the burst enable. Two data checks at the gate stand in for it
   (run record *Divided clocks timed through their gates*).
-- The layout flow's extracted timing is within 30 ps of sign-off's in every
-  path group but two, ``clk`` setup (74 ps pessimistic) and ``out_clk_pin``
-  setup (42 ps optimistic), which come from the two extractors' capacitance
-  (run record *Pad port extraction and the global-route overflow stop*).
+- At release 1.0 the layout flow's extracted timing was within 30 ps of
+  sign-off's in every path group but two, ``clk`` setup (74 ps pessimistic)
+  and ``out_clk_pin`` setup (42 ps optimistic), which come from the two
+  extractors' capacitance (run record *Pad port extraction and the global-route
+  overflow stop*). It was not measured again for release 1.1.
+- In scan shift the tester drives ``spi_mosi`` from the falling ``clk`` edge.

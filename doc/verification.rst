@@ -449,9 +449,11 @@ bank 0 in the first cycle after the release. The first checked beam of group
 model``). The top's testbench cannot see it, because the bus register that
 feeds this input is cleared by the same reset.
 
-The release column is the share that the whole run reports for the top's
-testbench alone. A release run was not made, because it runs every check and
-takes no ``--only``.
+The release column is the share that the top's testbench alone catches, which
+is what a release run counts. The lane's release run of release 1.1 (``signoff
+run --release`` on commit ``270aaca``) gave 26 of 30 and 11 of 12 with
+survivors 17, 27, 28, 33 and 96. The top's testbench cannot see 33 and 96, as
+said above, and the lane's bench catches both in the whole runs.
 
 Every other survivor changes nothing that the specification lets a test see:
 

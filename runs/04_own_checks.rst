@@ -38,6 +38,10 @@ Flat timing               func slow setup -1.062 (``spi_mosi``), func      ``clk
                           -3.357 (``rst_n`` bound), shift hold -1.179;
                           paths inside the lanes +0.629 setup, +0.134
                           hold
+Lanes in the chip's GDS   release 1.0's build: ``FAIL bf_lane: layer       one Metal2 path of the lane moved by 0.05 um:
+                          235/4 in the chip is missing from the lane``;    ``FAIL bf_lane: 10/0 differs in 1 places``
+                          release 1.1: 65 layers, 0 differences (check
+                          added at release 1.1)
 ========================  ===============================================  =================================================
 
 The clock-path slew script that the requirements ask for where the SDC limits

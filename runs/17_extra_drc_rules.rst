@@ -103,8 +103,9 @@ conflict passes::
   NOTE  bf_lane: 49 layers compared, 34251552 shapes in the chip, 34251552 in the lane, flat
   PASS  bf_lane in .../merged_renamed.gds equals bf_lane in .../bf_lane/final.gds (0 differences)
 
-The fix belongs in the merge script, and until it is made ``make checks``
-fails on this check, which stays a listed miss. To see the check fail on a
+The merge script now renames a cell that an earlier file already filled, and
+on the layout of release 1.1 the check passes over 65 layers with no
+difference (run record *Release 1.1*). To see the check fail on a
 geometry change, we moved one Metal2 path of the lane's top cell by 0.05 um in
 a copy of the lane's GDS::
 
@@ -115,5 +116,6 @@ The check took 165 s on the release build with four threads.
 Not checked
 -----------
 
-The extra rules were run on the top once, on one layout. The lanes' own whole
-runs include them.
+This record covers the run on release 1.0's layout. The runs on the layouts
+of release 1.1 are in the run records *Bond pads clear of the seal ring* and
+*Release 1.1*. The lanes' own whole runs include the extra rules.

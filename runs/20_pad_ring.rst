@@ -29,11 +29,11 @@ microns from the die's origin, so the east cells start 130.8 um and the north
 cells 130.24 um in, and the gap between the core and the east cells is
 21.36 um. The specification's floorplan section gives the arithmetic.
 
-Three core rings were tried, each to GDS:
+Three core rings were tried, each through detailed routing:
 
-==========================  ==========================================================
+==========================  ============================================================
 rings (width, space, off)   result
-==========================  ==========================================================
+==========================  ============================================================
 7.5, 5, 2 um (22 um)        the router left one TopMetal1 spacing violation between the
                             VDD ring and the east cells' ``vss`` rail (1.36 um)
 7.2, 5, 2 um (21.4 um)      clean, but the ring overlapped the east cells' outline by
@@ -41,7 +41,7 @@ rings (width, space, off)   result
                             feed points on TopMetal1 at the ring's edge
 7.0, 5, 2 um (21 um)        clean, 0.36 um outside the east cells and 2.36 um from
                             their TopMetal1
-==========================  ==========================================================
+==========================  ============================================================
 
 Activ density
 -------------
@@ -68,16 +68,17 @@ the die edge and the I/O cells, which leaves 431,622 um2 of Activ fill.
 Measurements
 ------------
 
-The "after" column is the layout with the 7 um rings, before the fill change,
-from the top's whole run of that layout (run 22). The fill change adds
-no metal to the grid, so the drop and current figures stand.
+The "after" column is the layout with the 7 um rings, from the top's whole run
+of that layout (run 22) and ``make checks`` after it. The fill change adds no
+metal to the grid, and the whole runs of release 1.1 (run 26) gave the same
+drop and current figures.
 
 ============================================  ======================  ======================
 figure                                        release 1.0             after
 ============================================  ======================  ======================
 bond pad opening to seal ring Activ           7.7 um                  25.7 um (west, south),
                                                                       26.0 (north), 26.5 (east)
-Pad.dR markers (extra rules, drc alone)       64                      0
+Pad.dR markers (extra rules, drc alone)       64                      0 (run 23)
 core ring                                     2 x 10 um, 6 apart,     2 x 7 um, 5 apart,
                                               4 um off the core       2 um off the core
 TM2.bR violations (own check)                 0                       0
@@ -86,7 +87,7 @@ IR drop summed over the levels (worst)        0.350%                  0.579% (VD
 DC current, TopMetal1 (limit 15 mA/um)        1.52 mA/um              1.02 mA/um
 DC current, TopMetal2 (limit 16 mA/um)        0.70 mA/um              0.92 mA/um
 DC current, TopVia2 (limit 10 mA a cut)       0.28 mA                 0.62 mA
-Activ density (limit 35% to 55%)              36.13%                  34.96%, see above
+Activ density (limit 35% to 55%)              36.13%                  37.94% (run 25)
 ============================================  ======================  ======================
 
 The drop rose by a quarter of a point with the narrower ring, and its worst
@@ -94,9 +95,10 @@ point moved to the east half of the core, far inside the top's 2% share. The
 worst current densities are in the short connections from the rings to the
 supply pads, not in the rings.
 
-The extra-rule run (``make drc-extra-patina``, three jobs, 48 minutes) on this
-layout found 0 Pad.dR markers and no other extra-rule marker outside the lanes.
-It failed AFil.g as the whole run did. Its other counts are as in release 1.0:
+The extra-rule run (run 23, the DRC check alone with the extra rules, three
+jobs, 48 minutes) on the layout before the fill change found 0 Pad.dR markers
+and no other extra-rule marker outside the lanes. It failed AFil.g as the whole
+run did. Its other counts are as in release 1.0:
 841 markers where a bond pad meets its I/O cell (Pad.fR_*), and 641 Metal2 to
 Metal5 minimum-area markers and ten Metal2 width and space markers inside
 sign-off's view of the lanes, none of them counted.

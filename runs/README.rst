@@ -45,6 +45,16 @@ run  level    stage reached                    WNS (ns)  TNS (ns)  hold    overf
 20   bf_lane  release, SIGNOFF PASS            +1.558    0         +0.048  0         0             106,650   ``18_release.rst``
 20   patina   release, SIGNOFF PASS            +0.034    0         +0.082  0         0             452,810   ``18_release.rst``
 21   patina   SPI window, tree to finish       +1.034    0         +0.084  0         n/a           n/a       ``19_spi_window.rst``
+22   bf_lane  Liberty change, whole sign-off   +1.498    0         +0.059  0         0             105,790   ``21_release_1_1.rst``
+22   patina   pad ring in, FAIL (drc, record)  +1.280    0         +0.079  0         1 (AFil.g)    452,280   ``20_pad_ring.rst``
+23   patina   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       1 (AFil.g)    n/a       ``20_pad_ring.rst``
+24   patina   band fill, drc alone             n/a       n/a       n/a     n/a       9 (AFil.c)    n/a       ``20_pad_ring.rst``
+25   patina   fill clear of corners, drc       n/a       n/a       n/a     n/a       0             n/a       ``20_pad_ring.rst``
+26   bf_lane  whole sign-off, SIGNOFF PASS     +1.498    0         +0.059  0         0             105,790   ``21_release_1_1.rst``
+26   patina   whole sign-off, SIGNOFF PASS     +1.280    0         +0.079  0         0             452,280   ``21_release_1_1.rst``
+27   bf_lane  release, SIGNOFF PASS            +1.498    0         +0.059  0         0             105,790   ``21_release_1_1.rst``
+27   patina   release, SIGNOFF PASS            +1.280    0         +0.079  0         0             452,280   ``21_release_1_1.rst``
+28   patina   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``21_release_1_1.rst``
 ===  =======  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
