@@ -17,10 +17,14 @@ package patina_pkg;
   localparam int QUARTER_SLOTS = SLOTS / 4;
   localparam int BANKS_PER_LANE = 8 / LANES;
   localparam int BANK_BITS = $clog2(BANKS_PER_LANE);
+  localparam int SET_SLOTS = SLOTS / BANKS_PER_LANE;   // slots in which the lanes read one bank set
   localparam int WRITE_GUARD = 8;
   localparam int MAX_DELAY = 14;
   localparam int SAMPLE_LEAD = 4;             // tag ahead of sample at each lane port
   localparam int FRAME_SLOT = 2128;           // slot of the frame pair at the frame timer
+
+  // REGISTER RESET VALUES
+  localparam logic [15:0] RESET_PITCH_FS = 16'd1500;   // element pitch times 25 kHz
 
   // FORMATS
   localparam int SAMPLE_BITS = 12;
