@@ -40,7 +40,31 @@ SYNTH_DEPS_patina = $(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/views/temp_sensor
 LAYOUT_INPUTS_patina = $(VIEWS)/temp_sensor.lef $(wildcard $(VIEWS)/temp_sensor_*.lib) \
   $(BUILD)/bf_lane/bf_lane.lef $(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib
 
-LEVELS := bf_lane patina
+# The four-lane derivative's levels have build folders of their own and their own lane.
+DESIGN_bf_lane_x4 ?= designs/bf_lane_x4.json
+SDC_bf_lane_x4 ?= constraints/bf_lane_x4_func.sdc
+SYNTH_LIBS_bf_lane_x4 = $(SYNTH_LIBS_bf_lane)
+BLACKBOXES_bf_lane_x4 =
+LAYOUT_INPUTS_bf_lane_x4 =
+
+DESIGN_patina_x4 ?= designs/patina_x4.json
+SDC_patina_x4 ?= constraints/patina_x4_func.sdc
+SYNTH_LIBS_patina_x4 = $(STDCELL_SLOW) \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(BUILD)/views/temp_sensor_slow_synth.lib \
+  $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib
+BLACKBOXES_patina_x4 = bf_lane_x4 temp_sensor
+SYNTH_DEPS_patina_x4 = $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib $(BUILD)/views/temp_sensor_slow_synth.lib
+LAYOUT_INPUTS_patina_x4 = $(VIEWS)/temp_sensor.lef $(wildcard $(VIEWS)/temp_sensor_*.lib) \
+  $(BUILD)/bf_lane_x4/bf_lane_x4.lef $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib $(BUILD)/bf_lane_x4/bf_lane_x4_fast.lib
+
+# Each chip top and the lane that it places.
+LANE_patina = bf_lane
+LANE_patina_x4 = bf_lane_x4
+RELEASED_LEVELS := bf_lane patina
+X4_LEVELS := bf_lane_x4 patina_x4
+LEVELS := $(RELEASED_LEVELS) $(X4_LEVELS)
 rtl_files = $(shell $(PYTHON) flow/design_files.py $(DESIGN_$(1)) files)
 include_dirs = $(shell $(PYTHON) flow/design_files.py $(DESIGN_$(1)) inc)
 settings = flow/settings/common.tcl flow/settings/$(1).tcl flow/corners.tcl
@@ -124,20 +148,26 @@ $(BUILD)/views/temp_sensor_slow_synth.lib: $(VIEWS)/temp_sensor_slow.lib flow/li
 # LANE VIEWS
 # Each corner's timing view comes from a session that has only that corner loaded. The views come from the
 # routed lane once it exists, and from its placement before.
-VIEW_STAGE ?= $(if $(wildcard $(BUILD)/bf_lane/final.odb),final,3_place)
+view_stage = $(if $(wildcard $(BUILD)/$(1)/final.odb),final,3_place)
 
-$(BUILD)/bf_lane/views.stamp: FORCE $(BUILD)/bf_lane/$(VIEW_STAGE).odb
-	$(call stamp,$(VIEW_STAGE),$(BUILD)/bf_lane/$(VIEW_STAGE).odb $(BUILD)/bf_lane/views.sdc flow/abstract.tcl $(call settings,bf_lane))
+define lane_view_rules
+$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/$(call view_stage,$(1)).odb
+	$$(call stamp,$(call view_stage,$(1)),$(BUILD)/$(1)/$(call view_stage,$(1)).odb $(BUILD)/$(1)/views.sdc flow/abstract.tcl $(call settings,$(1)))
 
-$(BUILD)/bf_lane/bf_lane.lef: $(BUILD)/bf_lane/views.stamp $(BUILD)/bf_lane/$(VIEW_STAGE).odb
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(call view_stage,$(1)).odb
 	for corner in slow fast typ; do \
-	  CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) LEVEL=bf_lane $(LAYOUT) flow/abstract.tcl > $(BUILD)/bf_lane/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/bf_lane/logs/views_$$corner.log; exit 1; }; \
+	  CORNER=$$$$corner VIEW_STAGE=$(call view_stage,$(1)) LEVEL=$(1) $(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
 	done
 
-$(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib $(BUILD)/bf_lane/bf_lane_typ.lib: $(BUILD)/bf_lane/bf_lane.lef
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib: $(BUILD)/$(1)/$(1).lef
 
-views-bf_lane: $(BUILD)/bf_lane/bf_lane.lef
+views-$(1): $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach lane,bf_lane bf_lane_x4,$(eval $(call lane_view_rules,$(lane))))
+
+.PHONY: views-bf_lane views-bf_lane_x4
 
 # SCAN, CLOCK TREE, ROUTING AND FINISH
 # The top stitches each lane's chains as segments, whose lengths it reads from the lane's chain file.
@@ -145,11 +175,17 @@ KLAYOUT ?= klayout
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 SCAN_INPUTS_bf_lane =
 SCAN_INPUTS_patina = $(BUILD)/bf_lane/scan_chains.txt
+SCAN_INPUTS_bf_lane_x4 =
+SCAN_INPUTS_patina_x4 = $(BUILD)/bf_lane_x4/scan_chains.txt
 GDS_bf_lane = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
 GDS_BLACKBOXES_bf_lane =
 GDS_BLACKBOXES_patina = temp_sensor
 GDS_patina = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
   $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds $(BUILD)/bf_lane/final.gds
+GDS_bf_lane_x4 = $(GDS_bf_lane)
+GDS_BLACKBOXES_bf_lane_x4 =
+GDS_BLACKBOXES_patina_x4 = temp_sensor
+GDS_patina_x4 = $(filter-out $(BUILD)/bf_lane/final.gds,$(GDS_patina)) $(BUILD)/bf_lane_x4/final.gds
 
 # A block's GDS is its merged layout. The chip adds the kit's seal ring around the die and the kit's metal fill
 # inside it, then fill of our own: Activ and GatPoly, which the kit's script takes hours to place on this die,
@@ -159,22 +195,26 @@ GDS_patina = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds
 # height is passed as its width and the reverse.
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
-SENSOR_HALO = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/patina.tcl)
+sensor_halo = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/$(1).tcl)
 finish_gds_bf_lane = cp $(1) $(2)
+finish_gds_bf_lane_x4 = cp $(1) $(2)
 FINISH_SCRIPTS_patina = flow/fill_keepout.py flow/fill.py flow/settings/patina.tcl
-define finish_gds_patina
-	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/patina/final.def); \
+FINISH_SCRIPTS_patina_x4 = flow/fill_keepout.py flow/fill.py flow/settings/patina_x4.tcl
+finish_gds_patina = $(call finish_gds_chip,$(1),$(2),patina)
+finish_gds_patina_x4 = $(call finish_gds_chip,$(1),$(2),patina_x4)
+define finish_gds_chip
+	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(BUILD)/$(3)/final.def); \
 	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/sealring.py -rd width=$${size#* } -rd height=$${size% *} \
-	  -rd input=$(1) -rd output=$(BUILD)/patina/sealed.gds > $(BUILD)/patina/logs/sealring.log 2>&1 \
-	  || { tail -30 $(BUILD)/patina/logs/sealring.log; exit 1; }
-	$(KLAYOUT) -zz -r flow/fill_keepout.py -rd gds=$(BUILD)/patina/sealed.gds -rd def_file=$(BUILD)/patina/final.def \
-	  -rd "lefs=$(LEFS_patina)" -rd instance=u_temp_sensor > $(BUILD)/patina/logs/keepout.log 2>&1 \
-	  || { tail -30 $(BUILD)/patina/logs/keepout.log; exit 1; }
-	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(BUILD)/patina/sealed.gds \
-	  > $(BUILD)/patina/logs/fill.log 2>&1 || { tail -30 $(BUILD)/patina/logs/fill.log; exit 1; }
-	$(KLAYOUT) -zz -r flow/fill.py -rd gds=$(2) -rd def_file=$(BUILD)/patina/final.def -rd "lefs=$(LEFS_patina)" \
-	  -rd keepout=u_temp_sensor -rd halo=$(SENSOR_HALO) > $(BUILD)/patina/logs/own_fill.log 2>&1 \
-	  || { tail -30 $(BUILD)/patina/logs/own_fill.log; exit 1; }
+	  -rd input=$(1) -rd output=$(BUILD)/$(3)/sealed.gds > $(BUILD)/$(3)/logs/sealring.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(3)/logs/sealring.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/fill_keepout.py -rd gds=$(BUILD)/$(3)/sealed.gds -rd def_file=$(BUILD)/$(3)/final.def \
+	  -rd "lefs=$(LEFS_$(3))" -rd instance=u_temp_sensor > $(BUILD)/$(3)/logs/keepout.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(3)/logs/keepout.log; exit 1; }
+	$(SG13_KLAYOUT) -r $(SG13_SCRIPTS)/filler.py -rd output_file=$(2) -rd no_activ $(BUILD)/$(3)/sealed.gds \
+	  > $(BUILD)/$(3)/logs/fill.log 2>&1 || { tail -30 $(BUILD)/$(3)/logs/fill.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/fill.py -rd gds=$(2) -rd def_file=$(BUILD)/$(3)/final.def -rd "lefs=$(LEFS_$(3))" \
+	  -rd keepout=u_temp_sensor -rd halo=$(call sensor_halo,$(3)) > $(BUILD)/$(3)/logs/own_fill.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(3)/logs/own_fill.log; exit 1; }
 endef
 
 define finish_rules
@@ -244,20 +284,29 @@ corner-picture: $(BUILD)/patina/final.gds
 # BOTH LEVELS TO GDS
 # The top is placed on the lane's views, which come from the routed lane only when a new make reads the
 # build folder, so each level runs in a make of its own.
-.PHONY: layout views
+.PHONY: layout layout-x4 views
 layout:
 	$(MAKE) gds-bf_lane
 	$(MAKE) views-bf_lane
 	$(MAKE) gds-patina
 	$(MAKE) power-sources
 
+layout-x4:
+	$(MAKE) gds-bf_lane_x4
+	$(MAKE) views-bf_lane_x4
+	$(MAKE) gds-patina_x4
+	$(MAKE) power-sources-x4
+
 # POWER SOURCES
 # The top's supply feed points in signoff/patina.sources.toml are written from its final DEF and committed
 # with the layout. make layout writes them again after the top's GDS, and so does make power-sources.
-.PHONY: power-sources
-power-sources: $(BUILD)/patina/final.def
-	$(OPENROAD) -python -no_splash -exit flow/power_sources.py --def $(BUILD)/patina/final.def \
-	  --lef $(TECH_LEF) $(LEFS_patina) --out signoff/patina.sources.toml 2>&1 | grep -v '^\[INFO'
+.PHONY: power-sources power-sources-x4
+power-sources: power-sources-patina
+power-sources-x4: power-sources-patina_x4
+
+power-sources-patina power-sources-patina_x4: power-sources-%: $(BUILD)/%/final.def
+	$(OPENROAD) -python -no_splash -exit flow/power_sources.py --def $(BUILD)/$*/final.def \
+	  --lef $(TECH_LEF) $(LEFS_$*) --out signoff/$*.sources.toml 2>&1 | grep -v '^\[INFO'
 
 # HAND-OFF VIEWS
 # make views copies from a complete build folder and rebuilds nothing, so it follows make signoff. The
@@ -315,37 +364,42 @@ clock-tree:
 PAD_LIST = $(BUILD)/patina/patina_pads.csv
 PINOUT ?= doc/interface.rst
 
-.PHONY: pad-list
-pad-list:
-	@test -f $(BUILD)/patina/final.def || { echo "pad-list: $(BUILD)/patina/final.def is missing, run make layout first"; exit 1; }
-	@rm -f $(PAD_LIST)
-	$(OPENROAD) -python -no_splash -exit flow/pad_list.py --def $(BUILD)/patina/final.def --lef $(TECH_LEF) $(LEFS_patina) \
-	  --pinout $(PINOUT) --out $(PAD_LIST) 2>&1 | grep -v '^\[INFO'
+.PHONY: pad-list pad-list-patina pad-list-patina_x4
+pad-list: pad-list-patina
 
-signoff-patina: pad-list
+pad-list-patina pad-list-patina_x4: pad-list-%:
+	@test -f $(BUILD)/$*/final.def || { echo "pad-list: $(BUILD)/$*/final.def is missing, run the layout first"; exit 1; }
+	@rm -f $(BUILD)/$*/$*_pads.csv
+	$(OPENROAD) -python -no_splash -exit flow/pad_list.py --def $(BUILD)/$*/final.def --lef $(TECH_LEF) $(LEFS_$*) \
+	  --pinout $(PINOUT) --out $(BUILD)/$*/$*_pads.csv 2>&1 | grep -v '^\[INFO'
+
+signoff-patina: pad-list-patina
+signoff-patina_x4: pad-list-patina_x4
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan held off.
 LIBS_EQUIV_bf_lane = $(STDCELL_SLOW) $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: equiv-bf_lane
-equiv-bf_lane: $(BUILD)/bf_lane/3_place.odb
-	THREADS=$(THREADS) $(EQUIVALENCE) $(DESIGN_bf_lane) $(BUILD)/bf_lane/3_place.v $(BUILD)/bf_lane/stages \
-	  $(BUILD)/bf_lane/equiv $(LIBS_EQUIV_bf_lane)
+.PHONY: equiv-bf_lane equiv-bf_lane_x4
+equiv-bf_lane equiv-bf_lane_x4: equiv-%: $(BUILD)/%/3_place.odb
+	THREADS=$(THREADS) $(EQUIVALENCE) $(DESIGN_$*) $(BUILD)/$*/3_place.v $(BUILD)/$*/stages \
+	  $(BUILD)/$*/equiv $(LIBS_EQUIV_bf_lane)
 
 # FLOORPLAN AND SCAN TARGETS
 LEFS_bf_lane = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 LEFS_patina = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(VIEWS)/temp_sensor.lef $(BUILD)/bf_lane/bf_lane.lef
+LEFS_bf_lane_x4 = $(LEFS_bf_lane)
+LEFS_patina_x4 = $(filter-out $(BUILD)/bf_lane/bf_lane.lef,$(LEFS_patina)) $(BUILD)/bf_lane_x4/bf_lane_x4.lef
 
-.PHONY: targets-bf_lane targets-patina
-targets-bf_lane: $(BUILD)/bf_lane/3_place.odb
-	$(PYTHON) flow/check_targets.py bf_lane $(BUILD)/bf_lane/3_place.def --settings $(call settings,bf_lane) --lef $(LEFS_bf_lane)
+.PHONY: targets-bf_lane targets-patina targets-bf_lane_x4 targets-patina_x4
+targets-bf_lane targets-bf_lane_x4: targets-%: $(BUILD)/%/3_place.odb
+	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/3_place.def --settings $(call settings,$*) --lef $(LEFS_$*)
 
-targets-patina: $(BUILD)/patina/3_place.odb
-	$(PYTHON) flow/check_targets.py patina $(BUILD)/patina/3_place.def --settings $(call settings,patina) --lef $(LEFS_patina) \
-	  $(LEFS_bf_lane) --block bf_lane=$(BUILD)/bf_lane/3_place.def
+targets-patina targets-patina_x4: targets-%: $(BUILD)/%/3_place.odb
+	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/3_place.def --settings $(call settings,$*) --lef $(LEFS_$*) \
+	  $(LEFS_$(LANE_$*)) --block $(LANE_$*)=$(BUILD)/$(LANE_$*)/3_place.def
 
 # GATE-LEVEL CHECKS
 # Scan shift and reset simulations and flat timing of the final netlists in BUILD, which these targets only read.
@@ -378,6 +432,7 @@ SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check sim-function-bf_lane sim-function-patina early-bf_lane early-patina
+.PHONY: sim-function-bf_lane_x4 sim-function-patina_x4 early-bf_lane_x4 early-patina_x4
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -394,20 +449,22 @@ model-check:
 	$(PYTHON) -m unittest model/test_model.py
 	$(PYTHON) model/make_vectors.py --check
 
-sim-function-bf_lane sim-function-patina: sim-function-%:
+sim-function-bf_lane sim-function-patina sim-function-bf_lane_x4 sim-function-patina_x4: sim-function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
-early-bf_lane: $(BUILD)/bf_lane/3_place.odb
-	signoff run signoff/bf_lane.toml --early $(BUILD)/bf_lane/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bf_lane.early
+early-bf_lane early-bf_lane_x4: early-%: $(BUILD)/%/3_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-early-patina: $(BUILD)/patina/synth.v
-	signoff run signoff/patina.toml --early $(BUILD)/patina/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/patina.early
+early-patina early-patina_x4: early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml --early $(BUILD)/$*/synth.v -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
 # OWN CHECKS
 # What the sign-off command does not judge, read from each level's final layout and from the power-grid
 # solutions of its whole sign-off run. Every script runs, and the target fails if any of them failed.
 SIGNOFF_OUT_bf_lane ?= $(BUILD)/signoff/bf_lane
 SIGNOFF_OUT_patina ?= $(BUILD)/signoff/patina
+SIGNOFF_OUT_bf_lane_x4 ?= $(BUILD)/signoff/bf_lane_x4
+SIGNOFF_OUT_patina_x4 ?= $(BUILD)/signoff/patina_x4
 # The utilization target, in percent, which the core was sized to at the RTL freeze.
 UTILIZATION_TARGET ?= 52
 
@@ -418,27 +475,38 @@ checks:
 	$(MAKE) --no-print-directory checks-patina || failed=1; \
 	exit $$failed
 
-checks-bf_lane:
+LANE_INSTANCES_patina = u_lane0 u_lane1
+LANE_INSTANCES_patina_x4 = u_lane0 u_lane1 u_lane2 u_lane3
+
+checks-bf_lane checks-bf_lane_x4: checks-%:
 	@failed=0; \
-	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/bf_lane/final.def \
-	  --lef $(TECH_LEF) $(LEFS_bf_lane) --ir $(SIGNOFF_OUT_bf_lane)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
-	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/bf_lane/final.gds --may-be-empty || failed=1; \
+	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/$*/final.def \
+	  --lef $(TECH_LEF) $(LEFS_$*) --ir $(SIGNOFF_OUT_$*)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
+	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/$*/final.gds --may-be-empty || failed=1; \
 	exit $$failed
 
-checks-patina:
+checks-patina checks-patina_x4: checks-%:
+	@failed=0; lane=$(LANE_$*); \
+	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/$*/final.def \
+	  --lef $(TECH_LEF) $(LEFS_$*) --ir $(SIGNOFF_OUT_$*)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
+	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/$*/final.gds || failed=1; \
+	$(PYTHON) checks/lane_gds.py --chip $(BUILD)/$*/final.gds --lane $(BUILD)/$$lane/final.gds \
+	  --instances $(LANE_INSTANCES_$*) || failed=1; \
+	$(PYTHON) checks/ir_levels.py --top $(SIGNOFF_OUT_$*) --block $(SIGNOFF_OUT_$(LANE_$*)) \
+	  --top-def $(BUILD)/$*/final.def --master $$lane || failed=1; \
+	$(PYTHON) checks/utilization.py --def $(BUILD)/$*/final.def --block $$lane=$(BUILD)/$$lane/final.def \
+	  --lef $(TECH_LEF) $(LEFS_$*) $(LEFS_$(LANE_$*)) $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET)) || failed=1; \
+	$(PYTHON) checks/sensor_keepout.py --def $(BUILD)/$*/final.def --gds $(BUILD)/$*/final.gds \
+	  --lef $(TECH_LEF) $(LEFS_$*) --layer-map $(LAYER_MAP) || failed=1; \
+	$(OPENROAD) -python -no_splash -exit checks/sensor_supply.py --def $(BUILD)/$*/final.def \
+	  --lef $(TECH_LEF) $(LEFS_$*) 2>&1 | grep -v '^\[INFO' || failed=1; \
+	exit $$failed
+
+.PHONY: checks-x4 checks-bf_lane_x4 checks-patina_x4
+checks-x4:
 	@failed=0; \
-	$(OPENROAD) -python -no_splash -exit checks/current_density.py --def $(BUILD)/patina/final.def \
-	  --lef $(TECH_LEF) $(LEFS_patina) --ir $(SIGNOFF_OUT_patina)/ir 2>&1 | grep -v '^\[INFO' || failed=1; \
-	$(PYTHON) checks/topmetal2_spacing.py $(BUILD)/patina/final.gds || failed=1; \
-	$(PYTHON) checks/lane_gds.py --chip $(BUILD)/patina/final.gds --lane $(BUILD)/bf_lane/final.gds || failed=1; \
-	$(PYTHON) checks/ir_levels.py --top $(SIGNOFF_OUT_patina) --block $(SIGNOFF_OUT_bf_lane) \
-	  --top-def $(BUILD)/patina/final.def --master bf_lane || failed=1; \
-	$(PYTHON) checks/utilization.py --def $(BUILD)/patina/final.def --block bf_lane=$(BUILD)/bf_lane/final.def \
-	  --lef $(TECH_LEF) $(LEFS_patina) $(LEFS_bf_lane) $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET)) || failed=1; \
-	$(PYTHON) checks/sensor_keepout.py --def $(BUILD)/patina/final.def --gds $(BUILD)/patina/final.gds \
-	  --lef $(TECH_LEF) $(LEFS_patina) --layer-map $(LAYER_MAP) || failed=1; \
-	$(OPENROAD) -python -no_splash -exit checks/sensor_supply.py --def $(BUILD)/patina/final.def \
-	  --lef $(TECH_LEF) $(LEFS_patina) 2>&1 | grep -v '^\[INFO' || failed=1; \
+	$(MAKE) --no-print-directory checks-bf_lane_x4 || failed=1; \
+	$(MAKE) --no-print-directory checks-patina_x4 || failed=1; \
 	exit $$failed
 
 # THE KIT'S EXTRA DRC RULES AT THE TOP
@@ -469,7 +537,25 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# THE FOUR-LANE DERIVATIVE
+# Both derivative levels to GDS, the sign-off command at each, and the own checks that have been carried over to
+# four lanes. The gate-level scripts follow as they are carried over.
+SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4
+
+.PHONY: signoff-x4
+signoff-x4:
+	$(MAKE) --no-print-directory layout-x4
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS_X4); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-bf_lane signoff-patina: signoff-%:
+signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4: signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
