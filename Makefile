@@ -410,7 +410,23 @@ GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-sim xprop-sim flat-timing
+.PHONY: scan-sim xprop-sim flat-timing lane-gate-sim
+# The lane's own bench on the lane's final netlist, both lane ids. Its last line must be BENCH PASS.
+LANE_GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+lane-gate-sim:
+	@mkdir -p $(GATE_WORK)
+	@failed=0; \
+	for lane in 0 1; do \
+	  log=$(GATE_WORK)/bf_lane_tb_lane$$lane.log; \
+	  $(SIMULATE_GATE) bf_lane_tb $(LANE_GATE_MODELS) rtl/patina_pkg.sv $(BUILD)/bf_lane/final.v tb/bf_lane_tb.sv \
+	    +lane=$$lane +seed=$$((lane + 1)) > $$log 2>&1 || failed=1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  bf_lane_tb +lane=$$lane on build/bf_lane/final.v"; \
+	  else failed=1; echo "FAIL  bf_lane_tb +lane=$$lane on build/bf_lane/final.v"; tail -5 $$log; fi; \
+	done; \
+	exit $$failed
+
 scan-sim:
 	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/scan_sim.py --build $(BUILD) --work $(GATE_WORK) \
 	  --levels bf_lane patina --models $(GATE_MODELS)
@@ -522,7 +538,7 @@ drc-extra-patina: $(BUILD)/patina/final.gds
 # SIGN-OFF
 # Both levels are built to GDS and signed off whole, the lane first, because the top's run needs the lane's.
 # Then our own checks and the gate-level scripts run. Every step runs, so one failure does not hide another.
-SIGNOFF_STEPS = signoff-bf_lane signoff-patina checks scan-sim xprop-sim flat-timing
+SIGNOFF_STEPS = signoff-bf_lane signoff-patina checks scan-sim xprop-sim lane-gate-sim flat-timing
 
 .PHONY: signoff signoff-bf_lane signoff-patina
 signoff:
