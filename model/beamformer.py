@@ -2,21 +2,53 @@ import math
 from dataclasses import dataclass, field
 
 # SIZES
-LANES = 2
 CHANNELS = 64
 BEAMS = 128
 SECTORS = 8
 SUBARRAYS = 8
+WEIGHT_BANKS = 8
 MAX_DELAY = 14
 HISTORY_DEPTH = MAX_DELAY + 1
 
-# SCHEDULE
+# PRODUCTS
 CORE_CLOCK = 102_400_000
-SAMPLE_RATE = 12_500 * LANES
-PERIOD_CYCLES = CORE_CLOCK // SAMPLE_RATE
-GROUPS = BEAMS // LANES
-BANKS_PER_LANE = 8 // LANES
-GROUPS_PER_BANK = GROUPS // BANKS_PER_LANE
+LANE_RATE = 12_500
+
+
+@dataclass(frozen=True)
+class Product:
+    name: str
+    lanes: int
+    reset_pitch_fs: int                     # PITCH_FS after reset
+
+    @property
+    def sample_rate(self):
+        return LANE_RATE * self.lanes
+
+    @property
+    def period_cycles(self):
+        return CORE_CLOCK // self.sample_rate
+
+    @property
+    def groups(self):
+        return BEAMS // self.lanes
+
+    @property
+    def banks_per_lane(self):
+        return WEIGHT_BANKS // self.lanes
+
+    @property
+    def groups_per_bank(self):
+        return self.groups // self.banks_per_lane
+
+    @property
+    def set_slots(self):
+        return self.period_cycles // self.banks_per_lane
+
+
+PATINA = Product("patina", lanes=2, reset_pitch_fs=1500)
+PATINA_X4 = Product("patina_x4", lanes=4, reset_pitch_fs=3000)
+PRODUCTS = {product.lanes: product for product in (PATINA, PATINA_X4)}
 
 # CORDIC CONSTANTS
 TURN = 1 << 20
@@ -77,9 +109,14 @@ class Settings:
     swath_start: int = 0xD555
     swath_step: int = 171
     pitch_f0: int = 750
-    pitch_fs: int = 1500
+    pitch_fs: int = None                    # None takes the product's reset value
     out_shift: int = 0
     taper: list = field(default_factory=lambda: [0xFFFF] * CHANNELS)
+    product: Product = PATINA
+
+    def __post_init__(self):
+        if self.pitch_fs is None:
+            self.pitch_fs = self.product.reset_pitch_fs
 
     def register_writes(self):
         writes = [
@@ -93,6 +130,31 @@ class Settings:
         ]
         writes += [(TAPER + c, self.taper[c] & 0xFFFF) for c in range(CHANNELS)]
         return writes
+
+
+FIELDS = {
+    ROLL: "roll",
+    SOUND_SPEED: "sound_speed",
+    SWATH_START: "swath_start",
+    SWATH_STEP: "swath_step",
+    PITCH_F0: "pitch_f0",
+    PITCH_FS: "pitch_fs",
+}
+
+
+def after_writes(product, writes):
+    """Return the registers of a product after reset and the given host writes."""
+    settings = Settings(product=product)
+    for address, data in writes:
+        if address == CONTROL:
+            settings.out_shift = data & 0x1F
+        elif address in FIELDS:
+            setattr(settings, FIELDS[address], data & 0xFFFF)
+        elif TAPER <= address < TAPER + CHANNELS:
+            settings.taper[address - TAPER] = data & 0xFFFF
+        else:
+            raise ValueError(f"address {address:#04x} holds no parameter")
+    return settings
 
 
 # SCALE FACTORS
@@ -158,11 +220,11 @@ def weight(cosine, sine, taper):
             sat16((-sine * taper + (1 << 15)) >> 16))
 
 
-def weight_location(beam, channel):
-    group = beam // LANES
-    lane = beam % LANES
-    bank = group // GROUPS_PER_BANK
-    address = CHANNELS * (group % GROUPS_PER_BANK) + channel
+def weight_location(beam, channel, product=PATINA):
+    group = beam // product.lanes
+    lane = beam % product.lanes
+    bank = group // product.groups_per_bank
+    address = CHANNELS * (group % product.groups_per_bank) + channel
     return lane, bank, address
 
 

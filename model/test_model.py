@@ -1,6 +1,7 @@
 import cmath
 import math
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -8,6 +9,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import beamformer as bf
 import make_vectors
+
+# ARRAY FIGURES
+# Half-wavelength pitch at the carrier and the nominal sound speed, typed in
+# here so that the rate test never reads PITCH_FS.
+CARRIER_HZ = 200_000
+NOMINAL_SPEED = 1500
+PITCH_M = NOMINAL_SPEED / CARRIER_HZ / 2
+SAMPLE_RATES = {"patina": 25_000, "patina_x4": 50_000}
 
 # Rounding in the 16-bit CORDIC datapath leaves up to 6 LSB of error (1.22 LSB
 # rms) against the rounded exact value, so the bounds sit just above that.
@@ -49,6 +58,31 @@ def plane_wave(settings, angle, tone, periods):
     return history
 
 
+def near_half(value):
+    return abs(value % 1 - 0.5) < 0.01
+
+
+def delay_mismatches(table, settings, sample_rate):
+    # Delays from the array's geometry in floating point. The model's integer
+    # sine and scale may round the other way only where the exact value lies
+    # within 0.01 sample of a rounding boundary.
+    start = bf.signed(settings.swath_start, 16)
+    step = bf.signed(settings.swath_step, 16)
+    roll = bf.signed(settings.roll, 16)
+    misses = []
+    for s in range(bf.SECTORS):
+        centre = 2 * math.pi * (start + (16 * s + 7.5) * step - roll) / 65536
+        per_element = PITCH_M * sample_rate / settings.sound_speed * math.sin(centre)
+        raw = [8 * a * per_element for a in range(bf.SUBARRAYS)]
+        lowest = min(raw)
+        for a in range(bf.SUBARRAYS):
+            expected = min(math.floor(raw[a] + 0.5) - math.floor(lowest + 0.5), bf.MAX_DELAY)
+            slack = near_half(raw[a]) + near_half(lowest)
+            if abs(table[s][a] - expected) > slack:
+                misses.append((s, a, table[s][a], expected))
+    return misses
+
+
 def beam_powers(settings, delays, history, period):
     words = bf.period_output(history, period, bf.weight_table(settings), delays,
                              settings.out_shift)
@@ -80,11 +114,12 @@ class CordicTest(unittest.TestCase):
 
 class DelayTest(unittest.TestCase):
     def test_range(self):
-        for name, settings in make_vectors.SETS.items():
-            for row in bf.delay_table(settings):
-                with self.subTest(set=name, row=row):
-                    self.assertEqual(min(row), 0)
-                    self.assertLessEqual(max(row), bf.MAX_DELAY)
+        for product in bf.PRODUCTS.values():
+            for name, settings in make_vectors.parameter_sets(product).items():
+                for row in bf.delay_table(settings):
+                    with self.subTest(product=product.name, set=name, row=row):
+                        self.assertEqual(min(row), 0)
+                        self.assertLessEqual(max(row), bf.MAX_DELAY)
 
     def test_clamp_reached(self):
         table = bf.delay_table(make_vectors.SETS["clamped"])
@@ -102,6 +137,49 @@ class DelayTest(unittest.TestCase):
         table = bf.delay_table(bf.Settings())
         self.assertEqual(table[0], [3, 3, 2, 2, 1, 1, 1, 0])
         self.assertEqual(table[7], [0, 0, 1, 1, 2, 2, 2, 3])
+
+    def test_default_span_four_lanes(self):
+        table = bf.delay_table(bf.Settings(product=bf.PATINA_X4))
+        self.assertEqual(table[0], [6, 5, 4, 4, 3, 2, 1, 0])
+        self.assertEqual(table[7], [0, 1, 2, 2, 3, 4, 5, 6])
+
+
+class RateTest(unittest.TestCase):
+    def test_array_figures(self):
+        self.assertAlmostEqual(PITCH_M, 3.75e-3)
+        self.assertEqual(bf.Settings().pitch_f0, round(PITCH_M * CARRIER_HZ))
+
+    def test_sector_at_60_degrees(self):
+        # With only roll and sound speed written, subarray 7 of the sector at
+        # 60 degrees takes 6 samples at 50 kHz, where 25 kHz gives 3.
+        expected = {bf.PATINA: 3, bf.PATINA_X4: 6}
+        for product, delay in expected.items():
+            settings = bf.after_writes(product, make_vectors.ROLL_SPEED_WRITES)
+            with self.subTest(product=product.name):
+                self.assertAlmostEqual(bf.sector_angle(settings, 7) * 360 / 65536, 60, places=2)
+                self.assertEqual(bf.delay_table(settings)[7][7], delay)
+
+    def test_reset_value_gives_the_product_rate(self):
+        for product in bf.PRODUCTS.values():
+            for writes in ((), make_vectors.ROLL_SPEED_WRITES):
+                settings = bf.after_writes(product, writes)
+                with self.subTest(product=product.name, writes=writes):
+                    table = bf.delay_table(settings)
+                    self.assertEqual(delay_mismatches(table, settings, SAMPLE_RATES[product.name]), [])
+
+    def test_two_lane_value_fails_at_50_khz(self):
+        settings = bf.after_writes(bf.PATINA_X4, make_vectors.ROLL_SPEED_WRITES)
+        settings.pitch_fs = bf.PATINA.reset_pitch_fs
+        misses = delay_mismatches(bf.delay_table(settings), settings, 50_000)
+        self.assertIn((7, 7, 3, 6), misses)
+
+    def test_roll_speed_vectors(self):
+        files = make_vectors.vector_files(bf.PATINA_X4)
+        delays = [int(line, 16) for line in files["delays_roll_speed.hex"].splitlines()[1:]]
+        table = [delays[8 * s:8 * s + 8] for s in range(bf.SECTORS)]
+        settings = bf.after_writes(bf.PATINA_X4, make_vectors.ROLL_SPEED_WRITES)
+        self.assertEqual(delay_mismatches(table, settings, 50_000), [])
+        self.assertEqual(table[7][7], 6)
 
 
 class WeightTest(unittest.TestCase):
@@ -173,17 +251,26 @@ class DatapathTest(unittest.TestCase):
 
 class ScheduleTest(unittest.TestCase):
     def test_period(self):
-        self.assertEqual(bf.SAMPLE_RATE, 25_000)
-        self.assertEqual(bf.PERIOD_CYCLES, 4096)
-        self.assertEqual(bf.GROUPS * bf.CHANNELS, bf.PERIOD_CYCLES)
+        expected = {bf.PATINA: (25_000, 4096, 64, 4), bf.PATINA_X4: (50_000, 2048, 32, 2)}
+        for product, (rate, cycles, groups, banks) in expected.items():
+            with self.subTest(product=product.name):
+                self.assertEqual(product.sample_rate, rate)
+                self.assertEqual(product.period_cycles, cycles)
+                self.assertEqual(product.groups, groups)
+                self.assertEqual(product.banks_per_lane, banks)
+                self.assertEqual(product.groups * bf.CHANNELS, product.period_cycles)
+                self.assertEqual(product.set_slots, 1024)
 
     def test_every_word_once(self):
-        cells = {bf.weight_location(b, c) for b in range(bf.BEAMS) for c in range(bf.CHANNELS)}
-        self.assertEqual(len(cells), bf.BEAMS * bf.CHANNELS)
-        for lane, bank, address in cells:
-            self.assertLess(lane, bf.LANES)
-            self.assertLess(bank, bf.BANKS_PER_LANE)
-            self.assertLess(address, 1024)
+        for product in bf.PRODUCTS.values():
+            cells = {bf.weight_location(b, c, product)
+                     for b in range(bf.BEAMS) for c in range(bf.CHANNELS)}
+            with self.subTest(product=product.name):
+                self.assertEqual(len(cells), bf.BEAMS * bf.CHANNELS)
+                for lane, bank, address in cells:
+                    self.assertLess(lane, product.lanes)
+                    self.assertLess(bank, product.banks_per_lane)
+                    self.assertLess(address, 1024)
 
     def test_bank_sets(self):
         # Bank k of both lanes holds beams 32k to 32k + 31, which the lanes
@@ -194,6 +281,43 @@ class ScheduleTest(unittest.TestCase):
             self.assertEqual(bank, b // 32)
             self.assertEqual(address >> 6, (b // 2) % 16)
             self.assertEqual(address & 63, 63)
+
+    def test_bank_sets_four_lanes(self):
+        # Bank k of the four lanes holds beams 64k to 64k + 63, which the
+        # lanes read in half k of the period.
+        for b in range(bf.BEAMS):
+            lane, bank, address = bf.weight_location(b, 63, bf.PATINA_X4)
+            self.assertEqual(lane, b % 4)
+            self.assertEqual(bank, b // 64)
+            self.assertEqual(address >> 6, (b // 4) % 16)
+            self.assertEqual(address & 63, 63)
+
+
+class RegisterTest(unittest.TestCase):
+    def test_writes_rebuild_settings(self):
+        for product in bf.PRODUCTS.values():
+            for name, settings in make_vectors.parameter_sets(product).items():
+                if name in make_vectors.PARTIAL_WRITES:
+                    continue
+                with self.subTest(product=product.name, set=name):
+                    self.assertEqual(bf.after_writes(product, settings.register_writes()), settings)
+
+    def test_reset_values(self):
+        self.assertEqual(bf.Settings().pitch_fs, 1500)
+        self.assertEqual(bf.Settings(product=bf.PATINA_X4).pitch_fs, 3000)
+
+    def test_roll_speed_keeps_reset_values(self):
+        settings = make_vectors.parameter_sets(bf.PATINA_X4)["roll_speed"]
+        reset = bf.Settings(product=bf.PATINA_X4)
+        self.assertEqual(settings.pitch_fs, reset.pitch_fs)
+        self.assertEqual(settings.pitch_f0, reset.pitch_f0)
+        self.assertEqual(settings.out_shift, reset.out_shift)
+        self.assertEqual(settings.taper, reset.taper)
+        self.assertNotEqual(settings.roll, reset.roll)
+
+    def test_unknown_address(self):
+        with self.assertRaises(ValueError):
+            bf.after_writes(bf.PATINA, [(bf.SOUND_SPEED + 0x20, 1)])
 
 
 class PlaneWaveTest(unittest.TestCase):
@@ -221,21 +345,42 @@ class PlaneWaveTest(unittest.TestCase):
 
 class VectorFileTest(unittest.TestCase):
     def test_files_current(self):
-        files = make_vectors.vector_files()
-        for path, text in files.items():
-            with self.subTest(path=path):
-                target = make_vectors.CASES / path
-                self.assertTrue(target.is_file())
-                self.assertEqual(target.read_text(), text)
+        for lanes, folder in make_vectors.FOLDERS.items():
+            files = make_vectors.vector_files(bf.PRODUCTS[lanes])
+            for path, text in files.items():
+                with self.subTest(path=folder / path):
+                    self.assertTrue((folder / path).is_file())
+                    self.assertEqual((folder / path).read_text(), text)
+
+    def test_check_finds_a_changed_file(self):
+        files = make_vectors.vector_files(bf.PATINA_X4)
+        with tempfile.TemporaryDirectory() as name:
+            folder = Path(name)
+            for path, text in files.items():
+                (folder / path).write_text(text)
+            self.assertEqual(make_vectors.stale_files(files, folder), [])
+            target = folder / "delays_roll_speed.hex"
+            target.write_text(target.read_text() + "0\n")
+            (folder / "weights_steered.hex").unlink()
+            self.assertEqual(make_vectors.stale_files(files, folder),
+                             [folder / "weights_steered.hex", target])
 
     def test_line_counts(self):
-        files = make_vectors.vector_files()
-        for name in make_vectors.SETS:
-            expected = {"weights": 8192, "delays": 64, "registers": 71, "beams_check": 256}
-            for kind, count in expected.items():
-                lines = files[f"{kind}_{name}.hex"].splitlines()
-                self.assertTrue(lines[0].startswith("// generated by"))
-                self.assertEqual(len(lines) - 1, count)
+        for product in bf.PRODUCTS.values():
+            files = make_vectors.vector_files(product)
+            for name in make_vectors.parameter_sets(product):
+                writes = len(make_vectors.PARTIAL_WRITES.get(name, [None] * 71))
+                expected = {"weights": 8192, "delays": 64, "registers": writes, "beams_check": 256}
+                for kind, count in expected.items():
+                    lines = files[f"{kind}_{name}.hex"].splitlines()
+                    with self.subTest(product=product.name, file=f"{kind}_{name}.hex"):
+                        self.assertTrue(lines[0].startswith("// generated by"))
+                        self.assertEqual(len(lines) - 1, count)
+
+    def test_sets_of_each_product(self):
+        two = set(make_vectors.parameter_sets(bf.PATINA))
+        four = set(make_vectors.parameter_sets(bf.PATINA_X4))
+        self.assertEqual(four - two, {"roll_speed"})
 
 
 if __name__ == "__main__":
