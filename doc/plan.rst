@@ -22,6 +22,11 @@ the host's channel taper and rewrites all weight banks within the transmit
 blanking. A temperature sensor, delivered as a black box, sits beside the SPI
 block and is read through the same registers.
 
+A four-lane derivative, ``patina_x4``, takes the same samples at the full
+50 kHz and forms the same 128 beams in a period of 2,048 cycles. It shares
+every unit with the two-lane chip, and section Four-lane derivative gives what
+differs.
+
 The ports and registers, and the outcome wherever two requests meet, are
 specified in *PATINA-BF interface*.
 
@@ -49,23 +54,28 @@ weight bank read        bank ``q`` of each lane
 
 The sizes live in the package ``patina_pkg``. ``LANES`` is the sizing
 parameter, and the lane takes its bank count from it, because a hardened block
-is placed with no parameter override. Only ``LANES = 2`` is built and tested.
+is placed with no parameter override. Each product's file list names its own
+package file, ``rtl/patina_pkg.sv`` for the two-lane chip and
+``rtl/patina_x4_pkg.sv`` for the derivative, and both declare ``patina_pkg``.
 
-===================  ======  ==================================================
-constant             value   meaning
-===================  ======  ==================================================
-``LANES``            2       lanes, one beam of each group per lane
-``LANE_BITS``        1       width of a lane number
-``GROUPS``           64      groups per period
-``SLOTS``            4096    slots per period
-``QUARTER_SLOTS``    1024    slots per quarter
-``BANKS_PER_LANE``   4       weight banks in each lane (``8 / LANES``)
-``WRITE_GUARD``      8       slots without bank writes after each quarter
-                             boundary
-``MAX_DELAY``        14      largest subarray delay, in sample periods
-``SAMPLE_LEAD``      4       cycles from a tag to its sample at the lane ports
-``FRAME_SLOT``       2128    slot at which the frame pair reaches the timer
-===================  ======  ==================================================
+======================  ==========  =============  ==============================================
+constant                ``patina``  ``patina_x4``  meaning
+======================  ==========  =============  ==============================================
+``LANES``               2           4              lanes, one beam of each group per lane
+``LANE_BITS``           1           2              width of a lane number
+``GROUPS``              64          32             groups per period
+``SLOTS``               4096        2048           slots per period
+``BANKS_PER_LANE``      4           2              weight banks in each lane (``8 / LANES``)
+``SET_SLOTS``           1024        1024           slots in which the lanes read one bank set
+``QUARTER_SLOTS``       1024        not declared   slots per quarter
+``WRITE_GUARD``         8           8              slots without bank writes at the start of each
+                                                   quarter or half
+``MAX_DELAY``           14          14             largest subarray delay, in sample periods
+``SAMPLE_LEAD``         4           4              cycles from a tag to its sample at the lane
+                                                   ports
+``FRAME_SLOT``          2128        80             slot at which the frame pair reaches the timer
+``RESET_PITCH_FS``      1500        3000           reset value of ``PITCH_FS``
+======================  ==========  =============  ==============================================
 
 Number formats
 --------------
@@ -129,7 +139,10 @@ looks at ``alpha_b = start + b * step - roll``, its weight for channel ``c`` is
 ``phi = c * (pitch * f0 / v) * sin(alpha_b)`` in turns, and subarray ``a`` of
 sector ``s`` is delayed by ``8a * (pitch * fs / v) * sin(alpha_s)`` samples, with
 ``alpha_s`` at the sector's centre and ``fs`` = 25 kHz. ``PITCH_FS`` holds
-``pitch * fs`` in 1/16 m/s, so its default of 1500 stands for a 3.75 mm pitch.
+``pitch * fs`` in 1/16 m/s, so its default of 1500 stands for a 3.75 mm pitch,
+half a wavelength at the 200 kHz carrier that ``PITCH_F0`` = 750 gives. The
+register file takes the default from ``RESET_PITCH_FS`` in the package, so the
+derivative resets it to 3000, the same pitch at 50 kHz.
 
 The integer algorithm below is the normative definition. The reference model
 and the RTL both compute exactly this, and the testbench compares them word for
@@ -781,3 +794,322 @@ The synthesis of the two-lane RTL counts 31,547 cells over all levels, within
 registers and select of two more banks replace the forwarding registers and
 beam chain of the four-lane lane. The weight generator grew by 48 registers for
 its four bank sets.
+
+Four-lane derivative
+--------------------
+
+The derivative ``patina_x4`` is the size that the requirements plan for. Four
+lanes at 12.5 kHz each give the full sample rate of 50 kHz, so a sample period
+is 2,048 ``clk`` cycles and 32 groups of four beams fill it. The four lanes
+read 128 bits of weights per cycle together. Both pad buses are full, with 128
+input words and 256 output words in every period.
+
+The pads, pinout, clocks, modes, port prefixes, number formats, registers and
+arithmetic are those of the two-lane chip, and so is every target of the
+specification except throughput, which is one frame per 2,048 cycles. This
+section gives what differs. Where it says nothing, the sections above hold for
+the derivative too.
+
+The first synthesis at four lanes counted 42,248 cells (section Measured
+size), so the derivative is larger than the requirements' estimate of about
+32,000. We plan with about 20,500 cells for the top's own logic and 5,500 for
+each lane, about 42,500 in all.
+
+Names and products
+~~~~~~~~~~~~~~~~~~
+
+==================  ==============  ==================  ==========================
+product             chip top        hardened lane       package file
+==================  ==============  ==================  ==========================
+two-lane chip       ``patina``      ``bf_lane``         ``rtl/patina_pkg.sv``
+derivative          ``patina_x4``   ``bf_lane_x4``      ``rtl/patina_x4_pkg.sv``
+==================  ==============  ==================  ==========================
+
+The level names differ, so that no hand-off view of one product carries a cell
+of the same name as the other's with other contents. Every unit below the
+levels keeps one source and one module name for both products. Synthesis is
+flat below each level, so the netlists carry only the level names.
+
+The lanes are ``u_lane0`` to ``u_lane3``, and lane ``L`` computes beam
+``4g + L``. They stand in two rows, row 0 with ``u_lane0`` in the west and
+``u_lane1`` in the east, and row 1 with ``u_lane2`` and ``u_lane3``.
+
+The two-lane chip stays as released. After any change to a file that both
+products use, its synthesized netlists at both levels must stay equal to those
+of release 1.1, byte for byte or proven equivalent.
+
+Schedule at 2,048 slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``slot`` has 11 bits. The weight banks are read by halves of the period.
+
+======================  =====================================================
+quantity                value at ``slot``
+======================  =====================================================
+group ``g``             ``slot[10:6]``, 0 to 31
+channel ``c``           ``slot[5:0]``, 0 to 63
+beam of lane ``L``      ``4g + L``
+sector ``s``            ``slot[10:8]`` (groups ``4s`` to ``4s + 3``), which
+                        holds beams ``16s`` to ``16s + 15``
+subarray ``a``          ``slot[5:3]``, which holds channels ``8a`` to ``8a + 7``
+half ``h``              ``slot[10]`` (slots ``1024h`` to ``1024h + 1023``),
+                        which holds groups ``16h`` to ``16h + 15`` and
+                        sectors ``4h`` to ``4h + 3``
+weight bank read        bank ``h`` of each lane
+======================  =====================================================
+
+The history works as in the two-lane chip. A pair now arrives every 32 cycles
+through the whole period, and it still waits at most one cycle for its bank.
+Delays stay within 0 to 14 samples.
+
+The delays are counted in samples of 50 kHz. The reset value of ``PITCH_FS``
+is therefore 3000 (``RESET_PITCH_FS``), so a host that writes only ``ROLL`` and
+``SOUND_SPEED`` gets the delays of a 50 kHz part. At 1,500 m/s, subarray 7 of a
+sector centred at 60 degrees then takes 6 samples, where the two-lane chip
+takes 3.
+
+Frame pair at slot 80
+~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_SLOT`` is 80. Channel 63's pair reaches the core 2,016 cycles after the
+frame pair, at slot 48 of the next period (80 + 2,016 - 2,048), and it is read
+in slot 63, 12 cycles after its latest write, exactly as with 2,128 in 4,096
+slots. The lock rules are those of section Frame tracking and valid output,
+with these slots:
+
+- Unlocked, the next frame pair locks, and its cycle counts as slot 80.
+- Locked, a frame pair is accepted at slot 79, 80 or 81.
+- A frame pair at any other slot is a miss, and so is the end of slot 82
+  without one.
+- A pair before slot 79 or at slot 82 relocks one period later. A pair after
+  slot 82 relocks at once.
+
+Weights and refill
+~~~~~~~~~~~~~~~~~~
+
+Weight ``(b, c)`` lives in lane ``b mod 4``, in bank ``g div 16`` of that lane
+at address ``64 * (g mod 16) + c``, with ``g = b div 4``. Bank ``k`` of the
+four lanes is bank set ``k``, which holds beams ``64k`` to ``64k + 63`` and is
+read by the lanes in half ``k``. On the weight-write bus a word carries
+``weight_lane`` = ``b mod 4``, ``weight_bank`` = ``k`` and ``weight_addr`` =
+``{g[3:0], c}``.
+
+The refill follows the rules of section Refill schedule with halves in place of
+quarters:
+
+- In half ``h`` the generator writes only to bank set ``1 - h``.
+- No word is written in the first ``WRITE_GUARD`` = 8 slots of a half. A write
+  in the last slots of a half would meet the last read of the same bank on one
+  edge, so the guard stays at the start of the half.
+- A beam's 64 weights go to one bank set in consecutive write slots, and the
+  generator starts a beam only if its 64th write lands before the half ends.
+  A half therefore takes at most 15 beams (960 of its 1,016 write slots), and
+  each set needs 64.
+- The write and read lags at the west lanes are those of the two-lane chip.
+  The east lane takes the tag and the writes one cycle later, so the same
+  relation holds at its ports.
+
+New delays are double-buffered per half. Sectors ``4k`` to ``4k + 3`` take
+theirs at the first start of half ``k`` after the last write to bank set
+``k``, switched in the cycle of slot ``1024k - 1`` (slot 2047 for half 0).
+Those sectors are computed only in half ``k``, from bank set ``k``, so every
+beam takes its new weights and delays in the same period.
+
+=============================================================  ==============
+refill step                                                    ``clk`` cycles
+=============================================================  ==============
+synchronizer and parameter latch                               4
+``recip``, sector sines and 64 delays                          150
+rest of the half in which that ends, too short for a beam      up to 102
+nine whole halves, alternating sets, 15 beams each             9,216
+guard and the last 4 beams of the set that finishes last       264
+pipeline drain                                                 30
+**total planned (limit 10,240)**                               **9,766**
+=============================================================  ==============
+
+Four halves give a set 60 beams, so every set needs a fifth half for its last
+4. The worst phase is a ping whose setup ends too late in a half for a beam of
+that half's set. Up to 102 cycles then pass without a write, as in the
+two-lane chip (64 writes and the guard, with the beam picked at the CORDIC
+input). Nine whole halves follow, which finish the set that is written first
+and leave the other set's last 4 beams for a tenth half, where they take 8
+guard slots and 256 writes. A setup that leaves one to three beams in its
+first half ends at the same count, and any other ends earlier. The margin to
+the limit is 474 cycles. The refill test pings at that phase, at a half
+boundary and at a phase chosen at random.
+
+Lane row
+~~~~~~~~
+
+The register stage in the west column drives the sample bus and the
+weight-write bus into the west lane of each row (``u_lane0`` and ``u_lane2``)
+in the same cycle. Every lane registers its inputs and passes both buses on
+from those registers at its east edge (``sample_out_*`` and ``weight_out_*``).
+The east lane of a row therefore takes them one cycle later and computes one
+cycle behind the west lane. Its own ports see the same rules as the west
+lane's, so the lane needs no notion of its place beyond ``lane_id``.
+
+Beams ride a chain east. The west lane puts its beam on ``beam_out`` for one
+valid cycle. The east lane passes that beam from ``beam_in`` to ``beam_out``
+through one register and puts its own beam out in the next cycle. Row 0 thus
+delivers beams ``4g`` and ``4g + 1`` in that order, and row 1 beams ``4g + 2``
+and ``4g + 3``. ``output_port`` takes one chain from each row. A west lane
+(``lane_id[0]`` = 0) ignores ``beam_in``, which the top ties low.
+
+Output
+~~~~~~
+
+A group gives eight words, beam ``4g`` I, beam ``4g`` Q and so on to beam
+``4g + 3`` Q. ``output_port`` moves the four beams of a group into an
+eight-word buffer at a fixed slot while the words of the group before leave.
+One word leaves in every ``out_clk`` period, so a group's eight words take
+exactly its 64 cycles and ``out_clk`` runs without gaps while the output is
+open. ``out_frame`` marks beam 0's I word.
+
+``out_clk`` is ``div_q[2]`` gated in ``clock_burst``, as in the two-lane chip,
+and the enable still changes only while ``div_q[2]`` is low, so every pulse is
+whole. While the output is closed, after reset and from a miss until the output
+opens again, ``out_clk`` is held low. The two-lane chip keeps its bursts across
+a relock by letting the position counter wait in the quiet part of a group. The
+derivative's groups have no quiet part, so the counter takes the new phase
+while ``out_clk`` is held low, and the board never sees a short pulse. The
+output opens by the rule of section Frame tracking and valid output, and the
+first rising ``out_clk`` edge after it opens carries the ``out_frame`` word.
+
+Beams of group ``g`` leave the west lanes in slot ``64g + 76`` and reach
+``output_port`` through the east lanes one cycle later. Word ``w`` of group
+``g`` is loaded into the output registers at the edge into slot
+``64g + 81 + 8w``, and ``out_clk`` rises four cycles later. Beam 0's I word is
+on ``out_data`` from slot 81.
+
+===============================================================  ==============
+latency step                                                     ``clk`` cycles
+===============================================================  ==============
+wait at the pads for the capturing ``in_clk`` edge               up to 16
+``in_clk`` capture, toggle synchronizer, pairing                 5
+history write, waiting for a free bank cycle                     2
+schedule guard before channel 63 is read                         12
+read, broadcast, lane input register                             4
+bank capture, half select, product, complex sum, accumulate      4
+round, lane output, output buffer                                5
+beam chain through the east lane                                 1
+wait for the next ``out_clk`` pulse, output register             9
+**total planned (limit 96)**                                     **up to 58**
+===============================================================  ==============
+
+The latency is fixed by ``slot``. Because ``out_clk`` follows ``slot`` at every
+opening, it varies only with the synchronizer's one cycle at the frame pair.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four lanes stacked one above another do not fit. With the two-lane lane's
+margins a lane one bank high is 597 um tall, so four of them take 2,388 um of
+a core about 2,470 um high before any channel between them, and nothing is
+left for the north band. The lanes therefore stand in two rows of two, as in the first four-lane
+build.
+
+::
+
+                north pads: spi_*, irq, ts_avdd, ts_avss, supplies
+     +----------------------------------------------------------------+
+     |  sensor + 25 um keep-out    spi_target, reg_file (about 390 um) |
+     |----------------------+-------------------------------+---------|
+     |  input_port          |  u_lane2      ->  u_lane3     |         |
+   W |  history bank 1      |                               |  output | E
+     |  (pins east)         |-------------------------------|  _port  |
+     |  history bank 0      |  u_lane0      ->  u_lane1     |         |
+     |  weight_gen (region) |                               |         |
+     +----------------------------------------------------------------+
+                south pads: clk, rst_n, test_mode, scan_en, ping, supplies
+
+- Lanes. Each ``bf_lane_x4`` holds two banks. Bank 1 sits at the top in R0
+  with its pins down and bank 0 at the bottom in MX with its pins up, both
+  facing the logic channel between them. Across, 685.49 um of bank and
+  12.5 um on each side give a core of 710.4 um. Up, two banks of 385.37 um,
+  4 um from each bank to the core edge and a channel of at least 200 um give
+  978.7 um, which we round to 990.36 um, so the channel is 211.6 um. The
+  outline is about 720 x 1,000 um.
+- Rows. The two lanes of a row abut, and each output of the west lane sits at
+  the height of the matching input of the east lane, so the wires between them
+  run straight across. The rows stand with a 60 um routing channel between
+  them.
+- West column (about 740 um). The history banks are turned (R90) with their
+  pins east, at the height of the channel between the rows, so the sample bus
+  is equally long to both west lanes. ``input_port`` sits by the west pads.
+  ``weight_gen`` is placed in a region in the south of the column, away from
+  the sensor.
+- North band (about 390 um). The sensor, its keep-out and its supply pads are
+  placed as in the two-lane chip, with ``spi_target`` and ``reg_file`` beside
+  it under the SPI pads.
+- East column (about 210 um). ``output_port`` sits by the east pads and takes
+  the beam chains of both rows.
+
+The lane logic is left free in its channel. In the two-lane chip a fence at
+the channel's west end made global routing overflow (run record *Two-lane
+layout of both levels*), and the derivative's lane starts from the same choice.
+The channel offers about 150,000 um² of rows. The first four-lane build placed
+94,900 um² of lane logic there, about 63% before the clock tree and repair.
+
+The region for ``weight_gen`` needs care. The two-lane layout tried regions for
+the weight generator and the register file and dropped them, because the
+router treats every region as a fence and global routing overflowed with only
+the registers assigned (same run record). The taper table has since moved into
+the weight generator, so a cut between the two units crosses 39 nets instead of
+1,024 words. The derivative's region takes every cell of the unit, and its
+floorplan run decides whether it stays.
+
+Core, die and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros take the same 2.295 mm² as in the two-lane chip, and we expect
+about 0.88 mm² of standard cells over all levels. The core side at 52% is
+then ``sqrt((2.295 + 0.88) mm² / 0.52)``, about 2,470 um.
+
+- Across, the west column takes 740 um, the two lanes of a row 1,440 um, the
+  east column 210 um and the two channels between the columns and the lanes
+  about 30 um each, which makes about 2,450 um.
+- Down, the two rows take 2,060 um with the channel between them. A channel
+  of about 20 um along the south edge leaves about 390 um for the north band,
+  which makes about 2,470 um.
+
+The core is about 2,450 x 2,470 um until 52% utilization fixes it at the
+derivative's RTL freeze. The pad ring, the seal ring margin and the core ring
+are those of release 1.1, 332.2 um a side (section Die and pad ring), so the
+die is about 3,115 x 3,135 um, with an aspect of 1.01. The east edge needs
+2,040 um for its 24 pads and has about 2,510 um between its corner cells. The
+die area goal is set at the freeze.
+
+The first four-lane build measured 66.35 mW at the typical corner (run record
+*First whole sign-off runs*), about 55 mA at 1.2 V from eight core supply
+pads. The grid, the core ring and the shares of the IR drop (2.0% at the top
+and 1.0% in the lane) are those of release 1.1. Our own scripts check current
+density and TopMetal2 spacing on the derivative's layout as they do on the
+two-lane chip's.
+
+Scan uses 12 chains, as in the two-lane chip. Each lane holds two, and the
+eight lane chains go into eight different top chains. The testbench prints the
+same four figures, and ``frame_cycles`` must be 2,048.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout and sign-off of the derivative have not been run. Each row below is
+filled from the run that measures it.
+
+======================================  ====================  ===================
+figure                                  planned               measured
+======================================  ====================  ===================
+cells, ``patina_x4`` own logic          about 20,500          to be measured
+cells, ``bf_lane_x4``                   about 5,500           to be measured
+standard-cell area, all levels          about 0.88 mm²        to be measured
+core                                    2,450 x 2,470 um      to be measured
+die                                     3,115 x 3,135 um      to be measured
+utilization                             52%                   to be measured
+lane outline                            720 x 1,000 um        to be measured
+frame cycles                            2,048                 to be measured
+latency, worst                          up to 58 cycles       to be measured
+refill, worst phase                     9,766 cycles          to be measured
+power, typical corner                   66.35 mW (first       to be measured
+                                        four-lane build)
+======================================  ====================  ===================
