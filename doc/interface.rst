@@ -8,6 +8,10 @@ the south edge. Everything below is seen at the pins of ``patina`` or at the
 ports of the hardened lane ``bf_lane``. Clocks, resets, the schedule and the
 arithmetic are defined in *PATINA-BF specification*.
 
+The four-lane derivative ``patina_x4`` has the same pins, pads, SPI frames and
+registers. It runs at 50 kHz, and section Four-lane derivative gives what
+differs at its pins and at the ports of its lane ``bf_lane_x4``.
+
 Pads
 ----
 
@@ -192,7 +196,8 @@ address        name             access  reset   fields
 0x07           ``SWATH_START``  RW      0xD555  signed binary angle of beam 0 (-60 degrees)
 0x08           ``SWATH_STEP``   RW      171     signed binary angle between beams (0.94 degrees)
 0x09           ``PITCH_F0``     RW      750     element pitch times carrier frequency, unsigned, m/s
-0x0A           ``PITCH_FS``     RW      1500    element pitch times sample rate, unsigned, 1/16 m/s
+0x0A           ``PITCH_FS``     RW      1500    element pitch times sample rate, unsigned, 1/16 m/s,
+                                                reset 3000 in ``patina_x4``
 0x0B           ``SENSOR``       W, R    0x0000  write [0] = 1 requests a conversion, read [15] result
                                                 valid and [9:0] last result
 0x40 to 0x7F   ``TAPER[c]``     RW      0xFFFF  taper of channel ``c`` = address - 0x40, unsigned,
@@ -416,5 +421,144 @@ The rules at the lane's ports are:
 - The lane puts its beam on ``beam_out`` for one valid cycle, a fixed number of
   cycles after the tag of channel 63 arrives. Both lanes use the same number.
   The beam words change only in that cycle and hold until the next beam.
+- ``out_shift`` may change at any time. The result of a group that is being
+  rounded when it changes is not defined.
+
+Four-lane derivative
+--------------------
+
+``patina_x4`` takes 64 channels at 50 kHz and sends 128 beams in every sample
+period of 2,048 ``clk`` cycles. Its pads, port timing, SPI and register map are
+those above. The following differ.
+
+==========================================  =====================  =========================
+quantity                                    ``patina``             ``patina_x4``
+==========================================  =====================  =========================
+sample rate and period                      25 kHz, 40 us          50 kHz, 20 us
+``clk`` cycles per period                   4,096                  2,048
+``in_clk`` periods per period               256, 128 of them idle  128, none idle
+``out_clk`` rising edges per group          4, then 4 periods low  8, without gaps
+``out_clk`` while the output is closed      bursts, words zero     held low
+``PITCH_FS`` at reset                       1500                   3000
+==========================================  =====================  =========================
+
+Input words at 50 kHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The digitizer starts a period exactly 128 ``in_clk`` periods after the one
+before, so every rising edge carries a word and ``in_frame`` is high on every
+128th. The rules of section Input words hold, but no period has an idle half.
+A word with ``in_frame`` high on any word other than word 0 starts a new frame,
+and its frame pair is a miss.
+
+Output words at 50 kHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Group ``g`` holds beams ``4g`` to ``4g + 3`` and leaves as eight words, beam
+``4g`` I, beam ``4g`` Q, beam ``4g + 1`` I and so on to beam ``4g + 3`` Q, one
+on each rising ``out_clk`` edge. The period's order, beam 0 I to beam 127 Q, is
+that of section Output words.
+
+- While the output is open, ``out_clk`` runs without gaps at 12.8 MHz, 256
+  rising edges per period at a fixed distance from the input frame, and every
+  rising edge carries exactly one word.
+- ``out_data`` and ``out_frame`` change four ``clk`` cycles before each rising
+  ``out_clk`` edge and hold for four cycles after it, as in the two-lane chip.
+- While the output is closed, ``out_clk``, ``out_data`` and ``out_frame`` are
+  low. This holds from reset until the output opens, and from a miss until it
+  opens again after the relock. A pulse that has begun at the miss ends whole,
+  and no further pulse follows.
+- The output opens at an ``out_frame`` word by the rule of section Output
+  words. The first rising ``out_clk`` edge after a closed stretch carries
+  that word.
+- Every ``out_clk`` pulse is whole (39.06 ns high), also where the output
+  opens or closes.
+
+After a miss during a refill the pins show what section Lock during a refill
+gives, except that ``out_clk`` is low from the miss until the output reopens.
+
+Registers at 50 kHz
+~~~~~~~~~~~~~~~~~~~
+
+``PITCH_FS`` resets to 3000, the element pitch of 3.75 mm times 50 kHz in
+1/16 m/s. A host that writes only ``ROLL`` and ``SOUND_SPEED`` gets the
+subarray delays of a 50 kHz part. Every other register, field and reset value
+is that of the two-lane chip, ``ID`` among them. After ``refill_done`` the new
+delays can still wait for their half, up to one period.
+
+Requests that meet at 50 kHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes of section Requests that meet hold, with these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome in ``patina_x4``
+   * - ``in_frame`` on a word other than word 0
+     - a new frame starts at word 0, and its frame pair is a miss. The timer
+       relocks, at the latest on the next regular frame, and the output
+       reopens 15 locked periods later.
+   * - ``in_frame`` or ``in_data`` in the idle half
+     - does not arise, because every ``in_clk`` edge carries a word
+   * - four lanes' beams of one group
+     - each row's east lane passes the west lane's beam before its own, and
+       the words leave in beam order, beam ``4g`` first
+
+Lane ports of ``bf_lane_x4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bf_lane_x4`` runs on ``clk`` alone and registers every input. Inputs are on
+the west edge and outputs on the east edge, each output at the height of the
+input with the same suffix, and the supply pins are TopMetal1 stripes. The west
+lane of each row (``u_lane0``, ``u_lane2``) takes its inputs from one register
+stage in the chip top, and the east lane (``u_lane1``, ``u_lane3``) takes them
+from the west lane's outputs.
+
+=====================================================  ====  ==========  ==============================================
+port                                                   dir   bits        function
+=====================================================  ====  ==========  ==============================================
+``clk``, ``rst_n``                                     in    1           core clock, the core's synchronized reset
+``scan_en``                                            in    1           scan shift enable, drives the clock gates
+``scan_in``, ``scan_out``                              both  2           two scan chains, stitched in the layout
+                                                                         (``scan_out`` is 0 in RTL)
+``lane_id``                                            in    2           lane number, tied at the top (``u_lane0`` 0
+                                                                         to ``u_lane3`` 3), bit 0 high in an east lane
+``out_shift``                                          in    5           ``CONTROL.out_shift``
+``sample_in_tag_valid``                                in    1           tag valid, high in every slot
+``sample_in_group``, ``sample_in_channel``             in    5, 6        group and channel of the sample four cycles
+                                                                         later
+``sample_in_valid``, ``sample_in_i``, ``sample_in_q``  in    1, 12, 12   the sample
+``sample_out_*``                                       out   as input    the sample bus with its tag, one cycle later
+``weight_in_valid``, ``weight_in_lane``                in    1, 2        bank write, taken when the lane equals
+                                                                         ``lane_id``
+``weight_in_bank``, ``weight_in_addr``                 in    1, 10       bank 0 or 1 and the word address
+                                                                         ``{group[3:0], channel}``
+``weight_in_data``                                     in    32          ``{I[15:0], Q[15:0]}``
+``weight_out_*``                                       out   as input    the weight-write bus, one cycle later
+``beam_in_valid``, ``beam_in_i``, ``beam_in_q``        in    1, 16, 16   the west lane's beam, used by an east lane
+``beam_out_valid``, ``beam_out_i``, ``beam_out_q``     out   1, 16, 16   beams, one valid cycle each
+=====================================================  ====  ==========  ==============================================
+
+The rules at the lane's ports are:
+
+- The sample of a slot arrives ``SAMPLE_LEAD`` = 4 cycles after its tag.
+- The lane reads bank ``group[4]`` of the tag at address
+  ``{group[3:0], channel}``.
+- A write with ``weight_in_bank = k`` never arrives in a cycle whose valid tag
+  has ``group[4] = k``. An assertion in the lane checks that no bank is read
+  and written in the same cycle.
+- ``sample_out_*`` and ``weight_out_*`` carry every input of the same suffix
+  one cycle after it arrives, write or not, whatever the lane number.
+- A west lane (``lane_id[0]`` = 0) ignores ``beam_in`` and puts its beam on
+  ``beam_out`` for one valid cycle, a fixed number of cycles after the tag of
+  channel 63 arrives.
+- An east lane (``lane_id[0]`` = 1) puts each ``beam_in`` word on ``beam_out``
+  one cycle after it arrives, and its own beam in the cycle after that. Its
+  own beam is ready in the cycle that the passed beam takes, because it
+  computes one cycle behind the west lane.
+- The beam words change only in a valid cycle and hold until the next one.
 - ``out_shift`` may change at any time. The result of a group that is being
   rounded when it changes is not defined.
