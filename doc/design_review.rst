@@ -6,8 +6,9 @@ part in it and had only the requirements and the plan. They worked concrete
 cases through it and reported eleven faults (R1 to R11). A second review of the
 corrected plan found three more (S1 to S3). The first synthesis then counted
 42,248 cells against about 32,000, so the chip was changed to two lanes, and the
-changed plan was reviewed once more in the same way (T1 to T4). Each fault was
-fixed in the specification, and no target was relaxed. Where the two-lane change
+changed plan was reviewed once more in the same way (T1 to T4), and so was the
+plan of the four-lane derivative (X1 to X8, section Four-lane derivative).
+Each fault was fixed in the specification, and no target was relaxed. Where the two-lane change
 replaced a fix, the row gives the fix in force. The last column names the
 testbench run (``test=NAME``) or the flow step that covers the case.
 
@@ -38,3 +39,29 @@ The resets as a whole are covered by ``test=resets`` (each reset alone, in
 mid-traffic, with an access in the first cycle after it) and
 ``test=reset_sweep`` (minimum length, from a random start state, in each cycle
 of every crossing).
+
+Four-lane derivative
+--------------------
+
+The derivative's section of the plan was reviewed in the same way, with the
+requirements, the whole plan and this record. The review found eight faults,
+two of them serious. It also recomputed the refill budget at every start phase
+(9,766 cycles worst, 474 to spare), the refill's delay switch, the eight-word
+output buffer across the period boundary, the latency, the history schedule
+with the frame pair at slot 80, the macro area, the east pad count and the bus
+lengths, which hold. The runs named below belong to the derivative's
+testbench, model and flow. Apart from the model's tests, none of them has been
+run yet.
+
+.. csv-table::
+   :header: "", "failing case", "severity", "fix or reason for none", "covered by"
+   :widths: 4, 40, 8, 28, 20
+
+   X1, "Four lanes stacked one above another do not fit. With the two-lane lane's margins a lane one bank high is 597 um tall, so four of them with their channels take about 2,500 um of a 2,470 um core. The north band for the sensor, its keep-out, the SPI target and the register file is gone, and the SPI, ``irq`` and south control nets pass between lane abstracts.", serious, "Two rows of two lanes, each lane about 720 x 1,000 um with one bank above and one below a 210 um channel, in a core of about 2,450 x 2,470 um that leaves about 390 um for the north band. The west lane of each row passes the sample and weight-write buses to the east lane, and beams ride a chain to the output port.", "floorplan and scan target script on the placed ``patina_x4`` (utilization, keep-out, pad sides), and its global routing with no overflow and every pad net routed"
+   X2, "``PITCH_FS`` reset to 1,500, the element pitch times 25 kHz. With only roll and sound speed written, at 1,500 m/s and a sector at 60 degrees, subarray 7 took 3 samples of delay where a 50 kHz part needs 6, and every delay was about half its size. The model read the same register, so the testbench would have agreed with the fault.", serious, "The reset value comes from the package, 3000 in the derivative (``RESET_PITCH_FS``), and the documents state 50 kHz.", "the model's rate test in ``make model-check``, which derives the delays from the pitch, the carrier and the sample rate without the register, and ``test=rate_50k`` with the set ``roll_speed``, in which the host writes only roll and sound speed"
+   X3, "The refill text put the write guard at the end of a half and the budget at its start. A write in the last slots of a half meets the last read of the same bank on one edge.", minor, "The guard is the first 8 slots of each half, as in the two-lane chip.", "the lanes' assertion that no bank is read and written in one cycle, in every run, with both bank sets of all four lanes written across half boundaries in ``test=refill_phase``"
+   X4, "With eight-word groups the output port's relock window fell in the middle of a burst, so ``out_clk`` could stay high or low for up to 24 cycles.", minor, "``out_clk`` is held low while the output is closed and after a relock until it opens again, and every pulse is whole.", "the testbench's ``out_clk`` monitor across relocks in ``test=frame_slip``, ``test=frame_loss`` and ``test=relock_refill``"
+   X5, "The plan gave no slot for the frame pair at 2,048 slots, and the two-lane value of 2,128 lies beyond the count.", minor, "``FRAME_SLOT`` = 80, so that channel 63 reaches the history at about slot 48 and is read at slot 63, 12 cycles after its latest write.", "assertion in ``history`` that channel 63's read follows its write, in runs at the frame's earliest and latest capture phase, and ``latency_cycles`` of ``test=workload``"
+   X6, "The plan placed the multiply-accumulate at the west end of the lane's channel, which is the fence that overflowed global routing in the two-lane chip.", minor, "The lane logic starts free in its channel, as in the two-lane chip.", "global routing of ``bf_lane_x4`` with no overflow, and the floorplan target script on the placed lane"
+   X7, "The power estimate of 55 mW was below the 66.35 mW that the first four-lane build measured.", minor, "The plan gives the measured figure, and the grid and IR-drop shares of release 1.1 stay.", "sign-off's power and IR-drop figures of ``patina_x4`` on its workload"
+   X8, "The level names of the derivative were not fixed. With shared units keeping their module names, a hand-off view of one product could carry a cell of the other's name with other contents.", minor, "Levels ``patina_x4`` and ``bf_lane_x4``. Shared units keep their names, and synthesis is flat below each level, so the hand-off netlists carry only the level names.", "the design check of each level's configuration, and the list of modules in each hand-off netlist once the views are built"
