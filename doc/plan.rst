@@ -929,9 +929,9 @@ pipeline drain                                                 30
 
 Four halves give a set 60 beams, so every set needs a fifth half for its last
 4. The worst phase is a ping whose setup ends too late in a half for a beam of
-that half's set. Up to 102 cycles then pass without a write, as in the
-two-lane chip (64 writes and the guard, with the beam picked at the CORDIC
-input). Nine whole halves follow, which finish the set that is written first
+that half's set. Up to 102 cycles of that half then pass without a write,
+because a beam picked at the CORDIC input must still land its 64 writes before
+the half ends. Nine whole halves follow, which finish the set that is written first
 and leave the other set's last 4 beams for a tenth half, where they take 8
 guard slots and 256 writes. A setup that leaves one to three beams in its
 first half ends at the same count, and any other ends earlier. The margin to
@@ -960,9 +960,9 @@ Output
 ~~~~~~
 
 A group gives eight words, beam ``4g`` I, beam ``4g`` Q and so on to beam
-``4g + 3`` Q. ``output_port`` moves the four beams of a group into an
-eight-word buffer at a fixed slot while the words of the group before leave.
-One word leaves in every ``out_clk`` period, so a group's eight words take
+``4g + 3`` Q. ``output_port`` collects the four beams of a group from the two
+chains into an eight-word buffer, which the output registers empty one word at
+a time. One word leaves in every ``out_clk`` period, so a group's eight words take
 exactly its 64 cycles and ``out_clk`` runs without gaps while the output is
 open. ``out_frame`` marks beam 0's I word.
 
@@ -1006,14 +1006,14 @@ Floorplan of the derivative
 Four lanes stacked one above another do not fit. With the two-lane lane's
 margins a lane one bank high is 597 um tall, so four of them take 2,388 um of
 a core about 2,470 um high before any channel between them, and nothing is
-left for the north band. The lanes therefore stand in two rows of two, as in the first four-lane
-build.
+left for the north band. The lanes therefore stand in two rows of two, as in
+the first four-lane build.
 
 ::
 
                 north pads: spi_*, irq, ts_avdd, ts_avss, supplies
      +----------------------------------------------------------------+
-     |  sensor + 25 um keep-out    spi_target, reg_file (about 390 um) |
+     |  sensor + 25 um keep-out   spi_target, reg_file (about 390 um) |
      |----------------------+-------------------------------+---------|
      |  input_port          |  u_lane2      ->  u_lane3     |         |
    W |  history bank 1      |                               |  output | E
@@ -1056,7 +1056,7 @@ the weight generator and the register file and dropped them, because the
 router treats every region as a fence and global routing overflowed with only
 the registers assigned (same run record). The taper table has since moved into
 the weight generator, so a cut between the two units crosses 39 nets instead of
-1,024 words. The derivative's region takes every cell of the unit, and its
+the 1,024 word outputs. The derivative's region takes every cell of the unit, and its
 floorplan run decides whether it stays.
 
 Core, die and power of the derivative
