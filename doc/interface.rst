@@ -467,7 +467,8 @@ that of section Output words.
 - While the output is closed, ``out_clk``, ``out_data`` and ``out_frame`` are
   low. This holds from reset until the output opens, and from a miss until it
   opens again after the relock. A pulse that has begun at the miss ends whole,
-  and no further pulse follows.
+  and no further pulse follows. ``out_clk`` is also low during reset and in
+  test mode.
 - The output opens at an ``out_frame`` word by the rule of section Output
   words. The first rising ``out_clk`` edge after a closed stretch carries
   that word.
