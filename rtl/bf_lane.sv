@@ -1,4 +1,4 @@
-// Beamforming lane that accumulates one beam per group from its four weight banks.
+// Beamforming lane that accumulates one beam per group from its own weight banks.
 module bf_lane
   import patina_pkg::*;
 (
@@ -36,7 +36,7 @@ module bf_lane
   // Cycles after the tag is at the input port (sample 4 cycles later):
   //   2  bank address register, read on the clock edge that ends the cycle
   //   4  bank outputs captured
-  //   5  weight selected by quarter, sample in its input register
+  //   5  weight selected by bank set, sample in its input register
   //   6  products
   //   7  complex sums
   //   8  accumulator
@@ -107,10 +107,9 @@ module bf_lane
       write_address_q <= '0;
       write_data_q <= '0;
     end else begin
-      write_enable_q[0] <= write_here && (weight_bank_q == 2'd0);
-      write_enable_q[1] <= write_here && (weight_bank_q == 2'd1);
-      write_enable_q[2] <= write_here && (weight_bank_q == 2'd2);
-      write_enable_q[3] <= write_here && (weight_bank_q == 2'd3);
+      for (int bank = 0; bank < BANKS_PER_LANE; bank++) begin
+        write_enable_q[bank] <= write_here && (weight_bank_q == BANK_BITS'(bank));
+      end
       if (weight_valid_q) begin
         write_address_q <= weight_address_q;
         write_data_q <= weight_data_q;
@@ -119,7 +118,9 @@ module bf_lane
   end
 
   // BANK READ
-  // Bank k holds groups 16k to 16k + 15 and is read in quarter k.
+  // Bank k holds groups 16k to 16k + 15 and is read in the k-th bank-set period,
+  // a quarter of the sample period with two lanes and a half with four. The
+  // registers keep the name quarter for both.
   logic [BANKS_PER_LANE-1:0] read_enable_q;
   logic [9:0]                read_address_q;
   logic [BANK_BITS-1:0]      quarter;
@@ -131,10 +132,9 @@ module bf_lane
       read_enable_q <= '0;
       read_address_q <= '0;
     end else begin
-      read_enable_q[0] <= tag_valid_q && (quarter == 2'd0);
-      read_enable_q[1] <= tag_valid_q && (quarter == 2'd1);
-      read_enable_q[2] <= tag_valid_q && (quarter == 2'd2);
-      read_enable_q[3] <= tag_valid_q && (quarter == 2'd3);
+      for (int bank = 0; bank < BANKS_PER_LANE; bank++) begin
+        read_enable_q[bank] <= tag_valid_q && (quarter == BANK_BITS'(bank));
+      end
       read_address_q <= {tag_group_q[3:0], tag_channel_q};
     end
   end
@@ -147,8 +147,6 @@ module bf_lane
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
-  logic [31:0] bank2_read_data;
-  logic [31:0] bank3_read_data;
 
   sram_tp_1024x32 u_bank0 (
     .clk           (clk),
@@ -166,26 +164,6 @@ module bf_lane
     .read_address  (read_address_q),
     .read_data     (bank1_read_data),
     .write_enable  (write_enable_q[1]),
-    .write_address (write_address_q),
-    .write_data    (write_data_q)
-  );
-
-  sram_tp_1024x32 u_bank2 (
-    .clk           (clk),
-    .read_enable   (read_enable_q[2]),
-    .read_address  (read_address_q),
-    .read_data     (bank2_read_data),
-    .write_enable  (write_enable_q[2]),
-    .write_address (write_address_q),
-    .write_data    (write_data_q)
-  );
-
-  sram_tp_1024x32 u_bank3 (
-    .clk           (clk),
-    .read_enable   (read_enable_q[3]),
-    .read_address  (read_address_q),
-    .read_data     (bank3_read_data),
-    .write_enable  (write_enable_q[3]),
     .write_address (write_address_q),
     .write_data    (write_data_q)
   );
@@ -219,35 +197,92 @@ module bf_lane
   // because the read leaves too little of the cycle for any logic.
   logic [31:0] bank0_capture_q;
   logic [31:0] bank1_capture_q;
-  logic [31:0] bank2_capture_q;
-  logic [31:0] bank3_capture_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] bank2_capture_q;              // two lanes only
+  logic [31:0] bank3_capture_q;              // two lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] weight_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank0_capture_q <= '0;
       bank1_capture_q <= '0;
-      bank2_capture_q <= '0;
-      bank3_capture_q <= '0;
     end else begin
       bank0_capture_q <= bank0_read_data;
       bank1_capture_q <= bank1_read_data;
-      bank2_capture_q <= bank2_read_data;
-      bank3_capture_q <= bank3_read_data;
     end
   end
 
-  // QUARTER SELECT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_word_q <= '0;
-    end else begin
-      case (quarter_capture_q)
-        2'd0: weight_word_q <= bank0_capture_q;
-        2'd1: weight_word_q <= bank1_capture_q;
-        2'd2: weight_word_q <= bank2_capture_q;
-        default: weight_word_q <= bank3_capture_q;
-      endcase
+  // BANKS 2 AND 3
+  // Only the two-lane lane has them. Each block takes its bank's name, so the
+  // bank keeps the prefix u_bank2 or u_bank3 that the layout scripts look for.
+  if (BANKS_PER_LANE == 4) begin : u_bank2
+    logic [31:0] read_data;
+
+    sram_tp_1024x32 u_sram (
+      .clk           (clk),
+      .read_enable   (read_enable_q[2]),
+      .read_address  (read_address_q),
+      .read_data     (read_data),
+      .write_enable  (write_enable_q[2]),
+      .write_address (write_address_q),
+      .write_data    (write_data_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank2_capture_q <= '0;
+      end else begin
+        bank2_capture_q <= read_data;
+      end
+    end
+  end
+
+  if (BANKS_PER_LANE == 4) begin : u_bank3
+    logic [31:0] read_data;
+
+    sram_tp_1024x32 u_sram (
+      .clk           (clk),
+      .read_enable   (read_enable_q[3]),
+      .read_address  (read_address_q),
+      .read_data     (read_data),
+      .write_enable  (write_enable_q[3]),
+      .write_address (write_address_q),
+      .write_data    (write_data_q)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank3_capture_q <= '0;
+      end else begin
+        bank3_capture_q <= read_data;
+      end
+    end
+  end
+
+  // BANK-SET SELECT
+  if (BANKS_PER_LANE == 4) begin : g_quarter_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_word_q <= '0;
+      end else begin
+        case (quarter_capture_q)
+          2'd0: weight_word_q <= bank0_capture_q;
+          2'd1: weight_word_q <= bank1_capture_q;
+          2'd2: weight_word_q <= bank2_capture_q;
+          default: weight_word_q <= bank3_capture_q;
+        endcase
+      end
+    end
+  end else begin : g_half_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_word_q <= '0;
+      end else if (quarter_capture_q[0]) begin
+        weight_word_q <= bank1_capture_q;
+      end else begin
+        weight_word_q <= bank0_capture_q;
+      end
     end
   end
 
