@@ -54,7 +54,7 @@ module reg_file
   localparam logic [15:0] RESET_SWATH_START = 16'hd555;
   localparam logic [15:0] RESET_SWATH_STEP  = 16'd171;
   localparam logic [15:0] RESET_PITCH_F0    = 16'd750;
-  localparam logic [15:0] RESET_PITCH_FS    = 16'd1500;
+  // RESET_PITCH_FS comes from the package, because it holds the product's sample rate.
 
   localparam int FLAG_BITS = 5;
 
