@@ -129,6 +129,11 @@ module history
   // The check starts at the first slot 0 after lock, since the read period
   // before it was taken at a slot 0 of the unlocked counter. It is off while
   // scan_en is high, because a shift loads these registers with scan data.
+  // The lock and order_check_q are sampled with the rest rather than placed in
+  // disable iff, which reads current values. order_check_q rises at the very
+  // edge at which the channel 63 tag of the last slot is checked against the
+  // read period of the unlocked counter, and after a period that lost its last
+  // words the two differ.
   logic [3:0] channel63_period_q;
   logic       order_check_q;
 
@@ -148,9 +153,9 @@ module history
     end
   end
 
-  channel63_read_after_write: assert property (@(posedge clk)
-    disable iff (!rst_n || scan_en || !locked || !order_check_q)
-    $past(rst_n, 33) && tag_valid_q && tag_channel_q == 6'd63 |-> channel63_period_q == read_period_q);
+  channel63_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    $past(rst_n, 33) && locked && order_check_q && tag_valid_q && tag_channel_q == 6'd63
+    |-> channel63_period_q == read_period_q);
 
   // Index n holds the value n cycles after the slot.
   logic [1:0] bank_enable_q;
