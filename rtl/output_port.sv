@@ -22,15 +22,15 @@ module output_port
   // of the group is loaded at slot 64g + 80 and word 3 at 64g + 104, and out_clk
   // rises four cycles after each load. The burst position counts slots from
   // 64g + 80.
-  // Four lanes: the first beam of each row's chain arrives at slot 64g + 79 and
-  // the second at 64g + 80. Word k of the group is loaded at slot 64g + 82 + 8k,
-  // so word 7 leaves just before the next group overwrites it, and out_clk
-  // runs without a gap. The position trails the slot by two cycles, so the
-  // burst position again counts from the load of word 0.
+  // Four lanes: the first beam of each row's chain arrives at slot 64g + 78 and
+  // the second at 64g + 79. Word k of the group is loaded at slot 64g + 81 + 8k,
+  // so word 7 leaves before the next group overwrites it, and out_clk runs
+  // without a gap. The position trails the slot by one cycle, so the burst
+  // position again counts from the load of word 0.
   localparam int WORDS = 2 * LANES;                             // words per group
   localparam int WORD_BITS = $clog2(WORDS);
   localparam logic [5:0] BURST_OFFSET = 6'd16;                  // 80 mod 64
-  localparam logic [SLOT_BITS-1:0] FIRST_PICK_SLOT = SLOT_BITS'(LANES == 4 ? 80 : 78);
+  localparam logic [SLOT_BITS-1:0] FIRST_PICK_SLOT = SLOT_BITS'(LANES == 4 ? 79 : 78);
 
   logic burst_enable_q;
   logic open_q;
@@ -44,10 +44,10 @@ module output_port
   logic [2:0] div_q;
 
   if (LANES == 4) begin : g_run_position
-    // While out_clk is held low, position_q takes the slot two cycles back. Once
+    // While out_clk is held low, position_q takes the slot one cycle back. Once
     // the output runs it counts on by itself, so a relock never shortens a pulse,
     // and the output closes before the position follows the new slot.
-    assign position_next = (burst_enable_q || open_q) ? position_q + 6'd1 : slot_before_q[5:0];
+    assign position_next = (burst_enable_q || open_q) ? position_q + 6'd1 : slot_before_q[5:0] + 6'd1;
   end else begin : g_burst_position
     // position_q follows slot[5:0]. After a relock moves the slot counter,
     // position_q waits in the quiet part of the group until the slot comes round
@@ -117,17 +117,17 @@ module output_port
   // after a relock or reset. Lane outputs are also zero at the first edge of a
   // reset, which clears them asynchronously.
   if (LANES == 4) begin : g_row_checks
-    // Each row's chain gives two valid cycles per group, at slots 64g + 79 and
-    // 64g + 80, 17 cycles after the slot of channel 63.
-    localparam logic [5:0] FIRST_BEAM_SLOT = 6'd15;             // 79 mod 64
-    localparam logic [5:0] SECOND_BEAM_SLOT = 6'd16;            // 80 mod 64
+    // Each row's chain gives two valid cycles per group, at slots 64g + 78 and
+    // 64g + 79, 16 cycles after the slot of channel 63.
+    localparam logic [5:0] FIRST_BEAM_SLOT = 6'd14;             // 78 mod 64
+    localparam logic [5:0] SECOND_BEAM_SLOT = 6'd15;            // 79 mod 64
 
     row0_beam_slots: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(rst_n, 33) && slot == $past(slot, 18) + SLOT_BITS'(18)
+      $past(rst_n, 33) && slot == $past(slot, 17) + SLOT_BITS'(17)
       |-> lane0_valid == (slot[5:0] == FIRST_BEAM_SLOT || slot[5:0] == SECOND_BEAM_SLOT));
 
     row1_beam_slots: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(rst_n, 33) && slot == $past(slot, 18) + SLOT_BITS'(18)
+      $past(rst_n, 33) && slot == $past(slot, 17) + SLOT_BITS'(17)
       |-> lane1_valid == (slot[5:0] == FIRST_BEAM_SLOT || slot[5:0] == SECOND_BEAM_SLOT));
   end else begin : g_lane_checks
     // Each lane gives one beam_out_valid cycle per group, at slot 64g + 76 in
