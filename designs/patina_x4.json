@@ -1,0 +1,106 @@
+{
+  "top": "patina_x4",
+  "files": [
+    "rtl/patina_x4_pkg.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_hold.sv",
+    "rtl/clock_burst.sv",
+    "rtl/sram_sp_512x32.sv",
+    "rtl/sram_tp_1024x32.sv",
+    "rtl/temp_sensor.sv",
+    "rtl/input_port.sv",
+    "rtl/frame_timer.sv",
+    "rtl/history.sv",
+    "rtl/cordic_angle.sv",
+    "rtl/cordic_fold.sv",
+    "rtl/cordic_round.sv",
+    "rtl/cordic_stage.sv",
+    "rtl/cordic_iter.sv",
+    "rtl/cordic_pipe.sv",
+    "rtl/divider.sv",
+    "rtl/serial_multiplier.sv",
+    "rtl/delay_calc.sv",
+    "rtl/taper_scale.sv",
+    "rtl/weight_gen.sv",
+    "rtl/spi_target.sv",
+    "rtl/reg_file.sv",
+    "rtl/sensor_if.sv",
+    "rtl/output_port.sv",
+    "rtl/bf_lane.sv",
+    "rtl/bf_lane_x4.sv",
+    "rtl/patina_x4.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "in_clk",
+      "period_ns": 156.25,
+      "target_ns": 156.25
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "patina_x4_tb",
+    "files": [
+      "tb/patina_tb_pkg.sv",
+      "tb/patina_x4_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=refill_phase +seed=2",
+      "+test=taper_busy +seed=3",
+      "+test=frame_slip +seed=4",
+      "+test=frame_loss +seed=5",
+      "+test=relock_refill +seed=11",
+      "+test=valid_gate +seed=6",
+      "+test=spi_edges +seed=7",
+      "+test=sensor_reset +seed=8",
+      "+test=resets +seed=9",
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/beamformer.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "temp_sensor",
+    "bf_lane_x4"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/patina_x4.tcl",
+    "sdc": [
+      "constraints/patina_x4_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
