@@ -20,10 +20,11 @@ module frame_timer
   localparam logic [SLOT_BITS-1:0] LOCK_NEXT_SLOT = SLOT_BITS'(FRAME_SLOT + 1);
   localparam logic [3:0] VALID_PERIODS = 4'd15;
 
-  // The last bank write of a refill can leave the weight generator at slot
-  // 4095, land in its bank at slot 2 and be read at slot 4, and the done pulse
-  // and switch_pending follow it by a few cycles. The output decision is
-  // therefore taken at slot 8. Delays switch only at quarter starts, so
+  // The last bank write of a refill can leave the weight generator in the last
+  // slot of the period, land in its bank at slot 2 and be read at slot 4 (one
+  // cycle later in an east lane of the four-lane chip), and the done pulse and
+  // switch_pending follow it by a few cycles. The output decision is therefore
+  // taken at slot 8. Delays switch only where a bank set's period starts, so
   // nothing between slot 0 and slot 8 changes the beams of the period.
   localparam logic [SLOT_BITS-1:0] DECISION_SLOT = SLOT_BITS'(8);
 
