@@ -34,10 +34,10 @@ module weight_gen
   localparam int SETS = BANKS_PER_LANE;
   localparam int SET_BEAMS = BEAMS / SETS;
   localparam int SET_BEAM_BITS = $clog2(SET_BEAMS);
-  localparam int OFFSET_BITS = $clog2(QUARTER_SLOTS);
-  localparam int LAST_START = QUARTER_SLOTS - CHANNELS; // last offset at which a beam ends in its quarter
+  localparam int OFFSET_BITS = $clog2(SET_SLOTS);
+  localparam int LAST_START = SET_SLOTS - CHANNELS;     // last offset at which a beam ends in its window
   localparam int TABLE_BITS = SECTORS * SUBARRAYS * DELAY_BITS;
-  localparam int PAIR_BITS = TABLE_BITS / SETS;         // two sectors
+  localparam int SET_TABLE_BITS = TABLE_BITS / SETS;    // sectors read from one bank set
 
   typedef enum logic [1:0] {
     JOB_K1,
@@ -180,19 +180,23 @@ module weight_gen
   end
 
   // WRITE SLOT PREDICTION
+  // The lanes read bank set k in window k, the SET_SLOTS slots from slot
+  // k * SET_SLOTS (a quarter of the period with two lanes, a half with four).
   // A phase issued now reaches the output register ISSUE_LEAD cycles later,
   // in its write slot. The slot counter is taken as free running, which holds
   // because a lock restarts the refill.
   // The lane writes its bank three cycles after the write slot and reads it
-  // four cycles after the read slot. A write in the last slot before quarter k
+  // four cycles after the read slot. A write in the last slot before window k
   // therefore lands two cycles before the first read of set k, and the guard
   // keeps the first write after a boundary eight cycles clear of the last read.
+  // An east lane of the four-lane row takes the weight bus and the sample tag
+  // a cycle after its west lane, so both margins hold there as well.
   logic [SLOT_BITS-1:0] predicted_slot;
-  logic [BANK_BITS-1:0] upcoming_quarter;               // quarter of the last write of the next beam
+  logic [BANK_BITS-1:0] upcoming_window;                // window of the last write of the next beam
   logic                 window_q;                       // write slot outside the guard
 
   assign predicted_slot = slot + SLOT_BITS'(ISSUE_LEAD + 1);
-  assign upcoming_quarter = BANK_BITS'((slot + SLOT_BITS'(ISSUE_LEAD + 2 * CHANNELS - 1)) >> OFFSET_BITS);
+  assign upcoming_window = BANK_BITS'((slot + SLOT_BITS'(ISSUE_LEAD + 2 * CHANNELS - 1)) >> OFFSET_BITS);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +245,7 @@ module weight_gen
     sine_for_sector = 1'b1;
     sine_set = '0;
     for (int distance = SETS; distance >= 1; distance--) begin
-      sine_candidate = upcoming_quarter + BANK_BITS'(distance);
+      sine_candidate = upcoming_window + BANK_BITS'(distance);
       if (want_beam[sine_candidate]) begin
         sine_for_sector = 1'b0;
         sine_set = sine_candidate;
@@ -482,25 +486,27 @@ module weight_gen
 
   // BEAM PICK
   // A beam goes to the unfinished set that the lanes read soonest among those
-  // unread until its last write. A beam that straddles a quarter boundary
-  // pauses over the guard, so it may not take the set read next. The pick is
+  // unread until its last write. A beam that straddles a window boundary
+  // pauses over the guard, so it may not take the set read next. With two
+  // sets that leaves no choice, and a beam starts only if it ends in the
+  // window in which it starts. The pick is
   // registered a cycle ahead, which is safe because the sets left change only
   // when a beam starts, and the next pick is a beam later.
-  logic [BANK_BITS-1:0] predicted_quarter;
+  logic [BANK_BITS-1:0] predicted_window;
   logic                 straddle;
   logic                 pick_found;
   logic [BANK_BITS-1:0] pick_set;
   logic [BANK_BITS-1:0] pick_candidate;
   logic                 pick_found_q;
 
-  assign predicted_quarter = predicted_slot[SLOT_BITS-1 -: BANK_BITS];
+  assign predicted_window = predicted_slot[SLOT_BITS-1 -: BANK_BITS];
   assign straddle = predicted_slot[OFFSET_BITS-1:0] > OFFSET_BITS'(LAST_START);
 
   always_comb begin
     pick_found = 1'b0;
     pick_set = '0;
     for (int distance = SETS - 1; distance >= 1; distance--) begin
-      pick_candidate = predicted_quarter + BANK_BITS'(distance);
+      pick_candidate = predicted_window + BANK_BITS'(distance);
       if (open[pick_candidate] && (distance > 1 || !straddle)) begin
         pick_found = 1'b1;
         pick_set = pick_candidate;
@@ -747,15 +753,15 @@ module weight_gen
   end
 
   // DELAY TABLE SWITCH
-  // Sectors 2k and 2k+1 take their new delays at the first start of quarter k
-  // after the last write to bank set k, so that no beam leaves with new
-  // weights and old delays.
-  logic [SETS-1:0] switch_wait_q;                       // pair not yet switched since the ping
+  // The sectors of window k take their new delays at the first start of
+  // window k after the last write to bank set k, so that no beam leaves with
+  // new weights and old delays.
+  logic [SETS-1:0] switch_wait_q;                       // set not yet switched since the ping
   logic [SETS-1:0] switch_now;
 
-  for (genvar pair = 0; pair < SETS; pair++) begin : g_pair
-    assign switch_now[pair] = switch_wait_q[pair] & written_q[pair] & delays_done_q
-                            & (slot == SLOT_BITS'(pair * QUARTER_SLOTS + SLOTS - 1));
+  for (genvar set = 0; set < SETS; set++) begin : g_switch
+    assign switch_now[set] = switch_wait_q[set] & written_q[set] & delays_done_q
+                           & (slot == SLOT_BITS'(set * SET_SLOTS + SLOTS - 1));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -763,14 +769,14 @@ module weight_gen
       switch_wait_q <= '0;
       delays <= '0;
     end else begin
-      for (int pair = 0; pair < SETS; pair++) begin
+      for (int set = 0; set < SETS; set++) begin
         if (start) begin
-          switch_wait_q[pair] <= 1'b1;
-        end else if (switch_now[pair]) begin
-          switch_wait_q[pair] <= 1'b0;
+          switch_wait_q[set] <= 1'b1;
+        end else if (switch_now[set]) begin
+          switch_wait_q[set] <= 1'b0;
         end
-        if (switch_now[pair]) begin
-          delays[pair * PAIR_BITS +: PAIR_BITS] <= next_delays_q[pair * PAIR_BITS +: PAIR_BITS];
+        if (switch_now[set]) begin
+          delays[set * SET_TABLE_BITS +: SET_TABLE_BITS] <= next_delays_q[set * SET_TABLE_BITS +: SET_TABLE_BITS];
         end
       end
     end
