@@ -488,10 +488,10 @@ module weight_gen
   // A beam goes to the unfinished set that the lanes read soonest among those
   // unread until its last write. A beam that straddles a window boundary
   // pauses over the guard, so it may not take the set read next. With two
-  // sets that leaves no choice, and a beam starts only if it ends in the
-  // window in which it starts. The pick is
-  // registered a cycle ahead, which is safe because the sets left change only
-  // when a beam starts, and the next pick is a beam later.
+  // sets that set is the only candidate, so a beam then starts only if its
+  // last write falls in the window in which it starts. The pick is registered
+  // a cycle ahead, which is safe because the sets left change only when a
+  // beam starts, and the next pick is a beam later.
   logic [BANK_BITS-1:0] predicted_window;
   logic                 straddle;
   logic                 pick_found;
