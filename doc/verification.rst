@@ -422,43 +422,53 @@ Mutants
 ~~~~~~~
 
 The sign-off mutants check draws 30 mutants over all modules and 20 more in
-control logic at each level. The lane's mutants sit in ``u_lane0`` and are
-judged by the top's testbench and the lane's own bench together, and at a
-release by the top's testbench alone. A lane mutant replaces only the lane, so
-the checks on its beam ports in ``output_port`` stay in force.
+control logic at each level. The lane's mutants are judged by the top's
+testbench and the lane's own bench together, and at a release by the top's
+testbench alone. A lane mutant replaces the lane module by a netlist, so it
+stands in both ``u_lane0`` and ``u_lane1``. The checks on their beam ports in
+``output_port`` stay in force, but the lane's own assertions are gone.
 
 ========  =======  ===========  ===========  =====  ==========================
 level     group    caught       at release   bar    survivors
 ========  =======  ===========  ===========  =====  ==========================
 patina    all      28 of 30     28 of 30     26     6, 25
-patina    control  16 of 20     16 of 20     14     93, 96, 100, 108
-bf_lane   all      27 of 30     26 of 30     26     17, 27, 28
+patina    control  17 of 20     17 of 20     14     93, 96, 107
+bf_lane   all      26 of 30     25 of 30     26     16, 26, 27, 33
 bf_lane   control  12 of 12     11 of 12     14     none
 ========  =======  ===========  ===========  =====  ==========================
 
+The figures come from the sign-off runs on commit ``97c047a``, ``--only
+design,bench,coverage,mutants`` at the top and ``--only mutants`` at the lane.
+A release run cannot be limited to one check, so the release column of the
+lane is the share that the run reports for the top's testbench alone (83.3%
+and 91.7%). The top has no other bench, so both columns agree there. The lane
+misses the release bar by one mutant, and this is open.
+
 The lane draw gives only 12 control mutants that are not equivalent, so its
-control bar is 70%. The top's testbench now catches ``beam_out_valid`` stuck
-at 1, inverted and without reset (bf_lane 90, 94 and 102) through
+control bar is 70%. The top's testbench catches ``beam_out_valid`` stuck at
+1, inverted and without reset (bf_lane 90, 94 and 102) through
 ``lane_beam_reset``, the first two at the power-up reset and the third in the
-reset sweep over a group. The core reset past its synchronizer (patina 20) is
-caught by the ping that falls just before the core's first input edge.
+reset sweep over a group. In the draw of release 1.1 the core reset past its
+synchronizer (patina 20) was caught by the ping that falls just before the
+core's first input edge.
 
-The lane rows come from the sign-off mutants run with the lane bench's bank
-model. With the lane bench of release 1.0 the lane caught 26 of 30 and 11 of
-12, because bf_lane 33 and 96 (``weight_valid_q`` without reset,
-``rtl/bf_lane.sv`` lines 70 and 84) survived. Such a lane loads the write
-request that the lane bench drives in reset, and writes zero to address 0 of
-bank 0 in the first cycle after the release. The first checked beam of group
-0 after each reset that follows the fill shows it, five times in
-``lane=0,seed=1`` (first ``beam 0008/ffa0, expected fffe/ff93 from the bank
-model``). The top's testbench cannot see it, because the bus register that
-feeds this input is cleared by the same reset.
+The lane rows rest on the lane bench's bank model. With the lane bench of
+release 1.0 the lane missed ``weight_valid_q`` without reset (now bf_lane 35
+and 96, ``rtl/bf_lane.sv`` line 62). Such a lane loads the write request that
+the lane bench drives in reset, and writes zero to address 0 of bank 0 in the
+first cycle after the release. The first checked beam of group 0 after each
+reset that follows the fill shows it, five times in ``lane=0,seed=1`` (first
+``beam 0008/ffa0, expected fffe/ff93 from the bank model``). The top's
+testbench cannot see it, because the bus register that feeds this input is
+cleared by the same reset.
 
-The release column is the share that the top's testbench alone catches, which
-is what a release run counts. The lane's release run of release 1.1 (``signoff
-run --release`` on commit ``270aaca``) gave 26 of 30 and 11 of 12 with
-survivors 17, 27, 28, 33 and 96. The top's testbench cannot see 33 and 96, as
-said above, and the lane's bench catches both in the whole runs.
+The lane's release run of release 1.1 (``signoff run --release`` on commit
+``270aaca``) gave 26 of 30 and 11 of 12 with survivors 17, 27, 28, 33 and 96
+of that draw. Its 33 and 96 were ``weight_valid_q`` without reset. The lane
+unit has since been made to serve the four-lane derivative as well (bank
+enables in loops over the bank count, banks 2 and 3 in generate blocks), and
+that moved the draw. The new survivor is bf_lane 33, which the top's
+testbench cannot catch either, as given below.
 
 Every other survivor changes nothing that the specification lets a test see:
 
@@ -473,7 +483,7 @@ Every other survivor changes nothing that the specification lets a test see:
   tails low, so no register of ``input_port`` reaches a pin. The scan shift
   simulation through every chain covers that clock at gate level.
 - patina 93 lets a sector sine raise the beam request of bank set 1
-  (``rtl/weight_gen.sv`` line 450). During sector sines the selected set is
+  (``rtl/weight_gen.sv`` line 453). During sector sines the selected set is
   0, except in the cycle after a ping, and no sine can start in that cycle
   because the reciprocal is not ready (``recip_ready_q``).
 - patina 96 lets the generator run in the cycle of a ping or lock that
@@ -484,30 +494,36 @@ Every other survivor changes nothing that the specification lets a test see:
   refill writes every address once more. ``taper_busy`` restarts a refill 100
   cycles after its ping and ``relock_refill`` restarts two at a lock, and both
   check every beam after the refill against the model.
-- patina 100 moves the range in which ``output_port`` waits after a relock
-  from burst positions 33 to 56 to 57 to 63 (``rtl/output_port.sv`` line 42).
-  Both lie in the quiet part of the group, so every pulse stays whole, and the
-  number of edges in the period of a relock is not specified while the output
-  is zero. ``frame_slip`` and ``frame_loss`` check the bursts from the
-  reopening on.
-- patina 108 copies the sine job's target every cycle instead of at the end
-  of the job (``rtl/weight_gen.sv`` line 311). The target changes only when
+- patina 107 copies the sine job's target every cycle instead of at the end
+  of the job (``rtl/weight_gen.sv`` line 314). The target changes only when
   the next job starts, and that waits until the result has been taken.
-- bf_lane 17 and 27 hold the product and tag valid bits high
-  (``rtl/bf_lane.sv`` lines 78 and 295). In the chip both are high in every
-  cycle out of reset (``history`` sets its tag valid in every cycle), and the
-  first cycles after a reset carry the zero sample and tag of the reset
-  registers, in a group whose beam the output holds at zero for 15 periods.
-- bf_lane 28 is ``last_q`` without reset (``rtl/bf_lane.sv`` lines 201 to
-  211). Its input is zero in reset, so the clock clears all nine stages within
+- bf_lane 16 holds the product valid bit high where it clears the imaginary
+  sum (``rtl/bf_lane.sv`` line 330), and bf_lane 26 holds the tag valid bit
+  high (line 62). In the chip both are high in every cycle out of reset
+  (``history`` sets its tag valid in every cycle), and the first cycles after
+  a reset carry the zero sample and tag of the reset registers, in a group
+  whose beam the output holds at zero for 15 periods.
+- bf_lane 27 is ``last_q`` without reset (``rtl/bf_lane.sv`` lines 179 to
+  193). Its input is zero in reset, so the clock clears all nine stages within
   the first nine cycles of the 64-cycle minimum reset.
+- bf_lane 33 ties ``quarter[0]`` to 0 in the read enable of bank 2
+  (``rtl/bf_lane.sv`` line 136), so bank 2 is also read in quarter 3. The
+  select takes bank 3 there, so no output of the lane changes. Only
+  ``bank_ports_apart`` can see it, when bank set 2 is written in quarter 3,
+  and the mutant's netlist has no assertions. ``relock_refill`` already makes
+  such a refill, since its worst phase turned by one quarter (ping at slot
+  1897) writes the last beam of set 2 from slot 3080. With the same change in
+  a copy of the RTL built outside the project, ``u_lane1.bank_ports_apart``
+  fired there at 1,005,883 ns. Sign-off sets aside reads that no output uses, but
+  did not take this mutant.
 
-Coverage over the eleven runs is 99.8% of lines (1,092 of 1,094) and 99.5% of
-branches (392 of 394) at the top, and 100% of both in the lane. The two points
-not reached at the top
-are the sensor interface's wait for ``done`` to fall after the flush, which the
-sensor model never leaves high, and the clamp of the weight generator's phase
-scale above 2\ :sup:`24`, which no parameter set reaches.
+Coverage over the eleven runs is 99.8% of lines (1,094 of 1,096) and 99.5% of
+branches (396 of 398) at the top, in the run on commit ``97c047a`` above, and
+100% of both in the lane (146 lines and 36 branches, ``--only coverage`` on
+the same commit). The two points not reached at the top are the sensor
+interface's wait for ``done`` to fall after the flush, which the sensor model
+never leaves high, and the clamp of the weight generator's phase scale above
+2\ :sup:`24`, which no parameter set reaches.
 
 Not covered
 -----------
