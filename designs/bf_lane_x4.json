@@ -49,14 +49,14 @@
       "rtl/sensor_if.sv",
       "rtl/output_port.sv",
       "rtl/patina_x4.sv",
-      "tb/patina_tb_pkg.sv",
+      "tb/patina_x4_tb_pkg.sv",
       "tb/patina_x4_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/x4"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",
@@ -71,7 +71,8 @@
       "+test=spi_edges +seed=7",
       "+test=sensor_reset +seed=8",
       "+test=resets +seed=9",
-      "+test=reset_sweep +seed=10 +verilator+rand+reset+2"
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2",
+      "+test=rate_50k +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

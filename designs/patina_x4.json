@@ -59,14 +59,14 @@
   "bench": {
     "top": "patina_x4_tb",
     "files": [
-      "tb/patina_tb_pkg.sv",
+      "tb/patina_x4_tb_pkg.sv",
       "tb/patina_x4_tb.sv"
     ],
     "inc": [
       "tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases/x4"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,7 +80,8 @@
       "+test=spi_edges +seed=7",
       "+test=sensor_reset +seed=8",
       "+test=resets +seed=9",
-      "+test=reset_sweep +seed=10 +verilator+rand+reset+2"
+      "+test=reset_sweep +seed=10 +verilator+rand+reset+2",
+      "+test=rate_50k +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
