@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -228,6 +229,84 @@ def check_lane(checks, die, components, pins, settings, sizes, pin_offsets, def_
     checks.expect(len(scan_ports) == 4, f'scan_in[1:0] and scan_out[1:0] present ({len(scan_ports)} pins)')
 
 
+def check_lane_x4(checks, die, components, pins, settings, sizes, pin_offsets, def_file):
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    print(f'NOTE  lane outline {width:.2f} x {height:.2f} um')
+
+    # MACROS
+    banks = {}
+    for index, pattern in enumerate(settings['bank_instances']):
+        found = [value for name, value in components.items()
+                 if fnmatch.fnmatchcase(name, pattern) and value[0] == 'RM_IHPSG13_2P_1024x32_c2_bm_bist']
+        checks.expect(len(found) == 1, f'one weight bank {index} matching {pattern} ({len(found)} found)')
+        if len(found) == 1:
+            banks[index] = found[0]
+    all_banks = [name for name, value in components.items() if value[0] == 'RM_IHPSG13_2P_1024x32_c2_bm_bist']
+    checks.expect(len(all_banks) == 2, f'two weight banks in the lane ({len(all_banks)})')
+    if len(banks) < 2:
+        return
+    checks.expect(banks[0][3] == 'FS' and banks[0][4] == 'FIXED', f'bank 0 fixed in MX at the bottom, pins up ({banks[0][3]})')
+    checks.expect(banks[1][3] == 'N' and banks[1][4] == 'FIXED', f'bank 1 fixed in R0 at the top, pins down ({banks[1][3]})')
+    boxes = {index: footprint(value, sizes) for index, value in banks.items()}
+    channel_bottom = boxes[0][3]
+    channel_top = boxes[1][1]
+    checks.expect(channel_top - channel_bottom >= 200.0, f'logic channel of {channel_top - channel_bottom:.1f} um, at least 200')
+    cells = [footprint(value, sizes) for value in components.values()
+             if value[0].startswith('sg13g2_') and not value[0].startswith('sg13g2_fill')]
+    outside = [box for box in cells if box[1] < channel_bottom - 0.01 or box[3] > channel_top + 0.01]
+    checks.expect(not outside, f'standard cells only in the channel between the banks ({len(outside)} outside)')
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
+    print(f'NOTE  channel density {100 * area / (width * (channel_top - channel_bottom)):.1f}% '
+          f'of {width:.1f} x {channel_top - channel_bottom:.1f} um')
+
+    # CAPTURE REGISTERS
+    distance_limit = float(settings['capture_distance'][0])
+    bank_names = {name for name, value in components.items() if value[0] == 'RM_IHPSG13_2P_1024x32_c2_bm_bist'}
+    nets = read_nets(def_file, lambda c, p: c in bank_names and p.startswith('A_DOUT'))
+    worst = 0.0
+    captured = 0
+    for pairs in nets:
+        source = [(c, p) for c, p in pairs if c in bank_names]
+        loads = [c for c, p in pairs if c not in bank_names and c in components]
+        if len(source) != 1 or len(loads) != 1 or not components[loads[0]][0].startswith('sg13g2_sdfrbp'):
+            checks.expect(False, f'{source[0][0]}/{source[0][1]} drives one register alone')
+            continue
+        bank, pin = source[0]
+        x, y = pin_position(components[bank], pin_offsets[(components[bank][0], pin)], sizes)
+        box = footprint(components[loads[0]], sizes)
+        gap = max(box[0] - x, x - box[2], 0.0) + max(box[1] - y, y - box[3], 0.0)
+        worst = max(worst, gap)
+        captured += 1
+    checks.expect(captured == 64 and worst <= distance_limit,
+                  f'64 read data pins each captured within {distance_limit:.0f} um ({captured} found, farthest {worst:.1f} um)')
+
+    # PINS
+    # Inputs on the west edge and outputs on the east edge. Two lanes abut in a row, so each forwarded bus output
+    # sits at the height of its input, and each beam input at the height of its beam output.
+    for name, (layer, x, y, direction) in sorted(pins.items()):
+        if direction == 'OUTPUT':
+            checks.expect(x is not None and abs(x - die[2]) < 1.0, f'output {name} on the east edge')
+        else:
+            checks.expect(x is not None and abs(x - die[0]) < 1.0, f'input {name} on the west edge')
+    pairs = [(name, name.replace('_in_', '_out_', 1)) for name in pins if re.match(r'(sample|weight)_in_', name)]
+    pairs += [(name.replace('_out_', '_in_', 1), name) for name in pins if name.startswith('beam_out_')]
+    checks.expect(any(name.startswith('sample_in_') for name, _ in pairs)
+                  and any(name.startswith('weight_in_') for name, _ in pairs)
+                  and any(name.startswith('beam_in_') for name, _ in pairs),
+                  'sample, weight and beam ports present')
+    level = [f'{a}/{b}' for a, b in pairs
+             if a not in pins or b not in pins or pins[a][2] is None or pins[b][2] is None or abs(pins[a][2] - pins[b][2]) > 0.001]
+    checks.expect(not level, f'{len(pairs) - len(level)} of {len(pairs)} lane-to-lane pairs at one height'
+                  + (f' (first apart: {level[0]})' if level else ''))
+    layers = {layer for layer, *_rest in pins.values()}
+    checks.expect(layers == {settings['pin_layer'][0]}, f'signal pins on {settings["pin_layer"][0]} ({", ".join(sorted(str(v) for v in layers))})')
+
+    # SCAN
+    scan_ports = [name for name in pins if name.startswith('scan_in') or name.startswith('scan_out')]
+    checks.expect(len(scan_ports) == 4, f'scan_in[1:0] and scan_out[1:0] present ({len(scan_ports)} pins)')
+
+
 def check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks):
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -335,7 +414,7 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('level', choices=['bf_lane', 'patina'])
+    parser.add_argument('level', choices=['bf_lane', 'bf_lane_x4', 'patina'])
     parser.add_argument('def_file')
     parser.add_argument('--settings', nargs='+', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
@@ -364,6 +443,8 @@ def main():
     flops = common_checks(checks, components, pins, settings)
     if args.level == 'bf_lane':
         check_lane(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
+    elif args.level == 'bf_lane_x4':
+        check_lane_x4(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
     else:
         check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks)
     checks.note(f'scan chains are not stitched yet, so chain count and length are not judged ({len(flops)} scan registers)')
