@@ -42,7 +42,7 @@ set capture_masters [list $bank_master]
 set capture_distance 10.0          ;# from a read data pin to its register
 set scan_enable {port scan_en}
 set analog_ports {}
-set picture_resolution 1.0              ;# um per pixel
+set picture_resolution 1.5              ;# um per pixel
 
 # SCAN
 set scan_heads {scan_in[0] scan_in[1]}
