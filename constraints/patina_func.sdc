@@ -70,7 +70,7 @@ set_output_delay -clock out_clk_pin -min 0.0 [get_ports {out_data* out_frame}]
 # before a rising out_clk, so setup is checked from the clk edge four cycles ahead of that edge.
 set_multicycle_path -setup -start 4 -from [get_clocks clk] -to [get_clocks out_clk_pin]
 # Hold is checked against the next load, at least four clk cycles after the rising out_clk edge, which
-# follows from the same out_data_phase assertion and the testbench's out_clk_half_period assertion.
+# follows from the same out_data_phase assertion and the testbench's out_clk_high and out_clk_low assertions.
 set_multicycle_path -hold -start 7 -from [get_clocks clk] -to [get_clocks out_clk_pin]
 
 # OUT_CLK_DIV: BURST GATE
