@@ -42,6 +42,19 @@ def read_def(path):
     return die, components, pins, blockages
 
 
+def read_regions(path):
+    """Boxes of each region, in microns."""
+    text = open(path).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    regions = {}
+    found = re.search(r'\nREGIONS \d+ ;(.*?)\nEND REGIONS', text, re.S)
+    if found:
+        for match in re.finditer(r'- (\S+)(.*?);', found.group(1), re.S):
+            corners = [int(v) / units for v in re.findall(r'-?\d+', ' '.join(re.findall(r'\( (\S+ \S+) \)', match.group(2))))]
+            regions[match.group(1)] = [tuple(corners[i:i + 4]) for i in range(0, len(corners), 4)]
+    return regions
+
+
 def read_settings(paths):
     settings = {}
     for path in paths:
@@ -307,7 +320,7 @@ def check_lane_x4(checks, die, components, pins, settings, sizes, pin_offsets, d
     checks.expect(len(scan_ports) == 4, f'scan_in[1:0] and scan_out[1:0] present ({len(scan_ports)} pins)')
 
 
-def check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks):
+def check_outline(checks, die, settings):
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = max(width, height) / min(width, height)
@@ -315,8 +328,10 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
     core = [float(v) for v in settings['core']]
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     checks.expect(min(margins) >= 332.0, f'core margin at least 332 um on each side ({min(margins):.2f})')
+    return core
 
-    # UTILIZATION
+
+def check_utilization(checks, components, settings, sizes, classes, blocks, core, lane_master):
     cells = 0.0
     macros = 0.0
     for name, value in components.items():
@@ -338,9 +353,10 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
         checks.expect(abs(utilization - target) <= 1.0,
                       f'utilization {utilization:.2f}% ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros) within a point of {target:.0f}%')
     else:
-        checks.expect(False, 'utilization needs the lane placement (--block bf_lane=DEF)')
+        checks.expect(False, f'utilization needs the lane placement (--block {lane_master}=DEF)')
 
-    # PADS AND BOND PADS
+
+def check_pads(checks, die, components, settings, sizes):
     edges = {'IO_WEST': 'west', 'IO_EAST': 'east', 'IO_NORTH': 'north', 'IO_SOUTH': 'south'}
     for key, edge in edges.items():
         names = settings.get(f'pads({key})') or []
@@ -360,6 +376,59 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
     checks.expect(len(bonds) == 64 and clearance >= seal - 0.01,
                   f'64 bond pads at least {seal:.0f} um inside the die edge, clear of the seal ring ({len(bonds)}, {clearance:.2f} um)')
 
+
+def check_history(checks, components, sizes, channel_low, channel_high, channel_name):
+    banks = [value for name, value in components.items() if value[0] == 'RM_IHPSG13_1P_512x32_c2_bm_bist']
+    checks.expect(len(banks) == 2 and all(value[3] in ('W', 'FE') and value[4] == 'FIXED' for value in banks),
+                  'history banks fixed with their pins facing east')
+    if len(banks) == 2 and channel_low is not None:
+        boxes = sorted(footprint(value, sizes) for value in banks)
+        boxes.sort(key=lambda box: box[1])
+        middle = (channel_low + channel_high) / 2
+        checks.expect(boxes[0][3] <= middle <= boxes[1][1] and middle - boxes[0][3] < 60.0 and boxes[1][1] - middle < 60.0,
+                      f'history banks one below and one above the channel between the {channel_name}')
+        return boxes
+    return None
+
+
+def check_sensor(checks, die, components, blockages, settings, sizes, core):
+    sensor = components.get('u_temp_sensor')
+    checks.expect(sensor is not None and sensor[4] == 'FIXED', 'sensor fixed')
+    if not sensor:
+        return None
+    box = footprint(sensor, sizes)
+    checks.expect(die[3] - box[3] < 350.0, f'sensor at the north core edge ({die[3] - box[3]:.0f} um from the die edge)')
+    checks.expect(box[2] < (die[0] + die[2]) / 2, 'sensor in the west half')
+    east_pads = [footprint(components[name], sizes)[0] for name in settings.get('pads(IO_EAST)', []) if name in components]
+    if east_pads:
+        clearance = min(east_pads) - box[2]
+        checks.expect(clearance > 1000.0, f'sensor {clearance:.0f} um from the east pads')
+    halo = float(settings['sensor_halo'][0])
+    keep = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
+    placement = [rect for kind, rect in blockages if kind == 'PLACEMENT']
+    checks.expect(any(rect[0] <= keep[0] + 0.01 and rect[1] <= keep[1] + 0.01 and rect[2] >= min(keep[2], core[2]) - 0.01
+                      and rect[3] >= min(keep[3], core[3]) - 0.01 for rect in placement),
+                  f'placement blockage covers the sensor and its {halo:.0f} um keep-out')
+    intruders = []
+    for name, value in components.items():
+        if value[1] is None or not value[0].startswith('sg13g2_') or value[0].startswith('sg13g2_IOPad'):
+            continue
+        cell = footprint(value, sizes)
+        if cell[0] < keep[2] and cell[2] > keep[0] and cell[1] < keep[3] and cell[3] > keep[1]:
+            intruders.append(name)
+    checks.expect(not intruders, f'no cell within {halo:.0f} um of the sensor ({len(intruders)} found)')
+    return keep
+
+
+def check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks):
+    core = check_outline(checks, die, settings)
+
+    # UTILIZATION
+    check_utilization(checks, components, settings, sizes, classes, blocks, core, 'bf_lane')
+
+    # PADS AND BOND PADS
+    check_pads(checks, die, components, settings, sizes)
+
     # LANES
     lanes = {name: value for name, value in components.items() if value[0] == 'bf_lane'}
     checks.expect(sorted(lanes) == ['u_lane0', 'u_lane1'], f'two lanes u_lane0 and u_lane1 ({", ".join(sorted(lanes))})')
@@ -375,46 +444,115 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
                       f'lane 0 south of lane 1 with a {channel:.2f} um channel')
 
     # HISTORY BANKS
-    banks = [value for name, value in components.items() if value[0] == 'RM_IHPSG13_1P_512x32_c2_bm_bist']
-    checks.expect(len(banks) == 2 and all(value[3] in ('W', 'FE') and value[4] == 'FIXED' for value in banks),
-                  'history banks fixed with their pins facing east')
-    if len(banks) == 2 and channel_low is not None:
-        boxes = sorted(footprint(value, sizes) for value in banks)
-        boxes.sort(key=lambda box: box[1])
-        middle = (channel_low + channel_high) / 2
-        checks.expect(boxes[0][3] <= middle <= boxes[1][1] and middle - boxes[0][3] < 60.0 and boxes[1][1] - middle < 60.0,
-                      'history banks one below and one above the channel between the lanes')
+    check_history(checks, components, sizes, channel_low, channel_high, 'lanes')
 
     # SENSOR AND KEEP-OUT
-    sensor = components.get('u_temp_sensor')
-    checks.expect(sensor is not None and sensor[4] == 'FIXED', 'sensor fixed')
-    if sensor:
-        box = footprint(sensor, sizes)
-        checks.expect(die[3] - box[3] < 350.0, f'sensor at the north core edge ({die[3] - box[3]:.0f} um from the die edge)')
-        checks.expect(box[2] < (die[0] + die[2]) / 2, 'sensor in the west half')
-        east_pads = [footprint(components[name], sizes)[0] for name in settings.get('pads(IO_EAST)', []) if name in components]
-        if east_pads:
-            clearance = min(east_pads) - box[2]
-            checks.expect(clearance > 1000.0, f'sensor {clearance:.0f} um from the east pads')
-        halo = float(settings['sensor_halo'][0])
-        keep = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
-        placement = [rect for kind, rect in blockages if kind == 'PLACEMENT']
-        checks.expect(any(rect[0] <= keep[0] + 0.01 and rect[1] <= keep[1] + 0.01 and rect[2] >= min(keep[2], core[2]) - 0.01
-                          and rect[3] >= min(keep[3], core[3]) - 0.01 for rect in placement),
-                      f'placement blockage covers the sensor and its {halo:.0f} um keep-out')
-        intruders = []
-        for name, value in components.items():
-            if value[1] is None or not value[0].startswith('sg13g2_') or value[0].startswith('sg13g2_IOPad'):
-                continue
-            cell = footprint(value, sizes)
-            if cell[0] < keep[2] and cell[2] > keep[0] and cell[1] < keep[3] and cell[3] > keep[1]:
-                intruders.append(name)
-        checks.expect(not intruders, f'no cell within {halo:.0f} um of the sensor ({len(intruders)} found)')
+    check_sensor(checks, die, components, blockages, settings, sizes, core)
+
+
+def inside(box, rects):
+    return any(box[0] >= rect[0] - 0.01 and box[1] >= rect[1] - 0.01 and box[2] <= rect[2] + 0.01
+               and box[3] <= rect[3] + 0.01 for rect in rects)
+
+
+def unit_boxes(components, sizes, prefixes):
+    return [footprint(value, sizes) for name, value in components.items()
+            if value[1] is not None and any(name.startswith(prefix + '.') for prefix in prefixes)]
+
+
+def check_top_x4(checks, die, components, pins, blockages, regions, settings, sizes, classes, pin_offsets, blocks,
+                 def_file):
+    core = check_outline(checks, die, settings)
+
+    # UTILIZATION
+    check_utilization(checks, components, settings, sizes, classes, blocks, core, 'bf_lane_x4')
+
+    # PADS AND BOND PADS
+    check_pads(checks, die, components, settings, sizes)
+
+    # LANES
+    # Two rows of two lanes: u_lane0 west of u_lane1, and u_lane2 west of u_lane3 in the row above. Each output
+    # of a west lane faces the input of the east lane that it feeds, at the same height across the seam.
+    names = [f'u_lane{index}' for index in range(4)]
+    lanes = {name: value for name, value in components.items() if value[0] == 'bf_lane_x4'}
+    checks.expect(sorted(lanes) == names, f'four lanes u_lane0 to u_lane3 ({", ".join(sorted(lanes))})')
+    checks.expect(all(value[3] == 'N' and value[4] == 'FIXED' for value in lanes.values()), 'lanes fixed in R0')
+    channel_low = channel_high = lanes_box = None
+    if sorted(lanes) == names:
+        box = {name: footprint(lanes[name], sizes) for name in names}
+        seam = float(settings['lane_seam'][0])
+        for west, east in (('u_lane0', 'u_lane1'), ('u_lane2', 'u_lane3')):
+            gap = box[east][0] - box[west][2]
+            checks.expect(abs(box[west][1] - box[east][1]) < 0.01 and abs(gap - seam) < 0.5,
+                          f'{west} west of {east} in one row, {gap:.2f} um apart')
+        checks.expect(abs(box['u_lane0'][0] - box['u_lane2'][0]) < 0.01, 'west lane edges lined up')
+        channel_low, channel_high = box['u_lane0'][3], box['u_lane2'][1]
+        channel = channel_high - channel_low
+        checks.expect(abs(channel - float(settings['lane_channel'][0])) < 4.0,
+                      f'row of u_lane0 south of the row of u_lane2 with a {channel:.2f} um channel')
+        lanes_box = (box['u_lane0'][0], box['u_lane0'][1], box['u_lane3'][2], box['u_lane3'][3])
+
+        # Nets from a west lane's pin to the east lane's pin beside it.
+        pairs = {(west, east) for west, east in (('u_lane0', 'u_lane1'), ('u_lane2', 'u_lane3'))}
+        nets = read_nets(def_file, lambda c, p: c in lanes)
+        level = 0
+        apart = []
+        for connections in nets:
+            for west, east in pairs:
+                west_pins = [p for c, p in connections if c == west and (p.startswith('sample_out') or p.startswith('weight_out')
+                                                                        or p.startswith('beam_out'))]
+                east_pins = [p for c, p in connections if c == east and (p.startswith('sample_in') or p.startswith('weight_in')
+                                                                        or p.startswith('beam_in'))]
+                if len(west_pins) == 1 and len(east_pins) == 1:
+                    west_y = pin_position(lanes[west], pin_offsets[('bf_lane_x4', west_pins[0])], sizes)[1]
+                    east_y = pin_position(lanes[east], pin_offsets[('bf_lane_x4', east_pins[0])], sizes)[1]
+                    if abs(west_y - east_y) < 0.001:
+                        level += 1
+                    else:
+                        apart.append(f'{west}/{west_pins[0]}')
+        checks.expect(level > 0 and not apart, f'{level} west-to-east lane nets straight across the seam'
+                      + (f', {len(apart)} not (first: {apart[0]})' if apart else ''))
+
+    # HISTORY BANKS
+    banks = check_history(checks, components, sizes, channel_low, channel_high, 'rows')
+
+    # SENSOR AND KEEP-OUT
+    keep = check_sensor(checks, die, components, blockages, settings, sizes, core)
+
+    # UNIT REGIONS
+    # The weight generator's region lies in the west column south of history bank 0, away from the sensor, and
+    # holds every cell named for the unit.
+    generator = regions.get('weight_gen', [])
+    checks.expect(bool(generator), 'a region weight_gen for the weight generator')
+    if generator and banks and lanes_box:
+        checks.expect(all(rect[2] <= lanes_box[0] and rect[1] < banks[0][1] for rect in generator)
+                      and min(rect[1] for rect in generator) <= core[1] + 0.01,
+                      'weight generator region in the south of the west column, west of the lanes')
+        if keep:
+            distance = min(keep[1] - rect[3] for rect in generator)
+            checks.expect(distance > 500.0, f'weight generator region {distance:.0f} um south of the sensor keep-out')
+        cells = unit_boxes(components, sizes, settings['generator_units'])
+        outside = [cell for cell in cells if not inside(cell, generator)]
+        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named weight generator cells in its region')
+    column = core[0] + float(settings['input_column'][0])
+    cells = unit_boxes(components, sizes, settings['input_units'])
+    outside = [cell for cell in cells if cell[2] > column + 0.01]
+    checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named input port cells '
+                  f'within {float(settings["input_column"][0]):.0f} um of the west core edge')
+    if lanes_box:
+        cells = unit_boxes(components, sizes, settings['host_units'])
+        outside = [cell for cell in cells if cell[1] < lanes_box[3] - 0.01]
+        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named SPI and register cells '
+                      'in the north band')
+        cells = unit_boxes(components, sizes, ['u_output_port'])
+        outside = [cell for cell in cells if cell[0] < lanes_box[2] - 0.01]
+        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named output port cells '
+                      'in the east column')
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('level', choices=['bf_lane', 'bf_lane_x4', 'patina'])
+    parser.add_argument('level', choices=['bf_lane', 'bf_lane_x4', 'patina', 'patina_x4'])
     parser.add_argument('def_file')
     parser.add_argument('--settings', nargs='+', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
@@ -445,6 +583,9 @@ def main():
         check_lane(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
     elif args.level == 'bf_lane_x4':
         check_lane_x4(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
+    elif args.level == 'patina_x4':
+        check_top_x4(checks, die, components, pins, blockages, read_regions(args.def_file), settings, sizes, classes,
+                     pin_offsets, blocks, args.def_file)
     else:
         check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks)
     checks.note(f'scan chains are not stitched yet, so chain count and length are not judged ({len(flops)} scan registers)')
