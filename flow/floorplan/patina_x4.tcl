@@ -124,13 +124,10 @@ set lanes_top [expr {$row_y(1) + $lane_height}]
 if {$lanes_top > $core_uy} {
   error "the lanes reach past the core's north edge"
 }
-# The channel along the core's south edge under the lanes is left to routing, and the channel between the rows
-# takes buffers but no logic, so that the placer does not push overflowing cells along them.
+# The channel along the core's south edge under the lanes is left to routing, so that the placer does not push
+# overflowing cells along it.
 set lanes_ux [expr {$east_lane_x + $lane_width}]
 odb::dbBlockage_create $block [dbu $west_lane_x] [dbu $core_ly] [dbu $lanes_ux] [dbu $row_y(0)]
-set row_channel [odb::dbBlockage_create $block [dbu $west_lane_x] [dbu [expr {$row_y(0) + $lane_height}]] \
-  [dbu $lanes_ux] [dbu $row_y(1)]]
-$row_channel setMaxDensity $channel_density
 # A net from a west lane straight across the seam to its east lane has no room for a buffer, so repair leaves
 # it as it is, rather than detour it through a buffer outside the lanes.
 set seam_nets 0
@@ -356,21 +353,17 @@ set room [fence input_port $region_type $boxes $input_cells]
 puts "input port region: [llength $input_cells] cells, [format %.0f $input_area] um2 in [format %.0f $room] um2,\
   [box_text $boxes]"
 
-# The SPI target and the register file sit in the north band under the SPI pads, east of the sensor's
-# keep-out and clear of the band around it.
-lassign [unit_cells $host_units] host_cells host_area
-set pads_lx $core_ux
+# The SPI target and the register file share the north band from the band kept clear around the sensor's
+# keep-out to the east end of the SPI pads. The host's read of the taper table runs from the SPI target's
+# address through the weight generator to the register file's read data in one cycle, so both units may move
+# west towards the generator.
 set pads_ux $core_lx
-foreach pad $host_pads {
-  set box [[$block findInst $pad] getBBox]
-  set pads_lx [expr {min($pads_lx, [microns [$box xMin]])}]
-  set pads_ux [expr {max($pads_ux, [microns [$box xMax]])}]
+foreach pad $spi_pads {
+  set pads_ux [expr {max($pads_ux, [microns [[[$block findInst $pad] getBBox] xMax]])}]
 }
-if {$pads_lx < [lindex $keep_out 2] + $region_gap} {
-  error "the SPI pads reach over the sensor's keep-out"
-}
-set boxes [list [list [snap $pads_lx $cell_x_pitch] [snap [expr {$lanes_top + $region_gap}] 3.78] \
-  [snap $pads_ux $cell_x_pitch] $core_uy]]
+lassign [unit_cells $host_units] host_cells host_area
+set boxes [list [list [snap [expr {[lindex $keep_out 2] + $sensor_band}] $cell_x_pitch] \
+  [snap [expr {$lanes_top + $region_gap}] 3.78] [snap $pads_ux $cell_x_pitch] $core_uy]]
 set room [fence host $region_type $boxes $host_cells]
 puts "SPI and register region: [llength $host_cells] cells, [format %.0f $host_area] um2 in [format %.0f $room] um2,\
   [box_text $boxes]"

@@ -18,9 +18,11 @@ lappend dont_use sg13g2_IOPad*
 
 # FLOORPLAN
 # The pad ring, seal ring margin and core ring are those of the two-lane chip, so each side of the die adds
-# 332.16 um (west and east) or 332.64 um (south and north) to the core. The core is on the site and row grid.
-set die {0 0 3114.24 3133.62}
-set core {332.16 332.64 2782.08 2800.98}
+# 332.16 um (west and east) or 332.64 um (south and north) to the core. The first placement of the RTL measured
+# 3,139,662 um2 of standard cells of all levels, SRAMs and sensor, which fills 52% of a core of
+# 2,449.92 x 2,464.56 um on the site and row grid.
+set die {0 0 3114.24 3129.84}
+set core {332.16 332.64 2782.08 2797.20}
 # The bond pad's opening must lie 25 um inside the seal ring's Activ (36.4 um from the die edge) for wedge
 # bonding, and starts 2.135 um inside the 70 um bond pad, so the I/O cells start at least 129.27 um in.
 set io_offset 130.0
@@ -54,21 +56,21 @@ set east_column 230.0               ;# output_port and its channel, between the 
 set south_channel 20.0
 set lane_seam 12.0                  ;# between the west and east lane of a row, for the wires across
 set lane_channel 60.0               ;# between the two rows of lanes
-set channel_density 20.0            ;# placement density allowed in the channel between the rows, percent
 set history_gap 200.0               ;# history logic and bus registers between the banks' pins and the lanes
 set input_column 80.0               ;# input_port by the west pads
 set sensor_margin 4.0               ;# between the sensor and the core's north edge
 set sensor_halo 25.0
+set sensor_band 100.0               ;# kept free of regions around the keep-out, where the two-lane chip crowded
 set sensor_east_clearance 1000.0    ;# least distance to the east pads
 set macro_halo {20 6}
 # Units placed in regions: the weight generator in the south of the west column, away from the sensor, the
-# input port by the west pads, the SPI target and register file in the north band under the SPI pads, and the
-# output port in the east column.
+# input port by the west pads, the SPI target and register file in the north band, and the output port in the
+# east column.
 set generator_units {u_weight_gen}
 set input_units {u_input_port}
 set host_units {u_spi_target u_reg_file}
 set output_units {u_output_port}
-set host_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
+set spi_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
 set region_type INCLUSIVE
 set region_density 0.5              ;# of the generator's cells in its region
 set region_gap 20.0                 ;# routing channel between a region and the macros beside it
@@ -76,7 +78,7 @@ set region_gap 20.0                 ;# routing channel between a region and the 
 # POWER
 set rail_width 0.44
 # The pad rows snap to whole microns, which leaves 21.92 um between the core and the east I/O cells and
-# 22.02 um to the north ones. Two 7 um rings 5 um apart and 2 um off the core stay outside the cells, and
+# 21.80 um to the north ones. Two 7 um rings 5 um apart and 2 um off the core stay outside the cells, and
 # the 5 um keeps the wide TopMetal2 sides at the kit's spacing for long parallel lines.
 set ring_width 7.0
 set ring_spacing 5.0
