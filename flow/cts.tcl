@@ -14,6 +14,16 @@ set_max_fanout $max_fanout [current_design]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# REGIONS
+# Regions guide placement only. The tree's buffers join no group, so a region would keep them away from the
+# registers inside it, and every region is removed before the tree is built.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # EARLY MACRO CLOCKS
 # The SRAMs leave the register tree and take the clock from its root through a buffer of their own, so that
 # each bank is clocked before the registers that capture its read data.
