@@ -111,7 +111,9 @@ foreach inst [$block getInsts] {
 
 # BLOCK ANTENNAS
 # The lane's abstract gives its pins' antenna areas. A diode still goes beside each of its inputs and beside
-# each gate that it drives, as a margin on the nets that cross its edge, which the kit's rule judges flat.
+# each gate that it drives, as a margin on the nets that cross its edge, which the kit's rule judges flat. A net
+# that the floorplan leaves as it is, such as a short one straight across from one block to the next, has no
+# room for a diode and gets none.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach inst [$block getInsts] {
@@ -120,7 +122,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
       continue
     }
     set targets {}
