@@ -48,6 +48,40 @@ def read_def(path):
     return units, components, rows
 
 
+def routed_segments(path):
+    """Straight wire segments of the signal nets, as (layer, x1, y1, x2, y2) in microns. Vias and patches are left out."""
+    text = Path(path).read_text()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    section = re.search(r'\nNETS \d+ ;(.*?)\nEND NETS', text, re.S)
+    if not section:
+        raise ValueError(f'{path} has no NETS section')
+    segments = []
+    for statement in re.split(r'\+ ROUTED|\bNEW\b', section.group(1))[1:]:
+        words = statement.split(None, 1)
+        if len(words) < 2:
+            continue
+        layer = words[0]
+        points = []
+        for x, y in re.findall(r'\( (\S+) (\S+)(?: \S+)? \)', words[1].split('RECT')[0].split(';')[0]):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == '*' else int(x) / units, last[1] if y == '*' else int(y) / units))
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            segments.append((layer, x1, y1, x2, y2))
+    return segments
+
+
+def clipped_length(segment, box):
+    """Length of an upright or level segment inside a box."""
+    _, x1, y1, x2, y2 = segment
+    if y1 == y2:
+        if not box[1] <= y1 <= box[3]:
+            return 0.0
+        return max(0.0, min(max(x1, x2), box[2]) - max(min(x1, x2), box[0]))
+    if not box[0] <= x1 <= box[2]:
+        return 0.0
+    return max(0.0, min(max(y1, y2), box[3]) - max(min(y1, y2), box[1]))
+
+
 # GEOMETRY
 
 def overlap(a, b):
@@ -152,7 +186,13 @@ def measure(args):
     band_area = (outer[2] - outer[0]) * (outer[3] - outer[1]) - union_area([box for box in blocked if box])
     if band_area <= 0:
         raise ValueError('the band around the keep-out has no free area')
+
+    # Routed signal wire inside the band and outside the keep-out. A placed layout has none.
+    wire = 0.0
+    for segment in routed_segments(args.def_file):
+        wire += clipped_length(segment, outer) - clipped_length(segment, keep_out)
     return {
+        'wire': wire,
         'keep_out': keep_out,
         'band': outer,
         'band_area': band_area,
@@ -185,6 +225,7 @@ def main():
     print(f'cells in band          {figures["cells"]}')
     print(f'cell area in band (um2) {figures["cell_area"]:.0f}')
     print(f'density in band        {100 * figures["density"]:.1f}%')
+    print(f'signal wire in band (um) {figures["wire"]:.0f}')
     return 0
 
 
