@@ -440,6 +440,20 @@ flat-timing:
 	LAYOUT="$(LAYOUT)" $(PYTHON) checks/gate/flat_timing.py --build $(BUILD) --work $(GATE_WORK)/flat \
 	  --signoff-top $(SIGNOFF_OUT_patina) --signoff-lane $(SIGNOFF_OUT_bf_lane)
 
+.PHONY: scan-sim-x4 xprop-sim-x4 flat-timing-x4
+scan-sim-x4:
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/scan_sim.py --build $(BUILD) --work $(GATE_WORK) \
+	  --levels bf_lane_x4 patina_x4 --models $(GATE_MODELS)
+
+xprop-sim-x4:
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/xprop_sim.py --build $(BUILD) --work $(GATE_WORK) \
+	  --top patina_x4 --models $(GATE_MODELS)
+
+flat-timing-x4:
+	LAYOUT="$(LAYOUT)" $(PYTHON) checks/gate/flat_timing.py --build $(BUILD) --work $(GATE_WORK)/flat_x4 \
+	  --top patina_x4 --lane bf_lane_x4 --lanes 4 \
+	  --signoff-top $(SIGNOFF_OUT_patina_x4) --signoff-lane $(SIGNOFF_OUT_bf_lane_x4)
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them, so one failure does not hide another.
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
@@ -554,9 +568,8 @@ signoff:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # THE FOUR-LANE DERIVATIVE
-# Both derivative levels to GDS, the sign-off command at each, and the own checks that have been carried over to
-# four lanes. The gate-level scripts follow as they are carried over.
-SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4
+# Both derivative levels to GDS, the sign-off command at each, the own checks and the gate-level scripts.
+SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 flat-timing-x4
 
 .PHONY: signoff-x4
 signoff-x4:

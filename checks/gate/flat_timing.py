@@ -17,7 +17,8 @@ TIMEOUT = 900
 def run_session(mode, corner, args):
     log = os.path.join(args.work, f"flat_{mode}_{corner}.log")
     environment = dict(os.environ, GATE_BUILD=args.build, GATE_REPORTS=args.work, GATE_CONSTRAINTS=args.constraints,
-                       GATE_SPEF_TOP=args.signoff_top or "", GATE_SPEF_LANE=args.signoff_lane or "", MODE=mode, CORNER=corner)
+                       GATE_SPEF_TOP=args.signoff_top or "", GATE_SPEF_LANE=args.signoff_lane or "", GATE_TOP=args.top,
+                       GATE_LANE=args.lane, MODE=mode, CORNER=corner)
     command = shlex.split(os.environ["LAYOUT"]) + [os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")]
     with open(log, "w") as output:
         result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment, timeout=TIMEOUT)
@@ -46,6 +47,8 @@ def run_session(mode, corner, args):
     problems = []
     if not lanes:
         problems.append("no lane instance found")
+    elif args.lanes is not None and lanes != args.lanes:
+        problems.append(f"{lanes} lane instances found, {args.lanes} expected")
     if missing is None or missing > 0:
         problems.append(f"{missing if missing is not None else 'unknown count of'} loaded nets without parasitics")
     if set(slack) != {"max", "min"}:
@@ -68,6 +71,9 @@ def main():
     parser.add_argument("--signoff-lane", help="the lane's sign-off folder, whose parasitics are read")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--top", default="patina", help="the chip's level, whose constraints are read by mode")
+    parser.add_argument("--lane", default="bf_lane", help="the lane's level")
+    parser.add_argument("--lanes", type=int, help="lane instances expected in the chip")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     args.build = os.path.abspath(args.build)

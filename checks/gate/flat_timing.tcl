@@ -5,6 +5,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set reports $::env(GATE_REPORTS)
 set constraints $::env(GATE_CONSTRAINTS)
+set top $::env(GATE_TOP)
+set lane $::env(GATE_LANE)
 
 # LIBRARIES
 # The lanes are read as netlists here, so their own timing views are not loaded.
@@ -34,17 +36,17 @@ foreach sram $srams {
 }
 
 # NETLISTS
-read_verilog $build/bf_lane/final.v
-read_verilog $build/patina/final.v
+read_verilog $build/$lane/final.v
+read_verilog $build/$top/final.v
 # The lanes stay hierarchical, so that each one's parasitics can be read under its instance name.
-link_design -hier patina
+link_design -hier $top
 
 # CONSTRAINTS AND PARASITICS
 # With the sign-off runs' folders given, each corner reads that run's own extraction of each level. Else
 # each corner reads the layout flow's extraction scaled to that corner.
 # The divider clocks and the burst gate's data checks exist only once the tree is built.
 set ::clock_tree_built 1
-read_sdc $constraints/patina_$mode.sdc
+read_sdc $constraints/${top}_$mode.sdc
 set_propagated_clock [all_clocks]
 set spef_corner(slow) slow_1p08V_125C
 set spef_corner(fast) fast_1p32V_m40C
@@ -52,16 +54,16 @@ if {$::env(GATE_SPEF_TOP) ne ""} {
   set top_spef $::env(GATE_SPEF_TOP)/parasitics/$spef_corner($corner).spef
   set lane_spef $::env(GATE_SPEF_LANE)/parasitics/$spef_corner($corner).spef
 } else {
-  set top_spef $build/patina/final_$corner.spef
-  set lane_spef $build/bf_lane/final_$corner.spef
+  set top_spef $build/$top/final_$corner.spef
+  set lane_spef $build/$lane/final_$corner.spef
 }
 puts "parasitics $top_spef $lane_spef"
 read_spef $top_spef
-set netlist [open $build/patina/final.v]
-set lanes [regexp -all -inline -line {^\s*bf_lane\s+(\S+)\s*\(} [read $netlist]]
+set netlist [open $build/$top/final.v]
+set lanes [regexp -all -inline -line "^\\s*$lane\\s+(\\S+)\\s*\\(" [read $netlist]]
 close $netlist
-foreach {line lane} $lanes {
-  read_spef -path $lane $lane_spef
+foreach {line instance} $lanes {
+  read_spef -path $instance $lane_spef
 }
 
 # PARASITICS CHECK

@@ -13,10 +13,16 @@ VERDICT = re.compile(r"\b(PASS|FAIL) chain (\d+) (.*)$")
 
 # CHAIN ENDS
 # The port bit that each head and tail name of the chain file stands for
-HEAD = {"patina": re.compile(r"u_pad_in_data_(\d+)/p2c$"), "bf_lane": re.compile(r"scan_in\[(\d+)\]$")}
-TAIL = {"patina": re.compile(r"u_pad_out_data_(\d+)/c2p$"), "bf_lane": re.compile(r"scan_out\[(\d+)\]$")}
-PORTS = {"patina": ("in_data", "out_data"), "bf_lane": ("scan_in", "scan_out")}
-NETLISTS = {"patina": ["bf_lane", "patina"], "bf_lane": ["bf_lane"]}
+CHIP_HEAD = re.compile(r"u_pad_in_data_(\d+)/p2c$")
+CHIP_TAIL = re.compile(r"u_pad_out_data_(\d+)/c2p$")
+LANE_HEAD = re.compile(r"scan_in\[(\d+)\]$")
+LANE_TAIL = re.compile(r"scan_out\[(\d+)\]$")
+HEAD = {"patina": CHIP_HEAD, "bf_lane": LANE_HEAD, "patina_x4": CHIP_HEAD, "bf_lane_x4": LANE_HEAD}
+TAIL = {"patina": CHIP_TAIL, "bf_lane": LANE_TAIL, "patina_x4": CHIP_TAIL, "bf_lane_x4": LANE_TAIL}
+PORTS = {"patina": ("in_data", "out_data"), "bf_lane": ("scan_in", "scan_out"),
+         "patina_x4": ("in_data", "out_data"), "bf_lane_x4": ("scan_in", "scan_out")}
+NETLISTS = {"patina": ["bf_lane", "patina"], "bf_lane": ["bf_lane"],
+            "patina_x4": ["bf_lane_x4", "patina_x4"], "bf_lane_x4": ["bf_lane_x4"]}
 TIMEOUT = 600
 
 

@@ -127,3 +127,37 @@ module bf_lane_scan_tb;
 
   scan_shift #(.WIDTH(2)) u_shift (.clk(clk), .chain_in(scan_in), .chain_out(scan_out));
 endmodule
+
+// FOUR-LANE CHIP TOP IN SHIFT MODE
+module patina_x4_scan_tb;
+  logic clk;
+  logic [11:0] in_data;
+  wire [15:0] out_data;
+  wire out_clk;
+  wire out_frame;
+  wire spi_miso;
+  wire irq;
+  wire ts_avdd;
+  wire ts_avss;
+
+  patina_x4 u_dut (
+    .clk(clk), .rst_n(1'b1), .test_mode(1'b1), .scan_en(1'b1), .ping(1'b0),
+    .in_clk(1'b0), .in_frame(1'b0), .in_data(in_data),
+    .spi_sclk(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso(spi_miso), .irq(irq),
+    .out_clk(out_clk), .out_frame(out_frame), .out_data(out_data),
+    .ts_avdd(ts_avdd), .ts_avss(ts_avss)
+  );
+
+  scan_shift #(.WIDTH(12)) u_shift (.clk(clk), .chain_in(in_data), .chain_out(out_data[11:0]));
+endmodule
+
+// FOUR-LANE LANE IN SHIFT MODE
+module bf_lane_x4_scan_tb;
+  logic clk;
+  logic [1:0] scan_in;
+  wire [1:0] scan_out;
+
+  bf_lane_x4 u_dut (.clk(clk), .rst_n(1'b1), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out));
+
+  scan_shift #(.WIDTH(2)) u_shift (.clk(clk), .chain_in(scan_in), .chain_out(scan_out));
+endmodule

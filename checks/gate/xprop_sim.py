@@ -8,6 +8,7 @@ import sys
 
 VERDICT = re.compile(r"\b(PASS|FAIL) (.*)$")
 VERDICTS = 2                                    # outputs after reset, SPI read after reset
+LANES = {"patina": "bf_lane", "patina_x4": "bf_lane_x4"}
 TIMEOUT = 600
 
 
@@ -16,19 +17,23 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--top", choices=sorted(LANES), default="patina")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
-    netlists = [os.path.join(args.build, level, "final.v") for level in ("bf_lane", "patina")]
+    netlists = [os.path.join(args.build, level, "final.v") for level in (LANES[args.top], args.top)]
     testbench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "xprop_tb.sv")
-    log = os.path.join(args.work, "xprop_patina.log")
+    log = os.path.join(args.work, f"xprop_{args.top}.log")
     missing = [name for name in netlists + args.models if not os.path.isfile(name)]
     if missing or "SIMULATE_GATE" not in os.environ:
         print(f"FAIL xprop-sim: missing {' '.join(missing) or 'SIMULATE_GATE'}")
         return 1
 
     # SIMULATION
-    command = shlex.split(os.environ["SIMULATE_GATE"]) + ["patina_xprop_tb"] + args.models + netlists + [testbench]
+    command = shlex.split(os.environ["SIMULATE_GATE"]) + ["patina_xprop_tb"]
+    if args.top != "patina":
+        command.append(f"-DXPROP_TOP={args.top}")
+    command += args.models + netlists + [testbench]
     try:
         with open(log, "w") as output:
             result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=TIMEOUT)

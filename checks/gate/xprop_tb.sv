@@ -1,4 +1,8 @@
 // Start the chip in an unknown state, reset it for the shortest time allowed and check that its control outputs are known.
+`ifndef XPROP_TOP
+`define XPROP_TOP patina
+`endif
+
 module patina_xprop_tb;
 
   timeunit 1ns;
@@ -36,7 +40,7 @@ module patina_xprop_tb;
   int unknown = 0;
   int nonzero = 0;
 
-  patina u_dut (
+  `XPROP_TOP u_dut (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .ping(ping),
     .in_clk(in_clk), .in_frame(in_frame), .in_data(in_data),
     .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq(irq),
