@@ -57,6 +57,9 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 28   patina      extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``21_release_1_1.rst``
 29   bf_lane_x4  whole sign-off, FAIL (bench)     +0.945    0         +0.077  0         0             105,410   ``23_derivative_top.rst``
 29   patina_x4   whole sign-off, FAIL (bench)     +1.085    0         +0.097  0         0             448,828   ``23_derivative_top.rst``
+30   bf_lane_x4  stand-in RTL, layout checks      +0.739    0         +0.066  0         0             99,603    ``22_four_lane_lane.rst``
+31   bf_lane_x4  lane RTL, layout checks          +0.945    0         +0.077  0         0             105,410   ``22_four_lane_lane.rst``
+32   bf_lane_x4  whole sign-off, FAIL (bench)     +0.945    0         +0.077  0         0             105,410   ``22_four_lane_lane.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
