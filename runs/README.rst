@@ -10,8 +10,10 @@ give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
 verdict lines of the whole runs. ``signoff.csv`` holds the figures that the
 last whole runs recorded.
 
-Runs 1 to 9 are of the four-lane build, whose size decided the change to two
-lanes. From run 10 on the chip has two lanes of four banks.
+Runs 1 to 9 are of the first four-lane build, whose size decided the change to
+two lanes. From run 10 on the chip has two lanes of four banks. From run 29 on
+the rows of levels ``patina_x4`` and ``bf_lane_x4`` are of the four-lane
+derivative, which shares every unit with the two-lane chip.
 
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 run  level       stage reached                    WNS (ns)  TNS (ns)  hold    overflow  DRC           area um2  record
@@ -60,6 +62,8 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 30   bf_lane_x4  stand-in RTL, layout checks      +0.739    0         +0.066  0         0             99,603    ``22_four_lane_lane.rst``
 31   bf_lane_x4  lane RTL, layout checks          +0.945    0         +0.077  0         0             105,410   ``22_four_lane_lane.rst``
 32   bf_lane_x4  whole sign-off, FAIL (bench)     +0.945    0         +0.077  0         0             105,410   ``22_four_lane_lane.rst``
+33   bf_lane     shared units, whole sign-off     +1.498    0         +0.059  0         0             105,790   ``24_two_lane_shared_units.rst``
+33   patina      shared units, whole sign-off     +1.280    0         +0.079  0         0             452,280   ``24_two_lane_shared_units.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
