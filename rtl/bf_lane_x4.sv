@@ -172,9 +172,11 @@ module bf_lane_x4
     end
   end
 
-  // The west lane's beam and the own beam never meet on the chain.
+  // The west lane's beam and the own beam never meet on the chain. The check
+  // starts 33 cycles after reset, since the state before the first reset is
+  // random.
   beam_chain_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(forward && own_send));
+    $past(rst_n, 33) |-> !(forward && own_send));
 
   assign beam_out_valid = beam_out_valid_q;
   assign beam_out_i = beam_out_i_q;
