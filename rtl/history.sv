@@ -134,6 +134,11 @@ module history
   // edge at which the channel 63 tag of the last slot is checked against the
   // read period of the unlocked counter, and after a period that lost its last
   // words the two differ.
+  // The check is made two cycles after the tag, and only if the lock still
+  // holds then. With four lanes the input periods follow without a gap, so a
+  // frame one word early cuts off channel 63 of the period before. Its frame
+  // pair reaches the timer at slot 63 to 65 as a miss, which closes the output
+  // before group 0 leaves.
   logic [3:0] channel63_period_q;
   logic       order_check_q;
 
@@ -154,8 +159,9 @@ module history
   end
 
   channel63_read_after_write: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    $past(rst_n, 33) && locked && order_check_q && tag_valid_q && tag_channel_q == 6'd63
-    |-> channel63_period_q == read_period_q);
+    $past(rst_n, 35) && !$past(scan_en, 2) && locked
+      && $past(locked && order_check_q && tag_valid_q && tag_channel_q == 6'd63, 2)
+    |-> $past(channel63_period_q == read_period_q, 2));
 
   // Index n holds the value n cycles after the slot.
   logic [1:0] bank_enable_q;
