@@ -457,7 +457,9 @@ flat-timing-x4:
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them, so one failure does not hide another.
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
-  place-patina early-patina targets-patina
+  place-patina early-patina targets-patina \
+  sim-function-bf_lane_x4 sim-function-patina_x4 place-bf_lane_x4 equiv-bf_lane_x4 early-bf_lane_x4 targets-bf_lane_x4 \
+  place-patina_x4 early-patina_x4 targets-patina_x4
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
