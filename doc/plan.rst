@@ -1030,10 +1030,14 @@ the first four-lane build.
   4 um from each bank to the core edge and a channel of at least 200 um give
   978.7 um, which we round to 990.36 um, so the channel is 211.6 um. The
   outline is about 720 x 1,000 um.
-- Rows. The two lanes of a row abut, and each output of the west lane sits at
-  the height of the matching input of the east lane, so the wires between them
-  run straight across. The rows stand with a 60 um routing channel between
-  them.
+- Rows. Each output of the west lane sits at the height of the matching input
+  of the east lane, so the 116 wires between them run straight across. The two
+  lanes of a row stand 12 um apart. Abutted, they left the global router no
+  track for those pairs, and the east lane's clock, reset, scan and control
+  inputs, which are on its west edge as well, had no way in (run record
+  *Four-lane top to GDS and its first whole run*). The wires across the seam are
+  12 um long, and the flow keeps repair buffers and antenna diodes off them.
+  The rows stand with a 60 um routing channel between them.
 - West column (about 740 um). The history banks are turned (R90) with their
   pins east, at the height of the channel between the rows, so the sample bus
   is equally long to both west lanes. ``input_port`` sits by the west pads.
@@ -1073,12 +1077,14 @@ then ``sqrt((2.295 + 0.88) mm² / 0.52)``, about 2,470 um.
   of about 20 um along the south edge leaves about 390 um for the north band,
   which makes about 2,470 um.
 
-The core is about 2,450 x 2,470 um until 52% utilization fixes it at the
-derivative's RTL freeze. The pad ring, the seal ring margin and the core ring
-are those of release 1.1, 332.2 um a side (section Die and pad ring), so the
-die is about 3,115 x 3,135 um, with an aspect of 1.01. The east edge needs
-2,040 um for its 24 pads and has about 2,510 um between its corner cells. The
-die area goal is set at the freeze.
+The derivative's RTL is frozen, and 52% utilization fixes its core. The first
+placement of the frozen RTL measured 845,895 um² of standard cells over all
+levels, with 2,295,200 um² of SRAMs and sensor, so the core is 2,449.92 x
+2,464.56 um (52.0%, on the site and row grid). The pad ring, the seal ring margin
+and the core ring are those of release 1.1, 332.2 um a side (section Die and pad
+ring), so the die is 3,114.24 x 3,129.84 um, 9,747,073 um², with an aspect of
+1.005. The east edge needs 2,040 um for its 24 pads and has about 2,510 um
+between its corner cells. The die area goal is set from this outline.
 
 The first four-lane build measured 66.35 mW at the typical corner (run record
 *First whole sign-off runs*), about 55 mA at 1.2 V from eight core supply
