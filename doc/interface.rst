@@ -554,8 +554,9 @@ The rules at the lane's ports are:
 - ``sample_out_*`` and ``weight_out_*`` carry every input of the same suffix
   one cycle after it arrives, write or not, whatever the lane number.
 - A west lane (``lane_id[0]`` = 0) ignores ``beam_in`` and puts its beam on
-  ``beam_out`` for one valid cycle, a fixed number of cycles after the tag of
-  channel 63 arrives.
+  ``beam_out`` for one valid cycle, 12 cycles after the cycle in which the tag
+  of channel 63 is on ``sample_in``. That is one cycle more than in
+  ``bf_lane``, for the register that drives the chain.
 - An east lane (``lane_id[0]`` = 1) puts each ``beam_in`` word on ``beam_out``
   one cycle after it arrives, and its own beam in the cycle after that. Its
   own beam is ready in the cycle that the passed beam takes, because it
