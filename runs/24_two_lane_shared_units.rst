@@ -11,22 +11,30 @@ eight threads (six sign-off jobs) from clean checkouts into empty build folders.
 - Run B, commit ``97c047a``: the package, lane unit, weight generator, output port, register file and
   history source shared with the derivative, the lane bench's ``scan_out`` check moved into reset and
   ``make lane-gate-sim`` added. Every step passed, with ``record`` comparing.
+- Run C, commit ``c7c587f``, in run B's build folder: the derivative's flow changes to the clock tree and
+  routing stages (regions removed before the tree, no lane diode on an untouchable net), a corrected
+  comment in the top's functional constraints, and an assertion in ``history`` that now waits two cycles
+  after the channel 63 tag. The top's layout was rebuilt from the floorplan at the same eight threads,
+  and the lane's from the clock tree. Every step passed, with ``record`` comparing. A run at ``edd2d4a``
+  between B and C also passed.
 
-::
+Verdict lines of run C::
 
   SIGNOFF PASS bf_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
   SIGNOFF PASS patina: 32 passed; not applicable: frozen, faults
-  7 passed, 0 failed                     (run B: checks, scan-sim, xprop-sim, lane-gate-sim, flat-timing)
+  PASS  signoff-bf_lane, signoff-patina, checks, scan-sim, xprop-sim, lane-gate-sim, flat-timing
+  7 passed, 0 failed
 
 Equivalence with release 1.1
 ----------------------------
 
-The top's synthesized netlist of run B is byte for byte that of run A, and so is its final DEF. The lane's
+The top's synthesized netlist of runs B and C is byte for byte that of run A, and so is its final DEF. The lane's
 synthesized netlist differs in two lines. Banks 2 and 3 exist only with four banks, so they sit in
 generate blocks, and their macros are named ``u_bank2.u_sram.u_macro`` and ``u_bank3.u_sram.u_macro``
 where release 1.1 has ``u_bank2.u_macro`` and ``u_bank3.u_macro``. With those two names changed back, the
 lane's netlist and its final DEF equal release 1.1's line for line, tie cells and placement included, so
-the netlists are the same circuit. Sign-off's ``rtl`` and ``equiv`` checks passed in run B as well. Every
+the netlists are the same circuit. Run C gave the same two files again. Sign-off's ``rtl`` and
+``equiv`` checks passed in runs B and C as well. Every
 figure that ``record`` holds is unchanged:
 
 ======================  ==============  ==============

@@ -64,6 +64,8 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 32   bf_lane_x4  whole sign-off, FAIL (bench)     +0.945    0         +0.077  0         0             105,410   ``22_four_lane_lane.rst``
 33   bf_lane     shared units, whole sign-off     +1.498    0         +0.059  0         0             105,790   ``24_two_lane_shared_units.rst``
 33   patina      shared units, whole sign-off     +1.280    0         +0.079  0         0             452,280   ``24_two_lane_shared_units.rst``
+34   bf_lane_x4  whole sign-off, SIGNOFF PASS     +0.945    0         +0.077  0         0             105,406   ``25_derivative_signoff.rst``
+34   patina_x4   whole sign-off, SIGNOFF PASS     +1.085    0         +0.097  0         0             448,828   ``25_derivative_signoff.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
