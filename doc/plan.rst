@@ -1100,22 +1100,22 @@ same four figures, and ``frame_cycles`` must be 2,048.
 Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout and sign-off of the derivative have not been run. Each row below is
-filled from the run that measures it.
+The measured figures come from the derivative's whole runs (run record
+*Four-lane derivative signed off whole*).
 
 ======================================  ====================  ===================
 figure                                  planned               measured
 ======================================  ====================  ===================
-cells, ``patina_x4`` own logic          about 20,500          to be measured
-cells, ``bf_lane_x4``                   about 5,500           to be measured
-standard-cell area, all levels          about 0.88 mm²        to be measured
-core                                    2,450 x 2,470 um      to be measured
-die                                     3,115 x 3,135 um      to be measured
-utilization                             52%                   to be measured
-lane outline                            720 x 1,000 um        to be measured
-frame cycles                            2,048                 to be measured
-latency, worst                          up to 58 cycles       to be measured
-refill, worst phase                     9,766 cycles          to be measured
-power, typical corner                   66.35 mW (first       to be measured
+cells, ``patina_x4`` own logic          about 20,500          19,462
+cells, ``bf_lane_x4``                   about 5,500           5,555
+standard-cell area, all levels          about 0.88 mm²        0.87 mm²
+core                                    2,450 x 2,470 um      2,449.92 x 2,464.56 um
+die                                     3,115 x 3,135 um      3,114.24 x 3,129.84 um
+utilization                             52%                   52.43%
+lane outline                            720 x 1,000 um        720.00 x 997.92 um
+frame cycles                            2,048                 2,048
+latency, worst                          up to 58 cycles       53 cycles
+refill, worst phase                     9,766 cycles          9,632 cycles
+power, typical corner                   66.35 mW (first       67.18 mW
                                         four-lane build)
 ======================================  ====================  ===================

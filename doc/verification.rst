@@ -553,3 +553,100 @@ Not covered
 - In simulation the frame pair arrives at the same slot in every period of a
   lock. The earliest and latest capture are made by stepping ``in_clk`` a whole
   ``clk`` cycle, not by a synchronizer that resolves late.
+
+Four-lane derivative
+--------------------
+
+The derivative ``patina_x4`` has a testbench of its own, ``patina_x4_tb``
+(``tb/patina_x4_tb.sv`` with ``tb/patina_x4_tb_pkg.sv``, ``tests_x4.svh``,
+``digitizer_x4.svh`` and ``beam_monitor_x4.svh``). It runs the same twelve
+tests as the two-lane bench at 2,048 slots, with the model's vectors of
+``tests/cases/x4``, and prints the same four figures. It was written from the
+specification by an engineer who did not write the RTL. It adds the following:
+
+- ``test=rate_50k``. The host writes only roll and sound speed. The bench
+  derives the delays of the set ``roll_speed`` itself from the 3.75 mm pitch
+  and 50 kHz, without reading ``PITCH_FS``, and checks them against the
+  model's file and the beams against the model (review case X2). 39 of the 64
+  delays differ from those at 25 kHz.
+- An ``out_clk`` monitor that is on in every run (X4). Every pulse is high for
+  exactly four cycles, the clock never stops while the output is open, no pulse
+  starts while it is closed, and the first rising edge after a stop carries
+  ``out_frame``. The relocks of ``frame_slip``, ``frame_loss`` and
+  ``relock_refill`` cross it.
+- The refill runs find the generator's setup and lag from the refills
+  themselves, require every measured refill to fit the write schedule, and
+  then ping at the worst phase exactly. Every refill writes both bank sets
+  across nine half boundaries or more, where the lanes hold their bank port
+  assertions (X3).
+- In test mode, frame pairs at the ``clk`` rate must raise ``frame_miss``,
+  which shows that the input port runs from the ``clk`` pad.
+
+The lane bench ``bf_lane_x4_tb`` keeps a model of the lane's two banks, checks
+every own beam after each reset, and checks the forwarding ports. It runs at
+lane ids 0 to 3, so both west and east lanes are tested. ``sample_out_*`` and
+``weight_out_*`` must equal the inputs one cycle later, a west lane's beam must
+leave 12 cycles after the tag of channel 63, and an east lane must pass the
+beam from ``beam_in`` one cycle after it arrives and send its own beam in the
+next cycle.
+
+Two RTL assertions changed after the derivative's first whole run. Both
+failures were in the assertions and not in the design, and neither change
+reaches a netlist:
+
+- ``beam_chain_apart`` in ``bf_lane_x4`` starts 33 cycles after reset, as the
+  lane unit's bank check does. From random start states it fired in the first
+  clock edges, before the testbench had applied reset.
+- ``channel63_read_after_write`` in ``history`` is now made two cycles after
+  the channel 63 tag, and only while the lock still holds. At four lanes the
+  periods follow with no idle half, so a frame one word early cuts off channel
+  63 of the period before. The early frame pair reaches the frame timer one
+  edge after group 0's check, which then compared two different periods. The
+  miss closes the output before any word of that group leaves. The check still
+  fires on a workload run with the frame slot moved from 80 to 100.
+
+Derivative results
+~~~~~~~~~~~~~~~~~~
+
+The whole runs of both derivative levels on commit ``a0d80d7`` (run record
+*Four-lane derivative signed off whole*) gave:
+
+=====================================  ==================  ==================
+result                                 ``patina_x4``       ``bf_lane_x4``
+=====================================  ==================  ==================
+bench runs                             12 of 12 pass       the top's 12, and
+                                                           4 lane-bench runs
+frame cycles                           2,048               2,048
+latency, worst (over the runs)         53 (52 to 53)       53
+latency spread                         2                   2
+refill, worst phase                    9,632               9,632
+coverage, lines                        99.8% (1,135 of     100% (177 of 177)
+                                       1,137)
+coverage, branches                     99.5% (402 of 404)  100% (38 of 38)
+mutants, all                           27 of 30            29 of 30
+mutants, control logic                 17 of 20            19 of 20
+gate-level runs, both netlists         pass                pass
+=====================================  ==================  ==================
+
+At the lane level the top's bench alone catches 96.7% and 75% of the lane's
+mutants, above a release's bars. The figures that sign-off records are the
+workload's (refill 9,297 cycles there), and the limits hold the worst over
+the runs.
+
+Survivors at ``patina_x4`` 7, 92, 96 and 107 are the two-lane chip's survivors
+in the same places (section Mutants). Survivor 6 (``k2_started_q`` inverted)
+left every refill length unchanged, and survivor 29 (``active_set_q``) looks
+unreachable at four lanes, because no beam crosses a half. At ``bf_lane_x4``,
+survivors 32 and 94 are registers without reset in the lane unit whose outputs
+are cleared within the 64-cycle minimum reset.
+
+Not covered in the derivative:
+
+- A write guard of 6 slots in place of 8 looks like a shorter setup at the
+  pins, so the schedule check does not see it. The lanes' bank port assertions
+  still hold at every half start in the refill runs.
+- In test mode the bench stops the digitizer after a whole period, since
+  capture in the middle of a period is outside any schedule.
+- If ``in_clk`` stops before word 127 of a period, the miss comes at slot 82,
+  after beam 0's I word of that period has left with old samples (found by
+  reading the RTL, not simulated).
