@@ -50,8 +50,12 @@ two of them serious. It also recomputed the refill budget at every start phase
 output buffer across the period boundary, the latency, the history schedule
 with the frame pair at slot 80, the macro area, the east pad count and the bus
 lengths, which hold. The runs named below belong to the derivative's
-testbench, model and flow. Apart from the model's tests, none of them has been
-run yet.
+testbench, model and flow, and every one of them has passed: the model's tests
+in ``make model-check``, and the testbench runs, the floorplan target script,
+global routing and the whole runs in the derivative's first full pass (run
+record *Four-lane derivative signed off whole*). X1 holds with one change. The
+two lanes of a row stand 12 um apart rather than abutting, because abutted
+lanes left the router no track between them.
 
 .. csv-table::
    :header: "", "failing case", "severity", "fix or reason for none", "covered by"
@@ -64,4 +68,4 @@ run yet.
    X5, "The plan gave no slot for the frame pair at 2,048 slots, and the two-lane value of 2,128 lies beyond the count.", minor, "``FRAME_SLOT`` = 80, so that channel 63 reaches the history at about slot 48 and is read at slot 63, 12 cycles after its latest write.", "assertion in ``history`` that channel 63's read follows its write, in runs at the frame's earliest and latest capture phase, and ``latency_cycles`` of ``test=workload``"
    X6, "The plan placed the multiply-accumulate at the west end of the lane's channel, which is the fence that overflowed global routing in the two-lane chip.", minor, "The lane logic starts free in its channel, as in the two-lane chip.", "global routing of ``bf_lane_x4`` with no overflow, and the floorplan target script on the placed lane"
    X7, "The power estimate of 55 mW was below the 66.35 mW that the first four-lane build measured.", minor, "The plan gives the measured figure, and the grid and IR-drop shares of release 1.1 stay.", "sign-off's power and IR-drop figures of ``patina_x4`` on its workload"
-   X8, "The level names of the derivative were not fixed. With shared units keeping their module names, a hand-off view of one product could carry a cell of the other's name with other contents.", minor, "Levels ``patina_x4`` and ``bf_lane_x4``. Shared units keep their names, and synthesis is flat below each level, so the hand-off netlists carry only the level names.", "the design check of each level's configuration, and the list of modules in each hand-off netlist once the views are built"
+   X8, "The level names of the derivative were not fixed. With shared units keeping their module names, a hand-off view of one product could carry a cell of the other's name with other contents.", minor, "Levels ``patina_x4`` and ``bf_lane_x4``. Shared units keep their names, and synthesis is flat below each level, so the hand-off netlists carry only the level names.", "the design check of each level's configuration, and the final netlists of the whole runs, each of which holds one module, named after its level"
