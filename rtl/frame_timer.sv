@@ -6,6 +6,7 @@ module frame_timer
   input  logic                 rst_n,
   input  logic                 pair_valid,
   input  logic                 pair_frame,
+  input  logic [5:0]           pair_channel,
   input  logic                 refill_done_pulse,
   input  logic                 switch_pending,
   output logic [SLOT_BITS-1:0] slot,
@@ -20,6 +21,15 @@ module frame_timer
   localparam logic [SLOT_BITS-1:0] LOCK_NEXT_SLOT = SLOT_BITS'(FRAME_SLOT + 1);
   localparam logic [3:0] VALID_PERIODS = 4'd15;
 
+  // Channel 63's pair follows the frame pair by 2016 cycles. A period whose
+  // pair is not there by the end of its window has lost words, and its beams
+  // would mix two periods, so the check after the window is a miss as well. It
+  // comes before channel 63 is read and before the period's first output word.
+  localparam int LAST_PAIR_SLOT = (FRAME_SLOT + 2016) % SLOTS;
+  localparam logic [SLOT_BITS-1:0] LAST_FIRST = SLOT_BITS'(LAST_PAIR_SLOT - 2);
+  localparam logic [SLOT_BITS-1:0] LAST_LAST = SLOT_BITS'(LAST_PAIR_SLOT + 2);
+  localparam logic [SLOT_BITS-1:0] LAST_CHECK_SLOT = SLOT_BITS'(LAST_PAIR_SLOT + 3);
+
   // The last bank write of a refill can leave the weight generator in the last
   // slot of the period, land in its bank at slot 2 and be read at slot 4 (one
   // cycle later in an east lane of the four-lane chip), and the done pulse and
@@ -31,6 +41,7 @@ module frame_timer
   logic [SLOT_BITS-1:0] slot_q;
   logic                 locked_q;
   logic                 frame_seen_q;
+  logic                 last_seen_q;
   logic [3:0]           locked_periods_q;
   logic                 refill_seen_q;
   logic                 frame_miss_q;
@@ -39,11 +50,14 @@ module frame_timer
   // FRAME CHECK
   logic frame;
   logic in_window;
+  logic last_pair;
   logic miss;
 
   assign frame = pair_valid && pair_frame;
   assign in_window = (slot_q >= WINDOW_FIRST) && (slot_q <= WINDOW_LAST);
-  assign miss = locked_q && ((frame && !in_window) || (slot_q == MISS_SLOT && !frame_seen_q));
+  assign last_pair = pair_valid && (pair_channel == 6'd63) && (slot_q >= LAST_FIRST) && (slot_q <= LAST_LAST);
+  assign miss = locked_q && ((frame && !in_window) || (slot_q == MISS_SLOT && !frame_seen_q)
+                             || (slot_q == LAST_CHECK_SLOT && !last_seen_q));
 
   // SLOT COUNTER AND LOCK
   // locked_periods_q counts the slot-0 starts since lock, so at its limit of 15
@@ -76,6 +90,17 @@ module frame_timer
           frame_seen_q <= 1'b1;
         end
       end
+    end
+  end
+
+  // LAST PAIR SEEN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_seen_q <= 1'b0;
+    end else if ((!locked_q && frame) || slot_q == LAST_CHECK_SLOT) begin
+      last_seen_q <= 1'b0;
+    end else if (last_pair) begin
+      last_seen_q <= 1'b1;
     end
   end
 

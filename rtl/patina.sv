@@ -377,6 +377,7 @@ module patina
     .rst_n             (core_rst_n),
     .pair_valid        (pair_valid),
     .pair_frame        (pair_frame),
+    .pair_channel      (pair_channel),
     .refill_done_pulse (refill_done),
     .switch_pending    (switch_pending),
     .slot              (slot),

@@ -24,6 +24,7 @@ package patina_pkg;
   localparam int FRAME_SLOT = 2128;           // slot of the frame pair at the frame timer
 
   // REGISTER RESET VALUES
+  localparam logic [15:0] CHIP_ID = 16'h5042;          // 'P', then 0x40 plus the lane count
   localparam logic [15:0] RESET_PITCH_FS = 16'd1500;   // element pitch times 25 kHz
 
   // FORMATS

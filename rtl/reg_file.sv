@@ -49,12 +49,11 @@ module reg_file
   localparam logic [6:0] ADDR_PITCH_FS    = 7'h0a;
   localparam logic [6:0] ADDR_SENSOR      = 7'h0b;
 
-  localparam logic [15:0] CHIP_ID           = 16'h5042;
   localparam logic [15:0] RESET_SOUND_SPEED = 16'd1500;
   localparam logic [15:0] RESET_SWATH_START = 16'hd555;
   localparam logic [15:0] RESET_SWATH_STEP  = 16'd171;
   localparam logic [15:0] RESET_PITCH_F0    = 16'd750;
-  // RESET_PITCH_FS comes from the package, because it holds the product's sample rate.
+  // CHIP_ID and RESET_PITCH_FS come from the package, because they differ between the products.
 
   localparam int FLAG_BITS = 5;
 

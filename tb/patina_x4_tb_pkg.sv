@@ -33,7 +33,7 @@ package patina_tb_pkg;
   localparam int SENSOR = 'h0B;
   localparam int TAPER = 'h40;
 
-  localparam logic [15:0] ID_VALUE = 16'h5042;
+  localparam logic [15:0] ID_VALUE = 16'h5044;   // 'P', then 0x40 plus four lanes (PATINA-BF interface, Registers)
   localparam logic [15:0] PITCH_FS_RESET = 16'd3000;   // element pitch of 3.75 mm times 50 kHz
 
   // STATUS and FLAGS bits
