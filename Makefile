@@ -75,6 +75,8 @@ all: place-patina picture-bf_lane picture-patina
 
 # INPUT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of content and not of time.
+# Each stage's output depends on its stamp alone. The stamp's own prerequisites bring the inputs up to date first,
+# and an input that was written again with the same content leaves the stamp, and so the stage, alone.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
@@ -106,7 +108,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 $(BUILD)/$(1)/1_floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(LAYOUT_INPUTS_$(1))
 	$$(call stamp,,$(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth.sdc flow/floorplan.tcl flow/floorplan/$(1).tcl $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
-$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp $(BUILD)/$(1)/synth.v
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
 	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)
 
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
@@ -115,7 +117,7 @@ floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 $(BUILD)/$(1)/2_pdn.stamp: FORCE $(BUILD)/$(1)/1_floorplan.odb
 	$$(call stamp,,$(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/pdn/$(1).tcl $(call settings,$(1)))
 
-$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.stamp $(BUILD)/$(1)/1_floorplan.odb
+$(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.stamp
 	$$(call run_layout,$(1),flow/pdn.tcl,2_pdn)
 
 pdn-$(1): $(BUILD)/$(1)/2_pdn.odb
@@ -124,7 +126,7 @@ pdn-$(1): $(BUILD)/$(1)/2_pdn.odb
 $(BUILD)/$(1)/3_place.stamp: FORCE $(BUILD)/$(1)/2_pdn.odb
 	$$(call stamp,,$(BUILD)/$(1)/2_pdn.odb flow/place.tcl $(call settings,$(1)))
 
-$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp $(BUILD)/$(1)/2_pdn.odb
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call run_layout,$(1),flow/place.tcl,3_place)
 
 place-$(1): $(BUILD)/$(1)/3_place.odb
@@ -154,7 +156,7 @@ define lane_view_rules
 $(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/$(call view_stage,$(1)).odb
 	$$(call stamp,$(call view_stage,$(1)),$(BUILD)/$(1)/$(call view_stage,$(1)).odb $(BUILD)/$(1)/views.sdc flow/abstract.tcl $(call settings,$(1)))
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp $(BUILD)/$(1)/$(call view_stage,$(1)).odb
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	for corner in slow fast typ; do \
 	  CORNER=$$$$corner VIEW_STAGE=$(call view_stage,$(1)) LEVEL=$(1) $(LAYOUT) flow/abstract.tcl > $(BUILD)/$(1)/logs/views_$$$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/views_$$$$corner.log; exit 1; }; \
@@ -221,7 +223,7 @@ define finish_rules
 $(BUILD)/$(1)/4_scan.stamp: FORCE $(BUILD)/$(1)/3_place.odb $(SCAN_INPUTS_$(1))
 	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)))
 
-$(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp
 	$$(call run_layout,$(1),flow/scan.tcl,4_scan)
 
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/4_scan.odb
@@ -229,19 +231,19 @@ $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/4_scan.odb
 $(BUILD)/$(1)/5_cts.stamp: FORCE $(BUILD)/$(1)/4_scan.odb
 	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
-$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp $(BUILD)/$(1)/4_scan.odb
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	$$(call run_layout,$(1),flow/cts.tcl,5_cts)
 
 $(BUILD)/$(1)/6_route.stamp: FORCE $(BUILD)/$(1)/5_cts.odb
 	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
-$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp $(BUILD)/$(1)/5_cts.odb
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	$$(call run_layout,$(1),flow/route.tcl,6_route)
 
 $(BUILD)/$(1)/7_finish.stamp: FORCE $(BUILD)/$(1)/6_route.odb
 	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp $(BUILD)/$(1)/6_route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp
 	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
@@ -410,20 +412,28 @@ GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: scan-sim xprop-sim flat-timing lane-gate-sim
-# The lane's own bench on the lane's final netlist, both lane ids. Its last line must be BENCH PASS.
+.PHONY: scan-sim xprop-sim flat-timing lane-gate-sim lane-gate-sim-x4 lane-gate-sim-bf_lane lane-gate-sim-bf_lane_x4
+# Each lane's own bench on the lane's final netlist, at every lane id of its product. Its last line must be
+# BENCH PASS.
 LANE_GATE_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+LANE_IDS_bf_lane = 0 1
+LANE_IDS_bf_lane_x4 = 0 1 2 3
+PACKAGE_bf_lane = rtl/patina_pkg.sv
+PACKAGE_bf_lane_x4 = rtl/patina_x4_pkg.sv
 
-lane-gate-sim:
+lane-gate-sim: lane-gate-sim-bf_lane
+lane-gate-sim-x4: lane-gate-sim-bf_lane_x4
+
+lane-gate-sim-bf_lane lane-gate-sim-bf_lane_x4: lane-gate-sim-%:
 	@mkdir -p $(GATE_WORK)
 	@failed=0; \
-	for lane in 0 1; do \
-	  log=$(GATE_WORK)/bf_lane_tb_lane$$lane.log; \
-	  $(SIMULATE_GATE) bf_lane_tb $(LANE_GATE_MODELS) rtl/patina_pkg.sv $(BUILD)/bf_lane/final.v tb/bf_lane_tb.sv \
+	for lane in $(LANE_IDS_$*); do \
+	  log=$(GATE_WORK)/$*_tb_lane$$lane.log; \
+	  $(SIMULATE_GATE) $*_tb $(LANE_GATE_MODELS) $(PACKAGE_$*) $(BUILD)/$*/final.v tb/$*_tb.sv \
 	    +lane=$$lane +seed=$$((lane + 1)) > $$log 2>&1 || failed=1; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  bf_lane_tb +lane=$$lane on build/bf_lane/final.v"; \
-	  else failed=1; echo "FAIL  bf_lane_tb +lane=$$lane on build/bf_lane/final.v"; tail -5 $$log; fi; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  $*_tb +lane=$$lane on $(BUILD)/$*/final.v"; \
+	  else failed=1; echo "FAIL  $*_tb +lane=$$lane on $(BUILD)/$*/final.v"; tail -5 $$log; fi; \
 	done; \
 	exit $$failed
 
@@ -552,39 +562,38 @@ drc-extra-patina: $(BUILD)/patina/final.gds
 	signoff run $(BUILD)/patina_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/patina.extra
 
 # SIGN-OFF
-# Both levels are built to GDS and signed off whole, the lane first, because the top's run needs the lane's.
-# Then our own checks and the gate-level scripts run. Every step runs, so one failure does not hide another.
-SIGNOFF_STEPS = signoff-bf_lane signoff-patina checks scan-sim xprop-sim lane-gate-sim flat-timing
+# make signoff builds both products to GDS and signs off all four levels, each lane before its top, because the
+# top's run needs the lane's. Our own checks and the gate-level scripts of each product follow, and one line
+# gives the verdict of the whole repository. Every step runs, so one failure does not hide another. Each
+# product also has a target of its own.
+SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina checks scan-sim xprop-sim lane-gate-sim flat-timing
+SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4
 
-.PHONY: signoff signoff-bf_lane signoff-patina
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-two-lane signoff-x4 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4
 signoff:
 	$(MAKE) --no-print-directory layout
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(MAKE) --no-print-directory layout-x4
+	$(call run_steps,$(SIGNOFF_STEPS_TWO_LANE) $(SIGNOFF_STEPS_X4))
 
-# THE FOUR-LANE DERIVATIVE
-# Both derivative levels to GDS, the sign-off command at each, the own checks and the gate-level scripts.
-SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 flat-timing-x4
+signoff-two-lane:
+	$(MAKE) --no-print-directory layout
+	$(call run_steps,$(SIGNOFF_STEPS_TWO_LANE))
 
-.PHONY: signoff-x4
 signoff-x4:
 	$(MAKE) --no-print-directory layout-x4
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS_X4); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_STEPS_X4))
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -143,6 +143,33 @@ reference model, except within the refill limit after a ping, until a miss or
 a reset. The words of period ``n`` start within the latency budget of
 *PATINA-BF specification* after the last input word of period ``n``.
 
+Incomplete periods
+------------------
+
+A period's 128 words must come on 128 consecutive ``in_clk`` edges, so that
+every beam of the period reads samples of that period alone. If ``in_clk``
+stops before word 127, or stops for one period or more between words 0 and
+127, channel 63's pair does not reach the frame timer in its window around
+slot 48. The end of slot 51 is then a miss, before channel 63 is read and
+before the period's first output word is loaded (slot 80, or 81 in
+``patina_x4``):
+
+- ``FLAGS.frame_miss`` is set and ``STATUS.locked`` falls.
+- No word of the incomplete period leaves. ``out_data`` and ``out_frame`` are
+  zero from the word after the miss until the output reopens. In ``patina`` the
+  period before has left whole by then. In ``patina_x4`` its last three words
+  (beam 126 Q, beam 127 I and Q) are still to come and are not sent, since
+  ``out_clk`` stays low from the miss.
+- Once ``in_clk`` runs again, the next frame pair relocks the timer, and the
+  output reopens at an ``out_frame`` word 15 locked periods later, with the
+  latency of section Output words.
+
+If ``in_clk`` stops before word 0, the frame pair is missing and the miss comes
+at the end of the frame window as given in section Requests that meet. Every
+sample of the period before was taken, and its words are zero from that miss
+on. A stop during a refill restarts the refill at the relock, as section Lock
+during a refill gives.
+
 SPI
 ---
 
@@ -183,7 +210,7 @@ side effect.
 =============  ===============  ======  ======  ==========================================================
 address        name             access  reset   fields
 =============  ===============  ======  ======  ==========================================================
-0x00           ``ID``           RO      0x5042  chip identity
+0x00           ``ID``           RO      0x5042  chip identity, 0x5044 in ``patina_x4``
 0x01           ``CONTROL``      RW      0x0000  [4:0] ``out_shift``, right shift of each beam sum before
                                                 rounding, 0 to 31
 0x02           ``STATUS``       RO      0x0008  [0] ``locked``, [1] ``output_valid``, [2] ``refill_busy``,
@@ -205,7 +232,8 @@ address        name             access  reset   fields
 =============  ===============  ======  ======  ==========================================================
 
 ``sensor_busy`` is also high during the sensor flush after reset, hence the reset
-value of ``STATUS``.
+value of ``STATUS``. ``ID`` holds 0x50 ('P') in its high byte and 0x40 plus the
+number of lanes in its low byte, so the host can tell the products apart.
 
 - ``STATUS.locked`` is high while the frame timer is locked.
 - ``STATUS.output_valid`` is high while the output is open. It rises between
@@ -340,6 +368,9 @@ both.
      - a new frame starts at word 0, and its frame pair is a miss as above.
        The timer relocks, at the latest on the next regular frame, and the
        output reopens 15 locked periods later.
+   * - ``in_clk`` stopping before word 127 of a period while locked
+     - a miss at the end of slot 51, and no word of that period leaves (see
+       Incomplete periods). The output reopens 15 locked periods after the relock.
    * - ``in_data`` in the idle half
      - ignored, no flag
    * - W1C write meeting a ``FLAGS`` event on the same bit in one cycle
@@ -484,7 +515,7 @@ Registers at 50 kHz
 ``PITCH_FS`` resets to 3000, the element pitch of 3.75 mm times 50 kHz in
 1/16 m/s. A host that writes only ``ROLL`` and ``SOUND_SPEED`` gets the
 subarray delays of a 50 kHz part. Every other register, field and reset value
-is that of the two-lane chip, ``ID`` among them. After ``refill_done`` the new
+is that of the two-lane chip, except ``ID``, which reads 0x5044. After ``refill_done`` the new
 delays can still wait for their half, up to one period.
 
 Requests that meet at 50 kHz

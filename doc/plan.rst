@@ -329,6 +329,13 @@ about 28 cycles before the last input word reaches the pads. An assertion in
 - Locked, a frame pair at any other slot is a miss. So is the end of slot 2130
   without a frame pair, which catches a stopped ``in_clk`` or a missing
   ``in_frame``.
+- Locked, channel 63's pair must come in slots 46 to 50, two cycles either
+  side of slot 48. The end of slot 51 without it is a miss, which catches an
+  ``in_clk`` that stops or pauses within a period's words. It comes before
+  channel 63 is read in slot 63 and before the period's first output word, so
+  no beam built from samples of two periods leaves. The window is the frame
+  pair's window moved by 2,016 cycles, with one more cycle each side for the
+  synchronizer at channel 63.
 - A miss pulses ``frame_miss`` and drops the lock. The pair that caused a miss
   does not lock, so a pair before slot 2127 or at slot 2130 relocks one period
   later. A pair after slot 2130 relocks at once, because the absence has
@@ -883,6 +890,11 @@ with these slots:
   without one.
 - A pair before slot 79 or at slot 82 relocks one period later. A pair after
   slot 82 relocks at once.
+- Channel 63's pair is checked in slots 46 to 50 and missed at the end of
+  slot 51, as in the two-lane chip. The derivative's periods follow without a
+  gap, so a frame one word early cuts channel 63 off the period before. That
+  is the miss at slot 51, and the early frame pair, which reaches the timer
+  at slot 64, then locks at once.
 
 Weights and refill
 ~~~~~~~~~~~~~~~~~~
