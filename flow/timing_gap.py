@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst slack of each path group in the flow's final reports against sign-off's, setup slow and hold fast."""
+"""Worst slack of each path group in the flow's final reports against sign-off's, setup and hold at both corners."""
 import argparse
 import os
 import re
@@ -40,29 +40,31 @@ def main():
     parser.add_argument('--tolerance', type=float, default=0.030)
     args = parser.parse_args()
 
+    signoff_timing = os.path.join(args.signoff, 'timing', args.mode)
     checks = [
-        ('setup', os.path.join(args.flow, '7_finish_setup.txt'),
-         os.path.join(args.signoff, 'timing', args.mode, 'slow_1p08V_125C', 'setup.rpt')),
-        ('hold', os.path.join(args.flow, '7_finish_hold.txt'),
-         os.path.join(args.signoff, 'timing', args.mode, 'fast_1p32V_m40C', 'hold.rpt')),
+        ('setup', 'slow', '7_finish_setup.txt', 'slow_1p08V_125C', 'setup.rpt'),
+        ('setup', 'fast', '7_finish_setup_fast.txt', 'fast_1p32V_m40C', 'setup.rpt'),
+        ('hold', 'slow', '7_finish_hold_slow.txt', 'slow_1p08V_125C', 'hold.rpt'),
+        ('hold', 'fast', '7_finish_hold.txt', 'fast_1p32V_m40C', 'hold.rpt'),
     ]
-    print(f'{"check":6}  {"group":16}  {"sign-off":>10}  {"flow":>10}  {"flow - sign-off":>15}')
+    print(f'{"check":6}  {"corner":6}  {"group":16}  {"sign-off":>10}  {"flow":>10}  {"flow - sign-off":>15}')
     outside = 0
-    for check, flow_report, signoff_report in checks:
-        flow = worst_by_group(flow_report)
-        signoff = worst_by_group(signoff_report)
+    for check, corner, flow_name, signoff_corner, signoff_name in checks:
+        flow = worst_by_group(os.path.join(args.flow, flow_name))
+        signoff = worst_by_group(os.path.join(signoff_timing, signoff_corner, signoff_name))
         for group in sorted(set(flow) | set(signoff)):
             if group not in flow or group not in signoff:
                 where = 'the flow' if group not in flow else 'sign-off'
-                print(f'{check:6}  {group:16}  group missing in {where}')
+                print(f'{check:6}  {corner:6}  {group:16}  group missing in {where}')
                 outside += 1
                 continue
             gap = flow[group] - signoff[group]
-            mark = '' if abs(gap) <= args.tolerance + 0.005 else '  over tolerance'
+            mark = '' if abs(gap) <= args.tolerance else '  over tolerance'
             outside += bool(mark)
-            print(f'{check:6}  {group:16}  {signoff[group]:+10.3f}  {flow[group]:+10.3f}  {gap:+15.3f}{mark}')
-    print(f'{outside} groups outside {args.tolerance * 1000:.0f} ps (the flow prints two decimals, so 5 ps more is allowed)')
+            print(f'{check:6}  {corner:6}  {group:16}  {signoff[group]:+10.3f}  {flow[group]:+10.3f}  {gap:+15.3f}{mark}')
+    print(f'{outside} groups outside {args.tolerance * 1000:.0f} ps')
+    return 1 if outside else 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(main())
