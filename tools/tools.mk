@@ -13,8 +13,3 @@ SIMULATE_GATE = poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --top
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 EQUIVALENCE = tools/equiv.sh
-
-# The layout tool's extractor drops every parasitic when a net's pins meet without a wire. The finish stage
-# takes the pad ports off their nets before extraction, but the sensor's supply nets still meet so, and this
-# option keeps the rest for the flow's own timing reports.
-export EXTRACT_OPTIONS = -allow_connection_faults
