@@ -239,7 +239,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp $(BUILD)/$(1)/5_cts.odb
 	$$(call run_layout,$(1),flow/route.tcl,6_route)
 
 $(BUILD)/$(1)/7_finish.stamp: FORCE $(BUILD)/$(1)/6_route.odb
-	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl $(call mode_files,$(1)) $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.tcl $(call mode_files,$(1)) $(call settings,$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp $(BUILD)/$(1)/6_route.odb
 	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
