@@ -15,7 +15,8 @@ write_verilog $build/final.v
 
 # EXTRACTION
 # The layout tool's extractor gives 3.4% more capacitance than sign-off's on the same lane and rules, and
-# 8% more at the median net, whatever its options. OpenROAD extracts the written DEF instead, as sign-off does.
+# 8% more at the median net, with every engine version and option tried. OpenROAD extracts the written DEF
+# instead, as sign-off does.
 set extraction_log $build/logs/7_finish_extraction.log
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 file delete -force $build/final.spef
