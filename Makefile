@@ -149,12 +149,12 @@ $(BUILD)/views/temp_sensor_slow_synth.lib: $(VIEWS)/temp_sensor_slow.lib flow/li
 
 # LANE VIEWS
 # Each corner's timing view comes from a session that has only that corner loaded. The views come from the
-# routed lane once it exists, and from its placement before.
+# routed lane and its extraction once they exist, and from its placement before.
 view_stage = $(if $(wildcard $(BUILD)/$(1)/final.odb),final,3_place)
 
 define lane_view_rules
 $(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/$(call view_stage,$(1)).odb
-	$$(call stamp,$(call view_stage,$(1)),$(BUILD)/$(1)/$(call view_stage,$(1)).odb $(BUILD)/$(1)/views.sdc flow/abstract.tcl $(call settings,$(1)))
+	$$(call stamp,$(call view_stage,$(1)),$(BUILD)/$(1)/$(call view_stage,$(1)).odb $(if $(filter final,$(call view_stage,$(1))),$(BUILD)/$(1)/final.spef) $(BUILD)/$(1)/views.sdc flow/abstract.tcl $(call settings,$(1)))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	for corner in slow fast typ; do \
