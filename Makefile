@@ -545,11 +545,11 @@ checks-x4:
 # Whole runs leave the extra rules out at the top, as a release over 10,000 cells does. This runs the DRC check
 # alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. It takes about 45
 # minutes on three jobs.
-.PHONY: drc-extra-patina
-drc-extra-patina: $(BUILD)/patina/final.gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/patina.toml > $(BUILD)/patina_extra.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/patina_extra.toml
-	signoff run $(BUILD)/patina_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/patina.extra
+.PHONY: drc-extra-patina drc-extra-patina_x4
+drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(BUILD)/$*_extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
+	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/$*.extra
 
 # SIGN-OFF
 # Both levels are built to GDS and signed off whole, the lane first, because the top's run needs the lane's.
