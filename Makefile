@@ -345,17 +345,25 @@ views: pad-list
 	  $(HANDOFF)/$(level)_$(call view_corner,$(corner)).spef &&)) true
 
 # CLOCK TREES
-# Each level's tree at the slow and fast corners, in a session of its own, on the parasitics of its whole
-# sign-off run. The report goes to the level's reports folder.
+# Each level's tree at the slow and fast corners in both modes, in a session of its own, on the parasitics of
+# its whole sign-off run. The reports go to the level's reports folder.
 TREE_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+TREE_MODES = func shift
 
-.PHONY: clock-tree
-clock-tree:
-	@$(foreach level,$(LEVELS),$(foreach corner,$(TREE_CORNERS),echo "clock tree $(level) $(call view_corner,$(corner))" && \
-	  LEVEL=$(level) CORNER=$(call view_corner,$(corner)) \
-	  SPEF=$(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef $(LAYOUT) flow/clock_tree_report.tcl \
-	  > $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log 2>&1 \
-	  || { tail -5 $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log; exit 1; } &&)) true
+.PHONY: clock-tree clock-tree-two-lane clock-tree-x4 $(foreach level,$(LEVELS),clock-tree-$(level))
+clock-tree: clock-tree-two-lane clock-tree-x4
+clock-tree-two-lane: $(foreach level,$(RELEASED_LEVELS),clock-tree-$(level))
+clock-tree-x4: $(foreach level,$(X4_LEVELS),clock-tree-$(level))
+
+$(foreach level,$(LEVELS),clock-tree-$(level)): clock-tree-%:
+	@for file in $(BUILD)/$*/final.odb $(foreach corner,$(TREE_CORNERS),$(SIGNOFF_OUT_$*)/parasitics/$(call signoff_corner,$(corner)).spef); do \
+	  test -f $$file || { echo "clock-tree: $$file is missing, so make signoff has not run on $(BUILD)"; exit 1; }; \
+	done
+	@$(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),echo "clock tree $* $(mode) $(call view_corner,$(corner))" && \
+	  LEVEL=$* MODE=$(mode) CORNER=$(call view_corner,$(corner)) \
+	  SPEF=$(SIGNOFF_OUT_$*)/parasitics/$(call signoff_corner,$(corner)).spef $(LAYOUT) flow/clock_tree_report.tcl \
+	  > $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log; exit 1; } &&)) true
 
 # PAD LIST
 # Written from the top's final DEF and checked against the pinout of the interface document, and written only

@@ -9,7 +9,8 @@ read_db $build/final.odb
 # The tree is timed on sign-off's extraction of this corner. Derates are taken off, so that the figures are
 # the tree's own delays and not the OCV margin that sign-off adds to them.
 set ::clock_tree_built 1
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${level}_func.sdc"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${level}_${mode}.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
@@ -92,19 +93,23 @@ proc driven_sinks {source_pin} {
 # SINKS AND ARRIVALS
 # A register counts for the clocks that reach its clock pin here, since the clock muxes are set by case
 # analysis. A clock that reaches no register or macro must be forwarded to an output port.
-set out [open $reports/clock_tree_$corner.txt w]
-puts $out "clock tree of $level, corner $corner, constraints $sdc, parasitics $::env(SPEF), no derates"
-puts $out [format "%-12s %9s %7s %9s %9s %9s %9s" clock registers macros "min ns" "mean ns" "max ns" "skew ns"]
+set report $reports/clock_tree_${mode}_$corner.txt
+set out [open $report w]
+puts $out "clock tree of $level, mode $mode, corner $corner, constraints $sdc, parasitics $::env(SPEF), no derates"
+puts $out [format "%-12s %9s %7s %9s %9s %9s %9s %9s" clock registers macros "min ns" "mean ns" "max ns" "skew ns" \
+  "slew ns"]
 set failed {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
   set macros {}
+  set slews {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[lsearch -exact [lmap one [get_property $pin clocks] {get_name $one}] $name] < 0} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    lappend slews [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
     if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
       lappend macros [list [get_full_name $pin] $arrival [get_property $pin slew_max_rise]]
     } else {
@@ -135,10 +140,13 @@ foreach clock [all_clocks] {
     set low [lindex $sorted 0]
     set high [lindex $sorted end]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-    puts $out [format "%-12s %9d %7d %9.3f %9.3f %9.3f %9.3f" $name [llength $registers] [llength $macros] \
-      $low $mean $high [expr {$high - $low}]]
+    puts $out [format "%-12s %9d %7d %9.3f %9.3f %9.3f %9.3f %9.3f" $name [llength $registers] [llength $macros] \
+      $low $mean $high [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
+  } elseif {[llength $slews] > 0} {
+    puts $out [format "%-12s %9d %7d %9s %9s %9s %9s %9.3f" $name 0 [llength $macros] - - - - \
+      [tcl::mathfunc::max {*}$slews]]
   } else {
-    puts $out [format "%-12s %9d %7d %9s %9s %9s %9s" $name 0 [llength $macros] - - - -]
+    puts $out [format "%-12s %9d %7d %9s %9s %9s %9s %9s" $name 0 [llength $macros] - - - - -]
   }
   foreach entry [concat $macros $ports] {
     lassign $entry pin arrival slew
@@ -153,4 +161,4 @@ close $out
 if {[llength $failed] > 0} {
   error "clocks without sinks: $failed"
 }
-puts "wrote $reports/clock_tree_$corner.txt"
+puts "wrote $report"
