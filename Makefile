@@ -323,26 +323,38 @@ signoff_corner = $(word 2,$(subst :, ,$(1)))
 define check_signoff_run
 	@for file in $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(SIGNOFF_OUT_$(1))/report.json \
 	  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(corner)).spef); do \
-	  test -f $$file || { echo "views: $$file is missing, so make signoff has not run on $(BUILD)"; exit 1; }; \
+	  test -f $$file || { echo "views: $$file is missing, so no whole sign-off run has been made in $(BUILD)"; exit 1; }; \
 	done
 	@grep -q "$$(sha256sum < $(BUILD)/$(1)/final.gds | cut -c1-64)" $(SIGNOFF_OUT_$(1))/report.json \
 	  || { echo "views: the sign-off run in $(SIGNOFF_OUT_$(1)) is not of $(BUILD)/$(1)/final.gds"; exit 1; }
 endef
 
-views: pad-list
-	$(call check_signoff_run,bf_lane)
-	$(call check_signoff_run,patina)
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/patina/final.gds $(HANDOFF)/patina.gds
-	cp $(BUILD)/bf_lane/final.gds $(HANDOFF)/bf_lane.gds
-	cp $(BUILD)/bf_lane/bf_lane.lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(PAD_LIST) $(HANDOFF)/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
-	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(HANDOFF)/ && \
-	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(level)_$(mode)_effective.sdc &&)) true
-	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/bf_lane/bf_lane_$(call view_corner,$(corner)).lib \
-	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(HANDOFF)/ &&) true
-	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
-	  $(HANDOFF)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+# A product's views go to a folder of their own, so that no view of one product stands beside the other's.
+HANDOFF_X4 = $(BUILD)/handoff_x4
+
+define handoff_views
+	$(call check_signoff_run,$(2))
+	$(call check_signoff_run,$(1))
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(BUILD)/$(1)/final.gds $(3)/$(1).gds
+	cp $(BUILD)/$(2)/final.gds $(3)/$(2).gds
+	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(1)/$(1)_pads.csv $(3)/
+	$(foreach level,$(1) $(2),cp $(BUILD)/$(level)/final.v $(3)/$(level).v &&) true
+	$(foreach level,$(1) $(2),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(3)/ && \
+	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(level)_$(mode)_effective.sdc &&)) true
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(2)/$(2)_$(call view_corner,$(corner)).lib \
+	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(3)/ &&) true
+	$(foreach level,$(1) $(2),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $(3)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+endef
+
+.PHONY: views views-x4
+views: pad-list-patina
+	$(call handoff_views,patina,bf_lane,$(HANDOFF))
+
+views-x4: pad-list-patina_x4
+	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4))
 
 # CLOCK TREES
 # Each level's tree at the slow and fast corners in both modes, in a session of its own, on the parasitics of
@@ -357,7 +369,7 @@ clock-tree-x4: $(foreach level,$(X4_LEVELS),clock-tree-$(level))
 
 $(foreach level,$(LEVELS),clock-tree-$(level)): clock-tree-%:
 	@for file in $(BUILD)/$*/final.odb $(foreach corner,$(TREE_CORNERS),$(SIGNOFF_OUT_$*)/parasitics/$(call signoff_corner,$(corner)).spef); do \
-	  test -f $$file || { echo "clock-tree: $$file is missing, so make signoff has not run on $(BUILD)"; exit 1; }; \
+	  test -f $$file || { echo "clock-tree: $$file is missing, so no whole sign-off run has been made in $(BUILD)"; exit 1; }; \
 	done
 	@$(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),echo "clock tree $* $(mode) $(call view_corner,$(corner))" && \
 	  LEVEL=$* MODE=$(mode) CORNER=$(call view_corner,$(corner)) \
@@ -369,7 +381,6 @@ $(foreach level,$(LEVELS),clock-tree-$(level)): clock-tree-%:
 # Written from the top's final DEF and checked against the pinout of the interface document, and written only
 # when the two agree. The top's sign-off run holds the committed copy in views/ equal to it, so it is built
 # before that run.
-PAD_LIST = $(BUILD)/patina/patina_pads.csv
 PINOUT ?= doc/interface.rst
 
 .PHONY: pad-list pad-list-patina pad-list-patina_x4
