@@ -276,10 +276,19 @@ tool-versions:
 # DIE CORNER
 # The south-west corner of the chip's GDS: seal ring, bond pad openings, I/O cells and the core ring.
 CORNER_LAYERS = 1/0 8/0 9/0 39/0 126/0 134/0
-.PHONY: corner-picture
-corner-picture: $(BUILD)/patina/final.gds
-	$(PYTHON) flow/corner_picture.py $< $(BUILD)/patina/corner.png --window 0 0 460 460 \
+.PHONY: corner-picture corner-picture-x4 corner-picture-patina corner-picture-patina_x4
+corner-picture: corner-picture-patina
+corner-picture-x4: corner-picture-patina_x4
+
+corner-picture-patina corner-picture-patina_x4: corner-picture-%: $(BUILD)/%/final.gds
+	$(PYTHON) flow/corner_picture.py $< $(BUILD)/$*/corner.png --window 0 0 460 460 \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --show $(CORNER_LAYERS) --size 600
+
+# Each bond pad opening's distance to the seal ring's Activ, which the kit recommends at 25 um or more
+# for wedge bonding (Pad.dR). The extra-rule run reports only the openings under it.
+.PHONY: pad-seal-patina pad-seal-patina_x4
+pad-seal-patina pad-seal-patina_x4: pad-seal-%: $(BUILD)/%/final.gds
+	$(PYTHON) flow/pad_seal_distance.py $<
 
 # BOTH LEVELS TO GDS
 # The top is placed on the lane's views, which come from the routed lane only when a new make reads the
