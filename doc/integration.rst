@@ -16,7 +16,10 @@ Hand-off views
 
 ``make views`` copies the views into ``build/handoff``. It rebuilds nothing, so
 it runs after ``make signoff`` and stops if either level's whole sign-off run
-is missing or is not of the GDS in the build folder.
+is missing or is not of the GDS in the build folder. ``make views-x4`` does the
+same for the four-lane derivative after ``make signoff-x4``, into
+``build/handoff_x4``, with ``patina_x4`` and ``bf_lane_x4`` in place of the
+level names below. Each folder holds one product's views only.
 
 ==================================  ======================================================
 file                                content
@@ -217,10 +220,12 @@ Clock trees
 -----------
 
 ``make clock-tree`` times each level's final database at the slow and fast
-corners, one corner a session, on the parasitics of its whole sign-off run and
-without derates. It takes a register for each clock that reaches its clock pin,
-lists macro pins apart, and fails if a clock reaches no register, macro, output
-port or other clock. The figures below are from that script on the build of
+corners in ``func`` and ``shift``, one corner and mode a session, on the
+parasitics of its whole sign-off run and without derates (``make
+clock-tree-two-lane`` and ``make clock-tree-x4`` take one product each). It
+takes a register for each clock that reaches its clock pin, lists macro pins
+apart, gives the largest slew at a clock pin, and fails if a clock reaches no
+register, macro, output port or other clock. The figures below are from that script on the build of
 ``make signoff`` on commit ``d15ee18`` (run record *Release 1.1*).
 
 =========  ============  =========  =======================  =======================
@@ -234,7 +239,10 @@ patina     ``spi_sclk``  80         1.161 / 1.178 / 1.184    0.474 / 0.480 / 0.4
 =========  ============  =========  =======================  =======================
 
 The skew over each clock's registers is 0.090 ns (slow) and 0.051 ns (fast) in
-the lane, and 0.182 ns and 0.071 ns for ``clk`` at the top. ``spi_sclk`` reaches
+the lane, and 0.182 ns and 0.071 ns for ``clk`` at the top. In ``shift`` the
+test muxes put every register on the ``clk`` pad, and ``clk`` reaches 4,169
+registers at the top with the insertion delays and skew of ``func`` (run record
+*Derivative hand-off, extra rules and die corner*). ``spi_sclk`` reaches
 its registers about 1.1 ns earlier than at release 1.0, since the two delay
 cells in front of its clock mux are gone. The lane's figures
 count from its ``clk`` port with the sg13g2_buf_4 driver that its constraints
@@ -296,11 +304,124 @@ worst run, and the lowest and highest over the runs), and the slacks are
 checkout of commit ``d15ee18``, whose design files are those of release 1.1
 (run record *Release 1.1*).
 
+Four-lane derivative
+--------------------
+
+``patina_x4`` is the four-lane derivative, at 50 kHz on a die of 3,114.24 x
+3,129.84 um. Its pins, pad order, pad cells, supplies, SPI and registers are
+those of ``patina``, and the sections above hold for it except where this
+section says otherwise. *PATINA-BF interface*, section Four-lane derivative,
+gives what differs at the pins, and *PATINA-BF specification*, section
+Four-lane derivative, what differs inside.
+
+Pads
+~~~~
+
+``make pad-list-patina_x4`` writes the derivative's pad list
+(``views/patina_x4_pads.csv``) from its final DEF, and it agrees with the
+pinout. It holds the 64 pads of the two-lane chip in the same order, with the
+same cells, nets and domains, so the table of section Pinout and pad list holds
+for both products. Only the positions differ, because the die is 61.44 um wider
+and 75.60 um taller.
+
+==============================================  ==========================  ==========================
+pads                                            ``patina``                  ``patina_x4``
+==============================================  ==========================  ==========================
+bond pad centre from the die edge, west / east  95 / 95.8 um                95 / 95.24 um
+bond pad centre from the die edge, south/north  95 / 95.24 um               95 / 95.84 um
+bond pad pitch, west / east                     119 / 100 um                123 / 103 um
+bond pad pitch, south / north                   251 / 209 um                257 / 214 um
+==============================================  ==========================  ==========================
+
+The pad rows snap to whole microns from the die's origin, so the east and north
+rows sit a fraction of a micron further in on one product than on the other. The
+distance from each bond pad opening to the seal ring is in the figures below.
+
+Output timing
+~~~~~~~~~~~~~
+
+While the output is open, ``out_clk`` runs without gaps at 12.8 MHz (78.125
+ns, 39.06 ns high), and every rising edge carries one word. The output
+registers load at the ``clk`` edge at which ``out_clk`` falls, four cycles
+before it rises, so at the pins a word starts near one falling ``out_clk`` edge
+and ends near the next. The board samples ``out_data`` and ``out_frame`` at the
+rising edge, as in the two-lane chip, and must not sample at the falling edge,
+where the words change.
+
+==================================  =================  ====================================
+data edge at the pins               board's share      chip's slack
+==================================  =================  ====================================
+word valid before the rising edge   40% (31.25 ns)     setup, figures below
+word held after the rising edge     0 ns               hold, figures below
+==================================  =================  ====================================
+
+Setup is checked from the ``clk`` edge four cycles ahead of the rising
+``out_clk`` edge at the pin, and hold against the next load four cycles after
+it. The output's own assertions prove both phases, so the slacks hold for every
+word. With the slacks below, each word is valid at the pins from about 37 ns
+before to 38 ns after its rising edge at both corners, which puts each data edge
+within 2 ns of a falling ``out_clk`` edge.
+
+``out_clk`` is not a free-running clock. It stays low from reset until the
+output opens, and from a miss until the output opens again, 15 locked periods
+(300 us) after the relock. A pulse that has begun at a miss ends whole, and the
+first rising edge after a closed stretch carries the ``out_frame`` word. A
+board that derives a clock from ``out_clk`` must therefore hold over these
+stretches.
+
+Resets
+~~~~~~
+
+The resets, their minimum lengths and the order of events after ``rst_n``
+rises are those of section Power-up and reset. ``in_clk`` runs at the same
+6.4 MHz, so ``rst_n`` still needs 625 ns (four ``in_clk`` periods, 64 ``clk``
+cycles), and the sensor flush still takes 12.5 us. Two things differ at the
+pins after the release:
+
+- ``out_clk`` stays low, instead of running in bursts with zero words, until
+  the output opens.
+- The output opens 15 locked periods after the lock, which is 300 us at 50 kHz.
+
+Figures
+~~~~~~~
+
+These are the first-pass figures of the derivative, from the layout that
+``make signoff-x4`` built and signed off from a clean checkout of commit
+``a0d80d7`` (run record *Four-lane derivative signed off whole*). They will be
+measured again on the release build.
+
+==========================================  =========  =========================  =======================================
+figure                                      limit      measured                   run
+==========================================  =========  =========================  =======================================
+latency, last west word to beam 0's first   96 cycles  53 cycles (52 to 53 over   testbench in the top's whole sign-off
+word at the east pads                                  the runs)                  run, ``make signoff-x4``, ``a0d80d7``
+latency spread from ping to ping            8 cycles   2 cycles                   as above
+sensor interface slack, setup, slow / fast  >= 0 ns    270.10 ns / 272.74 ns      ``make flat-timing-x4``, ``func``, in
+                                                                                  the same ``make signoff-x4``
+sensor interface slack, hold, slow / fast   >= 0 ns    307.16 ns / 306.50 ns      as above
+``out_data``, ``out_frame`` setup slack,    >= 0 ns    +6.054 ns / +7.009 ns      the top's whole sign-off run, ``func``,
+slow / fast                                                                       in the same ``make signoff-x4``
+``out_data``, ``out_frame`` hold slack,     >= 0 ns    +38.133 ns / +38.368 ns    as above
+slow / fast
+narrowest bond pad opening to seal ring     25 um      25.73 um (west, south),    ``make pad-seal-patina_x4``, run record
+Activ                                                  25.98 um (east), 26.57 um  *Derivative hand-off, extra rules and
+                                                       (north)                    die corner*
+Pad.dR markers, extra DRC rules at the top  0          PENDING                    ``make drc-extra-patina_x4``, same run
+                                                                                  record
+==========================================  =========  =========================  =======================================
+
+The slacks include sign-off's derates. The south-west corner of the die (``make
+corner-picture-x4``: seal ring, Activ, Metal1, passivation openings, TopMetal1
+and TopMetal2):
+
+.. image:: images/patina_x4_corner.png
+   :width: 300
+
 Known weaknesses and open items
 -------------------------------
 
-- The bond pad openings meet the kit's 25 um from the seal ring for
-  wedge-wedge bonding. The package's bonding process must still be checked
+- The bond pad openings of both products meet the kit's 25 um from the seal
+  ring for wedge-wedge bonding. The package's bonding process must still be checked
   against that distance before assembly (run record *Bond pads clear of the
   seal ring*).
 - A lock during a refill restarts the refill, so the host must ping only once
