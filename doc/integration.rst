@@ -324,14 +324,14 @@ same cells, nets and domains, so the table of section Pinout and pad list holds
 for both products. Only the positions differ, because the die is 61.44 um wider
 and 75.60 um taller.
 
-==============================================  ==========================  ==========================
-pads                                            ``patina``                  ``patina_x4``
-==============================================  ==========================  ==========================
-bond pad centre from the die edge, west / east  95 / 95.8 um                95 / 95.24 um
-bond pad centre from the die edge, south/north  95 / 95.24 um               95 / 95.84 um
-bond pad pitch, west / east                     119 / 100 um                123 / 103 um
-bond pad pitch, south / north                   251 / 209 um                257 / 214 um
-==============================================  ==========================  ==========================
+================================================  ================  ================
+pads                                              ``patina``        ``patina_x4``
+================================================  ================  ================
+bond pad centre from the die edge, west / east    95 / 95.8 um      95 / 95.24 um
+bond pad centre from the die edge, south / north  95 / 95.24 um     95 / 95.84 um
+bond pad pitch, west / east                       119 / 100 um      123 / 103 um
+bond pad pitch, south / north                     251 / 209 um      257 / 214 um
+================================================  ================  ================
 
 The pad rows snap to whole microns from the die's origin, so the east and north
 rows sit a fraction of a micron further in on one product than on the other. The
@@ -357,8 +357,8 @@ word held after the rising edge     0 ns               hold, figures below
 
 Setup is checked from the ``clk`` edge four cycles ahead of the rising
 ``out_clk`` edge at the pin, and hold against the next load four cycles after
-it. The output's own assertions prove both phases, so the slacks hold for every
-word. With the slacks below, each word is valid at the pins from about 37 ns
+it. The assertions ``out_data_phase`` and ``out_clk_with_word`` in the output
+port prove both phases, so the slacks hold for every word. With the slacks below, each word is valid at the pins from about 37 ns
 before to 38 ns after its rising edge at both corners, which puts each data edge
 within 2 ns of a falling ``out_clk`` edge.
 
@@ -372,11 +372,19 @@ stretches.
 Resets
 ~~~~~~
 
-The resets, their minimum lengths and the order of events after ``rst_n``
-rises are those of section Power-up and reset. ``in_clk`` runs at the same
-6.4 MHz, so ``rst_n`` still needs 625 ns (four ``in_clk`` periods, 64 ``clk``
-cycles), and the sensor flush still takes 12.5 us. Two things differ at the
-pins after the release:
+The resets and the order of events after ``rst_n`` rises are those of section
+Power-up and reset. ``in_clk`` and ``ts_clk`` run at the same rates as in the
+two-lane chip, so the minimum lengths are the same.
+
+===================  ============================================================
+reset                minimum length
+===================  ============================================================
+``rst_n``            625 ns (four ``in_clk`` periods, 64 ``clk`` cycles)
+sensor flush         12.5 us (20 ``ts_clk`` periods), longer while done stays high
+``spi_cs_n`` high    *PATINA-BF interface*, section SPI
+===================  ============================================================
+
+Two things differ at the pins after the release:
 
 - ``out_clk`` stays low, instead of running in bursts with zero words, until
   the output opens.
