@@ -414,7 +414,7 @@ slow / fast
 narrowest bond pad opening to seal ring     25 um      25.73 um (west, south),    ``make pad-seal-patina_x4``, run record
 Activ                                                  25.98 um (east), 26.57 um  *Derivative hand-off, extra rules and
                                                        (north)                    die corner*
-Pad.dR markers, extra DRC rules at the top  0          PENDING                    ``make drc-extra-patina_x4``, same run
+Pad.dR markers, extra DRC rules at the top  0          0                          ``make drc-extra-patina_x4``, same run
                                                                                   record
 ==========================================  =========  =========================  =======================================
 
