@@ -66,6 +66,7 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 33   patina      shared units, whole sign-off     +1.280    0         +0.079  0         0             452,280   ``24_two_lane_shared_units.rst``
 34   bf_lane_x4  whole sign-off, SIGNOFF PASS     +0.945    0         +0.077  0         0             105,406   ``25_derivative_signoff.rst``
 34   patina_x4   whole sign-off, SIGNOFF PASS     +1.085    0         +0.097  0         0             448,828   ``25_derivative_signoff.rst``
+35   patina_x4   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``27_derivative_handoff.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
