@@ -45,7 +45,13 @@ committed sources and are copied as they are.
 
 The committed lane constraints source the sign-off command's SDC helper. The
 ``_effective`` files stand alone. They were written at the slow corner, so
-their two derate lines for the analog pad name the slow I/O library.
+their two derate lines for the analog pad name the slow I/O library. They give
+times in ns and capacitance in fF (``set_load -pin_load 10000`` for the 10 pF
+board load), with no unit line, while the kit's Liberty files count in pF. A
+timer must therefore read them with its command units in fF (in OpenSTA,
+``set_cmd_units -capacitance fF`` before ``read_sdc``), or every output sees
+10,000 pF. Read so, the derivative's top gives sign-off's worst slacks at both
+corners (run record *Derivative hand-off, extra rules and die corner*).
 
 Pinout and pad list
 -------------------

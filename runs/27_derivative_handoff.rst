@@ -36,6 +36,30 @@ changed top GDS, and then with one lane SPEF removed::
   views: the sign-off run in build/scratch/bad/signoff/patina_x4 is not of build/scratch/bad/patina_x4/final.gds
   views: build/scratch/bad/signoff/bf_lane_x4/parasitics/typ_1p20V_25C.spef is missing, so no whole sign-off run has been made in build/scratch/bad
 
+To see that the views are complete, we timed the handed-off top alone in
+OpenSTA, with the kit's Liberty, the lane's and sensor's Liberty, the netlist,
+the SPEF of each corner and ``patina_x4_func_effective.sdc`` from
+``build/handoff_x4``. The first run gave -1,749 ns of setup slack at ``irq``,
+which sees a 10,000 pF load. Sign-off's timer writes the effective SDC with
+capacitance in fF (``set_load -pin_load 10000``) and no unit line, and OpenSTA
+takes the first Liberty file's pF. With ``set_cmd_units -capacitance fF``
+before ``read_sdc`` the worst slacks are sign-off's:
+
+===============  =================  =================
+``func``         setup slack (ns)   hold slack (ns)
+===============  =================  =================
+slow, views      +1.085             +0.333
+slow, sign-off   +1.085             +0.333
+fast, views      +1.732             +0.097
+fast, sign-off   +1.732             +0.097
+===============  =================  =================
+
+The fast run read the slow corner's effective SDC, whose two derate lines name
+the slow I/O library, and matched all the same. The two-lane chip's effective
+SDC has the same units (``set_load -pin_load 10000``). *PATINA-BF integration
+notes*, section Hand-off views, now says so. The ``shift`` mode and the lane
+alone were not timed this way.
+
 ``make pad-list-patina_x4`` wrote the same list as the committed
 ``views/patina_x4_pads.csv`` (``west 20, east 24, north 11, south 9, 64 pads,
 pinout agrees``).
@@ -189,4 +213,5 @@ Not run
   on a copy of the reference build.
 - ``make clock-tree-two-lane`` and ``make views`` on the two-lane chip's release
   build. Both ran on a copy of the two-lane reference build only.
-- A timing run of the handed-off netlists, SPEF and SDC on their own.
+- A timing run of the handed-off views in ``shift``, of the lane's views on
+  their own, and of the two-lane chip's views.
