@@ -23,10 +23,11 @@ the sensor's at three corners, both netlists, the committed and effective SDC of
 both modes at both levels, six SPEF files, the sensor's LEF and model, and the
 pad list.
 
-``make views`` had also copied the derivative's netlists, constraints and
-parasitics into the two-lane hand-off, since it looped over every level of the
-Makefile once the derivative's levels were added, so it failed on a build
-folder without them. Both targets now call one recipe with their own top, lane
+``make views`` looped over every level of the Makefile, which has held the
+derivative's levels since they were added, so it also copied the derivative's
+netlists, constraints and parasitics into the two-lane hand-off and could not
+finish on a build folder without them. We read this from the recipe and did not
+run the old target. Both targets now call one recipe with their own top, lane
 and folder. On a copy of the two-lane reference build (the shared-unit RTL
 before ``c2514da``) ``make views`` wrote its 28 files again.
 
