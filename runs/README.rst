@@ -71,4 +71,5 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 
 Our own checks and the bad inputs that each was seen to fail on are in
 ``04_own_checks.rst``. The hand-off views, pad list and clock-tree report are
-in ``16_handoff_views.rst``.
+in ``16_handoff_views.rst``, and the derivative's in
+``27_derivative_handoff.rst``.
