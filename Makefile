@@ -278,10 +278,19 @@ tool-versions:
 # DIE CORNER
 # The south-west corner of the chip's GDS: seal ring, bond pad openings, I/O cells and the core ring.
 CORNER_LAYERS = 1/0 8/0 9/0 39/0 126/0 134/0
-.PHONY: corner-picture
-corner-picture: $(BUILD)/patina/final.gds
-	$(PYTHON) flow/corner_picture.py $< $(BUILD)/patina/corner.png --window 0 0 460 460 \
+.PHONY: corner-picture corner-picture-x4 corner-picture-patina corner-picture-patina_x4
+corner-picture: corner-picture-patina
+corner-picture-x4: corner-picture-patina_x4
+
+corner-picture-patina corner-picture-patina_x4: corner-picture-%: $(BUILD)/%/final.gds
+	$(PYTHON) flow/corner_picture.py $< $(BUILD)/$*/corner.png --window 0 0 460 460 \
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --show $(CORNER_LAYERS) --size 600
+
+# Each bond pad opening's distance to the seal ring's Activ, which the kit recommends at 25 um or more
+# for wedge bonding (Pad.dR). The extra-rule run reports only the openings under it.
+.PHONY: pad-seal-patina pad-seal-patina_x4
+pad-seal-patina pad-seal-patina_x4: pad-seal-%: $(BUILD)/%/final.gds
+	$(PYTHON) flow/pad_seal_distance.py $<
 
 # BOTH LEVELS TO GDS
 # The top is placed on the lane's views, which come from the routed lane only when a new make reads the
@@ -325,45 +334,64 @@ signoff_corner = $(word 2,$(subst :, ,$(1)))
 define check_signoff_run
 	@for file in $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(SIGNOFF_OUT_$(1))/report.json \
 	  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(corner)).spef); do \
-	  test -f $$file || { echo "views: $$file is missing, so make signoff has not run on $(BUILD)"; exit 1; }; \
+	  test -f $$file || { echo "views: $$file is missing, so no whole sign-off run has been made in $(BUILD)"; exit 1; }; \
 	done
 	@grep -q "$$(sha256sum < $(BUILD)/$(1)/final.gds | cut -c1-64)" $(SIGNOFF_OUT_$(1))/report.json \
 	  || { echo "views: the sign-off run in $(SIGNOFF_OUT_$(1)) is not of $(BUILD)/$(1)/final.gds"; exit 1; }
 endef
 
-views: pad-list
-	$(call check_signoff_run,bf_lane)
-	$(call check_signoff_run,patina)
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/patina/final.gds $(HANDOFF)/patina.gds
-	cp $(BUILD)/bf_lane/final.gds $(HANDOFF)/bf_lane.gds
-	cp $(BUILD)/bf_lane/bf_lane.lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(PAD_LIST) $(HANDOFF)/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v &&) true
-	$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(HANDOFF)/ && \
-	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(level)_$(mode)_effective.sdc &&)) true
-	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/bf_lane/bf_lane_$(call view_corner,$(corner)).lib \
-	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(HANDOFF)/ &&) true
-	$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
-	  $(HANDOFF)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+# A product's views go to a folder of their own, so that no view of one product stands beside the other's.
+HANDOFF_X4 = $(BUILD)/handoff_x4
+
+define handoff_views
+	$(call check_signoff_run,$(2))
+	$(call check_signoff_run,$(1))
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(BUILD)/$(1)/final.gds $(3)/$(1).gds
+	cp $(BUILD)/$(2)/final.gds $(3)/$(2).gds
+	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(1)/$(1)_pads.csv $(3)/
+	$(foreach level,$(1) $(2),cp $(BUILD)/$(level)/final.v $(3)/$(level).v &&) true
+	$(foreach level,$(1) $(2),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(3)/ && \
+	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(level)_$(mode)_effective.sdc &&)) true
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(2)/$(2)_$(call view_corner,$(corner)).lib \
+	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(3)/ &&) true
+	$(foreach level,$(1) $(2),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $(3)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+endef
+
+.PHONY: views views-x4
+views: pad-list-patina
+	$(call handoff_views,patina,bf_lane,$(HANDOFF))
+
+views-x4: pad-list-patina_x4
+	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4))
 
 # CLOCK TREES
-# Each level's tree at the slow and fast corners, in a session of its own, on the parasitics of its whole
-# sign-off run. The report goes to the level's reports folder.
+# Each level's tree at the slow and fast corners in both modes, in a session of its own, on the parasitics of
+# its whole sign-off run. The reports go to the level's reports folder.
 TREE_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+TREE_MODES = func shift
 
-.PHONY: clock-tree
-clock-tree:
-	@$(foreach level,$(LEVELS),$(foreach corner,$(TREE_CORNERS),echo "clock tree $(level) $(call view_corner,$(corner))" && \
-	  LEVEL=$(level) CORNER=$(call view_corner,$(corner)) \
-	  SPEF=$(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef $(LAYOUT) flow/clock_tree_report.tcl \
-	  > $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log 2>&1 \
-	  || { tail -5 $(BUILD)/$(level)/logs/clock_tree_$(call view_corner,$(corner)).log; exit 1; } &&)) true
+.PHONY: clock-tree clock-tree-two-lane clock-tree-x4 $(foreach level,$(LEVELS),clock-tree-$(level))
+clock-tree: clock-tree-two-lane clock-tree-x4
+clock-tree-two-lane: $(foreach level,$(RELEASED_LEVELS),clock-tree-$(level))
+clock-tree-x4: $(foreach level,$(X4_LEVELS),clock-tree-$(level))
+
+$(foreach level,$(LEVELS),clock-tree-$(level)): clock-tree-%:
+	@for file in $(BUILD)/$*/final.odb $(foreach corner,$(TREE_CORNERS),$(SIGNOFF_OUT_$*)/parasitics/$(call signoff_corner,$(corner)).spef); do \
+	  test -f $$file || { echo "clock-tree: $$file is missing, so no whole sign-off run has been made in $(BUILD)"; exit 1; }; \
+	done
+	@$(foreach mode,$(TREE_MODES),$(foreach corner,$(TREE_CORNERS),echo "clock tree $* $(mode) $(call view_corner,$(corner))" && \
+	  LEVEL=$* MODE=$(mode) CORNER=$(call view_corner,$(corner)) \
+	  SPEF=$(SIGNOFF_OUT_$*)/parasitics/$(call signoff_corner,$(corner)).spef $(LAYOUT) flow/clock_tree_report.tcl \
+	  > $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log; exit 1; } &&)) true
 
 # PAD LIST
 # Written from the top's final DEF and checked against the pinout of the interface document, and written only
 # when the two agree. The top's sign-off run holds the committed copy in views/ equal to it, so it is built
 # before that run.
-PAD_LIST = $(BUILD)/patina/patina_pads.csv
 PINOUT ?= doc/interface.rst
 
 .PHONY: pad-list pad-list-patina pad-list-patina_x4
@@ -555,11 +583,11 @@ checks-x4:
 # Whole runs leave the extra rules out at the top, as a release over 10,000 cells does. This runs the DRC check
 # alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. It takes about 45
 # minutes on three jobs.
-.PHONY: drc-extra-patina
-drc-extra-patina: $(BUILD)/patina/final.gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/patina.toml > $(BUILD)/patina_extra.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/patina_extra.toml
-	signoff run $(BUILD)/patina_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/patina.extra
+.PHONY: drc-extra-patina drc-extra-patina_x4
+drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(BUILD)/$*_extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
+	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/$*.extra
 
 # SIGN-OFF
 # make signoff builds both products to GDS and signs off all four levels, each lane before its top, because the
