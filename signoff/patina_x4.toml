@@ -161,3 +161,11 @@ extra_rules = false
 [[rebuilt]]
 committed = "views/patina_x4_pads.csv"
 built = "$build/patina_x4/patina_x4_pads.csv"
+
+# GENERATOR BENCH
+# The write guard is not visible at the pins, because a shorter guard moves every refill's end as a shorter setup
+# would. This bench drives the weight generator's slot input and watches its write bus at every half start.
+[[extra_bench]]
+top = "weight_gen_x4_tb"
+files = ["tb/weight_gen_x4_tb.sv"]
+plusargs = ["+seed=1"]
