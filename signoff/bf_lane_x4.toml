@@ -80,8 +80,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # The top's testbench sees the lane only through the chip's pins, where nothing of the lane shows in reset or in
 # the first cycles after it, and only u_lane0 is mutated. This bench drives the lane's own ports to check them
 # there, as each of the four lanes: west lanes 0 and 2, which ignore beam_in, and east lanes 1 and 3, which pass
-# it on.
+# it on. The last run starts every register without a reset value, those of the banks included, at random.
 [[extra_bench]]
 top = "bf_lane_x4_tb"
 files = ["tb/bf_lane_x4_tb.sv"]
-plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2", "+lane=2 +seed=3", "+lane=3 +seed=4"]
+plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2", "+lane=2 +seed=3", "+lane=3 +seed=4", "+lane=1 +seed=5 +verilator+rand+reset+2"]
