@@ -566,6 +566,14 @@ module weight_gen
     end
   end
 
+  // With two sets no beam crosses a window, so a beam once begun is issued in
+  // every cycle until its last channel or a restart. active_set_q is then
+  // read only in cycles that issue, and its hold path is never used.
+  if (SETS == 2) begin : g_beam_unbroken
+    beam_unbroken: assert property (@(posedge gclk) disable iff (!rst_n)
+      active_q |-> issue || start);
+  end
+
   // WEIGHT PIPELINE
   logic                 late_valid;
   logic                 pipe_valid;
