@@ -104,6 +104,18 @@ module frame_timer
     end
   end
 
+  // At four lanes, channel 63's pair reaches the timer only inside its window
+  // while locked, and no frame pair meets a set last_seen_q, because the flag
+  // is cleared at the end of the window and a lock clears it too. The window's
+  // upper bound and the lock condition of the clear then decide nothing. The
+  // two-lane chip does not hold the first property after a reset in mid-traffic.
+  if (LANES == 4) begin : g_last_pair_checks
+    last_pair_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+      locked_q && pair_valid && pair_channel == 6'd63 |-> slot_q >= LAST_FIRST && slot_q <= LAST_CHECK_SLOT);
+    last_seen_clear_at_frame: assert property (@(posedge clk) disable iff (!rst_n)
+      locked_q && frame |-> !last_seen_q || slot_q == LAST_CHECK_SLOT);
+  end
+
   // REFILL SEEN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
