@@ -584,7 +584,9 @@ specification by an engineer who did not write the RTL. It adds the following:
 
 The lane bench ``bf_lane_x4_tb`` keeps a model of the lane's two banks, checks
 every own beam after each reset, and checks the forwarding ports. It runs at
-lane ids 0 to 3, so both west and east lanes are tested. ``sample_out_*`` and
+lane ids 0 to 3, so both west and east lanes are tested, and once more at lane
+id 1 with every register and bank word that has no reset value started at
+random (``+verilator+rand+reset+2``). ``sample_out_*`` and
 ``weight_out_*`` must equal the inputs one cycle later, a west lane's beam must
 leave 12 cycles after the tag of channel 63, and an east lane must pass the
 beam from ``beam_in`` one cycle after it arrives and send its own beam in the
@@ -605,48 +607,161 @@ reaches a netlist:
   miss closes the output before any word of that group leaves. The check still
   fires on a workload run with the frame slot moved from 80 to 100.
 
+Frame one word early
+~~~~~~~~~~~~~~~~~~~~
+
+A frame one word early cuts off channel 63 of the period before. The frame
+timer misses that pair at the end of slot 51, before the early frame pair
+arrives, and then locks at the early pair itself. ``frame_slip`` expects the
+relock there and the reopening 14 periods later, which is 15 locked periods.
+The interface allows this, since the timer relocks at the latest on the next
+regular frame. Before the timer's channel 63 check the early pair was itself
+the miss and the lock waited for the next frame.
+
+Incomplete input period
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If ``in_clk`` stops before word 127 of a period, the frame timer misses channel
+63's pair at the end of slot 51, so no beam of that period leaves. A stop at
+word 0 leaves the period before whole and misses its frame pair at the end of
+slot 82. ``frame_loss`` stops ``in_clk`` at words 0, 64, 126 and 127 in turn,
+where a stop at word k means that words 0 to k - 1 were sent. ``in_clk`` stands
+high for 3,000 cycles and resumes with a new frame. ``relock_refill`` repeats
+the four stops with a ping 40 words ahead of each, so that the relock restarts
+the refill, and each ping loads another parameter set.
+
+The monitor checks the following for every stop:
+
+- Until the output closes, every frame starts within the latency limit of the
+  last word 127, so it holds a period that was delivered whole. Outside a
+  refill every word also matches the model.
+- The output closes at a word boundary while ``in_clk`` stands. From there
+  ``out_clk``, ``out_data`` and ``out_frame`` stay low, and every ``out_clk``
+  pulse before the close is four cycles high.
+- ``FLAGS.frame_miss`` is set and ``STATUS.locked`` is low while ``in_clk``
+  stands. The timer relocks on the first frame after the stop, and the output
+  reopens at an ``out_frame`` word 14 periods after it, with every word from
+  the model and the latency checks in force.
+- During a refill, ``STATUS.refill_busy`` stays high, ``refill_done`` comes
+  once, at least 8,192 cycles and at most the refill limit after the relock,
+  ``ping_overrun`` stays clear, and every beam after the reopening is of the
+  new set.
+
+We ran the new runs on a scratch copy of the bench's commit with the frame
+timer and chip top of commit ``9ee06c4``, from before the channel 63 check.
+``frame_loss`` and ``relock_refill`` stopped at the history unit's assertion
+``channel63_read_after_write``. With assertions off (``+verilator+noassert``)
+the bench failed at words 64, 126 and 127, alone and during a refill, for
+example::
+
+  ERROR at cycle 111592 (1089802589): out_frame with no whole period behind it:
+  the last period delivered whole (52) ended 2100 cycles before
+
+Write guard
+~~~~~~~~~~~
+
+A write guard shorter than the specification's 8 slots moves the end of every
+refill as a shorter setup would, so the refill runs at the pins cannot see it.
+With ``WRITE_GUARD = 6`` in a scratch copy of the derivative's package, all
+twelve runs of the chip's testbench passed.
+
+The generator bench ``weight_gen_x4_tb`` therefore drives the weight generator
+alone, with a free-running slot counter, the lock held and the registers at
+their reset values. It pings at a half boundary, at a random slot and at the
+slot before a half boundary, and at every word on the weight-write bus it
+checks the following:
+
+- The slot is at least 8 into its half, and at least eight halves of each
+  refill have a write exactly at slot 8.
+- Half ``h`` writes only bank set ``1 - h``, and each beam's 64 writes lie in
+  one half.
+- A beam follows the one before in the next slot, unless the half has no
+  room for it or its set is done, and it then starts at the guard's end.
+- Every address of every lane and bank is written once, 8,192 words in all,
+  and the done pulse comes within the refill limit.
+
+On the copy with the 6-slot guard it failed at the first half start::
+
+  ERROR at cycle 2062: write in slot 6, 6 slots into the half, inside the guard of 8
+
+The configuration lists it as an extra bench, so sign-off runs it in the
+coverage and mutants checks only. It cannot catch a mutant, because the mutants
+check mutates the chip top and this bench holds the generator's RTL alone.
+
 Derivative results
 ~~~~~~~~~~~~~~~~~~
 
-The whole runs of both derivative levels on commit ``a0d80d7`` (run record
-*Four-lane derivative signed off whole*) gave:
+For release 1.2 we ran ``signoff run --only design,bench,coverage,mutants`` at
+both levels on commit ``764e34c`` (RTL of ``c2514da`` with the assertions
+below). Gate-level runs were not repeated.
 
 =====================================  ==================  ==================
 result                                 ``patina_x4``       ``bf_lane_x4``
 =====================================  ==================  ==================
-bench runs                             12 of 12 pass       the top's 12, and
-                                                           4 lane-bench runs
+bench runs                             12 of 12 pass, and  the top's 12, and
+                                       1 generator-bench   5 lane-bench runs
+                                       run
 frame cycles                           2,048               2,048
 latency, worst (over the runs)         53 (52 to 53)       53
 latency spread                         2                   2
 refill, worst phase                    9,632               9,632
-coverage, lines                        99.8% (1,135 of     100% (177 of 177)
-                                       1,137)
-coverage, branches                     99.5% (402 of 404)  100% (38 of 38)
-mutants, all                           27 of 30            29 of 30
-mutants, control logic                 17 of 20            19 of 20
-gate-level runs, both netlists         pass                pass
+coverage, lines                        99.8% (1,142 of     100% (177 of 177)
+                                       1,144)
+coverage, branches                     99.5% (406 of 408)  100% (38 of 38)
+mutants, all                           26 of 30            29 of 30
+mutants, control logic                 16 of 20            19 of 20
 =====================================  ==================  ==================
 
 At the lane level the top's bench alone catches 96.7% and 75% of the lane's
-mutants, above a release's bars. The figures that sign-off records are the
-workload's (refill 9,297 cycles there), and the limits hold the worst over
-the runs.
+mutants, above a release's bars of 26 of 30 and 70%. The figures that
+sign-off records are the workload's (refill 9,297 cycles there), and the
+limits hold the worst over the runs. In ``frame_loss`` and ``relock_refill`` the
+last ``out_clk`` rise came 24 to 40 cycles after a stop at words 126 and 127,
+1,032 cycles after a stop at word 64, at slot 52 in all three, and after the
+first word of the whole period's frame (slot 84) for a stop at word 0. Every
+refill restarted by a relock ended 9,401 cycles after it.
 
-Survivors at ``patina_x4`` 7, 92, 96 and 107 are the two-lane chip's survivors
-in the same places (section Mutants). Survivor 6 (``k2_started_q`` inverted)
-left every refill length unchanged, and survivor 29 (``active_set_q``) looks
-unreachable at four lanes, because no beam crosses a half. At ``bf_lane_x4``,
-survivors 32 and 94 are registers without reset in the lane unit whose outputs
-are cleared within the 64-cycle minimum reset.
+The frame timer's new logic moved no earlier survivor, and it adds two, so the
+top's survivors are 6, 7, 16 and 29 of the first draw and 92, 96, 107 and 108
+of the control draw. None changes what the specification lets a test see:
+
+- 7, 92, 96 and 107 are the two-lane chip's survivors 6, 93, 96 and 107 in the
+  same places (section Mutants), and the reasons given there hold at four
+  lanes.
+- 29 sets ``active_set_q`` to 0 in a cycle that issues no phase
+  (``rtl/weight_gen.sv`` line 553). With two sets no beam crosses a half, so a
+  beam once begun issues in every cycle until its last channel or a restart,
+  and the set is read only while it issues. The assertion ``beam_unbroken``
+  states this at four lanes and held in every run of both levels.
+- 16 removes the upper bound of channel 63's window (``rtl/frame_timer.sv``
+  line 58), and 108 lets every frame pair clear ``last_seen_q``, locked or not
+  (line 100). A pair late for the window is a miss at slot 51, after which
+  the timer is unlocked until a frame pair locks it and clears the flag, and
+  a frame pair while the flag is set is itself out of its window. The
+  assertions ``last_pair_in_window`` and ``last_seen_clear_at_frame`` state
+  both at four lanes and held in every run. In the two-lane chip the first
+  fired in ``sensor_reset``, after a reset in mid-traffic, so they are not
+  made there.
+- 6 inverts ``k2_started_q`` (line 391), so the generator repeats the k2
+  multiply whenever the multiplier is free. Each repeat takes the same
+  operands and gives the same ``k2_q``. With the mutant on, ``refill_phase``
+  measured the same four refills as without (9,481, 9,318, 8,919 and 9,608
+  cycles).
+
+At ``bf_lane_x4``, survivors 32 (``tag_channel_q``) and 94
+(``beam_out_valid_q``) are registers without reset in the lane unit. Both are
+loaded on every clock, ``tag_channel_q`` from the lane's channel input and
+``beam_out_valid_q`` from a register that is reset, so they can differ from the
+RTL only in reset and in the first cycle after it. The lane-bench run from
+random register contents passed with each of them on, at simulator seeds 1, 2
+and 3, and so did every run of both benches in the mutants check.
 
 Not covered in the derivative:
 
-- A write guard of 6 slots in place of 8 looks like a shorter setup at the
-  pins, so the schedule check does not see it. The lanes' bank port assertions
-  still hold at every half start in the refill runs.
+- The write guard is checked by the generator bench only. At the pins a
+  guard of 6 slots looks like a shorter setup.
 - In test mode the bench stops the digitizer after a whole period, since
   capture in the middle of a period is outside any schedule.
-- If ``in_clk`` stops before word 127 of a period, the miss comes at slot 82,
-  after beam 0's I word of that period has left with old samples (found by
-  reading the RTL, not simulated).
+- Words that go missing while ``in_clk`` runs, so that the next frame comes
+  early, are run only as a frame one word early and ``in_frame`` on word 64.
+  Stops are run at words 0, 64, 126 and 127 only.
