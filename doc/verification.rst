@@ -723,7 +723,8 @@ refill restarted by a relock ended 9,401 cycles after it.
 
 The frame timer's new logic moved no earlier survivor, and it adds two, so the
 top's survivors are 6, 7, 16 and 29 of the first draw and 92, 96, 107 and 108
-of the control draw. None changes what the specification lets a test see:
+of the control draw. For all but 6 we found that it changes nothing the
+specification lets a test see:
 
 - 7, 92, 96 and 107 are the two-lane chip's survivors 6, 93, 96 and 107 in the
   same places (section Mutants), and the reasons given there hold at four
@@ -746,7 +747,11 @@ of the control draw. None changes what the specification lets a test see:
   multiply whenever the multiplier is free. Each repeat takes the same
   operands and gives the same ``k2_q``. With the mutant on, ``refill_phase``
   measured the same four refills as without (9,481, 9,318, 8,919 and 9,608
-  cycles).
+  cycles). An imitation of the mutant in a scratch copy of the RTL gave the
+  same refills in the chip's testbench (``refill_phase``, ``taper_busy`` and
+  ``rate_50k``), but in the generator bench its beams began 70 cycles apart,
+  not 64. We have not found the cause of the difference, so this survivor
+  stays open.
 
 At ``bf_lane_x4``, survivors 32 (``tag_channel_q``) and 94
 (``beam_out_valid_q``) are registers without reset in the lane unit. Both are
