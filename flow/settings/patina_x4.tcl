@@ -129,6 +129,6 @@ set analog_width(Metal4) 1.0                ;# under the width that asks for two
 set analog_vias(pad) Via2_XX
 set analog_vias(pin) Via3_XX
 # Metal2 and Metal3 keep more of their capacity at the top, where the keep-out and the SRAMs narrow the core.
-# Metal2 keeps half. At 0.55 one edge west of the history banks, in the west column's logic, stayed one
-# track over its derated capacity with free tracks beside it.
-set route_layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps 60%. The weight generator's region packs the taper read multiplexers, whose pins leave few
+# Metal2 tracks in some gcells, and at 0.5 or 0.55 one such gcell edge stayed one track over.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.15 Metal5 0.15}
