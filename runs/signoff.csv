@@ -39,14 +39,14 @@ patina,cell_area_um2,452281
 patina,core_area_um2,5.70598e+06
 patina,die_area_um2,9.32398e+06
 patina,die_aspect_ratio,1.00047
-patina,excepted_endpoints,8852
+patina,excepted_endpoints,8918
 patina,exceptions,23
-patina,hold_slack_ns,0.079415
+patina,hold_slack_ns,0.09644
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
 patina,power_mw,38.5561
-patina,setup_slack_ns,1.28031
+patina,setup_slack_ns,0.896446
 patina,synth_cells,19933
 patina,timed_endpoints,25646
 patina,wire_length_um,1.44009e+06
@@ -60,12 +60,12 @@ patina_x4,die_area_um2,9.74707e+06
 patina_x4,die_aspect_ratio,1.00501
 patina_x4,excepted_endpoints,8728
 patina_x4,exceptions,23
-patina_x4,hold_slack_ns,0.096609
+patina_x4,hold_slack_ns,0.098374
 patina_x4,max_delays_ns,9.765
 patina_x4,multicycles,197
 patina_x4,period_ns,9.76562
 patina_x4,power_mw,67.1755
-patina_x4,setup_slack_ns,1.08493
+patina_x4,setup_slack_ns,0.75309
 patina_x4,synth_cells,19462
 patina_x4,timed_endpoints,25750
 patina_x4,wire_length_um,1.79158e+06
