@@ -75,6 +75,7 @@
       "+test=frame_slip +seed=4",
       "+test=frame_loss +seed=5",
       "+test=relock_refill +seed=11",
+      "+test=input_stop +seed=12",
       "+test=valid_gate +seed=6",
       "+test=spi_edges +seed=7",
       "+test=sensor_reset +seed=8",
