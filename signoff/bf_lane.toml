@@ -50,8 +50,10 @@ driver = "sg13g2_buf_4"
 load_ff = 50.0
 
 # MACROS
+# The weight banks' model also checks the lanes' bank schedule at the macro pins, which a lane netlist keeps.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/weight_bank_model.sv"]
 
 # The top's testbench tests the lane where it stands, so the top's other macros need their models here.
 [[macro]]

@@ -42,8 +42,10 @@ sdc = ["constraints/patina_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The weight banks' model also checks the lanes' bank schedule at the macro pins, which a lane netlist keeps.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/weight_bank_model.sv"]
 
 [[macro]]
 name = "temp_sensor"
