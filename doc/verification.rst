@@ -554,6 +554,137 @@ Not covered
   lock. The earliest and latest capture are made by stepping ``in_clk`` a whole
   ``clk`` cycle, not by a synchronizer that resolves late.
 
+Input stops and the bank model
+------------------------------
+
+Release 1.2 adds the run ``input_stop`` and a model of the weight banks that
+checks the lanes' bank schedule at the macro pins.
+
+Input stops
+~~~~~~~~~~~
+
+The frame timer treats a period whose channel 63 pair has not reached it by
+the end of slot 51 as a miss, so no beam built from two periods can leave.
+``input_stop`` stops ``in_clk`` before word 0, 63, 126 and 127 of a period
+(words 0 to ``k - 1`` are sent), first with the output open and then each
+during a refill, whose ping comes in the middle of the period before. The
+digitizer keeps ``in_clk`` low and gives up the cut period. After the checks
+below it resumes with word 0 of the next period, whose frame pair relocks.
+For each stop the bench checks the following:
+
+- The output matches the model up to the expected miss (end of slot 2130
+  for a stop at word 0, end of slot 51 of the next count otherwise). From the
+  word after the miss, ``out_data`` and ``out_frame`` are zero until the
+  output reopens, and ``out_clk`` keeps 16 rising edges in four groups.
+- ``STATUS`` shows neither ``locked`` nor ``output_valid`` after the miss,
+  and ``refill_busy`` in the refill cases. ``FLAGS`` holds ``frame_miss``
+  without ``ping_overrun``.
+- ``STATUS.locked`` is set 300 cycles after the relocking pair, and the
+  output reopens at the ``out_frame`` word of period ``P + 14``, where ``P``
+  is the relocking period, with every word of the model and the latency
+  checks in force.
+- In the refill cases the lock restarts the refill. ``refill_done`` is set
+  once, at least 8,192 and at most 10,240 cycles after the lock, and ``irq``
+  rises exactly once from the ping to the reopening. Each refill loads another
+  parameter set, so a reopening with old weights would show.
+
+Any word that leaves while the latest period is cut short is reported as
+stale, with the period and the word of the stop. The run takes 631,464
+cycles (2.7 s in the sign-off simulator). Its latency is 51 cycles with
+spread 0, and each restarted refill ended 8,343 cycles after its lock.
+
+On the frame timer and top of commit ``9ee06c4`` (a copy of the project
+built outside it, ``--only design,bench``), ``input_stop`` fails at the
+stop at word 63. ``history`` asserts first, at 1,348,387 ns::
+
+  %Error: history.sv:161: Assertion failed in patina_tb.dut.u_history.channel63_read_after_write
+
+With that assertion removed from the copy, the bench reports the period::
+
+  ERROR at cycle 138087: out_frame after in_clk stopped at word 63 of period 34: a stale frame of two periods leaves
+  ERROR at cycle 138087: out_data f700, out_frame 1 where the output must be zero (stale word: in_clk stopped at word 63 of period 34)
+
+Run on to the end, the same copy gives stale words after the stops at words
+63, 126 and 127 in both passes and none after the stops at word 0. The
+two-lane chip thus had the fault that was found in the derivative by reading
+the RTL.
+
+Weight bank model
+~~~~~~~~~~~~~~~~~
+
+Both levels' sign-off configurations give the two-port bank macro the model
+``tb/weight_bank_model.sv``, which a lane netlist keeps when a lane mutant
+replaces the lane. Besides the memory, it checks at the pins:
+
+- No two banks of a lane are read at one clock edge. A lane reads one bank
+  in each cycle, bank ``k`` for the tags of quarter ``k``.
+- No bank is read and written at one edge.
+- In a lane of the chip, no write lands within ``WRITE_GUARD`` (8) edges
+  after the bank's last read. The lane bench writes any bank outside its
+  quarter at any time, so this check is off there.
+
+A write may land just before the bank's first read of a quarter only at a
+lock, which moves the quarter while writes are on their way (seen in
+``relock_refill``, one edge before the read), so that rule is not checked.
+A bound probe that compared every read with the bench's estimate of
+``slot`` was tried first. Sign-off counts a ``bind`` as reaching inside the
+design, so the checks moved into the model.
+
+Each check was seen to fail on a copy of the project built outside it: with
+bank 2 also read in quarter 3 (``banks 2 and 3 of one lane read at the same
+edge`` in ``workload``) and with a write guard of 2 slots (``bank 1: written
+2 edges after its last read, within the write guard`` in ``refill_phase``).
+Patina mutant 96 (below) shows the second rule.
+
+Mutants at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``--only design,bench,coverage,mutants`` at both
+levels on commit ``e0ce37f``.
+
+========  =======  ===========  ==========================
+level     group    caught       survivors
+========  =======  ===========  ==========================
+patina    all      27 of 30     6, 15, 25
+patina    control  16 of 20     93, 99, 107, 108
+bf_lane   all      27 of 30     16, 26, 27
+bf_lane   control  12 of 12     none
+========  =======  ===========  ==========================
+
+The top's testbench alone catches 26 of the lane's 30 (86.7%) and 11 of its
+12 control mutants (91.7%), so the lane meets the release bar. bf_lane 33,
+bank 2 read in quarter 3 as well, is now caught by the first rule of the
+bank model. bf_lane 35 and 96 (``weight_valid_q`` without reset) are caught
+by the lane bench alone, as before. Patina 96, the generator running in the
+cycle of a restart, is caught in ``relock_refill``: the word of the
+abandoned beam lands on bank 2 of lane 1 at the edge that reads it.
+
+The frame timer's new logic gives three survivors, each of which changes
+nothing that a test can see:
+
+- Patina 15 lets channel 63's pair count as seen after slot 50
+  (``rtl/frame_timer.sv`` line 58). In a locked period that pair comes after
+  slot 50 only if the period's words came late, and then the check at the
+  end of slot 51 has already missed. Only a frame pair restores the lock, and
+  a frame pair while unlocked clears the seen bit, so the bit that the mutant
+  sets is never read.
+- Patina 108 clears the seen bit at every frame pair, locked or not (line
+  100). While locked, the bit is already clear at the frame pair, because it
+  is set only in slots 46 to 50 and cleared at the end of slot 51.
+- Patina 99 copies the sine target into the multiply target in every cycle
+  (``rtl/weight_gen.sv`` line 407). The target changes only when a sine ends,
+  and the next sine starts no earlier than the cycle after the multiply took
+  the last result and ends 18 cycles after its start. The multiply ends 17
+  cycles after its start, in the cycle that uses the target.
+
+These reasons come from reading the RTL. The runs show only that every
+run of ``input_stop`` and the others passes with each mutant. Survivors
+6, 25, 93 and 107 keep their reasons above.
+
+Coverage over the twelve runs is 99.8% of lines (1,101 of 1,103) and 99.5%
+of branches (400 of 402) at the top, with the same two points not reached,
+and 100% of both in the lane (146 lines, 36 branches).
+
 Four-lane derivative
 --------------------
 
