@@ -607,7 +607,9 @@ With that assertion removed from the copy, the bench reports the period::
 Run on to the end, the same copy gives stale words after the stops at words
 63, 126 and 127 in both passes and none after the stops at word 0. The
 two-lane chip thus had the fault that was found in the derivative by reading
-the RTL.
+the RTL. Sign-off's gate-level check on the synthesized and final netlists of
+a build of the RTL before the change gives the same two lines from all four
+start states, while the other eleven runs pass there with the bank model.
 
 Weight bank model
 ~~~~~~~~~~~~~~~~~
