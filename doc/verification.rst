@@ -616,7 +616,8 @@ Weight bank model
 
 Both levels' sign-off configurations give the two-port bank macro the model
 ``tb/weight_bank_model.sv``, which a lane netlist keeps when a lane mutant
-replaces the lane. Besides the memory, it checks at the pins:
+replaces the lane. The kit's behavioural core holds the contents, as in the
+kit's own model, and the model adds these checks at the pins:
 
 - No two banks of a lane are read at one clock edge. A lane reads one bank
   in each cycle, bank ``k`` for the tags of quarter ``k``.
@@ -636,7 +637,10 @@ Each check was seen to fail on a copy of the project built outside it: with
 bank 2 also read in quarter 3 (``banks 2 and 3 of one lane read at the same
 edge`` in ``workload``) and with a write guard of 2 slots (``bank 1: written
 2 edges after its last read, within the write guard`` in ``refill_phase``).
-Patina mutant 96 (below) shows the second rule.
+Patina mutant 96 (below) shows the second rule. These failures were seen
+with a first version of the model that kept its own memory array. The kit's
+core has since taken its place, with the checks unchanged, and every run
+passes with it.
 
 Mutants at release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ load_ff = 50.0
 # The weight banks' model also checks the lanes' bank schedule at the macro pins, which a lane netlist keeps.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/weight_bank_model.sv"]
+model = ["tb/weight_bank_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The top's testbench tests the lane where it stands, so the top's other macros need their models here.
 [[macro]]
