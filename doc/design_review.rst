@@ -69,3 +69,22 @@ lanes left the router no track between them.
    X6, "The plan placed the multiply-accumulate at the west end of the lane's channel, which is the fence that overflowed global routing in the two-lane chip.", minor, "The lane logic starts free in its channel, as in the two-lane chip.", "global routing of ``bf_lane_x4`` with no overflow, and the floorplan target script on the placed lane"
    X7, "The power estimate of 55 mW was below the 66.35 mW that the first four-lane build measured.", minor, "The plan gives the measured figure, and the grid and IR-drop shares of release 1.1 stay.", "sign-off's power and IR-drop figures of ``patina_x4`` on its workload"
    X8, "The level names of the derivative were not fixed. With shared units keeping their module names, a hand-off view of one product could carry a cell of the other's name with other contents.", minor, "Levels ``patina_x4`` and ``bf_lane_x4``. Shared units keep their names, and synthesis is flat below each level, so the hand-off netlists carry only the level names.", "the design check of each level's configuration, and the final netlists of the whole runs, each of which holds one module, named after its level"
+
+Derivative's first pass
+-----------------------
+
+The derivative's first full pass was read as a whole before its release, with
+the same aim. The review found six faults or gaps, one of them serious. Each
+row names the run that now covers it, and the release runs of release 1.2
+(run record *Release 1.2*) include every testbench run named here.
+
+.. csv-table::
+   :header: "", "failing case", "severity", "fix or reason for none", "covered by"
+   :widths: 4, 40, 8, 28, 20
+
+   Y1, "If ``in_clk`` stops before word 127 of a period, the miss came at the end of slot 82 (four lanes) or 2130 (two lanes), after beam 0's first word of that period had left with some samples of the period before. The two-lane chip sent such words for half a period.", serious, "Channel 63's pair must reach the frame timer in slots 46 to 50, and the end of slot 51 without it is a miss, before channel 63 is read and before the period's first output word (*PATINA-BF interface*, section Incomplete periods). Both products had the fault and both have the fix.", "``test=input_stop`` (two lanes) and ``test=frame_loss`` and ``test=relock_refill`` (four lanes), stops before words 0, 63 or 64, 126 and 127, alone and in a refill. On the frame timer before the fix all three fail with stale words."
+   Y2, "``ID`` read 0x5042 in both products.", minor, "``ID`` comes from each product's package, 0x5042 with two lanes and 0x5044 with four.", "every testbench run of each product reads ``ID`` after reset, after test mode and after a write attempt"
+   Y3, "The refill schedule check did not see a write guard of 6 slots, which looks like a shorter setup at the pins.", minor, "A testbench of the weight generator alone checks every write of a refill against the guard, the half and the bank set. It fails on a copy of the RTL with a 6-slot guard. It runs in coverage and mutants, not at a release, which counts only the chip's testbench.", "``weight_gen_x4_tb``, and the lanes' assertion that no bank is read and written in one cycle"
+   Y4, "Mutants survived without a test or a shown reason: six at ``patina_x4``, two at ``bf_lane_x4`` and bank 2 read in quarter 3 at ``bf_lane``, where the top's testbench missed a release's bar by one.", minor, "Assertions show that ``active_set_q`` holds at four lanes and that the frame timer's new terms decide nothing there. A lane run from random register contents shows the lane's registers without reset cleared in the minimum reset. A model of the weight banks checks each lane's reads and writes at the macro pins, which catches bank 2 read in quarter 3. Survivor 6 of ``patina_x4`` stays open (*PATINA-BF verification*, section Mutants).", "sign-off's mutants check at all four levels in the release runs"
+   Y5, "The flow's extracted ``clk`` setup was about 100 ps more pessimistic than sign-off's at both tops.", minor, "The flow extracts its written DEF with the same setup as sign-off, so both read the same parasitics. Every path group at every level now agrees within 30 ps.", "run record *Extraction and the derivative lane's repair buffers*, ``flow/timing_gap.py``"
+   Y6, "The derivative lane holds 881 repair buffers in a channel at 75% before routing.", minor, "Counted by cause, none holds most of them (timing-driven placement 34%, ports 27%, slew and capacitance 14%, fan-out 14%, hold 11%), and fewer placement buffers freed no area in a trial, so the lane is unchanged.", "``flow/repair_buffers.py``, run record *Extraction and the derivative lane's repair buffers*"
