@@ -76,7 +76,8 @@ all: place-patina picture-bf_lane picture-patina
 # INPUT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of content and not of time.
 # Each stage's output depends on its stamp alone. The stamp's own prerequisites bring the inputs up to date first,
-# and an input that was written again with the same content leaves the stamp, and so the stage, alone.
+# and an input that was written again with the same content leaves the stamp, and so the stage, alone. Every
+# stage that times the design reads the views of the blocks that it places, so each stage's stamp holds them.
 define stamp
 	@mkdir -p $(@D)
 	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
@@ -115,7 +116,7 @@ floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 
 # POWER GRID
 $(BUILD)/$(1)/2_pdn.stamp: FORCE $(BUILD)/$(1)/1_floorplan.odb
-	$$(call stamp,,$(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/pdn/$(1).tcl $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/1_floorplan.odb flow/pdn.tcl flow/pdn/$(1).tcl $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/2_pdn.odb: $(BUILD)/$(1)/2_pdn.stamp
 	$$(call run_layout,$(1),flow/pdn.tcl,2_pdn)
@@ -124,7 +125,7 @@ pdn-$(1): $(BUILD)/$(1)/2_pdn.odb
 
 # GLOBAL PLACEMENT
 $(BUILD)/$(1)/3_place.stamp: FORCE $(BUILD)/$(1)/2_pdn.odb
-	$$(call stamp,,$(BUILD)/$(1)/2_pdn.odb flow/place.tcl $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/2_pdn.odb flow/place.tcl $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.stamp
 	$$(call run_layout,$(1),flow/place.tcl,3_place)
@@ -221,7 +222,7 @@ endef
 
 define finish_rules
 $(BUILD)/$(1)/4_scan.stamp: FORCE $(BUILD)/$(1)/3_place.odb $(SCAN_INPUTS_$(1))
-	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp
 	$$(call run_layout,$(1),flow/scan.tcl,4_scan)
@@ -229,19 +230,19 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp
 $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/4_scan.odb
 
 $(BUILD)/$(1)/5_cts.stamp: FORCE $(BUILD)/$(1)/4_scan.odb
-	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call mode_files,$(1)) $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/4_scan.odb flow/cts.tcl $(call mode_files,$(1)) $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/5_cts.stamp
 	$$(call run_layout,$(1),flow/cts.tcl,5_cts)
 
 $(BUILD)/$(1)/6_route.stamp: FORCE $(BUILD)/$(1)/5_cts.odb
-	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call mode_files,$(1)) $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/5_cts.odb flow/route.tcl $(call mode_files,$(1)) $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.stamp
 	$$(call run_layout,$(1),flow/route.tcl,6_route)
 
 $(BUILD)/$(1)/7_finish.stamp: FORCE $(BUILD)/$(1)/6_route.odb
-	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.tcl $(call mode_files,$(1)) $(call settings,$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.tcl $(call mode_files,$(1)) $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/7_finish.stamp
 	$$(call run_layout,$(1),flow/finish.tcl,7_finish)

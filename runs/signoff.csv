@@ -39,14 +39,14 @@ patina,cell_area_um2,452281
 patina,core_area_um2,5.70598e+06
 patina,die_area_um2,9.32398e+06
 patina,die_aspect_ratio,1.00047
-patina,excepted_endpoints,8918
+patina,excepted_endpoints,8906
 patina,exceptions,23
-patina,hold_slack_ns,0.09644
+patina,hold_slack_ns,0.086056
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
 patina,power_mw,38.5561
-patina,setup_slack_ns,0.896446
+patina,setup_slack_ns,0.668845
 patina,synth_cells,19933
 patina,timed_endpoints,25646
 patina,wire_length_um,1.44009e+06
