@@ -9,6 +9,7 @@ import sys
 VERDICT = re.compile(r"\b(PASS|FAIL) (.*)$")
 VERDICTS = 2                                    # outputs after reset, SPI read after reset
 LANES = {"patina": "bf_lane", "patina_x4": "bf_lane_x4"}
+PACKAGES = {"patina": "patina_pkg.sv", "patina_x4": "patina_x4_pkg.sv"}
 TIMEOUT = 600
 
 
@@ -29,8 +30,21 @@ def main():
         print(f"FAIL xprop-sim: missing {' '.join(missing) or 'SIMULATE_GATE'}")
         return 1
 
+    # PRODUCT ID
+    # The register reads the value of the product's package.
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", PACKAGES[args.top])
+    try:
+        with open(package) as source:
+            found = re.search(r"CHIP_ID\s*=\s*16'h([0-9a-fA-F]{4})\s*;", source.read())
+    except OSError as error:
+        print(f"FAIL xprop-sim: {error}")
+        return 1
+    if not found:
+        print(f"FAIL xprop-sim: no CHIP_ID in {package}")
+        return 1
+
     # SIMULATION
-    command = shlex.split(os.environ["SIMULATE_GATE"]) + ["patina_xprop_tb"]
+    command = shlex.split(os.environ["SIMULATE_GATE"]) + ["patina_xprop_tb", f"-DXPROP_ID=16'h{found.group(1)}"]
     if args.top != "patina":
         command.append(f"-DXPROP_TOP={args.top}")
     command += args.models + netlists + [testbench]

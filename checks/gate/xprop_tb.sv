@@ -2,6 +2,9 @@
 `ifndef XPROP_TOP
 `define XPROP_TOP patina
 `endif
+`ifndef XPROP_ID
+`define XPROP_ID 16'h5042
+`endif
 
 module patina_xprop_tb;
 
@@ -16,7 +19,7 @@ module patina_xprop_tb;
   localparam realtime RESET_LENGTH = 4 * IN_CLK_PERIOD;
   localparam realtime RESET_ACTED = 2 * CLK_PERIOD;
   localparam realtime RUN = 30.0us;
-  localparam logic [15:0] ID = 16'h5042;
+  localparam logic [15:0] ID = `XPROP_ID;
 
   logic clk = 1'b0;
   logic in_clk = 1'b0;
