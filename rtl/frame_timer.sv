@@ -111,9 +111,10 @@ module frame_timer
   // two-lane chip does not hold the first property after a reset in mid-traffic.
   if (LANES == 4) begin : g_last_pair_checks
     last_pair_in_window: assert property (@(posedge clk) disable iff (!rst_n)
-      locked_q && pair_valid && pair_channel == 6'd63 |-> slot_q >= LAST_FIRST && slot_q <= LAST_CHECK_SLOT);
+      $past(rst_n, 33) && locked_q && pair_valid && pair_channel == 6'd63
+      |-> slot_q >= LAST_FIRST && slot_q <= LAST_CHECK_SLOT);
     last_seen_clear_at_frame: assert property (@(posedge clk) disable iff (!rst_n)
-      locked_q && frame |-> !last_seen_q || slot_q == LAST_CHECK_SLOT);
+      $past(rst_n, 33) && locked_q && frame |-> !last_seen_q || slot_q == LAST_CHECK_SLOT);
   end
 
   // REFILL SEEN

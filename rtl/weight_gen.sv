@@ -568,10 +568,12 @@ module weight_gen
 
   // With two sets no beam crosses a window, so a beam once begun is issued in
   // every cycle until its last channel or a restart. active_set_q is then
-  // read only in cycles that issue, and its hold path is never used.
+  // read only in cycles that issue, and its hold path is never used. The
+  // check starts 33 cycles after reset, since a netlist starts from random
+  // register values before the first reset.
   if (SETS == 2) begin : g_beam_unbroken
     beam_unbroken: assert property (@(posedge gclk) disable iff (!rst_n)
-      active_q |-> issue || start);
+      $past(rst_n, 33) && active_q |-> issue || start);
   end
 
   // WEIGHT PIPELINE
