@@ -187,20 +187,24 @@ section Port timing, gives.
 ==================================  ==========  ==========
 slack (ns)                          slow        fast
 ==================================  ==========  ==========
-``spi_mosi`` setup, ``func``        +1.573      +1.959
-``spi_cs_n`` recovery, ``func``     +1.280      +1.823
-``spi_cs_n`` removal, ``func``      +25.295     +25.097
-``spi_mosi`` setup, ``shift``       +2.270      +1.927
+``spi_mosi`` setup, ``func``        +1.662      +1.991
+``spi_cs_n`` recovery, ``func``     +0.669      +1.553
+``spi_mosi`` setup, ``shift``       see below   +1.936
 ==================================  ==========  ==========
 
-The figures are sign-off's, from the top's whole run in ``make signoff`` on
-commit ``d15ee18`` (run record *Release 1.1*). Sign-off's slack table names a
+The figures are sign-off's, from the top's release run in ``make signoff`` on
+commit ``120afd8`` (run record *Release 1.2*). In ``shift`` at the slow corner
+the worst setup is ``rst_n`` into the lanes (+2.150 ns), so the slack table
+does not give the SPI input's. Release 1.1 gave +25.295 ns and +25.097 ns for
+the removal of ``spi_cs_n``, which was not measured again. Sign-off's slack table names a
 register as the worst start at the endpoints of ``spi_mosi`` for hold, so its
 hold margin is not in it. On the layout of release 1.0 rebuilt with these
 constraints, a path report gave +24.5 ns at both corners in ``func`` and
 +18.2 ns or more in ``shift`` (run record *SPI input window*). The narrowest
 SPI margin is the recovery of ``spi_cs_n`` at the slow corner, set by the
-buffer tree from its pad to 53 reset pins in the SPI target. It is not the
+buffer tree from its pad to 53 reset pins in the SPI target. It fell from
++1.280 ns at release 1.1, because the SPI target was placed about 350 um
+further from its pads. It is not the
 chip's narrowest input margin. The hold of ``in_data`` at the fast corner is
 narrower in the same run (+0.732 ns in ``func`` and +0.331 ns in ``shift``).
 
@@ -218,7 +222,7 @@ shift clock.
 - 12 chains, with heads on ``in_data[11:0]`` and tails on ``out_data[11:0]``,
   while ``out_data[15:12]`` are zero.
 - 465 or 466 registers a chain, counted by ``make scan-sim`` in ``make
-  signoff`` on commit ``d15ee18``, which shifted every chain exactly.
+  signoff`` on commit ``120afd8``, which shifted every chain exactly.
 - Each lane holds two chains, and the four lane chains lie in four different
   top chains.
 
@@ -232,23 +236,24 @@ clock-tree-two-lane`` and ``make clock-tree-x4`` take one product each). It
 takes a register for each clock that reaches its clock pin, lists macro pins
 apart, gives the largest slew at a clock pin, and fails if a clock reaches no
 register, macro, output port or other clock. The figures below are from that script on the build of
-``make signoff`` on commit ``d15ee18`` (run record *Release 1.1*).
+``make signoff`` on commit ``120afd8`` (run record *Release 1.2*).
 
 =========  ============  =========  =======================  =======================
 level      clock         registers  insertion, slow (ns)     insertion, fast (ns)
                                     min / mean / max         min / mean / max
 =========  ============  =========  =======================  =======================
 bf_lane    ``clk``       707        1.091 / 1.132 / 1.181    0.426 / 0.447 / 0.476
-patina     ``clk``       4,034      2.290 / 2.408 / 2.473    0.920 / 0.968 / 0.991
-patina     ``in_clk``    55         1.368 / 1.374 / 1.400    0.556 / 0.568 / 0.579
-patina     ``spi_sclk``  80         1.161 / 1.178 / 1.184    0.474 / 0.480 / 0.483
+patina     ``clk``       4,035      2.223 / 2.302 / 2.403    0.895 / 0.957 / 0.990
+patina     ``in_clk``    55         1.220 / 1.237 / 1.277    0.500 / 0.517 / 0.522
+patina     ``spi_sclk``  80         1.135 / 1.165 / 1.183    0.464 / 0.476 / 0.485
 =========  ============  =========  =======================  =======================
 
 The skew over each clock's registers is 0.090 ns (slow) and 0.051 ns (fast) in
-the lane, and 0.182 ns and 0.071 ns for ``clk`` at the top. In ``shift`` the
-test muxes put every register on the ``clk`` pad, and ``clk`` reaches 4,169
-registers at the top with the insertion delays and skew of ``func`` (run record
-*Derivative hand-off, extra rules and die corner*). ``spi_sclk`` reaches
+the lane, and 0.181 ns and 0.095 ns for ``clk`` at the top. In ``shift`` the
+test muxes put every register on the ``clk`` pad, and ``clk`` reaches 4,170
+registers at the top with the insertion delays of ``func`` and a skew of
+0.200 ns and 0.098 ns (run record *Release 1.2*, which also gives the derivative's trees).
+``spi_sclk`` reaches
 its registers about 1.1 ns earlier than at release 1.0, since the two delay
 cells in front of its clock mux are gone. The lane's figures
 count from its ``clk`` port with the sg13g2_buf_4 driver that its constraints
@@ -399,29 +404,26 @@ Two things differ at the pins after the release:
 Figures
 ~~~~~~~
 
-These are the first-pass figures of the derivative, from the layout that
-``make signoff-x4`` built and signed off from a clean checkout of commit
-``a0d80d7`` (run record *Four-lane derivative signed off whole*). They will be
-measured again on the release build.
+These are the derivative's release figures, from the build of release 1.2
+(run record *Release 1.2*).
 
 ==========================================  =========  =========================  =======================================
 figure                                      limit      measured                   run
 ==========================================  =========  =========================  =======================================
-latency, last west word to beam 0's first   96 cycles  53 cycles (52 to 53 over   testbench in the top's whole sign-off
-word at the east pads                                  the runs)                  run, ``make signoff-x4``, ``a0d80d7``
+latency, last west word to beam 0's first   96 cycles  53 cycles (52 to 53 over   testbench in the top's release run
+word at the east pads                                  the runs)
 latency spread from ping to ping            8 cycles   2 cycles                   as above
-sensor interface slack, setup, slow / fast  >= 0 ns    270.10 ns / 272.74 ns      ``make flat-timing-x4``, ``func``, in
-                                                                                  the same ``make signoff-x4``
-sensor interface slack, hold, slow / fast   >= 0 ns    307.16 ns / 306.50 ns      as above
-``out_data``, ``out_frame`` setup slack,    >= 0 ns    +6.054 ns / +7.009 ns      the top's whole sign-off run, ``func``,
-slow / fast                                                                       in the same ``make signoff-x4``
-``out_data``, ``out_frame`` hold slack,     >= 0 ns    +38.133 ns / +38.368 ns    as above
+sensor interface slack, setup, slow / fast  >= 0 ns    270.24 ns / 272.74 ns      ``make flat-timing-x4``, ``func``
+sensor interface slack, hold, slow / fast   >= 0 ns    307.12 ns / 306.44 ns      as above
+``out_data``, ``out_frame`` setup slack,    >= 0 ns    +6.224 ns / +7.086 ns      the top's release run, ``func``
 slow / fast
-narrowest bond pad opening to seal ring     25 um      25.73 um (west, south),    ``make pad-seal-patina_x4``, run record
-Activ                                                  25.98 um (east), 26.57 um  *Derivative hand-off, extra rules and
-                                                       (north)                    die corner*
-Pad.dR markers, extra DRC rules at the top  0          0                          ``make drc-extra-patina_x4``, same run
-                                                                                  record
+``out_data``, ``out_frame`` hold slack,     >= 0 ns    +38.183 ns / +38.377 ns    as above
+slow / fast
+narrowest bond pad opening to seal ring     25 um      25.73 um (west, south),    ``make pad-seal-patina_x4``
+Activ                                                  25.98 um (east), 26.57 um
+                                                       (north)
+Pad.dR markers, extra DRC rules at the top  0          running again on the       ``make drc-extra-patina_x4``
+                                                       release GDS
 ==========================================  =========  =========================  =======================================
 
 The slacks include sign-off's derates. The south-west corner of the die (``make
@@ -450,9 +452,7 @@ Known weaknesses and open items
 - ``out_clk`` reaches only its pad, so the timer infers no clock-gating check on
   the burst enable. Two data checks at the gate stand in for it
   (run record *Divided clocks timed through their gates*).
-- At release 1.0 the layout flow's extracted timing was within 30 ps of
-  sign-off's in every path group but two, ``clk`` setup (74 ps pessimistic)
-  and ``out_clk_pin`` setup (42 ps optimistic), which come from the two
-  extractors' capacitance (run record *Pad port extraction and the global-route
-  overflow stop*). It was not measured again for release 1.1.
+- Since release 1.2 the layout flow extracts with OpenROAD as sign-off does,
+  and every path group of every level of both products agrees with
+  sign-off's within 30 ps (run record *Release 1.2*).
 - In scan shift the tester drives ``spi_mosi`` from the falling ``clk`` edge.

@@ -1096,7 +1096,8 @@ levels, with 2,295,200 um² of SRAMs and sensor, so the core is 2,449.92 x
 and the core ring are those of release 1.1, 332.2 um a side (section Die and pad
 ring), so the die is 3,114.24 x 3,129.84 um, 9,747,073 um², with an aspect of
 1.005. The east edge needs 2,040 um for its 24 pads and has about 2,510 um
-between its corner cells. The die area goal is set from this outline.
+between its corner cells. The die area goal, 9,750,000 um², is set from this
+outline.
 
 The first four-lane build measured 66.35 mW at the typical corner (run record
 *First whole sign-off runs*), about 55 mA at 1.2 V from eight core supply
@@ -1112,22 +1113,22 @@ same four figures, and ``frame_cycles`` must be 2,048.
 Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The measured figures come from the derivative's whole runs (run record
-*Four-lane derivative signed off whole*).
+The measured figures come from the derivative's release runs (run record
+*Release 1.2*).
 
 ======================================  ====================  ===================
 figure                                  planned               measured
 ======================================  ====================  ===================
-cells, ``patina_x4`` own logic          about 20,500          19,462
+cells, ``patina_x4`` own logic          about 20,500          19,498
 cells, ``bf_lane_x4``                   about 5,500           5,555
 standard-cell area, all levels          about 0.88 mm²        0.87 mm²
 core                                    2,450 x 2,470 um      2,449.92 x 2,464.56 um
 die                                     3,115 x 3,135 um      3,114.24 x 3,129.84 um
-utilization                             52%                   52.43%
+utilization                             52%                   52.48%
 lane outline                            720 x 1,000 um        720.00 x 997.92 um
 frame cycles                            2,048                 2,048
 latency, worst                          up to 58 cycles       53 cycles
 refill, worst phase                     9,766 cycles          9,632 cycles
-power, typical corner                   66.35 mW (first       67.18 mW
+power, typical corner                   66.35 mW (first       67.27 mW
                                         four-lane build)
 ======================================  ====================  ===================

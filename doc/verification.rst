@@ -438,11 +438,14 @@ bf_lane   control  12 of 12     11 of 12     14     none
 ========  =======  ===========  ===========  =====  ==========================
 
 The figures come from the sign-off runs on commit ``97c047a``, ``--only
-design,bench,coverage,mutants`` at the top and ``--only mutants`` at the lane.
+design,bench,coverage,mutants`` at the top and ``--only mutants`` at the lane,
+before release 1.2. Release 1.2's draw and survivors are in section Input
+stops and the bank model, and its release runs repeat them.
 A release run cannot be limited to one check, so the release column of the
 lane is the share that the run reports for the top's testbench alone (83.3%
 and 91.7%). The top has no other bench, so both columns agree there. The lane
-misses the release bar by one mutant, and this is open.
+missed the release bar by one mutant there, which the bank model of release
+1.2 settles.
 
 The lane draw gives only 12 control mutants that are not equivalent, so its
 control bar is 70%. The top's testbench catches ``beam_out_valid`` stuck at
@@ -486,7 +489,7 @@ Every other survivor changes nothing that the specification lets a test see:
   (``rtl/weight_gen.sv`` line 453). During sector sines the selected set is
   0, except in the cycle after a ping, and no sine can start in that cycle
   because the reciprocal is not ready (``recip_ready_q``).
-- patina 96 lets the generator run in the cycle of a ping or lock that
+- patina 96 (caught in release 1.2 by the bank model, which shows the reason below wrong) lets the generator run in the cycle of a ping or lock that
   restarts a refill (``rtl/weight_gen.sv`` line 98). The registers that
   ``run`` enables are cleared by ``start`` in that cycle, which takes priority,
   except ``weight_valid``. At most one word of the abandoned beam is then
@@ -506,7 +509,7 @@ Every other survivor changes nothing that the specification lets a test see:
 - bf_lane 27 is ``last_q`` without reset (``rtl/bf_lane.sv`` lines 179 to
   193). Its input is zero in reset, so the clock clears all nine stages within
   the first nine cycles of the 64-cycle minimum reset.
-- bf_lane 33 ties ``quarter[0]`` to 0 in the read enable of bank 2
+- bf_lane 33 (caught since release 1.2 by the bank model) ties ``quarter[0]`` to 0 in the read enable of bank 2
   (``rtl/bf_lane.sv`` line 136), so bank 2 is also read in quarter 3. The
   select takes bank 3 there, so no output of the lane changes. Only
   ``bank_ports_apart`` can see it, when bank set 2 is written in quarter 3,
@@ -897,6 +900,17 @@ loaded on every clock, ``tag_channel_q`` from the lane's channel input and
 RTL only in reset and in the first cycle after it. The lane-bench run from
 random register contents passed with each of them on, at simulator seeds 1, 2
 and 3, and so did every run of both benches in the mutants check.
+
+At a release only the top's testbench counts. In the lane's release run of
+release 1.2 it catches 29 of 30 and 15 of 20 control mutants (bars 85% and
+70%). Besides 94, the control survivors are 96 and 104 (``sample_out``'s tag
+valid and valid bits stuck at 1), 110 (``weight_out``'s valid bit without
+reset) and 109 (``east_q`` stuck at 1 in the beam chain's pass condition).
+In the chip the history sets its tag valid and sample valid in every cycle
+out of reset, the weight-write valid bit follows a register that is reset
+within the minimum reset, and a west lane's ``beam_in`` is tied low, so
+``east_q`` at 1 forwards nothing there. The lane bench catches 96, 104, 109
+and 110 at its forwarding ports, and the whole runs count it.
 
 Not covered in the derivative:
 

@@ -7,8 +7,9 @@ clocks until the clock tree exists and with sign-off's own extraction in the
 whole runs. Area is the standard-cell area of the level's own cells, without
 macros. DRC counts the sign-off deck's markers. The records beside this file
 give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
-verdict lines of the whole runs. ``signoff.csv`` holds the figures that the
-last whole runs recorded.
+verdict lines of the whole runs. ``signoff.csv`` holds the figures that
+``record`` compares with, as the last whole runs recorded them and with the
+tops' slack rows of release 1.2 (run record *Release 1.2*).
 
 Runs 1 to 9 are of the first four-lane build, whose size decided the change to
 two lanes. From run 10 on the chip has two lanes of four banks. From run 29 on
@@ -67,6 +68,12 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 34   bf_lane_x4  whole sign-off, SIGNOFF PASS     +0.945    0         +0.077  0         0             105,406   ``25_derivative_signoff.rst``
 34   patina_x4   whole sign-off, SIGNOFF PASS     +1.085    0         +0.097  0         0             448,828   ``25_derivative_signoff.rst``
 35   patina_x4   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``27_derivative_handoff.rst``
+36   bf_lane     release 1.2, SIGNOFF PASS        +1.498    0         +0.059  0         0             105,790   ``28_release_1_2.rst``
+36   patina      release 1.2, SIGNOFF PASS        +0.669    0         +0.086  0         0             450,668   ``28_release_1_2.rst``
+36   bf_lane_x4  release 1.2, SIGNOFF PASS        +0.945    0         +0.077  0         0             105,406   ``28_release_1_2.rst``
+36   patina_x4   release 1.2, SIGNOFF PASS        +0.753    0         +0.098  0         0             452,158   ``28_release_1_2.rst``
+37   patina      extra DRC rules, drc alone       n/a       n/a       n/a     n/a       not finished  n/a       ``28_release_1_2.rst``
+37   patina_x4   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       running       n/a       ``28_release_1_2.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
