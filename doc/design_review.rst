@@ -75,8 +75,9 @@ Derivative's first pass
 
 The derivative's first full pass was read as a whole before its release, with
 the same aim. The review found six faults or gaps, one of them serious. Each
-row names the run that now covers it, and the release runs of release 1.2
-(run record *Release 1.2*) include every testbench run named here.
+row names the run that now covers it. The release runs of release 1.2 (run
+record *Release 1.2*) include every run of the chips' testbenches named here,
+and the generator bench of Y3 runs in the whole runs and in CI.
 
 .. csv-table::
    :header: "", "failing case", "severity", "fix or reason for none", "covered by"

@@ -422,8 +422,7 @@ slow / fast
 narrowest bond pad opening to seal ring     25 um      25.73 um (west, south),    ``make pad-seal-patina_x4``
 Activ                                                  25.98 um (east), 26.57 um
                                                        (north)
-Pad.dR markers, extra DRC rules at the top  0          running again on the       ``make drc-extra-patina_x4``
-                                                       release GDS
+Pad.dR markers, extra DRC rules at the top  0          0                          ``make drc-extra-patina_x4``
 ==========================================  =========  =========================  =======================================
 
 The slacks include sign-off's derates. The south-west corner of the die (``make

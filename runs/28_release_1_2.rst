@@ -13,7 +13,7 @@ The run
 
 We cloned commit ``120afd8`` into an empty checkout with an empty build folder
 and ran ``make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release``.
-Both products went from RTL to GDS in about 35 minutes. The two-lane chip's
+Both products went from RTL to GDS in 22 minutes. The two-lane chip's
 release runs and all its own steps passed. The derivative lane's release run
 failed ``gatesim`` in all 24 runs::
 
@@ -144,7 +144,17 @@ drc-extra-patina`` and ``make drc-extra-patina_x4``, three jobs each) ran on
 the release GDS files beside the release runs. On the derivative the first
 attempt ended after 8,330 s when the machine ran out of memory and killed one
 of its KLayout processes (``error run: klayout exited with -9``), and it was
-started again alone. Both results follow in this record once the runs end.
+started again with no other run beside it. It passed in 47 minutes::
+
+  PASS  drc          3 of 3 items passed, 2803 s
+          note: not counted: 841 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Pad.dR has no marker. As in the first pass, the rule files also hold 701
+minimum-area markers, all inside the four lanes, which sign-off does not count
+at the top. The verdict lines are in ``runs/signoff/patina_x4_extra_rules.txt``.
+The two-lane top's run ended the same way (``klayout exited with -9`` after
+9,418 s) and was started again at two jobs beside the derivative's.
+It had not ended when this record was written (see the pending rows).
 
 ``make pad-seal-patina_x4`` measured the derivative's release GDS: the
 narrowest bond pad opening lies 25.73 um from the seal ring's Activ (west and

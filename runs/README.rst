@@ -73,7 +73,7 @@ run  level       stage reached                    WNS (ns)  TNS (ns)  hold    ov
 36   bf_lane_x4  release 1.2, SIGNOFF PASS        +0.945    0         +0.077  0         0             105,406   ``28_release_1_2.rst``
 36   patina_x4   release 1.2, SIGNOFF PASS        +0.753    0         +0.098  0         0             452,158   ``28_release_1_2.rst``
 37   patina      extra DRC rules, drc alone       n/a       n/a       n/a     n/a       not finished  n/a       ``28_release_1_2.rst``
-37   patina_x4   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       running       n/a       ``28_release_1_2.rst``
+37   patina_x4   extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``28_release_1_2.rst``
 ===  ==========  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
