@@ -154,7 +154,8 @@ minimum-area markers, all inside the four lanes, which sign-off does not count
 at the top. The verdict lines are in ``runs/signoff/patina_x4_extra_rules.txt``.
 The two-lane top's run ended the same way (``klayout exited with -9`` after
 9,418 s) and was started again at two jobs beside the derivative's.
-It had not ended when this record was written (see the pending rows).
+We stopped it unfinished to close the release, so the extra rules stay open
+on the two-lane top (see the pending rows).
 
 ``make pad-seal-patina_x4`` measured the derivative's release GDS: the
 narrowest bond pad opening lies 25.73 um from the seal ring's Activ (west and
