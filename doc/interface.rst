@@ -261,6 +261,35 @@ The interrupt ``irq`` is high while any bit of ``FLAGS & IRQ_ENABLE`` is set. It
 follows a change of either register within one ``clk`` cycle and is low during
 reset.
 
+Refill restart flag
+~~~~~~~~~~~~~~~~~~~
+
+Parts built with the metal fix of release 1.3 have a sixth flag. Parts without
+it (the base) keep the register map above.
+
+=============  ===============  ======  ======  ==========================================================
+address        name             access  reset   fields
+=============  ===============  ======  ======  ==========================================================
+0x03           ``FLAGS``        R/W1C   0x0000  [5] ``refill_restart``
+0x04           ``IRQ_ENABLE``   RW      0x0000  [5], its interrupt enable
+=============  ===============  ======  ======  ==========================================================
+
+- ``refill_restart`` is set at the clock edge at which a lock or relock
+  restarts a busy refill (see Lock during a refill), and reads 1 from the next
+  cycle. Its set term is ``refill_busy & locked`` in a cycle whose previous
+  cycle had ``locked`` low, which is exactly the generator's restart. A ping
+  never sets it, and ``ping_overrun`` and ``refill_done`` keep their meaning.
+- A lock while no refill is busy sets nothing. A ping in the cycle of such a
+  lock starts the refill, which is busy only from the next cycle, so the lock
+  sets nothing either. A ping in the cycle of a lock that meets a busy refill
+  sets both ``ping_overrun`` and ``refill_restart``.
+- A write of 1 to bit 5 clears it. An event in the same cycle wins, as for the
+  other flags (see Requests that meet).
+- ``irq`` includes ``FLAGS[5] & IRQ_ENABLE[5]`` like the other bits.
+- A host tells a fixed part by writing 1 to ``IRQ_ENABLE[5]`` and reading it
+  back. A part without the fix reads 0 there, since the bit does not exist.
+  ``ID`` is the same in both.
+
 Reset at the ports
 ------------------
 
