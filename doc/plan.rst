@@ -1132,3 +1132,89 @@ refill, worst phase                     9,766 cycles          9,632 cycles
 power, typical corner                   66.35 mW (first       67.27 mW
                                         four-lane build)
 ======================================  ====================  ===================
+
+Spare cells and metal fixes
+---------------------------
+
+From release 1.3 both products are built as a base that can take a late fix in
+metal alone. The base is what the tree builds. It has the RTL of release 1.2
+and spare cells at every level, both tops and both lanes, since a fix inside a
+hardened lane can use only the lane's own. A fix is an ECO on a top's routed
+base database. It changes wiring and the connections of spare cells, and leaves
+every cell, fill shape and base layer where the base put it.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in clusters, each with the gates that a fix of control logic needs:
+
+=======================================================  =====
+cell                                                     count
+=======================================================  =====
+inverter (``sg13g2_inv_2``)                              2
+NAND2, NOR2 (``sg13g2_nand2_1``, ``sg13g2_nor2_1``)      2 each
+AOI21, OAI21 (``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``)    1 each
+two-input multiplexer (``sg13g2_mux2_1``)                1
+XOR2 (``sg13g2_xor2_1``)                                 1
+scan register with asynchronous reset                    2
+antenna diode (``sg13g2_antennanp``)                     2
+tie-high and tie-low                                     1 each
+=======================================================  =====
+
+- The gates' inputs are tied through the cluster's tie cells and their outputs
+  are open. They are kept from resizing and removal, and a fix clears that on
+  each spare that it uses.
+- The spare registers are sinks of ``clk``, so the tree is built and balanced
+  with them. Their data and scan inputs and scan enable are tied low and their
+  reset is held inactive. They are on no scan chain in the base, and a fix
+  register joins the nearest chain in metal, so full scan holds after a fix.
+- Spares are added at the end of the scan stage, after the chains are stitched
+  and unused ties removed, and before the clock tree. The floorplan and scan
+  target script checks on the scanned layout that every cluster is complete,
+  that every register of the level's own logic lies within reach of one, and
+  that no spare is on a chain.
+- The two diodes serve antenna repair of a fix's nets. A net of a fix is kept
+  short, because the cells beside it cannot be moved.
+
+Refill restart flag
+~~~~~~~~~~~~~~~~~~~
+
+The first fix adds ``FLAGS[5]`` (``refill_restart``) and ``IRQ_ENABLE[5]``
+(*PATINA-BF interface*, section Refill restart flag). A lock during a refill
+restarts it, and the restarted refill meets the refill limit from the lock,
+not from the ping. A ping can come before the lock after reset or around a
+miss, since the transmitter keeps its own schedule, and the host then opens its
+receive window on banks that are still being written. The flag tells it so.
+
+- The register file forms the set term from ``locked`` and ``refill_busy``,
+  which reach it already, and a register of its own that holds the previous
+  ``locked``. Because ``refill_busy`` is the generator's ``busy_q``, the term
+  equals the generator's restart (``busy_q & locked & ~locked_last_q``) in
+  every cycle, and no net runs from the generator's region to the register
+  file.
+- The fix takes three registers (the previous ``locked``, the flag and its
+  enable) and the gates of the set, clear, interrupt and read-back terms, all
+  in the register file and near it.
+- A host tells a fixed part by writing ``IRQ_ENABLE[5]`` and reading it back.
+  ``ID`` stays the same.
+
+Building a fix
+~~~~~~~~~~~~~~
+
+- ``make signoff`` builds and signs off each base and then applies the fix to a
+  copy of the top's routed base database. A digest of each base's cells (name,
+  master, place and orientation) is kept at the base's sign-off, and the fix
+  stops if a rebuilt base differs from the base that it was written for.
+- The fix's RTL and testbench changes are patches that make applies to copies.
+  A fresh synthesis of the patched RTL is checked against the base's netlist
+  before the metal work, so that a different retiming shows early.
+- The wiring script finds its taps by query from register and port names and
+  picks the nearest free spares by name, so it does not depend on generated
+  net names. The changed nets are routed with every other net held, and their
+  wiring is spliced into the base's layout, so the rerouted nets are exactly
+  the fix's list.
+- The fix has a sign-off configuration of its own with the same limits, which
+  holds it to the base with a frozen table (base layers, ports, pins and
+  outline). Our own script compares the base layers of both GDS files (active,
+  poly, contact, implants and wells, with their fill), which the frozen check
+  does not read.
