@@ -222,7 +222,7 @@ endef
 
 define finish_rules
 $(BUILD)/$(1)/4_scan.stamp: FORCE $(BUILD)/$(1)/3_place.odb $(SCAN_INPUTS_$(1))
-	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)) $(LAYOUT_INPUTS_$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/3_place.odb flow/scan.tcl flow/spares.tcl $(call settings,$(1)) $(SCAN_INPUTS_$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/4_scan.stamp
 	$$(call run_layout,$(1),flow/scan.tcl,4_scan)

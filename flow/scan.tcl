@@ -367,6 +367,10 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# SPARE CELLS
+# Added after the chains and the clean-up above, which would stitch the spare registers and remove the gates.
+source flow/spares.tcl
+
 # REPORTS
 read_sdc $build/synth.sdc
 set_max_fanout $max_fanout [current_design]

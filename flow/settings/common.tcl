@@ -43,6 +43,26 @@ set scan_port_buffer sg13g2_buf_*
 set scan_first_stage {*stage1_q*}   ;# first register of a synchronizer or reset synchronizer
 set scan_head_clock ""
 
+# SPARE CELLS
+set spare_prefix spare
+set spare_cells {
+  inv sg13g2_inv_2 2
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  reg sg13g2_sdfrbpq_1 2
+  diode sg13g2_antennanp 2
+  tiehi sg13g2_tiehi 1
+  tielo sg13g2_tielo 1
+}
+# Inputs tied high, so that the two tie cells share the loads. Every other input is tied low.
+set spare_high {nand2 * a21oi * mux2 * reg RESET_B}
+set spare_reach 250.0               ;# from every own register to the nearest cluster
+set spare_area_share 0.015          ;# of the level's own standard-cell area
+
 # CLOCK TREE
 set cts_cluster_size 8              ;# the library's fanout limit
 set cts_max_slew 0.15               ;# sign-off's clock pin slew limit at the typical corner
