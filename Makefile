@@ -107,7 +107,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 
 # FLOORPLAN
 $(BUILD)/$(1)/1_floorplan.stamp: FORCE $(BUILD)/$(1)/synth.v $(LAYOUT_INPUTS_$(1))
-	$$(call stamp,,$(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth.sdc flow/floorplan.tcl flow/floorplan/$(1).tcl $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
+	$$(call stamp,,$(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth.sdc flow/floorplan.tcl flow/floorplan/$(1).tcl flow/unit_regions.tcl $(call settings,$(1)) $(LAYOUT_INPUTS_$(1)))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.stamp
 	$$(call run_layout,$(1),flow/floorplan.tcl,1_floorplan)

@@ -17,6 +17,8 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
 
+source flow/unit_regions.tcl
+
 # PAD RING
 # The I/O rows sit inside the seal ring margin and the bond pads, which lie outside each I/O cell.
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site sg13g2_cornerSite \
@@ -178,3 +180,29 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# UNIT REGIONS
+# The weight generator fills the column south of history bank 0, between the input column and the lanes, up
+# to a channel below the bank, and goes on north along the west side of the banks where it needs more room.
+lassign [unit_cells $generator_units] generator_cells generator_area
+set region_lx [snap [expr {$core_lx + $input_column}] $cell_x_pitch]
+set region_ux [snap [expr {$lane_x - $region_gap}] $cell_x_pitch]
+set south_top [snap [expr {$bank_y(0) - [lindex $macro_halo 1] - $region_gap}] 3.78]
+set boxes [list [list $region_lx $core_ly $region_ux $south_top]]
+set room [expr {($region_ux - $region_lx) * ($south_top - $core_ly)}]
+set needed [expr {$generator_area / $region_density}]
+if {$room < $needed} {
+  set west_ux [snap [expr {$bank_x - [lindex $macro_halo 0] - $region_gap}] $cell_x_pitch]
+  set west_top [snap [expr {$south_top + ($needed - $room) / ($west_ux - $region_lx)}] 3.78]
+  if {$west_top > $bank_y(1) + $bank_height} {
+    error "the weight generator needs [format %.0f $needed] um2, more than the west column holds"
+  }
+  lappend boxes [list $region_lx $south_top $west_ux $west_top]
+}
+set room [fence weight_gen $region_type $boxes $generator_cells]
+puts "weight generator region: [llength $generator_cells] cells, [format %.0f $generator_area] um2 in\
+  [format %.0f $room] um2 ([format %.1f [expr {100.0 * $generator_area / $room}]]%), [box_text $boxes]"
+
+# The SPI target and the register file sit under the SPI pads, so that the buffer tree from the spi_cs_n pad
+# to their reset pins stays short.
+lassign [unit_cells $host_units] host_cells host_area
+host_region $host_cells $host_area

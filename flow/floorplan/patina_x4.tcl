@@ -17,9 +17,7 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
 }
 
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
-}
+source flow/unit_regions.tcl
 
 # PAD RING
 # The I/O rows sit inside the seal ring margin and the bond pads, which lie outside each I/O cell.
@@ -207,123 +205,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # UNIT REGIONS
-# Synthesis is flat, so only a unit's registers and wrapper cells carry its name. A logic cell joins the unit
-# when every load that its output reaches, through other logic cells, is one of the unit's. The area counts
-# the unit's named cells too.
-proc unit_cells {prefixes} {
-  set block [ord::get_db_block]
-  set ::unit_members [dict create]
-  set ::unit_verdict [dict create]
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach prefix $prefixes {
-      if {[string match "$prefix.*" $name]} {
-        dict set ::unit_members [$inst getName] 1
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad] && ![$master isFiller] && [$inst getGroup] eq "NULL" && [unit_only $inst]} {
-      dict set ::unit_members [$inst getName] 1
-    }
-  }
-
-  # A logic cell that takes at least half of its inputs from the unit joins it too, so that a selector of
-  # the unit's outputs (the delay table's, for one) stands inside with its inputs and only its result leaves.
-  set added 1
-  while {$added > 0} {
-    set added 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[dict exists $::unit_members [$inst getName]] || [$inst getGroup] ne "NULL" || [$master isBlock] || [$master isPad]
-          || [$master isSequential]} {
-        continue
-      }
-      set inputs 0
-      set inside 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        incr inputs
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && [dict exists $::unit_members [[$driver getInst] getName]]} {
-          incr inside
-        }
-      }
-      if {$inputs > 0 && 2 * $inside >= $inputs} {
-        dict set ::unit_members [$inst getName] 1
-        incr added
-      }
-    }
-  }
-
-  set area 0.0
-  dict for {name flag} $::unit_members {
-    set master [[$block findInst $name] getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  return [list [dict keys $::unit_members] $area]
-}
-
-proc unit_only {inst} {
-  set name [$inst getName]
-  if {[dict exists $::unit_members $name]} {
-    return 1
-  }
-  if {[dict exists $::unit_verdict $name]} {
-    return [dict get $::unit_verdict $name]
-  }
-  set master [$inst getMaster]
-  dict set ::unit_verdict $name 0
-  if {[$master isBlock] || [$master isPad] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
-    return 0
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getBTermCount] > 0} {
-      return 0
-    }
-    foreach load [$net getITerms] {
-      if {$load eq $iterm || ![$load isInputSignal]} {
-        continue
-      }
-      incr loads
-      if {![unit_only [$load getInst]]} {
-        return 0
-      }
-    }
-  }
-  dict set ::unit_verdict $name [expr {$loads > 0}]
-  return [expr {$loads > 0}]
-}
-
-proc fence {name kind boxes names} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $kind
-  set room 0.0
-  foreach box $boxes {
-    lassign $box lx ly ux uy
-    odb::dbBox_create $region [dbu $lx] [dbu $ly] [dbu $ux] [dbu $uy]
-    set room [expr {$room + ($ux - $lx) * ($uy - $ly)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst_name $names {
-    $group addInst [$block findInst $inst_name]
-  }
-  return $room
-}
-
-proc box_text {boxes} {
-  return [join [lmap box $boxes {format "(%.2f %.2f %.2f %.2f)" {*}$box}] " "]
-}
-
 # The weight generator fills the column south of history bank 0, between the input column and the lanes, up
 # to a channel below the bank. Where that is too small for it at the placement density, it goes on north
 # along the west side of the banks.
@@ -353,20 +234,11 @@ set room [fence input_port $region_type $boxes $input_cells]
 puts "input port region: [llength $input_cells] cells, [format %.0f $input_area] um2 in [format %.0f $room] um2,\
   [box_text $boxes]"
 
-# The SPI target and the register file share the north band from the band kept clear around the sensor's
-# keep-out to the east end of the SPI pads. The host's read of the taper table runs from the SPI target's
-# address through the weight generator to the register file's read data in one cycle, so both units may move
-# west towards the generator.
-set pads_ux $core_lx
-foreach pad $spi_pads {
-  set pads_ux [expr {max($pads_ux, [microns [[[$block findInst $pad] getBBox] xMax]])}]
-}
+# The SPI target and the register file sit under the SPI pads, from the first pad's west edge to the last one's
+# east edge and as deep as their cells need at the region density, so that the buffer tree from the spi_cs_n
+# pad to their reset pins stays short.
 lassign [unit_cells $host_units] host_cells host_area
-set boxes [list [list [snap [expr {[lindex $keep_out 2] + $sensor_band}] $cell_x_pitch] \
-  [snap [expr {$lanes_top + $region_gap}] 3.78] [snap $pads_ux $cell_x_pitch] $core_uy]]
-set room [fence host $region_type $boxes $host_cells]
-puts "SPI and register region: [llength $host_cells] cells, [format %.0f $host_area] um2 in [format %.0f $room] um2,\
-  [box_text $boxes]"
+host_region $host_cells $host_area
 
 # The output port takes the east column by the east pads, along the whole height of their row.
 lassign [unit_cells $output_units] output_cells output_area

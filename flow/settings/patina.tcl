@@ -56,6 +56,17 @@ set sensor_margin 4.0               ;# between the sensor and the core's north e
 set sensor_halo 25.0
 set sensor_east_clearance 1000.0    ;# least distance to the east pads
 set macro_halo {20 6}
+# Units placed in regions: the weight generator in the south of the west column, away from the sensor, and the
+# SPI target and register file under the SPI pads.
+set generator_units {u_weight_gen}
+set host_units {u_spi_target u_reg_file}
+set spi_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
+set region_type INCLUSIVE
+# The generator's region is denser than the derivative's, because the wider lanes leave a narrower west column,
+# and at 0.5 the region would reach past history bank 1.
+set region_density 0.6
+set host_density 0.3                ;# of the SPI target's and register file's cells in theirs
+set region_gap 20.0                 ;# routing channel between a region and the macros beside it
 
 # POWER
 set rail_width 0.44

@@ -60,12 +60,11 @@ set history_gap 200.0               ;# history logic and bus registers between t
 set input_column 80.0               ;# input_port by the west pads
 set sensor_margin 4.0               ;# between the sensor and the core's north edge
 set sensor_halo 25.0
-set sensor_band 100.0               ;# kept free of regions around the keep-out, where the two-lane chip crowded
 set sensor_east_clearance 1000.0    ;# least distance to the east pads
 set macro_halo {20 6}
 # Units placed in regions: the weight generator in the south of the west column, away from the sensor, the
-# input port by the west pads, the SPI target and register file in the north band, and the output port in the
-# east column.
+# input port by the west pads, the SPI target and register file under the SPI pads, and the output port in
+# the east column.
 set generator_units {u_weight_gen}
 set input_units {u_input_port}
 set host_units {u_spi_target u_reg_file}
@@ -73,6 +72,7 @@ set output_units {u_output_port}
 set spi_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
 set region_type INCLUSIVE
 set region_density 0.5              ;# of the generator's cells in its region
+set host_density 0.3                ;# of the SPI target's and register file's cells in theirs
 set region_gap 20.0                 ;# routing channel between a region and the macros beside it
 
 # POWER
