@@ -425,12 +425,16 @@ LEFS_bf_lane_x4 = $(LEFS_bf_lane)
 LEFS_patina_x4 = $(filter-out $(BUILD)/bf_lane/bf_lane.lef,$(LEFS_patina)) $(BUILD)/bf_lane_x4/bf_lane_x4.lef
 
 .PHONY: targets-bf_lane targets-patina targets-bf_lane_x4 targets-patina_x4
-targets-bf_lane targets-bf_lane_x4: targets-%: $(BUILD)/%/3_place.odb
-	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/3_place.def --settings $(call settings,$*) --lef $(LEFS_$*)
+# The targets read the scanned layout, which holds the chains and the spare cells, and judge utilization at
+# placement, where its target is set.
+targets-bf_lane targets-bf_lane_x4: targets-%: $(BUILD)/%/4_scan.odb
+	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/4_scan.def --settings $(call settings,$*) --lef $(LEFS_$*) \
+	  --chains $(BUILD)/$*/scan_chains.txt
 
-targets-patina targets-patina_x4: targets-%: $(BUILD)/%/3_place.odb
-	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/3_place.def --settings $(call settings,$*) --lef $(LEFS_$*) \
-	  $(LEFS_$(LANE_$*)) --block $(LANE_$*)=$(BUILD)/$(LANE_$*)/3_place.def
+targets-patina targets-patina_x4: targets-%: $(BUILD)/%/4_scan.odb
+	$(PYTHON) flow/check_targets.py $* $(BUILD)/$*/4_scan.def --settings $(call settings,$*) --lef $(LEFS_$*) \
+	  $(LEFS_$(LANE_$*)) --block $(LANE_$*)=$(BUILD)/$(LANE_$*)/3_place.def --placement $(BUILD)/$*/3_place.def \
+	  --chains $(BUILD)/$*/scan_chains.txt
 
 # GATE-LEVEL CHECKS
 # Scan shift and reset simulations and flat timing of the final netlists in BUILD, which these targets only read.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -420,11 +421,11 @@ def check_sensor(checks, die, components, blockages, settings, sizes, core):
     return keep
 
 
-def check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks):
+def check_top(checks, die, components, placed, pins, blockages, regions, settings, sizes, classes, blocks):
     core = check_outline(checks, die, settings)
 
     # UTILIZATION
-    check_utilization(checks, components, settings, sizes, classes, blocks, core, 'bf_lane')
+    check_utilization(checks, placed, settings, sizes, classes, blocks, core, 'bf_lane')
 
     # PADS AND BOND PADS
     check_pads(checks, die, components, settings, sizes)
@@ -444,10 +445,16 @@ def check_top(checks, die, components, pins, blockages, settings, sizes, classes
                       f'lane 0 south of lane 1 with a {channel:.2f} um channel')
 
     # HISTORY BANKS
-    check_history(checks, components, sizes, channel_low, channel_high, 'lanes')
+    banks = check_history(checks, components, sizes, channel_low, channel_high, 'lanes')
 
     # SENSOR AND KEEP-OUT
-    check_sensor(checks, die, components, blockages, settings, sizes, core)
+    keep = check_sensor(checks, die, components, blockages, settings, sizes, core)
+
+    # UNIT REGIONS
+    lanes_box = None
+    if sorted(lanes) == ['u_lane0', 'u_lane1']:
+        lanes_box = (south[0], south[1], north[2], north[3])
+    check_regions(checks, components, regions, settings, sizes, banks, lanes_box, keep, core)
 
 
 def inside(box, rects):
@@ -460,12 +467,42 @@ def unit_boxes(components, sizes, prefixes):
             if value[1] is not None and any(name.startswith(prefix + '.') for prefix in prefixes)]
 
 
-def check_top_x4(checks, die, components, pins, blockages, regions, settings, sizes, classes, pin_offsets, blocks,
+def check_regions(checks, components, regions, settings, sizes, banks, lanes_box, keep, core):
+    # The weight generator's region lies in the west column south of history bank 0, away from the sensor, and
+    # holds every cell named for the unit.
+    generator = regions.get('weight_gen', [])
+    checks.expect(bool(generator), 'a region weight_gen for the weight generator')
+    if generator and banks and lanes_box:
+        checks.expect(all(rect[2] <= lanes_box[0] and rect[1] < banks[0][1] for rect in generator)
+                      and min(rect[1] for rect in generator) <= core[1] + 0.01,
+                      'weight generator region in the south of the west column, west of the lanes')
+        if keep:
+            distance = min(keep[1] - rect[3] for rect in generator)
+            checks.expect(distance > 500.0, f'weight generator region {distance:.0f} um south of the sensor keep-out')
+        cells = unit_boxes(components, sizes, settings['generator_units'])
+        outside = [cell for cell in cells if not inside(cell, generator)]
+        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named weight generator cells in its region')
+
+    # The SPI target and the register file lie under the SPI pads, within the pads' span.
+    pads = [footprint(components[name], sizes) for name in settings['spi_pads'] if name in components]
+    host = regions.get('host', [])
+    checks.expect(len(pads) == len(settings['spi_pads']) and bool(host), 'SPI pads placed and a region host for their units')
+    if pads and host:
+        span = (min(box[0] for box in pads), max(box[2] for box in pads))
+        checks.expect(all(rect[0] >= span[0] - 0.5 and rect[2] <= span[1] + 0.5 and rect[3] >= core[3] - 0.01 for rect in host),
+                      f'host region under the SPI pads, from {span[0]:.0f} to {span[1]:.0f} um, at the north core edge')
+        cells = unit_boxes(components, sizes, settings['host_units'])
+        outside = [cell for cell in cells if not inside(cell, host)]
+        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named SPI and register cells '
+                      'in their region under the SPI pads')
+
+
+def check_top_x4(checks, die, components, placed, pins, blockages, regions, settings, sizes, classes, pin_offsets, blocks,
                  def_file):
     core = check_outline(checks, die, settings)
 
     # UTILIZATION
-    check_utilization(checks, components, settings, sizes, classes, blocks, core, 'bf_lane_x4')
+    check_utilization(checks, placed, settings, sizes, classes, blocks, core, 'bf_lane_x4')
 
     # PADS AND BOND PADS
     check_pads(checks, die, components, settings, sizes)
@@ -520,34 +557,126 @@ def check_top_x4(checks, die, components, pins, blockages, regions, settings, si
     keep = check_sensor(checks, die, components, blockages, settings, sizes, core)
 
     # UNIT REGIONS
-    # The weight generator's region lies in the west column south of history bank 0, away from the sensor, and
-    # holds every cell named for the unit.
-    generator = regions.get('weight_gen', [])
-    checks.expect(bool(generator), 'a region weight_gen for the weight generator')
-    if generator and banks and lanes_box:
-        checks.expect(all(rect[2] <= lanes_box[0] and rect[1] < banks[0][1] for rect in generator)
-                      and min(rect[1] for rect in generator) <= core[1] + 0.01,
-                      'weight generator region in the south of the west column, west of the lanes')
-        if keep:
-            distance = min(keep[1] - rect[3] for rect in generator)
-            checks.expect(distance > 500.0, f'weight generator region {distance:.0f} um south of the sensor keep-out')
-        cells = unit_boxes(components, sizes, settings['generator_units'])
-        outside = [cell for cell in cells if not inside(cell, generator)]
-        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named weight generator cells in its region')
+    check_regions(checks, components, regions, settings, sizes, banks, lanes_box, keep, core)
     column = core[0] + float(settings['input_column'][0])
     cells = unit_boxes(components, sizes, settings['input_units'])
     outside = [cell for cell in cells if cell[2] > column + 0.01]
     checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named input port cells '
                   f'within {float(settings["input_column"][0]):.0f} um of the west core edge')
     if lanes_box:
-        cells = unit_boxes(components, sizes, settings['host_units'])
-        outside = [cell for cell in cells if cell[1] < lanes_box[3] - 0.01]
-        checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named SPI and register cells '
-                      'in the north band')
         cells = unit_boxes(components, sizes, ['u_output_port'])
         outside = [cell for cell in cells if cell[0] < lanes_box[2] - 0.01]
         checks.expect(cells and not outside, f'{len(cells) - len(outside)} of {len(cells)} named output port cells '
                       'in the east column')
+
+def check_spares(checks, def_file, components, settings, sizes, classes, chain_file):
+    prefix = settings['spare_prefix'][0]
+    words = settings['spare_cells']
+    contents = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
+    reach = float(settings['spare_reach'][0])
+    share = float(settings['spare_area_share'][0])
+    pattern = re.compile(rf'{re.escape(prefix)}_c(\d+)_([a-z0-9]+)_(\d+)$')
+    clusters = {}
+    for name, value in components.items():
+        found = pattern.match(name)
+        if found:
+            clusters.setdefault(found.group(1), {})[(found.group(2), int(found.group(3)))] = (name, value)
+    checks.expect(bool(clusters), f'spare clusters named {prefix}_cNN_KIND_I present ({len(clusters)})')
+    if not clusters:
+        return
+
+    # CONTENTS
+    incomplete = []
+    for label, cells in sorted(clusters.items()):
+        expected = {(kind, index): master for kind, (master, count) in contents.items() for index in range(count)}
+        if {key: value[1][0] for key, value in cells.items()} != expected or any(value[1][1] is None for value in cells.values()):
+            incomplete.append(label)
+    checks.expect(not incomplete, f'{len(clusters) - len(incomplete)} of {len(clusters)} spare clusters complete and placed'
+                  + (f' (first short: c{incomplete[0]})' if incomplete else ''))
+
+    # AREA
+    own_area = 0.0
+    spare_area = 0.0
+    for name, value in components.items():
+        kind = classes.get(value[0], '').split()
+        if value[0] not in sizes or kind[:1] != ['CORE'] or kind[1:2] in (['SPACER'], ['WELLTAP']):
+            continue
+        area = sizes[value[0]][0] * sizes[value[0]][1]
+        if pattern.match(name):
+            spare_area += area
+        else:
+            own_area += area
+    print(f'NOTE  spares take {spare_area:.0f} um2, {100 * spare_area / own_area:.2f}% of {own_area:.0f} um2 of the level\'s '
+          f'other standard cells')
+    checks.expect(spare_area >= 0.9 * share * own_area, f'spare area at least {90 * share:.2f}% of the other standard cells')
+
+    # REACH
+    # Each cluster's centre is the middle of its cells, and every register of the level's own logic lies within
+    # the reach of one of them.
+    centres = []
+    for label, cells in sorted(clusters.items()):
+        points = [(box[0] + box[2]) / 2 for box in (footprint(value, sizes) for _name, value in cells.values() if value[1] is not None)]
+        heights = [(box[1] + box[3]) / 2 for box in (footprint(value, sizes) for _name, value in cells.values() if value[1] is not None)]
+        if points:
+            centres.append((sum(points) / len(points), sum(heights) / len(heights)))
+    registers = [(name, footprint(value, sizes)) for name, value in components.items()
+                 if re.match(r'sg13g2_s?dfrbp', value[0]) and value[1] is not None and not pattern.match(name)]
+    worst = 0.0
+    worst_name = ''
+    for name, box in registers:
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+        if distance > worst:
+            worst, worst_name = distance, name
+    checks.expect(registers and worst <= reach, f'{len(registers)} registers each within {reach:.0f} um of a spare cluster '
+                  f'(farthest {worst:.1f} um, {worst_name})')
+
+    # TIES AND CHAINS
+    # Gate and register inputs are on the cluster's own tie nets, outputs drive nothing, and the registers take
+    # only the clock from outside the cluster.
+    spare_names = {value[0] for cells in clusters.values() for value in cells.values()}
+    nets = read_nets(def_file, lambda c, p: c in spare_names)
+    wrong = []
+    for pairs in nets:
+        labels = {pattern.match(c).group(1) for c, p in pairs if c in spare_names}
+        kinds = {pattern.match(c).group(2) for c, p in pairs if c in spare_names}
+        ties = [(c, p) for c, p in pairs if c in spare_names and pattern.match(c).group(2) in ('tiehi', 'tielo')]
+        clock = [(c, p) for c, p in pairs if c in spare_names and p == 'CLK']
+        others = [(c, p) for c, p in pairs if c not in spare_names]
+        if clock:
+            if len(clock) + len(others) != len(pairs) or not others:
+                wrong.append(f'{clock[0][0]}/CLK')
+        elif len(labels) != 1 or len(ties) != 1 or others:
+            wrong.append(' '.join(f'{c}/{p}' for c, p in pairs[:3]))
+    tied = {(c, p) for pairs in nets for c, p in pairs}
+    inputs = {'reg': ['CLK', 'D', 'RESET_B', 'SCD', 'SCE']}
+    for label, cells in clusters.items():
+        for (kind, index), (name, value) in cells.items():
+            if kind == 'reg':
+                for pin in inputs['reg']:
+                    if (name, pin) not in tied:
+                        wrong.append(f'{name}/{pin} open')
+                if (name, 'Q') in tied:
+                    wrong.append(f'{name}/Q connected')
+    checks.expect(not wrong, f'spare inputs on their cluster\'s ties and spare registers on the clock only'
+                  + (f' ({len(wrong)} wrong, first: {wrong[0]})' if wrong else ''))
+    on_chain = []
+    chain_count = 0
+    chain_registers = 0
+    for line in open(chain_file):
+        words = line.split()
+        if words[:1] == ['register'] and pattern.match(words[1]):
+            on_chain.append(words[1])
+        elif words[:1] == ['register']:
+            chain_registers += 1
+        elif words[:1] == ['chain']:
+            chain_count += 1
+    print(f'NOTE  {chain_count} scan chains in {chain_file} with {chain_registers} registers of this level')
+    checks.expect(chain_count > 0 and not on_chain, f'no spare register on a scan chain ({len(on_chain)} found)')
+    scan_inputs = [(c, p) for pairs in nets for c, p in pairs if c in spare_names and p == 'SCD'
+                   and any(o not in spare_names for o, _ in pairs)]
+    checks.expect(not scan_inputs, f'no spare scan data input driven from outside its cluster ({len(scan_inputs)} found)')
 
 
 def main():
@@ -557,6 +686,8 @@ def main():
     parser.add_argument('--settings', nargs='+', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--block', action='append', default=[], help='MASTER=DEF of a placed hardened block')
+    parser.add_argument('--chains', required=True, help='the scan chain file that the scan stage wrote')
+    parser.add_argument('--placement', help="the top's placed DEF, which the utilization target is set at")
     args = parser.parse_args()
 
     die, components, pins, blockages = read_def(args.def_file)
@@ -577,18 +708,21 @@ def main():
                 block_macros += area
         blocks[master] = (block_cells, block_macros)
         print(f'NOTE  {master}: {block_cells:.0f} um2 of standard cells, {block_macros:.0f} um2 of macros')
+    # The utilization target is set at placement, before the scan stage adds its buffers and the spares.
+    placed = read_def(args.placement)[1] if args.placement else components
     checks = Checks()
-    flops = common_checks(checks, components, pins, settings)
+    common_checks(checks, components, pins, settings)
     if args.level == 'bf_lane':
         check_lane(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
     elif args.level == 'bf_lane_x4':
         check_lane_x4(checks, die, components, pins, settings, sizes, pin_offsets, args.def_file)
     elif args.level == 'patina_x4':
-        check_top_x4(checks, die, components, pins, blockages, read_regions(args.def_file), settings, sizes, classes,
+        check_top_x4(checks, die, components, placed, pins, blockages, read_regions(args.def_file), settings, sizes, classes,
                      pin_offsets, blocks, args.def_file)
     else:
-        check_top(checks, die, components, pins, blockages, settings, sizes, classes, blocks)
-    checks.note(f'scan chains are not stitched yet, so chain count and length are not judged ({len(flops)} scan registers)')
+        check_top(checks, die, components, placed, pins, blockages, read_regions(args.def_file), settings, sizes, classes,
+                  blocks)
+    check_spares(checks, args.def_file, components, settings, sizes, classes, args.chains)
     print(f'{checks.passed} passed, {checks.failed} failed')
     return 1 if checks.failed else 0
 
