@@ -72,7 +72,7 @@ set output_units {u_output_port}
 set spi_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
 set region_type INCLUSIVE
 set region_density 0.5              ;# of the generator's cells in its region
-set host_density 0.3                ;# of the SPI target's and register file's cells in theirs
+set host_density 0.25               ;# of the SPI target's and register file's cells in theirs
 set region_gap 20.0                 ;# routing channel between a region and the macros beside it
 
 # POWER
@@ -129,6 +129,6 @@ set analog_width(Metal4) 1.0                ;# under the width that asks for two
 set analog_vias(pad) Via2_XX
 set analog_vias(pin) Via3_XX
 # Metal2 and Metal3 keep more of their capacity at the top, where the keep-out and the SRAMs narrow the core.
-# Metal2 keeps 60%. The weight generator's region packs the taper read multiplexers, whose pins leave few
-# Metal2 tracks in some gcells, and at 0.5 or 0.55 one such gcell edge stayed one track over.
-set route_layer_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps 65%. The weight generator's region packs the taper read multiplexers, whose pins leave few
+# Metal2 tracks in some gcells, and at 0.4 two such gcell edges stayed one track over once spares were added.
+set route_layer_adjustments {Metal2 0.35 Metal3 0.45 Metal4 0.15 Metal5 0.15}
