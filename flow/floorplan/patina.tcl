@@ -182,7 +182,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 # UNIT REGIONS
 # The weight generator fills the column south of history bank 0, between the input column and the lanes, up
-# to a channel below the bank, and goes on north along the west side of the banks where it needs more room.
+# to a channel below the bank, and goes on north along the west side of bank 0 where it needs more room. It
+# stops a channel short of the gap between the banks, since from beyond it the generator's wires to the lanes
+# all crossed the gap and overflowed global routing.
 lassign [unit_cells $generator_units] generator_cells generator_area
 set region_lx [snap [expr {$core_lx + $input_column}] $cell_x_pitch]
 set region_ux [snap [expr {$lane_x - $region_gap}] $cell_x_pitch]
@@ -193,8 +195,8 @@ set needed [expr {$generator_area / $region_density}]
 if {$room < $needed} {
   set west_ux [snap [expr {$bank_x - [lindex $macro_halo 0] - $region_gap}] $cell_x_pitch]
   set west_top [snap [expr {$south_top + ($needed - $room) / ($west_ux - $region_lx)}] 3.78]
-  if {$west_top > $bank_y(1) + $bank_height} {
-    error "the weight generator needs [format %.0f $needed] um2, more than the west column holds"
+  if {$west_top > $bank_y(0) + $bank_height - $region_gap} {
+    error "the weight generator needs [format %.0f $needed] um2, more than the column south of the bank gap holds"
   }
   lappend boxes [list $region_lx $south_top $west_ux $west_top]
 }

@@ -63,9 +63,9 @@ set host_units {u_spi_target u_reg_file}
 set spi_pads {u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq}
 set region_type INCLUSIVE
 # The generator's region is denser than the derivative's, because the wider lanes leave a narrower west column,
-# and at 0.5 the region would reach past history bank 1.
-set region_density 0.6
-set host_density 0.3                ;# of the SPI target's and register file's cells in theirs
+# and below 0.68 it would not fit south of the gap between the history banks.
+set region_density 0.68
+set host_density 0.25               ;# of the SPI target's and register file's cells in theirs
 set region_gap 20.0                 ;# routing channel between a region and the macros beside it
 
 # POWER
@@ -123,5 +123,6 @@ set analog_width(Metal3) 1.0
 set analog_width(Metal4) 1.0                ;# under the width that asks for two cuts
 set analog_vias(pad) Via2_XX
 set analog_vias(pin) Via3_XX
-# Metal2 and Metal3 keep more of their capacity at the top, where the keep-out and the SRAMs narrow the core.
-set route_layer_adjustments {Metal2 0.55 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep 60% of their capacity. The weight generator's region packs its cells south of the banks, and at 0.55 and
+# 0.45 gcell edges at its east end, where its wires leave for the lanes, stayed one track over.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15}
