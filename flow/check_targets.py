@@ -584,6 +584,9 @@ def check_spares(checks, def_file, components, settings, sizes, classes, chain_f
     checks.expect(bool(clusters), f'spare clusters named {prefix}_cNN_KIND_I present ({len(clusters)})')
     if not clusters:
         return
+    missing = sorted(set(range(max(int(label) for label in clusters) + 1)) - {int(label) for label in clusters})
+    checks.expect(not missing, f'clusters numbered without a gap from c00 ({len(missing)} missing'
+                  + (f', first c{missing[0]:02d})' if missing else ')'))
 
     # CONTENTS
     incomplete = []
