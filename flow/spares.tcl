@@ -36,14 +36,18 @@ if {[llength $spare_points] == 0} {
   error "no registers to place spare clusters by"
 }
 
-# The spare registers join the clock net that feeds the most registers, which is the level's clk ahead of the tree.
-set spare_clock ""
-dict for {name sinks} $clock_sinks {
-  if {$spare_clock eq "" || $sinks > [dict get $clock_sinks $spare_clock]} {
-    set spare_clock $name
+# The spare registers take clk ahead of every clock gate: the port's net in a lane, and the net that the clk pad
+# drives in a top.
+set spare_clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$spare_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set spare_clock_net [[[$iterm getInst] findITerm p2c] getNet]
   }
 }
-set spare_clock_net [$block findNet $spare_clock]
+set spare_clock [$spare_clock_net getName]
+if {![dict exists $clock_sinks $spare_clock]} {
+  error "clk ($spare_clock) clocks no register"
+}
 
 # CLUSTER COUNT
 # The count meets the area share, and more clusters are added below wherever a register is out of reach. Centres
