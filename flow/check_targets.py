@@ -648,8 +648,9 @@ def check_spares(checks, def_file, components, settings, sizes, classes, chain_f
         clock = [(c, p) for c, p in pairs if c in spare_names and p == 'CLK']
         others = [(c, p) for c, p in pairs if c not in spare_names]
         if clock:
-            if len(clock) + len(others) != len(pairs) or not others:
-                wrong.append(f'{clock[0][0]}/CLK')
+            # clk ahead of every clock gate: the port in a lane, the clk pad's output in a top
+            if len(clock) + len(others) != len(pairs) or not {('PIN', 'clk'), ('u_pad_clk', 'p2c')} & set(pairs):
+                wrong.append(f'{clock[0][0]}/CLK not on clk')
         elif len(labels) != 1 or len(ties) != 1 or others:
             wrong.append(' '.join(f'{c}/{p}' for c, p in pairs[:3]))
     tied = {(c, p) for pairs in nets for c, p in pairs}
@@ -662,7 +663,7 @@ def check_spares(checks, def_file, components, settings, sizes, classes, chain_f
                         wrong.append(f'{name}/{pin} open')
                 if (name, 'Q') in tied:
                     wrong.append(f'{name}/Q connected')
-    checks.expect(not wrong, f'spare inputs on their cluster\'s ties and spare registers on the clock only'
+    checks.expect(not wrong, f'spare inputs on their cluster\'s ties and spare registers clocked by clk alone'
                   + (f' ({len(wrong)} wrong, first: {wrong[0]})' if wrong else ''))
     on_chain = []
     chain_count = 0
