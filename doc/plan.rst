@@ -646,6 +646,18 @@ the history logic east of the bank pins, the bus register stage and
 column is wider than these units need, and it is the first to shrink when
 utilization fixes the core.
 
+From release 1.3 ``weight_gen`` is placed in a region in the south of the
+column, as in the derivative, so that its wiring leaves the sensor's
+surroundings. The region fills the column south of history bank 0 and goes on
+north along the bank's west side. It stops 20 um short of the gap between the
+two history banks, because generator cells beyond the gap sent all their wires
+to the lanes through it, and global routing overflowed there. To fit below the
+gap the region is drawn at 68% density, against the derivative's 50%, since the
+wider two-lane lanes leave a narrower column. Metal2 and Metal3 keep 60% of
+their capacity at this top, because at the east end of the region, where its
+wires leave for the lanes, single gcell edges stayed one track over with the
+earlier settings.
+
 North band
 ~~~~~~~~~~
 
@@ -654,6 +666,68 @@ west half and over 1 mm from the east output drivers. Its LEF blocks Metal1 to
 Metal5 over the whole cell, and a 25 um placement blockage surrounds it. Metal5
 straps stop at the keep-out, and TopMetal1 and TopMetal2 pass over with no via
 down.
+
+``spi_target`` and ``reg_file`` are placed in a region under the SPI pads, from
+the west edge of ``spi_sclk``'s pad cell to the east edge of ``irq``'s, and as
+deep as their cells need at 25% density (about 95 um). Release 1.2 placed them
+about 350 um west of their pads, which lengthened the buffer tree from the
+``spi_cs_n`` pad to the SPI target's reset pins. Both products use the same
+region.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries clusters of spare cells, so that a later fix can be made in
+metal alone. A fix inside a hardened lane can only use the lane's own cells, so
+the lanes have clusters of their own. Each cluster holds these cells:
+
+=========================================  =====================  =====
+cell                                       master                 count
+=========================================  =====================  =====
+inverter                                   ``sg13g2_inv_2``       2
+NAND2                                      ``sg13g2_nand2_1``     2
+NOR2                                       ``sg13g2_nor2_1``      2
+AOI21                                      ``sg13g2_a21oi_1``     1
+OAI21                                      ``sg13g2_o21ai_1``     1
+two-input multiplexer                      ``sg13g2_mux2_1``      1
+XOR2                                       ``sg13g2_xor2_1``      1
+scan register with asynchronous reset      ``sg13g2_sdfrbpq_1``   2
+antenna diode                              ``sg13g2_antennanp``   2
+tie-high and tie-low                       ``sg13g2_tiehi``,      1 each
+                                           ``sg13g2_tielo``
+=========================================  =====================  =====
+
+The 16 cells of a cluster take 247 um². The register is the design's own scan
+register. Cells are named ``spare_cNN_KIND_I`` (``spare_c07_nand2_1``), and each
+cluster's tie nets ``spare_cNN_hi`` and ``spare_cNN_lo``. The NAND2, AOI21 and
+multiplexer inputs and the registers' ``RESET_B`` are tied high, every other
+input low, and all outputs are open. The registers' ``CLK`` is on ``clk`` ahead
+of every clock gate (the port's net in a lane, the net that the ``clk`` pad
+drives in a top), so the clock tree is built and balanced with them. The gates,
+ties and tie nets are held against repair and removal. The registers are not,
+because the tree builder stops at a held sink.
+
+The clusters are added at the end of the scan stage, after the chains are
+stitched and the unused ties removed, so no spare register is on a chain and no
+spare gate is cleaned up. A level gets enough clusters for 1.5% of its own
+standard-cell area, and their centres are placed by k-means over its register
+positions, so they sit with the logic (in a lane, in the channel between the
+banks). A cluster is added wherever a register lies more than 230 um from every
+centre, which leaves 20 um of the 250 um reach to legalization. The floorplan
+and scan target script checks each cluster, the reach and the chains on the
+scanned DEF.
+
+===============  ======================  ========  ======  ===================
+level            own cells at scan       clusters  spares  farthest register
+===============  ======================  ========  ======  ===================
+``bf_lane``      103,120 um²             7         1.68%   REACH_bf_lane
+``patina``       476,013 um²             30        1.56%   REACH_patina
+``bf_lane_x4``   102,818 um²             7         1.68%   142.5 um
+``patina_x4``    500,820 um²             31        1.53%   185.2 um
+===============  ======================  ========  ======  ===================
+
+The figures are from the scan stage and ``make targets-LEVEL`` of the release
+1.3 base build. At ``patina`` one cluster was added for reach.
 
 SRAM read timing
 ~~~~~~~~~~~~~~~~
