@@ -720,8 +720,8 @@ scanned DEF.
 ===============  ======================  ========  ======  ===================
 level            own cells at scan       clusters  spares  farthest register
 ===============  ======================  ========  ======  ===================
-``bf_lane``      103,120 um²             7         1.68%   REACH_bf_lane
-``patina``       476,013 um²             30        1.56%   REACH_patina
+``bf_lane``      103,120 um²             7         1.68%   162.1 um
+``patina``       476,013 um²             30        1.56%   168.6 um
 ``bf_lane_x4``   102,818 um²             7         1.68%   142.5 um
 ``patina_x4``    500,820 um²             31        1.53%   185.2 um
 ===============  ======================  ========  ======  ===================
