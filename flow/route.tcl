@@ -14,7 +14,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 # The router goes on after an overflow, so each global route is followed by this check. The per-layer table
 # comes with a full route only, and the congestion report file is written only when an edge overflows.
-proc stop_on_overflow {stage log report} {
+proc overflow {stage log report} {
   set layers {}
   set table 0
   foreach line [split $log \n] {
@@ -36,6 +36,11 @@ proc stop_on_overflow {stage log report} {
     set edges [regexp -all {violation type:} [read $file]]
     close $file
   }
+  return [list $edges $layers]
+}
+
+proc stop_on_overflow {stage log report} {
+  lassign [overflow $stage $log $report] edges layers
   if {$edges == 0 && $layers eq ""} {
     return
   }
@@ -153,9 +158,31 @@ if {$diodes > 0} {
 
 # GLOBAL ROUTE
 # The router names its congestion reports only when an edge overflows, so older ones are removed first.
-file delete -force $reports/6_route_congestion.rpt $reports/6_route_congestion_repaired.rpt
-tee -variable route_log [list global_route -congestion_iterations $route_iterations \
+file delete -force $reports/6_route_congestion.rpt $reports/6_route_congestion_repaired.rpt \
+  $reports/6_route_congestion_first.rpt
+set route_command [list global_route -congestion_iterations $route_iterations \
   -congestion_report_file $reports/6_route_congestion.rpt -verbose]
+tee -variable route_log $route_command
+
+# The router stops once every edge left over has free tracks, and a few such edges stayed in the tops' packed
+# regions. The placement is then annealed for room for routes, near where it stands, and routed again, up to
+# three times with a new seed each. The old route's congestion markers are removed first, since the router
+# would write them into the new report.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [overflow "global routing" $route_log $reports/6_route_congestion.rpt] edges layers
+  if {$edges == 0} {
+    break
+  }
+  puts "global routing: $edges gcell edges over capacity, placement annealed for routing room (round $round)"
+  file rename -force $reports/6_route_congestion.rpt $reports/6_route_congestion_first.rpt
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  estimate_parasitics -placement
+  improve_placement -max_displacement 10 -random_seed $round
+  tee -variable route_log $route_command
+}
 stop_on_overflow "global routing" $route_log $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/6_route_global_slack.txt
