@@ -1217,38 +1217,14 @@ hardened lane can use only the lane's own. A fix is an ECO on a top's routed
 base database. It changes wiring and the connections of spare cells, and leaves
 every cell, fill shape and base layer where the base put it.
 
-Spare cells
-~~~~~~~~~~~
+Spare clusters
+~~~~~~~~~~~~~~
 
-Spares come in clusters, each with the gates that a fix of control logic needs:
-
-=======================================================  =====
-cell                                                     count
-=======================================================  =====
-inverter (``sg13g2_inv_2``)                              2
-NAND2, NOR2 (``sg13g2_nand2_1``, ``sg13g2_nor2_1``)      2 each
-AOI21, OAI21 (``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``)    1 each
-two-input multiplexer (``sg13g2_mux2_1``)                1
-XOR2 (``sg13g2_xor2_1``)                                 1
-scan register with asynchronous reset                    2
-antenna diode (``sg13g2_antennanp``)                     2
-tie-high and tie-low                                     1 each
-=======================================================  =====
-
-- The gates' inputs are tied through the cluster's tie cells and their outputs
-  are open. They are kept from resizing and removal, and a fix clears that on
-  each spare that it uses.
-- The spare registers are sinks of ``clk``, so the tree is built and balanced
-  with them. Their data and scan inputs and scan enable are tied low and their
-  reset is held inactive. They are on no scan chain in the base, and a fix
-  register joins the nearest chain in metal, so full scan holds after a fix.
-- Spares are added at the end of the scan stage, after the chains are stitched
-  and unused ties removed, and before the clock tree. The floorplan and scan
-  target script checks on the scanned layout that every cluster is complete,
-  that every register of the level's own logic lies within reach of one, and
-  that no spare is on a chain.
-- The two diodes serve antenna repair of a fix's nets. A net of a fix is kept
-  short, because the cells beside it cannot be moved.
+The clusters, their cells, ties, clock and reach are given in the floorplan's
+section Spare cells. A fix clears the hold against repair on each spare that it
+uses. A spare register that a fix uses joins the nearest scan chain in metal,
+so full scan holds after the fix. The two diodes of a cluster serve antenna
+repair of the fix's nets, since the cells beside a fix net cannot be moved.
 
 Refill restart flag
 ~~~~~~~~~~~~~~~~~~~
