@@ -42,8 +42,11 @@ sdc = ["constraints/patina_x4_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The weight banks' model also checks the lanes' bank schedule and the beam order at the macro pins, which a lane
+# netlist keeps.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/weight_bank_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "temp_sensor"
