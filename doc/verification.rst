@@ -628,6 +628,8 @@ kit's own model, and the model adds these checks at the pins:
 - In a lane of the chip, no write lands within ``WRITE_GUARD`` (8) edges
   after the bank's last read. The lane bench writes any bank outside its
   quarter at any time, so this check is off there.
+- In the chip, a beam's first write lands in the slot after the last write
+  of the beam before, or where a guard ends (section Beam order).
 
 A write may land just before the bank's first read of a quarter only at a
 lock, which moves the quarter while writes are on their way (seen in
@@ -881,8 +883,8 @@ specification lets a test see:
   a frame pair while the flag is set is itself out of its window. The
   assertions ``last_pair_in_window`` and ``last_seen_clear_at_frame`` state
   both at four lanes and held in every run. In the two-lane chip the first
-  fired in ``sensor_reset``, after a reset in mid-traffic, so they are not
-  made there.
+  fired in ``sensor_reset``, so they are not made there. It fired in test
+  mode, not after a reset (section Survivor conditions).
 - 6 inverts ``k2_started_q`` (line 391), so the generator repeats the k2
   multiply whenever the multiplier is free. Each repeat takes the same
   operands and gives the same ``k2_q``. With the mutant on, ``refill_phase``
@@ -890,8 +892,8 @@ specification lets a test see:
   cycles). An imitation of the mutant in a scratch copy of the RTL gave the
   same refills in the chip's testbench (``refill_phase``, ``taper_busy`` and
   ``rate_50k``), but in the generator bench its beams began 70 cycles apart,
-  not 64. We have not found the cause of the difference, so this survivor
-  stays open.
+  not 64. The chip's beams slip as well, which the bank model's beam order
+  check now catches (section Beam order).
 
 At ``bf_lane_x4``, survivors 32 (``tag_channel_q``) and 94
 (``beam_out_valid_q``) are registers without reset in the lane unit. Both are
@@ -921,3 +923,170 @@ Not covered in the derivative:
 - Words that go missing while ``in_clk`` runs, so that the next frame comes
   early, are run only as a frame one word early and ``in_frame`` on word 64.
   Stops are run at words 0, 64, 126 and 127 only.
+
+Beam order and survivor conditions
+----------------------------------
+
+Release 1.3 adds a check of the beam order to the bank model, gives the
+derivative's bench the bank model, and tests the reasons of the survivors
+that rested on reading the RTL.
+
+Beam order
+~~~~~~~~~~
+
+Once a refill's first beam has started, the write schedule fixes where every
+later beam starts. A beam's first write comes in the slot after the last
+write of the beam before, unless the quarter (the half in ``patina_x4``) has
+no room for it or its set is done. The beam then starts where the guard
+ends. The bank model checks this at the macro pins over the whole chip:
+
+- Lane 0's first read of a bank marks the start of a quarter. A beam that
+  does not follow in the next slot must land its first write exactly
+  ``WRITE_GUARD - 1`` (7) edges after that read.
+- In ``patina_x4`` the east lanes take each write one cycle later, and the
+  model takes that cycle off before it compares.
+- The start is judged at the beam's second write, because an east lane takes
+  the last word of the beam before at the same edge as a west lane takes the
+  first word of the next.
+
+The first beam of a refill is not judged, because its start depends on the
+refill's setup, which the specification gives only as a budget. The model
+takes a refill to start after a reset (every bank idle), after a beam left
+unfinished and after 128 beams. A refill that a ping or lock restarts between
+two beams can't be told from a late beam, so a gap of 64 slots or more is not
+judged either.
+
+Survivor 6 of ``patina_x4`` inverts ``k2_started_q``, so the generator
+repeats the k2 multiply whenever the multiplier is free, and a beam's phase
+step can wait behind it. In the chip the refill setup grows from 88 to 105
+cycles, and beams start up to 6 slots late. A half holds 15 beams in 968 of
+its 1,024 slots, so the slack of the half hides most of the delay. Every
+refill of ``refill_phase`` still fits the write schedule, with a setup of 105
+cycles and a lag of 2, so the refill lengths alone can't tell the mutant from
+a slower setup. The pins do change. The ping at slot 673 gave 9,640 cycles
+with the mutant and 8,808 without, and the worst phase gave 9,649 and 9,632.
+
+Beam starts in ``refill_phase`` of ``patina_x4`` (the four-state simulator
+on the mutated top of release 1.2's mutants check, chosen by
+``+signoff_mutant``, with the model's judgement printed in a scratch copy,
+1,536 beam starts each):
+
+=========================================  ===========  ===========
+beam start                                 no mutant    mutant 6
+=========================================  ===========  ===========
+next slot after the beam before            1,412        1,328
+where a guard ends                         112          113
+2 to 6 slots late                          0            83
+first beam of a refill (not judged)        12           12
+=========================================  ===========  ===========
+
+The new check fails on the mutant in the sign-off run, first in
+``rate_50k``::
+
+  %Error: weight_bank_model.sv:196: Assertion failed in patina_x4_tb.dut.u_lane1.u_lane.u_bank1.u_macro...:
+  patina_x4_tb.dut.u_lane1.u_lane. bank 1: beam starts 5 slots after the last write before it and 344 after the quarter, not where a guard ends
+
+In the four-state simulator it failed in 11 of the 12 runs with the mutant
+and in none without it. All 24 runs of both benches pass on the RTL. The
+two-lane chip's copy of this mutant (patina 5) was already caught by the
+refill lengths of ``refill_phase``, and is now caught first in
+``spi_edges``.
+
+Bank model in the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/patina_x4.toml`` now gives the two-port bank macro the model
+``tb/weight_bank_model.sv`` with the kit's core, as ``signoff/patina.toml``
+does. The model needs no parameter for four lanes. Its lane and bank come from
+the instance path (``u_lane1.u_lane.u_bank0``), and the write guard of 8 slots
+is the same in both products. Survivor 96 of ``patina_x4`` (the generator
+running in the cycle of a restart) is now caught in ``relock_refill``, as in
+the two-lane chip::
+
+  %Error: weight_bank_model.sv:150: Assertion failed in patina_x4_tb.dut.u_lane0.u_lane.u_bank0.u_macro:
+  patina_x4_tb.dut.u_lane0.u_lane. bank 0: read and written at the same edge
+
+Survivor conditions
+~~~~~~~~~~~~~~~~~~~
+
+For each survivor whose reason rested on reading the RTL, we wrote the
+condition under which the mutated register differs from the RTL's where it is
+read, as an assertion in a scratch copy of the RTL outside the project. Every
+run of both testbenches ran on that copy in the four-state simulator, 12 runs
+each.
+
+=========================  ==========================================================  ===================
+survivors                  condition asserted                                          result
+=========================  ==========================================================  ===================
+patina 15, patina_x4 16    channel 63's pair meets a locked timer only in slots        held, but fired in
+                           ``LAST_FIRST`` to ``LAST_CHECK_SLOT``                       two-lane test mode
+                           (``last_pair_in_window``)
+patina 108, patina_x4 108  no frame pair meets a locked timer with ``last_seen_q``     held
+                           set, outside ``LAST_CHECK_SLOT``
+                           (``last_seen_clear_at_frame``)
+patina 99                  at the end of a beam or sector multiply,                    held
+                           ``multiply_target_q`` equals ``sine_target_q`` of the
+                           cycle before
+patina 107, patina_x4 107  at the start of a beam or sector multiply,                  held
+                           ``sine_target_q`` equals ``sine_job_target_q`` of the
+                           cycle before
+patina 93, patina_x4 92    no sector sine starts while ``sine_set_q`` is 1             held
+patina 6, patina_x4 7      the held SPI request (write bit, address, data) is the      held
+                           same in the cycle before the core takes it
+=========================  ==========================================================  ===================
+
+Each mutated register is read only where its condition is made, so a run in
+which the condition holds is a run in which the mutant changes nothing,
+inside the chip or at the pins. The conditions for 99 and 93 fired in
+``workload`` when written against the wrong register (``sine_job_target_q``)
+or set (0), and the SPI condition fired in ``spi_edges`` when it compared the
+data of 40 cycles before. The condition for 107 was not seen to fail.
+
+These runs show the conditions in every run, not for every input. A proof of
+the frame timer alone against mutants 15 and 108 (a miter with free inputs,
+``abc pdr``) had not finished after 10 minutes and decides nothing. The
+assertions are not in the RTL, which this work does not change, so the rows
+of these survivors stay in ``signoff/pending``.
+
+The frame timer in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``last_pair_in_window`` fires in ``sensor_reset`` of the two-lane chip when
+it is made there, and not after a reset as we first thought. The run ends
+with the test mode check, which raises ``test_mode`` for four groups while
+the digitizer keeps sending. The timer had locked at a frame pair at
+280,279 ns (slot 4065 of its free count, which became 2129). ``test_mode``
+rose at 281,728 ns, and the input port then ran from the ``clk`` pad and
+took a word in every cycle. Channel 63's pair reached the timer at
+282,887 ns (about cycle 28,968) in slot 2395 and again in slot 2397. The
+timer was locked, with ``frame_seen_q`` and ``last_seen_q`` low,
+``locked_periods_q`` at 0 and the output closed. The window is slots 46 to
+51.
+
+The specification allows this. *PATINA-BF interface* holds ``test_mode``
+static in each mode (section Port timing), and its section Incomplete periods
+assumes words at the ``in_clk`` rate. In test mode every register runs from the ``clk`` pad
+(*PATINA-BF specification*, section Modes and scan), which is outside any
+schedule of the frame timer. The five resets during a conversion earlier in
+the run do not fire it. The assertion could be made in the two-lane chip
+with test mode excluded, but the frame timer has no ``test_mode`` input.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/NAME.toml --only bench,mutants`` at both tops on
+commit ``6ca056a`` (folders ``build/signoff/patina.fn`` and
+``build/signoff/patina_x4.fn``). Both benches passed all 17 items. The lane
+levels were not run again.
+
+==========  =======  ===========  =====================  ========================
+level       group    caught       survivors              caught since release 1.2
+==========  =======  ===========  =====================  ========================
+patina      all      27 of 30     6, 15, 25
+patina      control  16 of 20     93, 99, 107, 108
+patina_x4   all      27 of 30     7, 16, 29              6 (``rate_50k``)
+patina_x4   control  17 of 20     92, 107, 108           96 (``relock_refill``)
+==========  =======  ===========  =====================  ========================
+
+The mutants check took 275 s at ``patina`` and 477 s at ``patina_x4``, and the
+bench 70 s and 147 s.
