@@ -980,17 +980,16 @@ where a guard ends                         112          113
 first beam of a refill (not judged)        12           12
 =========================================  ===========  ===========
 
-The new check fails on the mutant in the sign-off run, first in
-``rate_50k``::
+The new check fails on the mutant in the sign-off run, in ``taper_busy``::
 
   %Error: weight_bank_model.sv:196: Assertion failed in patina_x4_tb.dut.u_lane1.u_lane.u_bank1.u_macro...:
-  patina_x4_tb.dut.u_lane1.u_lane. bank 1: beam starts 5 slots after the last write before it and 344 after the quarter, not where a guard ends
+  patina_x4_tb.dut.u_lane1.u_lane. bank 1: beam starts 5 slots late, 341 slots into the quarter and not where a guard ends
 
 In the four-state simulator it failed in 11 of the 12 runs with the mutant
 and in none without it. All 24 runs of both benches pass on the RTL. The
 two-lane chip's copy of this mutant (patina 5) was already caught by the
-refill lengths of ``refill_phase``, and is now caught first in
-``spi_edges``.
+refill lengths of ``refill_phase``, and the beam order check now catches it
+in ``spi_edges`` (``beam starts 5 slots late, 648 slots into the quarter``).
 
 Bank model in the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1075,18 +1074,23 @@ Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 We ran ``signoff run signoff/NAME.toml --only bench,mutants`` at both tops on
-commit ``6ca056a`` (folders ``build/signoff/patina.fn`` and
-``build/signoff/patina_x4.fn``). Both benches passed all 17 items. The lane
-levels were not run again.
+commit ``a4172c9`` (folders ``build/signoff/patina.fn`` and
+``build/signoff/patina_x4.fn``). Both benches passed all 17 items. At
+``bf_lane`` the same run on commit ``3d22755``, whose model differs only in
+the wording of the beam order message, gave the draw of release 1.2 again
+(27 of 30 with survivors 16, 26 and 27, and 12 of 12 control mutants, of
+which the top's testbench alone catches 86.7% and 91.7%). ``bf_lane_x4`` was
+not run. Its configuration gives the banks the kit's model, so neither bank
+check runs in the derivative's testbench at that level.
 
 ==========  =======  ===========  =====================  ========================
 level       group    caught       survivors              caught since release 1.2
 ==========  =======  ===========  =====================  ========================
 patina      all      27 of 30     6, 15, 25
 patina      control  16 of 20     93, 99, 107, 108
-patina_x4   all      27 of 30     7, 16, 29              6 (``rate_50k``)
+patina_x4   all      27 of 30     7, 16, 29              6 (``taper_busy``)
 patina_x4   control  17 of 20     92, 107, 108           96 (``relock_refill``)
 ==========  =======  ===========  =====================  ========================
 
-The mutants check took 275 s at ``patina`` and 477 s at ``patina_x4``, and the
-bench 70 s and 147 s.
+The mutants check took 195 s at ``patina`` and 252 s at ``patina_x4``, and the
+bench 57 s and 93 s.
