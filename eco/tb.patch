@@ -53,6 +53,18 @@ index 4d1a048..b0779f0 100644
  module patina_tb;
    import patina_tb_pkg::*;
  
+diff --git a/tb/patina_tb_pkg.sv b/tb/patina_tb_pkg.sv
+index e410f0b..dd6110d 100644
+--- a/tb/patina_tb_pkg.sv
++++ b/tb/patina_tb_pkg.sv
+@@ -46,6 +46,7 @@ package patina_tb_pkg;
+   localparam int FLAG_PING_OVERRUN = 2;
+   localparam int FLAG_TAPER_BLOCKED = 3;
+   localparam int FLAG_SENSOR_DONE = 4;
++  localparam int FLAG_REFILL_RESTART = 5;
+ 
+   // ARITHMETIC
+   function automatic int sat16(longint value);
 diff --git a/tb/patina_x4_tb.sv b/tb/patina_x4_tb.sv
 index 6b53d9e..afa6ed3 100644
 --- a/tb/patina_x4_tb.sv
@@ -65,14 +77,25 @@ index 6b53d9e..afa6ed3 100644
  module patina_x4_tb;
    import patina_tb_pkg::*;
  
+diff --git a/tb/patina_x4_tb_pkg.sv b/tb/patina_x4_tb_pkg.sv
+index afeb3f6..521a055 100644
+--- a/tb/patina_x4_tb_pkg.sv
++++ b/tb/patina_x4_tb_pkg.sv
+@@ -46,6 +46,7 @@ package patina_tb_pkg;
+   localparam int FLAG_PING_OVERRUN = 2;
+   localparam int FLAG_TAPER_BLOCKED = 3;
+   localparam int FLAG_SENSOR_DONE = 4;
++  localparam int FLAG_REFILL_RESTART = 5;
+ 
+   // ARITHMETIC
+   function automatic int sat16(longint value);
 diff --git a/tb/refill_restart.svh b/tb/refill_restart.svh
 new file mode 100644
-index 0000000..9ec98e2
+index 0000000..a4c48a2
 --- /dev/null
 +++ b/tb/refill_restart.svh
-@@ -0,0 +1,216 @@
+@@ -0,0 +1,215 @@
 +  // REFILL RESTART FLAG
-+  localparam int FLAG_REFILL_RESTART = 5;
 +  localparam logic [15:0] RESTART_FLAG = 16'h1 << FLAG_REFILL_RESTART;
 +  localparam logic [15:0] OVERRUN_FLAG = 16'h1 << FLAG_PING_OVERRUN;
 +  localparam logic [15:0] FIXED_FLAGS = 16'h003F;
@@ -289,10 +312,10 @@ index 0000000..9ec98e2
 +  endtask
 diff --git a/tb/refill_restart_check.svh b/tb/refill_restart_check.svh
 new file mode 100644
-index 0000000..2ea077e
+index 0000000..817efa2
 --- /dev/null
 +++ b/tb/refill_restart_check.svh
-@@ -0,0 +1,21 @@
+@@ -0,0 +1,27 @@
 +// The register file forms the flag's set term itself, so it must equal the
 +// generator's restart in every cycle. Bound into reg_file, it is elaborated
 +// on the RTL alone, since the netlists keep no reg_file instance.
@@ -303,7 +326,13 @@ index 0000000..2ea077e
 +  input logic generator_restart
 +);
 +
-+  set_term_is_restart: assert property (@(posedge clk) disable iff (!rst_n) flag_set == generator_restart)
++  // Registers are unknown until the first reset.
++  bit reset_seen = 1'b0;
++  always @(negedge rst_n)
++    reset_seen <= 1'b1;
++
++  set_term_is_restart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
++                                        flag_set == generator_restart)
 +    else $error("refill_restart set term %b, generator restart %b", flag_set, generator_restart);
 +
 +endmodule
@@ -339,7 +368,7 @@ index 09e34c9..e4131f7 100644
    endtask
  
 diff --git a/tb/tests.svh b/tb/tests.svh
-index 25eba8a..120c48a 100644
+index 25eba8a..d149fb9 100644
 --- a/tb/tests.svh
 +++ b/tb/tests.svh
 @@ -617,8 +617,9 @@
@@ -348,9 +377,9 @@ index 25eba8a..120c48a 100644
      check_lock_restart("refill with the first lock", ping_cycle, lock_cycle);
 -    reg_expect(FLAGS, 16'h1 << FLAG_REFILL_DONE, 16'h001F, "flags after a refill restarted by the first lock");
 -    reg_write(FLAGS, 16'h1 << FLAG_REFILL_DONE);
-+    reg_expect(FLAGS, (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG, FIXED_FLAGS,
++    reg_expect(FLAGS, (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART), 16'h003F,
 +               "flags after a refill restarted by the first lock");
-+    reg_write(FLAGS, (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG);
++    reg_write(FLAGS, (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART));
      reg_expect(STATUS, 16'h0001, 16'h0007, "locked, output not yet valid, refill done");
      valid_period = first_period_after_reset + 14;
      if (last_period_done >= valid_period - 2)
@@ -359,10 +388,11 @@ index 25eba8a..120c48a 100644
      wait_irq(REFILL_LIMIT, "refill with a relock", seen);
      check_lock_restart("refill with a relock", ping_cycle, relock_cycle);
 -    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE), 16'h001F,
-+    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG, FIXED_FLAGS,
-                "flags after a relock during a refill");
+-               "flags after a relock during a refill");
 -    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE));
-+    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG);
++    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART),
++               16'h003F, "flags after a relock during a refill");
++    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART));
      reg_expect(STATUS, 16'h0001, 16'h0007, "relocked, output not yet valid, refill done");
  
      // reopening with the new set
@@ -370,7 +400,7 @@ index 25eba8a..120c48a 100644
      wait_checked_frames(2, 18 * PERIOD_CYCLES);
      reg_expect(STATUS, 16'h0003, 16'h0003, "locked and valid after the relock");
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "no flag after the reopening");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "no flag after the reopening");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "no flag after the reopening");
      if (irq_rises - rises != 1)
        fail($sformatf("%0d refill interrupts from the ping before the relock, expected one", irq_rises - rises));
    endtask
@@ -379,7 +409,7 @@ index 25eba8a..120c48a 100644
      #1000;
      check_registers("after a reset in mid-traffic", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after a reset in mid-traffic");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after a reset in mid-traffic");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after a reset in mid-traffic");
      reg_expect(STATUS, 16'h0000, 16'h0006, "refill and output after a reset in mid-traffic");
      program_set(SET_CLAMPED, 1'b1);
      reg_write(IRQ_ENABLE, 16'h1 << FLAG_REFILL_DONE);
@@ -388,7 +418,7 @@ index 25eba8a..120c48a 100644
      reg_expect(ID, ID_VALUE, 16'hFFFF, "first frame 1 us after reset");
      check_registers("reset values", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after reset");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after reset");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after reset");
  
      // No port takes a transfer while its logic is in reset.
      @(posedge clk);
@@ -397,7 +427,7 @@ index 25eba8a..120c48a 100644
  
      check_registers("after the reset sweeps", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after the reset sweeps");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after the reset sweeps");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after the reset sweeps");
  
      // rst_n in each cycle of a group, so one reset falls in the cycle of the
      // lanes' beam, whose registers must clear at once
@@ -406,7 +436,7 @@ index 25eba8a..120c48a 100644
      reg_expect(ID, ID_VALUE, 16'hFFFF, "ID");
      check_registers("reset values", 1'b1);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after reset");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after reset");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after reset");
      reg_expect(SENSOR, 16'h0000, 16'h8000, "no sensor result after reset");
  
      // unmapped and read-only addresses
@@ -430,7 +460,7 @@ index 25eba8a..120c48a 100644
 +
 +  `include "refill_restart.svh"
 diff --git a/tb/tests_x4.svh b/tb/tests_x4.svh
-index 7c17678..9e01a50 100644
+index 7c17678..51cee9d 100644
 --- a/tb/tests_x4.svh
 +++ b/tb/tests_x4.svh
 @@ -777,8 +777,9 @@
@@ -439,9 +469,9 @@ index 7c17678..9e01a50 100644
      check_lock_restart("refill with the first lock", ping_cycle, lock_cycle);
 -    reg_expect(FLAGS, 16'h1 << FLAG_REFILL_DONE, 16'h001F, "flags after a refill restarted by the first lock");
 -    reg_write(FLAGS, 16'h1 << FLAG_REFILL_DONE);
-+    reg_expect(FLAGS, (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG, FIXED_FLAGS,
++    reg_expect(FLAGS, (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART), 16'h003F,
 +               "flags after a refill restarted by the first lock");
-+    reg_write(FLAGS, (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG);
++    reg_write(FLAGS, (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART));
      reg_expect(STATUS, 16'h0001, 16'h0007, "locked, output not yet valid, refill done");
      valid_period = first_period_after_reset + 14;
      if (last_period_done >= valid_period - 2)
@@ -450,10 +480,11 @@ index 7c17678..9e01a50 100644
      wait_irq(REFILL_LIMIT, "refill with a relock", seen);
      check_lock_restart("refill with a relock", ping_cycle, relock_cycle);
 -    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE), 16'h001F,
-+    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG, FIXED_FLAGS,
-                "flags after a relock during a refill");
+-               "flags after a relock during a refill");
 -    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE));
-+    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | RESTART_FLAG);
++    reg_expect(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART),
++               16'h003F, "flags after a relock during a refill");
++    reg_write(FLAGS, (16'h1 << FLAG_FRAME_MISS) | (16'h1 << FLAG_REFILL_DONE) | (16'h1 << FLAG_REFILL_RESTART));
      reg_expect(STATUS, 16'h0001, 16'h0007, "relocked, output not yet valid, refill done");
  
      // reopening with the new set
@@ -461,7 +492,7 @@ index 7c17678..9e01a50 100644
      wait_checked_frames(2, 18 * PERIOD_CYCLES);
      reg_expect(STATUS, 16'h0003, 16'h0003, "locked and valid after the relock");
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "no flag after the reopening");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "no flag after the reopening");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "no flag after the reopening");
      if (irq_rises - rises != 1)
        fail($sformatf("%0d refill interrupts from the ping before the relock, expected one", irq_rises - rises));
  
@@ -470,7 +501,7 @@ index 7c17678..9e01a50 100644
      #1000;
      check_registers("after a reset in mid-traffic", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after a reset in mid-traffic");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after a reset in mid-traffic");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after a reset in mid-traffic");
      reg_expect(STATUS, 16'h0000, 16'h0006, "refill and output after a reset in mid-traffic");
      program_set(SET_CLAMPED, 1'b1);
      reg_write(IRQ_ENABLE, 16'h1 << FLAG_REFILL_DONE);
@@ -479,7 +510,7 @@ index 7c17678..9e01a50 100644
      reg_expect(ID, ID_VALUE, 16'hFFFF, "first frame 1 us after reset");
      check_registers("reset values", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after reset");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after reset");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after reset");
  
      // No port takes a transfer while its logic is in reset.
      @(posedge clk);
@@ -488,7 +519,7 @@ index 7c17678..9e01a50 100644
  
      check_registers("after the reset sweeps", 1'b0);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after the reset sweeps");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after the reset sweeps");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after the reset sweeps");
  
      // rst_n in each cycle of a group, so one reset falls in the cycle of the
      // lanes' beam, whose registers must clear at once
@@ -497,7 +528,7 @@ index 7c17678..9e01a50 100644
      reg_expect(ID, ID_VALUE, 16'hFFFF, "ID");
      check_registers("reset values", 1'b1);
 -    reg_expect(FLAGS, 16'h0000, 16'h001F, "flags after reset");
-+    reg_expect(FLAGS, 16'h0000, FIXED_FLAGS, "flags after reset");
++    reg_expect(FLAGS, 16'h0000, 16'h003F, "flags after reset");
      reg_expect(SENSOR, 16'h0000, 16'h8000, "no sensor result after reset");
  
      // unmapped and read-only addresses
