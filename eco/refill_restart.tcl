@@ -1,0 +1,383 @@
+set level $::env(LEVEL)
+source flow/settings/$level.tcl
+source eco/settings.tcl
+read_db $base/final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# THE FIX
+# Taps are register outputs and the data inputs of the registers that the fix feeds. The logic is
+# FLAGS[5] refill_restart and IRQ_ENABLE[5] with their read-back and the interrupt. Each gate names its pins
+# and the signals on them. A signal is a tap or a new net of the fix.
+set taps {
+  addr0        {Q u_spi_target.req_addr[0]}
+  addr1        {Q u_spi_target.req_addr[1]}
+  addr2        {Q u_spi_target.req_addr[2]}
+  addr3        {Q u_spi_target.req_addr[3]}
+  addr4        {Q u_spi_target.req_addr[4]}
+  addr5        {Q u_spi_target.req_addr[5]}
+  addr6        {Q u_spi_target.req_addr[6]}
+  valid        {Q u_spi_target.req_valid}
+  write        {Q u_spi_target.req_write}
+  wdata5       {Q u_spi_target.req_wdata[5]}
+  locked       {Q u_frame_timer.locked_q}
+  refill_busy  {Q u_weight_gen.busy_q}
+  irq_old      {D u_reg_file.irq}
+  rdata5_old   {D u_reg_file.rsp_rdata[5]}
+  reset        {RESET_B u_reg_file.irq}
+  scan_enable_in {SCE u_reg_file.irq}
+}
+
+set registers {
+  locked_last  {D locked Q locked_last RESET_B reset SCE scan_enable}
+  flag         {D flag_next Q flag RESET_B reset SCE scan_enable}
+  enable       {D enable_next Q enable RESET_B reset SCE scan_enable}
+}
+
+set gates {
+  nor2   {A addr6 B addr5 Y addr65_zero}
+  nor2   {A addr4 B addr3 Y addr43_zero}
+  nand2  {A addr65_zero B addr43_zero Y addr_high}
+  xor2   {A addr2 B addr1 X addr21_differ}
+  xor2   {A addr1 B addr0 X addr10_differ}
+  nor2   {A addr_high B addr10_differ Y addr_low_match}
+  nand2  {A addr_low_match B addr21_differ Y flags_or_enable_n}
+  inv    {A flags_or_enable_n Y flags_or_enable}
+  nand2  {A valid B write Y write_n}
+  nor2   {A write_n B flags_or_enable_n Y write_flags_or_enable}
+  inv    {A write_flags_or_enable Y write_flags_or_enable_n}
+  nor2   {A write_flags_or_enable_n B addr2 Y write_flags}
+  nand2  {A write_flags B wdata5 Y clear_n}
+  nand2  {A refill_busy B locked Y busy_locked_n}
+  nor2   {A busy_locked_n B locked_last Y restart}
+  a21oi  {A1 flag A2 clear_n B1 restart Y flag_next_n}
+  inv    {A flag_next_n Y flag_next}
+  mux2   {S write_flags_or_enable A0 enable A1 wdata5 X enable_written}
+  mux2   {S addr2 A0 enable A1 enable_written X enable_next}
+  mux2   {S addr2 A0 flag A1 enable X read_bit}
+  a21oi  {A1 flags_or_enable A2 read_bit B1 rdata5_old Y rdata5_new_n}
+  inv    {A rdata5_new_n Y rdata5_new}
+  a21oi  {A1 flag A2 enable B1 irq_old Y irq_new_n}
+  inv    {A irq_new_n Y irq_new}
+  inv    {A scan_enable_in Y scan_enable_n}
+  inv    {A scan_enable_n Y scan_enable}
+}
+
+set rewired {
+  {D u_reg_file.irq}          irq_new
+  {D u_reg_file.rsp_rdata[5]} rdata5_new
+}
+
+# QUERIES
+# A register is named by its RTL name, to which synthesis may add a suffix after a dollar sign.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $register_masters} {
+    lappend flops $inst
+  }
+}
+
+proc find_register {name} {
+  set found {}
+  foreach inst $::flops {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {$inst_name eq $name || [string first "$name\$" $inst_name] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $name: [llength $found] matches"
+  }
+  return [lindex $found 0]
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A register output may reach its loads through buffers. The fix taps the copy whose pins lie nearest to the
+# fix's logic and that stays within the library's fanout limit with the new loads, so that the new branch
+# stays short and no repair is needed.
+proc buffer_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $::buffer_masters [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  expr {$count + [$net getBTermCount]}
+}
+
+proc nearest_copy {net anchor new_loads} {
+  while {[set above [buffer_input $net]] ne ""} {
+    set net $above
+  }
+  set best ""
+  set best_distance 1e18
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
+    foreach iterm [$net getITerms] {
+      set here [distance [center $iterm] $anchor]
+      if {$room && $here < $best_distance} {
+        set best $net
+        set best_distance $here
+      }
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of [$net getName] has room for $new_loads more loads"
+  }
+  return $best
+}
+
+# CHANGE LIST
+set changed [dict create]
+proc note_net {net} {
+  if {$net ne "NULL"} {
+    dict set ::changed [$net getName] 1
+  }
+}
+
+proc rewire {iterm net} {
+  note_net [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  note_net $net
+  puts "  [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] -> [$net getName]"
+}
+
+# ANCHOR
+# Spares are taken nearest to the middle of the registers that the fix reads and feeds.
+set sum_x 0
+set sum_y 0
+set count 0
+foreach {signal tap} $taps {
+  lassign [center [find_register [lindex $tap 1]]] x y
+  incr sum_x $x
+  incr sum_y $y
+  incr count
+}
+set anchor [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+puts "fix logic gathers at [expr {[lindex $anchor 0] / 1000.0}] [expr {[lindex $anchor 1] / 1000.0}] um"
+
+# SPARES
+# A spare is free while no output of it drives a net with a load. Clusters are named by a common prefix and
+# a number, and kinds are told by master.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp $spare_cluster $name -> cluster]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set kind ""
+  foreach {candidate pattern} $spare_kinds {
+    if {[string match $pattern $master]} {
+      set kind $candidate
+    }
+  }
+  if {$kind eq ""} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      set used 1
+    }
+  }
+  if {$kind eq "diode" && [[$inst findITerm A] getNet] ne "NULL"} {
+    set used 1
+  }
+  if {!$used} {
+    dict lappend spares $kind [list [distance [center $inst] $anchor] $inst $cluster]
+  }
+}
+foreach kind [dict keys $spares] {
+  dict set spares $kind [lsort -integer -index 0 [dict get $spares $kind]]
+}
+puts "free spares: [join [lmap kind [lsort [dict keys $spares]] {format "%s %d" $kind [llength [dict get $spares $kind]]}] {, }]"
+
+set used_spares {}
+proc take_spare {kind} {
+  if {![dict exists $::spares $kind] || [llength [dict get $::spares $kind]] == 0} {
+    error "no free spare $kind left"
+  }
+  set free [dict get $::spares $kind]
+  lassign [lindex $free 0] away inst cluster
+  dict set ::spares $kind [lrange $free 1 end]
+  $inst setDoNotTouch 0
+  lappend ::used_spares [list $inst $kind $cluster $away]
+  return $inst
+}
+
+# SIGNALS
+set new_loads [dict create]
+foreach {kind pins} [concat $gates $registers] {
+  foreach {pin signal} $pins {
+    if {$pin ni {Y X Q}} {
+      dict incr new_loads $signal
+    }
+  }
+}
+set signals [dict create]
+foreach {signal tap} $taps {
+  lassign $tap pin register
+  set net [[[find_register $register] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "$register/$pin has no net"
+  }
+  if {$pin in {Q RESET_B SCE}} {
+    set net [nearest_copy $net $anchor [dict get $new_loads $signal]]
+  }
+  dict set signals $signal $net
+}
+
+proc signal_net {signal} {
+  if {![dict exists $::signals $signal]} {
+    set net [odb::dbNet_create $::block "$::net_prefix$signal"]
+    if {$net eq "NULL"} {
+      error "net $::net_prefix$signal exists already"
+    }
+    dict set ::signals $signal $net
+  }
+  return [dict get $::signals $signal]
+}
+
+# GATES
+puts "connection changes:"
+foreach {kind pins} $gates {
+  set inst [take_spare $kind]
+  foreach {pin signal} $pins {
+    rewire [$inst findITerm $pin] [signal_net $signal]
+  }
+}
+
+# REGISTERS
+# Every leaf of the scan enable tree is at the fanout limit, so the fix registers take it through a pair of
+# spare inverters. A fix register joins the nearest scan chain between two neighbours.
+set chains {}
+set file [open $base/scan_chains.txt]
+while {[gets $file line] >= 0} {
+  lappend chains $line
+}
+close $file
+
+proc chain_successor {index} {
+  set next [lindex $::chains [expr {$index + 1}]]
+  if {[lindex $next 0] ne "register"} {
+    return ""
+  }
+  return [$::block findInst [lindex $next 1]]
+}
+
+set fix_registers {}
+foreach {register pins} $registers {
+  set inst [take_spare register]
+  foreach {pin signal} $pins {
+    rewire [$inst findITerm $pin] [signal_net $signal]
+  }
+
+  set here [center $inst]
+  set best ""
+  set best_distance 1e18
+  set index 0
+  foreach line $chains {
+    if {[lindex $line 0] eq "register" && [chain_successor $index] ne ""} {
+      set previous [$block findInst [lindex $line 1]]
+      set away [distance [center $previous] $here]
+      if {$away < $best_distance} {
+        set best $index
+        set best_distance $away
+      }
+    }
+    incr index
+  }
+  set previous [$block findInst [lindex $chains $best 1]]
+  set next [chain_successor $best]
+  set chain_net [[$next findITerm SCD] getNet]
+  rewire [$next findITerm SCD] [signal_net $register]
+  rewire [$inst findITerm SCD] $chain_net
+  set chains [linsert $chains [expr {$best + 1}] "register [string map {\\ {}} [$inst getName]]"]
+  lappend fix_registers $register $inst
+  puts "  $register: [$inst getName] between [lindex $chains $best 1] and [$next getName]"
+}
+
+foreach {endpoint signal} $rewired {
+  lassign $endpoint pin register
+  rewire [[find_register $register] findITerm $pin] [signal_net $signal]
+}
+
+# CHAIN LENGTHS
+set chain_file [open $build/scan_chains.txt w]
+set header ""
+set lines {}
+proc flush_chain {} {
+  if {$::header ne ""} {
+    set count 0
+    foreach line $::lines {
+      incr count [expr {[lindex $line 0] eq "register" ? 1 : [lindex $line end]}]
+    }
+    puts $::chain_file [lreplace $::header end end $count]
+    puts $::chain_file [join $::lines \n]
+    puts "scan chain [lindex $::header 1]: $count registers"
+  }
+}
+foreach line $chains {
+  if {[lindex $line 0] eq "chain"} {
+    flush_chain
+    set header $line
+    set lines {}
+  } else {
+    lappend lines $line
+  }
+}
+flush_chain
+close $chain_file
+
+# CLEARED WIRES
+# Every net whose pins changed loses its wiring and is routed again. A net left with one pin keeps none.
+set nets_file [open $build/eco_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $nets_file $name
+}
+close $nets_file
+
+set spares_file [open $build/eco_spares.txt w]
+foreach entry $used_spares {
+  lassign $entry inst kind cluster away
+  puts $spares_file [format "%-28s %-18s %-8s %-16s %.1f" [$inst getName] [[$inst getMaster] getName] $kind $cluster [expr {$away / 1000.0}]]
+}
+close $spares_file
+puts "spare cells used: [llength $used_spares], changed nets: [dict size $changed]"
+
+write_def $build/eco_connect.def
