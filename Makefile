@@ -198,7 +198,7 @@ GDS_patina_x4 = $(filter-out $(BUILD)/bf_lane/final.gds,$(GDS_patina)) $(BUILD)/
 # height is passed as its width and the reverse.
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
-sensor_halo = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/$(1).tcl)
+sensor_halo = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/$(patsubst %_fix,%,$(1)).tcl)
 finish_gds_bf_lane = cp $(1) $(2)
 finish_gds_bf_lane_x4 = cp $(1) $(2)
 FINISH_SCRIPTS_patina = flow/fill_keepout.py flow/fill.py flow/settings/patina.tcl
@@ -589,6 +589,77 @@ drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(BUILD)/$*_extra.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
 	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/$*.extra
+
+# METAL FIX
+# Release 1.3's fix is an ECO on a copy of each top's routed base. The patches go to a copy of the RTL and
+# testbench, the base's cells are checked against their committed digest, the fix is wired from the base's
+# spares and its nets routed with every other net held, and the flow's finish stage and GDS rules run on the
+# result in a level folder of its own. The base is built by its own rules first, so make signoff can run the
+# base and then the fix.
+FIX_LEVELS := patina_fix patina_x4_fix
+FIX_SCRIPTS = eco/refill_restart.tcl eco/route_fix.tcl eco/load_fix.tcl eco/splice_def.py eco/check_logic.py eco/settings.tcl
+ECO_SOURCES = $(BUILD)/eco/sources.stamp
+# The digest script and its files come with the base's sign-off configuration. ECO_SKIP_DIGEST=1 runs the fix
+# on a base that has none, such as a scratch copy, and says so in the log.
+ECO_DIGEST_SCRIPT ?= eco/cell_digest.py
+ECO_DIGEST_patina ?= eco/patina.digest
+ECO_DIGEST_patina_x4 ?= eco/patina_x4.digest
+ECO_SKIP_DIGEST ?=
+
+$(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard rtl/*.sv rtl/*.svh tb/*)
+	rm -rf $(BUILD)/eco/rtl $(BUILD)/eco/tb
+	mkdir -p $(BUILD)/eco
+	cp -a rtl tb $(BUILD)/eco/
+	patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/rtl.patch
+	if [ -f eco/tb.patch ]; then patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/tb.patch; fi
+	touch $@
+
+define fix_rules
+BASE_$(1) = $(2)
+LEFS_$(1) = $$(LEFS_$(2))
+GDS_$(1) = $$(GDS_$(2))
+GDS_BLACKBOXES_$(1) = $$(GDS_BLACKBOXES_$(2))
+FINISH_SCRIPTS_$(1) = $$(FINISH_SCRIPTS_$(2))
+finish_gds_$(1) = $$(call finish_gds_chip,$$(1),$$(2),$(1))
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(2)/final.odb $(ECO_SOURCES) $(FIX_SCRIPTS) flow/settings/$(1).tcl
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(PYTHON) eco/check_logic.py eco/refill_restart.tcl
+	$(if $(ECO_SKIP_DIGEST),@echo "eco: the cell digest of $(BUILD)/$(2) is NOT checked (ECO_SKIP_DIGEST)",
+	  test -f $(ECO_DIGEST_SCRIPT) || { echo "eco: $(ECO_DIGEST_SCRIPT) is missing, so the base cannot be checked"; exit 1; }
+	  $(PYTHON) $(ECO_DIGEST_SCRIPT) --check $(ECO_DIGEST_$(2)) --def $(BUILD)/$(2)/final.def)
+	cp $(BUILD)/$(2)/synth.sdc $(BUILD)/$(1)/synth.sdc
+	$$(call run_layout,$(1),eco/refill_restart.tcl,eco_connect)
+	$$(call run_layout,$(1),eco/route_fix.tcl,eco_route)
+	$(PYTHON) eco/splice_def.py --base $(BUILD)/$(2)/final.def --connected $(BUILD)/$(1)/eco_connect.def \
+	  --routed $(BUILD)/$(1)/eco_routed.def --nets $(BUILD)/$(1)/eco_nets.txt --out $(BUILD)/$(1)/eco_spliced.def \
+	  > $(BUILD)/$(1)/logs/eco_splice.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/eco_splice.log; exit 1; }
+	$$(call run_layout,$(1),eco/load_fix.tcl,eco_load)
+	@grep -h "^spare cells used\|^route violations\|^held nets" $(BUILD)/$(1)/logs/eco_connect.log $(BUILD)/$(1)/logs/eco_route.log
+	@tail -2 $(BUILD)/$(1)/logs/eco_splice.log
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.tcl
+	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $$(GDS_$(1))
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd "lefs=$(TECH_LEF) $$(LEFS_$(1))" \
+	  -rd "gds=$$(GDS_$(1))" -rd "black_boxes=$$(GDS_BLACKBOXES_$(1))" -rd layer_map=$(LAYER_MAP) -rd out=$$@ \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $$(FINISH_SCRIPTS_$(1))
+	$$(call finish_gds_$(1),$$<,$$@)
+
+eco-$(2): $(BUILD)/$(1)/final.gds
+endef
+
+$(eval $(call fix_rules,patina_fix,patina))
+$(eval $(call fix_rules,patina_x4_fix,patina_x4))
+
+.PHONY: eco-patina eco-patina_x4
 
 # SIGN-OFF
 # make signoff builds both products to GDS and signs off all four levels, each lane before its top, because the
