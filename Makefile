@@ -597,7 +597,8 @@ drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
 # result in a level folder of its own. The base is built by its own rules first, so make signoff can run the
 # base and then the fix.
 FIX_LEVELS := patina_fix patina_x4_fix
-FIX_SCRIPTS = eco/refill_restart.tcl eco/route_fix.tcl eco/load_fix.tcl eco/splice_def.py eco/check_logic.py eco/settings.tcl
+FIX_SCRIPTS = eco/refill_restart.tcl eco/route_fix.tcl eco/load_fix.tcl eco/splice_def.py eco/check_logic.py \
+  eco/settings.tcl
 ECO_SOURCES = $(BUILD)/eco/sources.stamp
 # The digest script and its files come with the base's sign-off configuration. ECO_SKIP_DIGEST=1 runs the fix
 # on a base that has none, such as a scratch copy, and says so in the log.
@@ -644,6 +645,10 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
+$(BUILD)/$(1)/reports/eco_fix_paths.txt: $(BUILD)/$(1)/final.odb eco/report_fix.tcl
+	$$(call run_layout,$(1),eco/report_fix.tcl,eco_report)
+	@tail -1 $(BUILD)/$(1)/logs/eco_report.log
+
 $(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $$(GDS_$(1))
 	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd "lefs=$(TECH_LEF) $$(LEFS_$(1))" \
 	  -rd "gds=$$(GDS_$(1))" -rd "black_boxes=$$(GDS_BLACKBOXES_$(1))" -rd layer_map=$(LAYER_MAP) -rd out=$$@ \
@@ -653,7 +658,7 @@ $(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $$(GDS_$(1))
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $$(FINISH_SCRIPTS_$(1))
 	$$(call finish_gds_$(1),$$<,$$@)
 
-eco-$(2): $(BUILD)/$(1)/final.gds
+eco-$(2): $(BUILD)/$(1)/reports/eco_fix_paths.txt $(BUILD)/$(1)/final.gds
 endef
 
 $(eval $(call fix_rules,patina_fix,patina))

@@ -162,6 +162,11 @@ proc note_net {net} {
 }
 
 proc rewire {iterm net} {
+  foreach touched [list [$iterm getNet] $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      $touched setDoNotTouch 0
+    }
+  }
   note_net [$iterm getNet]
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect

@@ -11,7 +11,7 @@ def read_def(path):
     sections = {}
     name = None
     for index, line in enumerate(lines):
-        match = re.match(r"^(COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES|VIAS)\s+\d+\s*;", line)
+        match = re.match(r"^(COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES|VIAS|REGIONS|GROUPS|NONDEFAULTRULES)\s+\d+\s*;", line)
         if match:
             name = match.group(1)
             start = index
@@ -84,7 +84,7 @@ def main():
 
     # BASE LAYERS
     # Cells, pins and supplies are written from the same database, so they must match the base line for line.
-    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "BLOCKAGES"):
+    for name in ("COMPONENTS", "PINS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "NONDEFAULTRULES"):
         if section(base_lines, base_sections, name) != section(lines, sections, name):
             errors.append(f"the {name} section differs from the base")
 
