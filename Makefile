@@ -615,6 +615,23 @@ $(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard rtl/*.sv rtl/*
 	if [ -f eco/tb.patch ]; then patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/tb.patch; fi
 	touch $@
 
+# The base's router may have run wires over a spare's open output, which then has no access point. Such spares
+# are listed as blocked and the wiring starts again with others, as long as each round finds new ones.
+define wire_fix
+	@touch $(BUILD)/$(1)/eco_blocked.txt; \
+	for round in 1 2 3 4 5 6; do \
+	  LEVEL=$(1) $(LAYOUT) eco/refill_restart.tcl > $(BUILD)/$(1)/logs/eco_connect.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/logs/eco_connect.log; exit 1; }; \
+	  if LEVEL=$(1) $(LAYOUT) eco/route_fix.tcl > $(BUILD)/$(1)/logs/eco_route.log 2>&1; then exit 0; fi; \
+	  blocked=$$(sed -n 's|.*No access point for \([^/ ]*\)/.*|\1|p' $(BUILD)/$(1)/logs/eco_route.log \
+	    | sort -u | grep -vxF -f $(BUILD)/$(1)/eco_blocked.txt); \
+	  if [ -z "$$blocked" ]; then tail -30 $(BUILD)/$(1)/logs/eco_route.log; exit 1; fi; \
+	  echo "eco round $$round: spares with a shut-in pin:" $$blocked; \
+	  echo "$$blocked" >> $(BUILD)/$(1)/eco_blocked.txt; \
+	done; \
+	echo "eco: spares still shut in after six rounds"; exit 1
+endef
+
 define fix_rules
 BASE_$(1) = $(2)
 LEFS_$(1) = $$(LEFS_$(2))
@@ -631,8 +648,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(2)/final.odb $(ECO_SOURCES) $(FIX_SCRIPTS)
 	  test -f $(ECO_DIGEST_SCRIPT) || { echo "eco: $(ECO_DIGEST_SCRIPT) is missing, so the base cannot be checked"; exit 1; }
 	  $(PYTHON) $(ECO_DIGEST_SCRIPT) --check $(ECO_DIGEST_$(2)) --def $(BUILD)/$(2)/final.def)
 	cp $(BUILD)/$(2)/synth.sdc $(BUILD)/$(1)/synth.sdc
-	$$(call run_layout,$(1),eco/refill_restart.tcl,eco_connect)
-	$$(call run_layout,$(1),eco/route_fix.tcl,eco_route)
+	$$(call wire_fix,$(1))
 	$(PYTHON) eco/splice_def.py --base $(BUILD)/$(2)/final.def --connected $(BUILD)/$(1)/eco_connect.def \
 	  --routed $(BUILD)/$(1)/eco_routed.def --nets $(BUILD)/$(1)/eco_nets.txt --out $(BUILD)/$(1)/eco_spliced.def \
 	  > $(BUILD)/$(1)/logs/eco_splice.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/eco_splice.log; exit 1; }

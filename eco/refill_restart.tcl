@@ -147,9 +147,6 @@ proc nearest_copy {net anchor new_loads} {
       }
     }
   }
-  if {$best eq ""} {
-    error "no copy of [$net getName] has room for $new_loads more loads"
-  }
   return $best
 }
 
@@ -192,11 +189,18 @@ puts "fix logic gathers at [expr {[lindex $anchor 0] / 1000.0}] [expr {[lindex $
 
 # SPARES
 # A spare is free while no output of it drives a net with a load. Clusters are named by a common prefix and
-# a number, and kinds are told by master.
+# a number, and kinds are told by master. A spare whose pin the router found shut in by the base's wiring is
+# listed in the blocked file and left alone.
+set blocked {}
+if {[file exists $build/eco_blocked.txt]} {
+  set file [open $build/eco_blocked.txt]
+  set blocked [split [string trim [read $file]] \n]
+  close $file
+}
 set spares [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp $spare_cluster $name -> cluster]} {
+  if {![regexp $spare_cluster $name -> cluster] || $name in $blocked} {
     continue
   }
   set master [[$inst getMaster] getName]
@@ -220,25 +224,55 @@ foreach inst [$block getInsts] {
     set used 1
   }
   if {!$used} {
-    dict lappend spares $kind [list [distance [center $inst] $anchor] $inst $cluster]
+    dict lappend spares $kind [list $inst $cluster]
   }
-}
-foreach kind [dict keys $spares] {
-  dict set spares $kind [lsort -integer -index 0 [dict get $spares $kind]]
 }
 puts "free spares: [join [lmap kind [lsort [dict keys $spares]] {format "%s %d" $kind [llength [dict get $spares $kind]]}] {, }]"
 
 set used_spares {}
-proc take_spare {kind} {
+proc take_spare {kind target} {
   if {![dict exists $::spares $kind] || [llength [dict get $::spares $kind]] == 0} {
     error "no free spare $kind left"
   }
   set free [dict get $::spares $kind]
-  lassign [lindex $free 0] away inst cluster
-  dict set ::spares $kind [lrange $free 1 end]
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach entry $free {
+    set away [distance [center [lindex $entry 0]] $target]
+    if {$away < $best_distance} {
+      set best $index
+      set best_distance $away
+    }
+    incr index
+  }
+  lassign [lindex $free $best] inst cluster
+  dict set ::spares $kind [lreplace $free $best $best]
   $inst setDoNotTouch 0
-  lappend ::used_spares [list $inst $kind $cluster $away]
+  lappend ::used_spares [list $inst $kind $cluster [distance [center $inst] $::anchor]]
   return $inst
+}
+
+# A gate is taken nearest to the middle of the cells that drive its inputs and take its output, as far as
+# they are known, so that the fix's wires stay short.
+set positions [dict create]
+proc target {pins} {
+  set points {}
+  foreach {pin signal} $pins {
+    if {[dict exists $::positions $signal]} {
+      lappend points [dict get $::positions $signal]
+    }
+  }
+  if {[llength $points] == 0} {
+    return $::anchor
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 
 # SIGNALS
@@ -251,14 +285,26 @@ foreach {kind pins} [concat $gates $registers] {
   }
 }
 set signals [dict create]
+set copies {}
 foreach {signal tap} $taps {
   lassign $tap pin register
   set net [[[find_register $register] findITerm $pin] getNet]
   if {$net eq "NULL"} {
     error "$register/$pin has no net"
   }
+  dict set positions $signal [center [find_register $register]]
   if {$pin in {Q RESET_B SCE}} {
-    set net [nearest_copy $net $anchor [dict get $new_loads $signal]]
+    set copy [nearest_copy $net $anchor [dict get $new_loads $signal]]
+    if {$copy eq ""} {
+      # Every copy is at the fanout limit, so a pair of spare inverters makes one for the fix.
+      set copy [nearest_copy $net $anchor 1]
+      if {$copy eq ""} {
+        error "no copy of [$net getName] has room for another load"
+      }
+      lappend copies $signal $copy
+      continue
+    }
+    set net $copy
   }
   dict set signals $signal $net
 }
@@ -272,15 +318,6 @@ proc signal_net {signal} {
     dict set ::signals $signal $net
   }
   return [dict get $::signals $signal]
-}
-
-# GATES
-puts "connection changes:"
-foreach {kind pins} $gates {
-  set inst [take_spare $kind]
-  foreach {pin signal} $pins {
-    rewire [$inst findITerm $pin] [signal_net $signal]
-  }
 }
 
 # REGISTERS
@@ -301,11 +338,20 @@ proc chain_successor {index} {
   return [$::block findInst [lindex $next 1]]
 }
 
+puts "connection changes:"
+foreach {endpoint signal} $rewired {
+  dict set positions $signal [center [find_register [lindex $endpoint 1]]]
+}
 set fix_registers {}
 foreach {register pins} $registers {
-  set inst [take_spare register]
+  set inst [take_spare register $anchor]
   foreach {pin signal} $pins {
     rewire [$inst findITerm $pin] [signal_net $signal]
+  }
+  foreach pin {Q D} {
+    if {![dict exists $positions [dict get $pins $pin]]} {
+      dict set positions [dict get $pins $pin] [center $inst]
+    }
   }
 
   set here [center $inst]
@@ -331,6 +377,27 @@ foreach {register pins} $registers {
   set chains [linsert $chains [expr {$best + 1}] "register [string map {\\ {}} [$inst getName]]"]
   lappend fix_registers $register $inst
   puts "  $register: [$inst getName] between [lindex $chains $best 1] and [$next getName]"
+}
+
+# GATES
+foreach {signal copy} $copies {
+  set first [take_spare inv [dict get $positions $signal]]
+  set second [take_spare inv [center $first]]
+  rewire [$first findITerm A] $copy
+  rewire [$first findITerm Y] [signal_net ${signal}_n]
+  rewire [$second findITerm A] [signal_net ${signal}_n]
+  rewire [$second findITerm Y] [signal_net $signal]
+}
+foreach {kind pins} $gates {
+  set inst [take_spare $kind [target $pins]]
+  foreach {pin signal} $pins {
+    rewire [$inst findITerm $pin] [signal_net $signal]
+  }
+  foreach {pin signal} $pins {
+    if {$pin in {Y X}} {
+      dict set positions $signal [center $inst]
+    }
+  }
 }
 
 foreach {endpoint signal} $rewired {
