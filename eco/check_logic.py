@@ -41,7 +41,6 @@ def reference(v):
         "locked": v["locked"],
         "irq_new": v["irq_old"] | (v["flag"] & v["enable"]),
         "rdata5_new": v["rdata5_old"] | ((address == 3) & v["flag"]) | ((address == 4) & v["enable"]),
-        "scan_enable": v["scan_enable_in"],
     }
 
 
@@ -80,7 +79,6 @@ def main():
             "locked": v[dict(registers)["locked_last"]["D"]],
             "irq_new": v["irq_new"],
             "rdata5_new": v["rdata5_new"],
-            "scan_enable": v[dict(registers)["flag"]["SCE"]],
         }
         if got != expected:
             failures += 1

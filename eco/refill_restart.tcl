@@ -24,16 +24,16 @@ set taps {
   refill_busy  {Q u_weight_gen.busy_q}
   irq_old      {D u_reg_file.irq}
   rdata5_old   {D u_reg_file.rsp_rdata[5]}
-  reset        {RESET_B u_reg_file.irq}
-  scan_enable_in {SCE u_reg_file.irq}
 }
 
 set registers {
-  locked_last  {D locked Q locked_last RESET_B reset SCE scan_enable}
-  flag         {D flag_next Q flag RESET_B reset SCE scan_enable}
-  enable       {D enable_next Q enable RESET_B reset SCE scan_enable}
+  locked_last  {D locked Q locked_last}
+  flag         {D flag_next Q flag}
+  enable       {D enable_next Q enable}
 }
 
+# The restart term is formed beside the generator and the frame timer, whose registers drive no copy near
+# the register file, and crosses to the flag on one net from a spare inverter.
 set gates {
   nor2   {A addr6 B addr5 Y addr65_zero}
   nor2   {A addr4 B addr3 Y addr43_zero}
@@ -45,13 +45,13 @@ set gates {
   inv    {A flags_or_enable_n Y flags_or_enable}
   nand2  {A valid B write Y write_n}
   nor2   {A write_n B flags_or_enable_n Y write_flags_or_enable}
-  inv    {A write_flags_or_enable Y write_flags_or_enable_n}
-  nor2   {A write_flags_or_enable_n B addr2 Y write_flags}
-  nand2  {A write_flags B wdata5 Y clear_n}
+  nor2   {A write_n B addr2 Y write_low}
+  nand2  {A write_low B wdata5 Y clear_low_n}
+  o21ai  {A1 flags_or_enable_n A2 clear_low_n B1 flag Y flag_held_n}
   nand2  {A refill_busy B locked Y busy_locked_n}
   nor2   {A busy_locked_n B locked_last Y restart}
-  a21oi  {A1 flag A2 clear_n B1 restart Y flag_next_n}
-  inv    {A flag_next_n Y flag_next}
+  inv    {A restart Y restart_n}
+  nand2  {A flag_held_n B restart_n Y flag_next}
   mux2   {S write_flags_or_enable A0 enable A1 wdata5 X enable_written}
   mux2   {S addr2 A0 enable A1 enable_written X enable_next}
   mux2   {S addr2 A0 flag A1 enable X read_bit}
@@ -59,8 +59,12 @@ set gates {
   inv    {A rdata5_new_n Y rdata5_new}
   a21oi  {A1 flag A2 enable B1 irq_old Y irq_new_n}
   inv    {A irq_new_n Y irq_new}
-  inv    {A scan_enable_in Y scan_enable_n}
-  inv    {A scan_enable_n Y scan_enable}
+}
+
+# The fix registers take reset and scan enable from the trees of this register.
+set register_controls {
+  RESET_B u_reg_file.irq
+  SCE     u_reg_file.irq
 }
 
 set rewired {
@@ -150,6 +154,19 @@ proc nearest_copy {net anchor new_loads} {
   return $best
 }
 
+proc nearest_pin {net anchor} {
+  set best ""
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    set here [center $iterm]
+    if {[distance $here $anchor] < $best_distance} {
+      set best $here
+      set best_distance [distance $here $anchor]
+    }
+  }
+  return $best
+}
+
 # CHANGE LIST
 set changed [dict create]
 proc note_net {net} {
@@ -175,17 +192,36 @@ proc rewire {iterm net} {
 
 # ANCHOR
 # Spares are taken nearest to the middle of the registers that the fix reads and feeds.
-set sum_x 0
-set sum_y 0
-set count 0
+# The median keeps the few taps from far units, such as the frame timer, from pulling it away.
+set xs {}
+set ys {}
 foreach {signal tap} $taps {
   lassign [center [find_register [lindex $tap 1]]] x y
-  incr sum_x $x
-  incr sum_y $y
-  incr count
+  lappend xs $x
+  lappend ys $y
 }
-set anchor [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set middle [expr {[llength $xs] / 2}]
+set anchor [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 puts "fix logic gathers at [expr {[lindex $anchor 0] / 1000.0}] [expr {[lindex $anchor 1] / 1000.0}] um"
+
+# A fix register must see every edge of clk, so a spare register behind a clock gate is passed over.
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match $::clock_gate_masters [$master getName]]} {
+      return 0
+    }
+    if {![string match $::buffer_masters [$master getName]] && ![string match $::inverter_masters [$master getName]]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
 
 # SPARES
 # A spare is free while no output of it drives a net with a load. Clusters are named by a common prefix and
@@ -197,6 +233,10 @@ if {[file exists $build/eco_blocked.txt]} {
   set blocked [split [string trim [read $file]] \n]
   close $file
 }
+# A base whose spare registers sit behind a clock gate cannot take the fix as planned. With ECO_RECLOCK=1 such
+# a register is moved onto the nearest leaf of the ungated tree, and its old and new leaf nets are routed again.
+set reclock [expr {[info exists ::env(ECO_RECLOCK)] && $::env(ECO_RECLOCK)}]
+set gated_spares 0
 set spares [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -223,9 +263,16 @@ foreach inst [$block getInsts] {
   if {$kind eq "diode" && [[$inst findITerm A] getNet] ne "NULL"} {
     set used 1
   }
+  if {$kind eq "register" && ![ungated [[$inst findITerm CLK] getNet]] && !$reclock} {
+    set used 1
+    incr gated_spares
+  }
   if {!$used} {
     dict lappend spares $kind [list $inst $cluster]
   }
+}
+if {$gated_spares > 0} {
+  puts "WARNING: $gated_spares spare registers are clocked through a clock gate and are not used"
 }
 puts "free spares: [join [lmap kind [lsort [dict keys $spares]] {format "%s %d" $kind [llength [dict get $spares $kind]]}] {, }]"
 
@@ -253,12 +300,15 @@ proc take_spare {kind target} {
   return $inst
 }
 
-# A gate is taken nearest to the middle of the cells that drive its inputs and take its output, as far as
-# they are known, so that the fix's wires stay short.
+# A gate is taken nearest to the cell that takes its output where that is known, and otherwise nearest to the
+# middle of the cells that drive its inputs, so that the fix's wires stay short.
 set positions [dict create]
 proc target {pins} {
   set points {}
   foreach {pin signal} $pins {
+    if {$pin in {Y X} && [dict exists $::positions $signal]} {
+      return [dict get $::positions $signal]
+    }
     if {[dict exists $::positions $signal]} {
       lappend points [dict get $::positions $signal]
     }
@@ -302,11 +352,13 @@ foreach {signal tap} $taps {
         error "no copy of [$net getName] has room for another load"
       }
       lappend copies $signal $copy
+      dict set positions $signal [nearest_pin $copy $anchor]
       continue
     }
     set net $copy
   }
   dict set signals $signal $net
+  dict set positions $signal [nearest_pin $net $anchor]
 }
 
 proc signal_net {signal} {
@@ -321,8 +373,8 @@ proc signal_net {signal} {
 }
 
 # REGISTERS
-# Every leaf of the scan enable tree is at the fanout limit, so the fix registers take it through a pair of
-# spare inverters. A fix register joins the nearest scan chain between two neighbours.
+# A fix register is taken nearest to the source of its data and joins the nearest scan chain between two
+# neighbours.
 set chains {}
 set file [open $base/scan_chains.txt]
 while {[gets $file line] >= 0} {
@@ -338,15 +390,50 @@ proc chain_successor {index} {
   return [$::block findInst [lindex $next 1]]
 }
 
+# The fix registers share the copy of each tree nearest to the fix's logic. Where every copy is too near the
+# fanout limit, a pair of spare inverters makes one from a copy that has room for one more load.
+proc shared_control {pin root} {
+  set signal [string tolower $pin]
+  if {![dict exists $::signals $signal]} {
+    set copy [nearest_copy $root $::anchor [expr {[llength $::registers] / 2}]]
+    if {$copy ne ""} {
+      dict set ::signals $signal $copy
+      return $copy
+    }
+    set copy [nearest_copy $root $::anchor 1]
+    if {$copy eq ""} {
+      error "no copy of [$root getName] has room for another load"
+    }
+    set first [take_spare inv [nearest_pin $copy $::anchor]]
+    set second [take_spare inv [center $first]]
+    rewire [$first findITerm A] $copy
+    rewire [$first findITerm Y] [signal_net ${signal}_n]
+    rewire [$second findITerm A] [signal_net ${signal}_n]
+    rewire [$second findITerm Y] [signal_net $signal]
+  }
+  return [signal_net $signal]
+}
+
 puts "connection changes:"
 foreach {endpoint signal} $rewired {
   dict set positions $signal [center [find_register [lindex $endpoint 1]]]
 }
 set fix_registers {}
 foreach {register pins} $registers {
-  set inst [take_spare register $anchor]
+  set inst [take_spare register [target [list D [dict get $pins D]]]]
   foreach {pin signal} $pins {
     rewire [$inst findITerm $pin] [signal_net $signal]
+  }
+  foreach {pin register_name} $register_controls {
+    rewire [$inst findITerm $pin] [shared_control $pin [[[find_register $register_name] findITerm $pin] getNet]]
+  }
+  if {![ungated [[$inst findITerm CLK] getNet]]} {
+    set leaf [nearest_copy [[[find_register $clock_register] findITerm CLK] getNet] [center $inst] 1]
+    if {$leaf eq ""} {
+      error "no leaf of the ungated clock tree has room for [$inst getName]"
+    }
+    puts "WARNING: [$inst getName] is moved from a gated clock leaf to [$leaf getName]"
+    rewire [$inst findITerm CLK] $leaf
   }
   foreach pin {Q D} {
     if {![dict exists $positions [dict get $pins $pin]]} {

@@ -1,5 +1,5 @@
 # SPARES
-set spare_cluster {^(spare_?[0-9]+)[_./]}   ;# the cluster's name in a spare's name
+set spare_cluster {^(spare_?[A-Za-z]*[0-9]+)[_./]}   ;# the cluster's name in a spare's name
 set spare_kinds {
   inv      sg13g2_inv_*
   nand2    sg13g2_nand2_*
@@ -18,4 +18,7 @@ if {[info exists ::env(SPARE_CLUSTER)]} {
 # NETLIST
 set register_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set buffer_masters sg13g2_buf_*
+set inverter_masters sg13g2_inv_*
+set clock_gate_masters sg13g2_*lgcp_*
 set net_prefix eco_
+set clock_register u_reg_file.irq   ;# a register on the ungated clock tree
