@@ -125,7 +125,7 @@ proc load_count {net} {
   expr {$count + [$net getBTermCount]}
 }
 
-proc nearest_copy {net anchor new_loads} {
+proc nearest_copy {net anchor new_loads {leaves_only 0}} {
   while {[set above [buffer_input $net]] ne ""} {
     set net $above
   }
@@ -135,6 +135,13 @@ proc nearest_copy {net anchor new_loads} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
     set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
+    if {$leaves_only} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match $::buffer_masters [[[$iterm getInst] getMaster] getName]]} {
+          set room 0
+        }
+      }
+    }
     foreach iterm [$net getITerms] {
       set here [distance [center $iterm] $anchor]
       if {$room && $here < $best_distance} {
@@ -390,8 +397,32 @@ proc chain_successor {index} {
   return [$::block findInst [lindex $next 1]]
 }
 
-# The fix registers share the copy of each tree nearest to the fix's logic. Where every copy is too near the
+# Each fix register takes the copy of a tree nearest to it while the tree has room for all of them. Otherwise
+# the fix registers share the copy of the tree nearest to the fix's logic. Where every copy is too near the
 # fanout limit, a pair of spare inverters makes one from a copy that has room for one more load.
+proc tree_room {net} {
+  while {[set above [buffer_input $net]] ne ""} {
+    set net $above
+  }
+  set room 0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    incr room [expr {max(0, $::max_fanout - [load_count $net])}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $room
+}
+
 proc shared_control {pin root} {
   set signal [string tolower $pin]
   if {![dict exists $::signals $signal]} {
@@ -425,10 +456,15 @@ foreach {register pins} $registers {
     rewire [$inst findITerm $pin] [signal_net $signal]
   }
   foreach {pin register_name} $register_controls {
-    rewire [$inst findITerm $pin] [shared_control $pin [[[find_register $register_name] findITerm $pin] getNet]]
+    set root [[[find_register $register_name] findITerm $pin] getNet]
+    if {[tree_room $root] >= [llength $registers] / 2} {
+      rewire [$inst findITerm $pin] [nearest_copy $root [center $inst] 1]
+    } else {
+      rewire [$inst findITerm $pin] [shared_control $pin $root]
+    }
   }
   if {![ungated [[$inst findITerm CLK] getNet]]} {
-    set leaf [nearest_copy [[[find_register $clock_register] findITerm CLK] getNet] [center $inst] 1]
+    set leaf [nearest_copy [[[find_register $clock_register] findITerm CLK] getNet] [center $inst] 1 1]
     if {$leaf eq ""} {
       error "no leaf of the ungated clock tree has room for [$inst getName]"
     }

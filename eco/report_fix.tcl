@@ -25,7 +25,11 @@ close $file
 set report $reports/eco_fix_paths.txt
 file delete -force $report
 set summary {}
-foreach corner $corners {
+set scenes $corners
+foreach mode [array names mode_scenes] {
+  lappend scenes {*}$mode_scenes($mode)
+}
+foreach corner $scenes {
   foreach {delay kind} {max setup min hold} {
     set worst ""
     foreach net $fix_nets {
