@@ -135,9 +135,10 @@ proc nearest_copy {net anchor new_loads {leaves_only 0}} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
     set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
+    # A leaf of the clock tree drives registers alone, which leaves out the early branches to the SRAMs.
     if {$leaves_only} {
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match $::buffer_masters [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::register_masters} {
           set room 0
         }
       }
