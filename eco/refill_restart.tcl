@@ -3,7 +3,6 @@ source flow/settings/$level.tcl
 source eco/settings.tcl
 read_db $base/final.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # THE FIX
 # Taps are register outputs and the data inputs of the registers that the fix feeds. The logic is
@@ -450,7 +449,6 @@ puts "connection changes:"
 foreach {endpoint signal} $rewired {
   dict set positions $signal [center [find_register [lindex $endpoint 1]]]
 }
-set fix_registers {}
 foreach {register pins} $registers {
   set inst [take_spare register [target [list D [dict get $pins D]]]]
   foreach {pin signal} $pins {
@@ -499,7 +497,6 @@ foreach {register pins} $registers {
   rewire [$next findITerm SCD] [signal_net $register]
   rewire [$inst findITerm SCD] $chain_net
   set chains [linsert $chains [expr {$best + 1}] "register [string map {\\ {}} [$inst getName]]"]
-  lappend fix_registers $register $inst
   puts "  $register: [$inst getName] between [lindex $chains $best 1] and [$next getName]"
 }
 
