@@ -595,8 +595,11 @@ drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
 # top's run needs the lane's. Our own checks and the gate-level scripts of each product follow, and one line
 # gives the verdict of the whole repository. Every step runs, so one failure does not hide another. Each
 # product also has a target of its own.
-SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina checks scan-sim xprop-sim lane-gate-sim flat-timing
-SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4
+# The metal fix of each product follows its base's steps (METAL FIX below).
+SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina cell-digests-patina checks scan-sim xprop-sim lane-gate-sim \
+  flat-timing $(FIX_STEPS_patina)
+SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 \
+  lane-gate-sim-x4 flat-timing-x4 $(FIX_STEPS_patina_x4)
 
 define run_steps
 	@passed=0; failed=0; \
@@ -672,7 +675,7 @@ $(BUILD)/eco/$(1)/synth.v: $(BUILD)/eco/$(1)/synth.stamp
 
 eco-synth-$(1): $(BUILD)/eco/$(1)/synth.v $(BUILD)/$(1)/synth.v
 	$(PYTHON) eco/synth_compare.py $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/synth.v \
-	  --lib $(STDCELL_SLOW) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib --added $(ECO_REGISTERS)
+	  --lib $(STDCELL_SLOW) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib --added $(foreach register,$(ECO_REGISTERS),'$(register)')
 endef
 
 $(foreach level,patina patina_x4,$(eval $(call eco_synth_rules,$(level))))
@@ -707,9 +710,19 @@ base-cells-patina base-cells-patina_x4: base-cells-%:
 	done; \
 	exit $$failed
 
-# Order-only prerequisites of the fix's layout, which the fix's own rules build.
+# The fix's own rules build its layout from the base's routed database, and these checks come first.
 $(BUILD)/patina_fix/final.odb: | base-cells-patina eco-synth-patina
 $(BUILD)/patina_x4_fix/final.odb: | base-cells-patina_x4 eco-synth-patina_x4
+
+.PHONY: eco-patina eco-patina_x4
+eco-patina: base-cells-patina eco-synth-patina
+	$(MAKE) --no-print-directory $(BUILD)/patina_fix/final.gds
+eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
+	$(MAKE) --no-print-directory $(BUILD)/patina_x4_fix/final.gds
+
+# Steps of make signoff and of each product's target, after the base's.
+FIX_STEPS_patina = eco-patina base-layers-patina signoff-patina_fix
+FIX_STEPS_patina_x4 = eco-patina_x4 base-layers-patina_x4 signoff-patina_x4_fix
 
 # BASE LAYERS
 # The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.
