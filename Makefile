@@ -727,8 +727,10 @@ FIX_STEPS_patina_x4 = eco-patina_x4 base-layers-patina_x4 signoff-patina_x4_fix
 # BASE LAYERS
 # The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.
 .PHONY: base-layers-patina base-layers-patina_x4
-base-layers-patina base-layers-patina_x4: base-layers-%: $(BUILD)/%/final.gds
-	@test -f $(BUILD)/$(FIX_$*)/final.gds || { echo "base-layers: $(BUILD)/$(FIX_$*)/final.gds is missing"; exit 1; }
+base-layers-patina base-layers-patina_x4: base-layers-%:
+	@for file in $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds; do \
+	  test -f $$file || { echo "base-layers: $$file is missing"; exit 1; }; \
+	done
 	$(KLAYOUT_PYTHON) checks/base_layers.py $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds \
 	  --markers $(BUILD)/$(FIX_$*)/base_layers_xor.gds
 

@@ -15,10 +15,12 @@ gds = "$build/patina_x4_fix/final.gds"
 # The fix is wired in metal on a copy of the base's routed database, so it is held to the base's final DEF.
 # Placement and base layers keep every cell, spares included, where the base put it, and the clock tree keeps
 # the base's buffers and sinks, which already hold the spare registers. Logic and the netlist are left out
-# because the fix rewires spare cells into the register file.
+# because the fix rewires spare cells into the register file. Signal nets route on Metal2 to Metal5, so the top
+# metals hold the power grid alone and stay as the base's, vias included.
 [frozen]
 start = "$build/patina_x4/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only fix keeps the base's masks below the first metal, its clock tree, its pads and its die, and changes only wiring"
 
 # KIT VIEWS
