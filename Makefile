@@ -660,7 +660,11 @@ eco-copy: $(ECO_SRC)/design.json
 # The patched RTL is synthesized with the base's script and lane views, and every register, clock gate and
 # macro of the base's netlist must come out under the same name and master. Only the fix's registers may be
 # added, so a change of retiming or naming shows before the metal work starts.
+# With those registers held at 0 the fresh netlist must then be proven equal to the base's, register by
+# register, which the netlist equivalence script of the base's proof against the release does.
 ECO_REGISTERS ?= u_reg_file.locked_last_q u_reg_file.flags_q[5] u_reg_file.irq_enable_q[5]
+EQUIVALENCE_NETLISTS ?= tools/equiv_netlists.sh
+TOP_CLOCKS = 'clk', 'in_clk', 'spi_sclk'
 
 define eco_synth_rules
 $(BUILD)/eco/$(1)/synth.stamp: FORCE $(DESIGN_FIX_$(1)) $(SYNTH_DEPS_$(1))
@@ -676,6 +680,10 @@ $(BUILD)/eco/$(1)/synth.v: $(BUILD)/eco/$(1)/synth.stamp
 eco-synth-$(1): $(BUILD)/eco/$(1)/synth.v $(BUILD)/$(1)/synth.v
 	$(PYTHON) eco/synth_compare.py $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/synth.v \
 	  --lib $(STDCELL_SLOW) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib --added $(foreach register,$(ECO_REGISTERS),'$(register)')
+	$(PYTHON) eco/hold_registers.py $(BUILD)/eco/$(1)/synth.v $(BUILD)/eco/$(1)/held.v \
+	  --hold $(foreach register,$(ECO_REGISTERS),'$(register)')
+	THREADS=$(THREADS) $(EQUIVALENCE_NETLISTS) $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/held.v $(1) $(BUILD)/eco/$(1)/equiv \
+	  "$(TOP_CLOCKS)" $(SYNTH_LIBS_$(1))
 endef
 
 $(foreach level,patina patina_x4,$(eval $(call eco_synth_rules,$(level))))
