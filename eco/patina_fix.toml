@@ -1,5 +1,5 @@
 include = ["signoff/patina.limits.toml", "signoff/patina.sources.toml"]
-design = "$build/eco/src/design.json"
+design = "$build/eco/design.json"
 patience = 3
 name = "patina_fix"
 

@@ -1,5 +1,5 @@
 include = ["signoff/patina_x4.limits.toml", "signoff/patina_x4.sources.toml"]
-design = "$build/eco/src/patina_x4.json"
+design = "$build/eco/patina_x4.json"
 patience = 3
 name = "patina_x4_fix"
 
@@ -179,5 +179,5 @@ built = "$build/patina_x4_fix/patina_x4_pads.csv"
 # would. This bench drives the weight generator's slot input and watches its write bus at every half start.
 [[extra_bench]]
 top = "weight_gen_x4_tb"
-files = ["$build/eco/src/tb/weight_gen_x4_tb.sv"]
+files = ["$build/eco/tb/weight_gen_x4_tb.sv"]
 plusargs = ["+seed=1"]
