@@ -689,13 +689,15 @@ DIGEST_LEVELS_patina_x4 = bf_lane_x4 patina_x4
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_digest.txt): $(BUILD)/%/cell_digest.txt: $(BUILD)/%/final.def eco/cell_digest.py
 	$(PYTHON) eco/cell_digest.py $* $< --out $@
 
-.PHONY: cell-digests cell-digests-patina cell-digests-patina_x4 base-digests base-cells-patina base-cells-patina_x4
+.PHONY: cell-digests cell-digests-patina cell-digests-patina_x4 base-digests base-digests-patina base-digests-patina_x4 \
+  base-cells-patina base-cells-patina_x4
 cell-digests: cell-digests-patina cell-digests-patina_x4
 cell-digests-patina: $(foreach level,$(DIGEST_LEVELS_patina),$(BUILD)/$(level)/cell_digest.txt)
 cell-digests-patina_x4: $(foreach level,$(DIGEST_LEVELS_patina_x4),$(BUILD)/$(level)/cell_digest.txt)
 
-base-digests: cell-digests
-	$(foreach top,patina patina_x4,$(PYTHON) eco/cell_digest.py --summary $(foreach level,$(DIGEST_LEVELS_$(top)),$(BUILD)/$(level)/cell_digest.txt) > eco/$(top).digest &&) true
+base-digests: base-digests-patina base-digests-patina_x4
+base-digests-patina base-digests-patina_x4: base-digests-%: cell-digests-%
+	$(PYTHON) eco/cell_digest.py --summary $(foreach level,$(DIGEST_LEVELS_$*),$(BUILD)/$(level)/cell_digest.txt) > eco/$*.digest
 
 base-cells-patina base-cells-patina_x4: base-cells-%:
 	@failed=0; \
