@@ -171,7 +171,8 @@ reason = "the 10 pF board load is above the output pads' capacitance limit but w
 extra_rules = false
 
 # HAND-OFF VIEWS
-# The fix's pad list is written from its final DEF by make pad-list-patina_fix, which make signoff-patina_fix runs first.
+# The fix's pad list is written from its final DEF by make pad-list-patina_fix, which make signoff-patina_fix
+# runs first.
 [[rebuilt]]
 committed = "views/patina_pads.csv"
 built = "$build/patina_fix/patina_pads.csv"

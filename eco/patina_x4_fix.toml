@@ -169,7 +169,8 @@ reason = "the 10 pF board load is above the output pads' capacitance limit but w
 extra_rules = false
 
 # HAND-OFF VIEWS
-# The fix's pad list is written from its final DEF by make pad-list-patina_x4_fix, which make signoff-patina_x4_fix runs first.
+# The fix's pad list is written from its final DEF by make pad-list-patina_x4_fix, which make signoff-patina_x4_fix
+# runs first.
 [[rebuilt]]
 committed = "views/patina_x4_pads.csv"
 built = "$build/patina_x4_fix/patina_x4_pads.csv"
