@@ -695,8 +695,11 @@ $(eval $(call fix_rules,patina_x4_fix,patina_x4))
 # top's run needs the lane's. Our own checks and the gate-level scripts of each product follow, and one line
 # gives the verdict of the whole repository. Every step runs, so one failure does not hide another. Each
 # product also has a target of its own.
-SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina checks scan-sim xprop-sim lane-gate-sim flat-timing
-SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4
+# The metal fix of each product follows its base's steps (METAL FIX below).
+SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina cell-digests-patina checks scan-sim xprop-sim lane-gate-sim \
+  flat-timing $(FIX_STEPS_patina)
+SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 \
+  lane-gate-sim-x4 flat-timing-x4 $(FIX_STEPS_patina_x4)
 
 define run_steps
 	@passed=0; failed=0; \
@@ -728,3 +731,111 @@ signoff-x4:
 SIGNOFF_FLAGS ?=
 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4: signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
+
+# METAL FIX CHECKS
+# The fix's rules make the patched copy of the RTL and testbench in $(BUILD)/eco. It gets a design file of its own
+# there, so that the fix's synthesis and sign-off read the copy and the tree keeps the base's sources.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FIX_patina = patina_fix
+FIX_patina_x4 = patina_x4_fix
+DESIGN_FIX_patina = $(BUILD)/eco/design.json
+DESIGN_FIX_patina_x4 = $(BUILD)/eco/patina_x4.json
+
+$(BUILD)/eco/design.json $(BUILD)/eco/patina_x4.json &: $(BUILD)/eco/sources.stamp design.json designs/patina_x4.json eco/fix_design.py
+	$(PYTHON) eco/fix_design.py design.json $(BUILD)/eco > $(BUILD)/eco/design.json
+	$(PYTHON) eco/fix_design.py designs/patina_x4.json $(BUILD)/eco > $(BUILD)/eco/patina_x4.json
+
+# FRESH SYNTHESIS OF THE FIX
+# The patched RTL is synthesized with the base's script and lane views, and every register, clock gate and
+# macro of the base's netlist must come out under the same name and kind of cell. Only the fix's registers may be
+# added, so a change of retiming or naming shows before the metal work starts.
+# With those registers held at 0 the fresh netlist must then be proven equal to the base's, register by
+# register, which the netlist equivalence script of the base's proof against the release does.
+ECO_REGISTERS ?= u_reg_file.locked_last_q u_reg_file.flags_q[5] u_reg_file.irq_enable_q[5]
+EQUIVALENCE_NETLISTS ?= tools/equiv_netlists.sh
+TOP_CLOCKS = 'clk', 'in_clk', 'spi_sclk'
+
+define eco_synth_rules
+$(BUILD)/eco/$(1)/synth.stamp: FORCE $(DESIGN_FIX_$(1)) $(SYNTH_DEPS_$(1))
+	$$(call stamp,$(BLACKBOXES_$(1)) $(SYNTH_LIBS_$(1)),$(DESIGN_FIX_$(1)) $$$$($(PYTHON) flow/design_files.py $(DESIGN_FIX_$(1)) files) $(SDC_$(1)) tools/synth.tcl $(SYNTH_LIBS_$(1)))
+
+$(BUILD)/eco/$(1)/synth.v: $(BUILD)/eco/$(1)/synth.stamp
+	@mkdir -p $(BUILD)/eco/$(1)/logs $(BUILD)/eco/$(1)/reports
+	SYNTH_TOP=$(1) SYNTH_FILES="$$$$($(PYTHON) flow/design_files.py $(DESIGN_FIX_$(1)) files)" SYNTH_INCLUDE="" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_SDC=$(SDC_$(1)) SYNTH_REPORTS=$(BUILD)/eco/$(1)/reports \
+	SYNTH_STAGES=$(BUILD)/eco/$(1)/stages SYNTH_NETLIST=$$@ $(SYNTHESIZE) > $(BUILD)/eco/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/eco/$(1)/logs/synth.log; exit 1; }
+
+eco-synth-$(1): $(BUILD)/eco/$(1)/synth.v $(BUILD)/$(1)/synth.v
+	$(PYTHON) eco/synth_compare.py $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/synth.v \
+	  --lib $(STDCELL_SLOW) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib --added $(foreach register,$(ECO_REGISTERS),'$(register)')
+	$(PYTHON) eco/hold_registers.py $(BUILD)/eco/$(1)/synth.v $(BUILD)/eco/$(1)/held.v \
+	  --hold $(foreach register,$(ECO_REGISTERS),'$(register)')
+	THREADS=$(THREADS) $(EQUIVALENCE_NETLISTS) $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/held.v $(1) $(BUILD)/eco/$(1)/equiv \
+	  "$(TOP_CLOCKS)" $(SYNTH_LIBS_$(1))
+endef
+
+$(foreach level,patina patina_x4,$(eval $(call eco_synth_rules,$(level))))
+
+.PHONY: eco-synth-patina eco-synth-patina_x4
+
+# CELL DIGESTS
+# Each base level's cells (name, master, place and orientation) are listed from its final DEF at the base's
+# sign-off. The fix starts only if the rebuilt base gives the digests committed in eco/patina.digest and
+# eco/patina_x4.digest, since its script was written and checked on that base. make base-digests writes them.
+DIGEST_LEVELS_patina = bf_lane patina
+DIGEST_LEVELS_patina_x4 = bf_lane_x4 patina_x4
+
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_digest.txt): $(BUILD)/%/cell_digest.txt: $(BUILD)/%/final.def eco/cell_digest.py
+	$(PYTHON) eco/cell_digest.py $* $< --out $@
+
+.PHONY: cell-digests cell-digests-patina cell-digests-patina_x4 base-digests base-digests-patina base-digests-patina_x4 \
+  base-cells-patina base-cells-patina_x4
+cell-digests: cell-digests-patina cell-digests-patina_x4
+cell-digests-patina: $(foreach level,$(DIGEST_LEVELS_patina),$(BUILD)/$(level)/cell_digest.txt)
+cell-digests-patina_x4: $(foreach level,$(DIGEST_LEVELS_patina_x4),$(BUILD)/$(level)/cell_digest.txt)
+
+base-digests: base-digests-patina base-digests-patina_x4
+base-digests-patina base-digests-patina_x4: base-digests-%: cell-digests-%
+	$(PYTHON) eco/cell_digest.py --summary $(foreach level,$(DIGEST_LEVELS_$*),$(BUILD)/$(level)/cell_digest.txt) > eco/$*.digest
+
+base-cells-patina base-cells-patina_x4: base-cells-%:
+	@failed=0; \
+	for level in $(DIGEST_LEVELS_$*); do \
+	  $(PYTHON) eco/cell_digest.py --check eco/$*.digest --def $(BUILD)/$$level/final.def || failed=1; \
+	done; \
+	exit $$failed
+
+# The fix's own rules wire it on a copy of the base's routed database, and these checks come first.
+$(BUILD)/patina_fix/6_route.odb: | base-cells-patina eco-synth-patina
+$(BUILD)/patina_x4_fix/6_route.odb: | base-cells-patina_x4 eco-synth-patina_x4
+eco-patina: base-cells-patina eco-synth-patina
+eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
+
+# Steps of make signoff and of each product's target, after the base's.
+FIX_STEPS_patina = eco-patina base-layers-patina signoff-patina_fix
+FIX_STEPS_patina_x4 = eco-patina_x4 base-layers-patina_x4 signoff-patina_x4_fix
+
+# BASE LAYERS
+# The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.
+.PHONY: base-layers-patina base-layers-patina_x4
+base-layers-patina base-layers-patina_x4: base-layers-%:
+	@for file in $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds; do \
+	  test -f $$file || { echo "base-layers: $$file is missing"; exit 1; }; \
+	done
+	$(KLAYOUT_PYTHON) checks/base_layers.py $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds \
+	  --markers $(BUILD)/$(FIX_$*)/base_layers_xor.gds
+
+# FIX SIGN-OFF
+# The fix's pad list comes from its own final DEF and must equal the committed one, as the base's does.
+.PHONY: pad-list-patina_fix pad-list-patina_x4_fix signoff-patina_fix signoff-patina_x4_fix
+pad-list-patina_fix pad-list-patina_x4_fix: pad-list-%_fix:
+	@test -f $(BUILD)/$*_fix/final.def || { echo "pad-list: $(BUILD)/$*_fix/final.def is missing"; exit 1; }
+	@rm -f $(BUILD)/$*_fix/$*_pads.csv
+	$(OPENROAD) -python -no_splash -exit flow/pad_list.py --def $(BUILD)/$*_fix/final.def --lef $(TECH_LEF) $(LEFS_$*) \
+	  --pinout $(PINOUT) --out $(BUILD)/$*_fix/$*_pads.csv 2>&1 | grep -v '^\[INFO'
+
+SIGNOFF_OUT_patina_fix ?= $(BUILD)/signoff/patina_fix
+SIGNOFF_OUT_patina_x4_fix ?= $(BUILD)/signoff/patina_x4_fix
+signoff-patina_fix signoff-patina_x4_fix: signoff-%: pad-list-% $(BUILD)/eco/design.json
+	signoff run eco/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
