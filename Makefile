@@ -344,29 +344,36 @@ endef
 # A product's views go to a folder of their own, so that no view of one product stands beside the other's.
 HANDOFF_X4 = $(BUILD)/handoff_x4
 
+# The hand-off is of the fixed chip: the top's files come from the fix's level folder and its sign-off run, under
+# the top's own names, and the lane's from the base, which the fix leaves as it is.
 define handoff_views
 	$(call check_signoff_run,$(2))
-	$(call check_signoff_run,$(1))
+	$(call check_signoff_run,$(4))
 	rm -rf $(3)
 	mkdir -p $(3)
-	cp $(BUILD)/$(1)/final.gds $(3)/$(1).gds
+	cp $(BUILD)/$(4)/final.gds $(3)/$(1).gds
 	cp $(BUILD)/$(2)/final.gds $(3)/$(2).gds
-	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(1)/$(1)_pads.csv $(3)/
-	$(foreach level,$(1) $(2),cp $(BUILD)/$(level)/final.v $(3)/$(level).v &&) true
-	$(foreach level,$(1) $(2),$(foreach mode,$(VIEW_MODES),cp constraints/$(level)_$(mode).sdc $(3)/ && \
-	  cp $(SIGNOFF_OUT_$(level))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(level)_$(mode)_effective.sdc &&)) true
+	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(4)/$(1)_pads.csv $(3)/
+	cp $(BUILD)/$(4)/final.v $(3)/$(1).v
+	cp $(BUILD)/$(2)/final.v $(3)/$(2).v
+	$(foreach mode,$(VIEW_MODES),cp constraints/$(1)_$(mode).sdc $(3)/ && \
+	  cp $(SIGNOFF_OUT_$(4))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(1)_$(mode)_effective.sdc && \
+	  cp constraints/$(2)_$(mode).sdc $(3)/ && \
+	  cp $(SIGNOFF_OUT_$(2))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(2)_$(mode)_effective.sdc &&) true
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(2)/$(2)_$(call view_corner,$(corner)).lib \
 	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(3)/ &&) true
-	$(foreach level,$(1) $(2),$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(level))/parasitics/$(call signoff_corner,$(corner)).spef \
-	  $(3)/$(level)_$(call view_corner,$(corner)).spef &&)) true
+	$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(4))/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $(3)/$(1)_$(call view_corner,$(corner)).spef && \
+	  cp $(SIGNOFF_OUT_$(2))/parasitics/$(call signoff_corner,$(corner)).spef \
+	  $(3)/$(2)_$(call view_corner,$(corner)).spef &&) true
 endef
 
 .PHONY: views views-x4
-views: pad-list-patina
-	$(call handoff_views,patina,bf_lane,$(HANDOFF))
+views: pad-list-patina_fix
+	$(call handoff_views,patina,bf_lane,$(HANDOFF),patina_fix)
 
-views-x4: pad-list-patina_x4
-	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4))
+views-x4: pad-list-patina_x4_fix
+	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4),patina_x4_fix)
 
 # CLOCK TREES
 # Each level's tree at the slow and fast corners in both modes, in a session of its own, on the parasitics of
@@ -691,41 +698,34 @@ $(eval $(call fix_rules,patina_x4_fix,patina_x4))
 .PHONY: eco-patina eco-patina_x4
 
 # SIGN-OFF
-# make signoff builds both products to GDS and signs off all four levels, each lane before its top, because the
-# top's run needs the lane's. Our own checks and the gate-level scripts of each product follow, and one line
-# gives the verdict of the whole repository. Every step runs, so one failure does not hide another. Each
-# product also has a target of its own.
-# The metal fix of each product follows its base's steps (METAL FIX below).
-SIGNOFF_STEPS_TWO_LANE ?= signoff-bf_lane signoff-patina cell-digests-patina checks scan-sim xprop-sim lane-gate-sim \
-  flat-timing $(FIX_STEPS_patina)
-SIGNOFF_STEPS_X4 ?= signoff-bf_lane_x4 signoff-patina_x4 cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 \
-  lane-gate-sim-x4 flat-timing-x4 $(FIX_STEPS_patina_x4)
-
-define run_steps
-	@passed=0; failed=0; \
-	for step in $(1); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-endef
+# make signoff builds both products' bases and fixes to GDS and signs off every level, one sign-off run at a time:
+# each lane before its top, because the top's run needs the lane's, and each base before its fix. Both products'
+# bases are laid out side by side, and then both fixes in the background while the lanes are signed off. Our own
+# scripts only read what the runs before them wrote, so each group runs beside the next sign-off run, with its
+# log in $(BUILD)/steps. The last line gives the verdict of the whole repository, and every step runs, so one
+# failure does not hide another. signoff-two-lane and signoff-x4 do the same for one product.
+STEPS_LOG = $(BUILD)/steps
+own_steps = $(subst $(space),+,$(strip $(1)))
+space := $(subst ,, )
+SIGNOFF_PLAN_TWO_LANE = signoff-bf_lane \
+  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing) \
+  signoff-patina_fix+$(call own_steps,$(FIX_CHECKS_patina))
+SIGNOFF_PLAN_X4 = signoff-bf_lane_x4 \
+  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4) \
+  signoff-patina_x4_fix+$(call own_steps,$(FIX_CHECKS_patina_x4))
 
 .PHONY: signoff signoff-two-lane signoff-x4 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4
 signoff:
-	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory layout-x4
-	$(call run_steps,$(SIGNOFF_STEPS_TWO_LANE) $(SIGNOFF_STEPS_X4))
+	$(MAKE) --no-print-directory -j 2 layout layout-x4
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "eco-patina eco-patina_x4" $(SIGNOFF_PLAN_TWO_LANE) $(SIGNOFF_PLAN_X4)
 
 signoff-two-lane:
 	$(MAKE) --no-print-directory layout
-	$(call run_steps,$(SIGNOFF_STEPS_TWO_LANE))
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina $(SIGNOFF_PLAN_TWO_LANE)
 
 signoff-x4:
 	$(MAKE) --no-print-directory layout-x4
-	$(call run_steps,$(SIGNOFF_STEPS_X4))
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina_x4 $(SIGNOFF_PLAN_X4)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -812,9 +812,9 @@ $(BUILD)/patina_x4_fix/6_route.odb: | base-cells-patina_x4 eco-synth-patina_x4
 eco-patina: base-cells-patina eco-synth-patina
 eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
 
-# Steps of make signoff and of each product's target, after the base's.
-FIX_STEPS_patina = eco-patina base-layers-patina signoff-patina_fix
-FIX_STEPS_patina_x4 = eco-patina_x4 base-layers-patina_x4 signoff-patina_x4_fix
+# Own checks of each fix, which make signoff runs after the fix's sign-off run.
+FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix
+FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix
 
 # BASE LAYERS
 # The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.

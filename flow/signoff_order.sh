@@ -1,0 +1,54 @@
+#!/bin/bash
+# Runs make signoff's steps in order: the fixes' layouts in the background from the start, the sign-off runs one
+# at a time, and after a run the group of own steps that reads it, beside the next run.
+# Arguments: the fix targets, then one word per sign-off run, its own steps joined to it with '+'.
+set -u
+make_command=${MAKE:-make}
+log=${STEPS_LOG:?}
+fixes=$1
+shift
+
+rm -rf "$log"
+mkdir -p "$log"
+
+step() {
+  if $make_command --no-print-directory "$1" > "$log/$1.log" 2>&1; then
+    echo "PASS  $1"
+  else
+    echo "FAIL  $1"
+    tail -20 "$log/$1.log"
+  fi
+}
+
+# FIX LAYOUTS
+for target in $fixes; do
+  step "$target" > "$log/group_$target.txt" 2>&1 &
+done
+fixes_pid=$(jobs -p)
+
+# SIGN-OFF RUNS
+for item in "$@"; do
+  run=${item%%+*}
+  case $run in
+    *_fix)
+      for pid in $fixes_pid; do wait "$pid"; done
+      ;;
+  esac
+  if $make_command --no-print-directory "$run"; then
+    echo "PASS  $run" | tee "$log/group_$run.txt"
+  else
+    echo "FAIL  $run" | tee "$log/group_$run.txt"
+  fi
+  if [ "$item" != "$run" ]; then
+    rest=${item#*+}
+    ( for own in ${rest//+/ }; do step "$own"; done ) > "$log/group_after_$run.txt" 2>&1 &
+  fi
+done
+wait
+
+# VERDICT
+cat "$log"/group_eco-*.txt "$log"/group_after_*.txt
+passed=$(cat "$log"/group_*.txt | grep -c '^PASS ')
+failed=$(cat "$log"/group_*.txt | grep -c '^FAIL ')
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
