@@ -89,3 +89,33 @@ and the generator bench of Y3 runs in the whole runs and in CI.
    Y4, "Mutants survived without a test or a shown reason: six at ``patina_x4``, two at ``bf_lane_x4`` and bank 2 read in quarter 3 at ``bf_lane``, where the top's testbench missed a release's bar by one.", minor, "Assertions show that ``active_set_q`` holds at four lanes and that the frame timer's new terms decide nothing there. A lane run from random register contents shows the lane's registers without reset cleared in the minimum reset. A model of the weight banks checks each lane's reads and writes at the macro pins, which catches bank 2 read in quarter 3. Survivor 6 of ``patina_x4`` stays open (*PATINA-BF verification*, section Mutants).", "sign-off's mutants check at all four levels in the release runs"
    Y5, "The flow's extracted ``clk`` setup was about 100 ps more pessimistic than sign-off's at both tops.", minor, "The flow extracts its written DEF with the same setup as sign-off, so both read the same parasitics. Every path group at every level now agrees within 30 ps.", "run record *Extraction and the derivative lane's repair buffers*, ``flow/timing_gap.py``"
    Y6, "The derivative lane holds 881 repair buffers in a channel at 75% before routing.", minor, "Counted by cause, none holds most of them (timing-driven placement 34%, ports 27%, slew and capacitance 14%, fan-out 14%, hold 11%), and fewer placement buffers freed no area in a trial, so the lane is unchanged.", "``flow/repair_buffers.py``, run record *Extraction and the derivative lane's repair buffers*"
+
+Spare cells and a metal-only fix (release 1.3)
+----------------------------------------------
+
+The plan for release 1.3 (specification, sections Spare cells and Spare cells
+and metal fixes) was reviewed in the same way, with the released interface,
+register file, generator and scan script. The review found three serious and
+four minor faults (E1 to E7). Rows E8 to E14 are the items that release 1.2
+left open, each with the run that now covers it. Every run named here is part
+of ``make signoff`` unless the row says otherwise, and run record *Release
+1.3* gives its result.
+
+.. csv-table::
+   :header: "", "failing case", "severity", "fix or reason for none", "covered by"
+   :widths: 4, 40, 8, 28, 20
+
+   E1, "Spares placed after global placement are in the database that the scan stage reads. The stitch would put a spare register with scan enable low on a chain, which then reads 0 after it in shift, and the clean-up removes gates whose outputs drive nothing.", serious, "Spares are added at the end of the scan stage, after the stitch and the clean-up. The target script reads the scanned DEF and checks every cluster, its reach, that spare registers are clocked by ``clk`` ahead of every clock gate and that none is on a chain.", "``make targets-LEVEL`` at all four levels (also in CI), seen failing on a DEF with cluster 3 removed, one cell removed, a spare register on a chain and one on a gated clock; ``make scan-sim`` and ``scan-sim-x4`` on the base"
+   E2, "A base frozen as committed netlists breaks the rule that the tree builds the design, and a fix written as generated net names breaks when a rebuild renames a buffer. The frozen check compares with whatever the rebuild made, and seal ring and fill are only in the GDS.", serious, "The tree builds the base, and the fix is an ECO in ``eco/`` that finds its taps by register and port names. A digest of each base level's cells stops the fix if a rebuild differs, and our own script compares the base layers of both GDS files, fill included.", "``eco/cell_digest.py`` (equal at three builds from scratch, stopping on a cell moved by one site), ``make base-layers-patina`` and ``base-layers-patina_x4`` (seen failing on a moved Activ shape), the fix's sign-off runs with ``frozen``"
+   E3, "The restart term lived in the generator, far from the register file, and a net of 1.2 to 2 mm through spare inverters breaks the antenna rule with no diode to add, while the router moves neighbouring wires and clock trunks.", serious, "The register file's copy of the term is built from ``locked`` and ``refill_busy`` with a register of its own, each cluster holds two antenna diodes, and the fix routes only its own nets with every other net held, spliced into the base's DEF.", "the testbench assertion that the flag's set term equals the generator's restart in every run at both products, ``eco/splice_def.py`` (the rerouted nets must equal the fix's list), hold at both corners in run record *Release 1.3*"
+   E4, "The base moves units on purpose, so ``record`` at 2% fails against release 1.2.", minor, "The base's synthesized netlists are proven equal to release 1.2's, and the base has new rows in ``runs/signoff.csv`` with the cause of each move.", "``tools/equiv_netlists.sh`` on both tops, run record *Spare cells and the release 1.3 base*"
+   E5, "A host could not tell a fixed part, since ``FLAGS[5]`` reads 0 on both.", minor, "``IRQ_ENABLE[5]`` reads back 0 on a part without the fix (*PATINA-BF interface*, section Refill restart flag).", "``test=spi_edges`` of the base benches (0x003F reads 0x001F) and of the patched benches (0x003F reads 0x003F)"
+   E6, "A fresh synthesis of the patched RTL may retime the taper and CORDIC registers otherwise than the base did.", minor, "Before the metal work the fresh netlist must keep every register, clock gate and macro of the base's netlist under the same name and kind, and with the fix's three registers held at 0 it is proven equal to the base's netlist.", "``make eco-synth-patina`` and ``eco-synth-patina_x4``, seen failing on a renamed CORDIC register"
+   E7, "A fault in the base layers cannot be mended in metal.", minor, "The kit's extra DRC rules run to the end on both bases' GDS before the fix.", "``make drc-extra-patina`` and ``drc-extra-patina_x4`` on the base GDS, run record *Release 1.3*"
+   E8, "The kit's extra DRC rules did not finish on release 1.2's two-lane top.", open item, "They run alone, one top at a time, on both bases and both fixed tops.", "run record *Release 1.3*"
+   E9, "Four-lane survivor 6 (``k2_started_q`` inverted) delays beam starts by up to 6 slots, and no check saw it.", open item, "The bank model requires each beam's first write to follow the previous beam's last write in the next slot, or to land where a guard ends.", "sign-off's mutants at ``patina_x4`` (caught in ``test=taper_busy``) and at ``patina`` (its two-lane twin)"
+   E10, "The derivative's bench had no weight bank model.", open item, "The derivative's configuration gives the banks the model that the two-lane chip's has.", "survivor 96 caught in ``test=relock_refill``"
+   E11, "Survivor reasons of ``patina`` 15, 99, 108 and ``patina_x4`` 7, 92, 107 rested on reading the RTL, and a four-lane assertion fired in the two-lane chip.", open item, "Each survivor's condition is an assertion bound into both benches, held in every run. The firing came from the final test-mode check, which raises ``test_mode`` while locked, and the interface holds ``test_mode`` static (*PATINA-BF verification*, section Mutants).", "every run of both chips' testbenches"
+   E12, "The two-lane chip's generator wiring crowded the sensor's surroundings.", open item, "The generator has a region in the south of the west column.", "``flow/sensor_neighbourhood.py``, run record *Spare cells and the release 1.3 base*"
+   E13, "The ``spi_cs_n`` recovery fell to +0.669 ns (two lanes) and +0.753 ns (four lanes).", open item, "``spi_target`` and ``reg_file`` sit in a region under the SPI pads.", "sign-off's timing at both tops"
+   E14, "Release 1.2's record came from a build of one commit with two others pulled in.", open item, "Release 1.3's record comes from one ``make signoff`` of one commit into an empty build folder.", "run record *Release 1.3*"
