@@ -882,9 +882,9 @@ specification lets a test see:
   the timer is unlocked until a frame pair locks it and clears the flag, and
   a frame pair while the flag is set is itself out of its window. The
   assertions ``last_pair_in_window`` and ``last_seen_clear_at_frame`` state
-  both at four lanes and held in every run. In the two-lane chip the first
-  fired in ``sensor_reset``, so they are not made there. It fired in test
-  mode, not after a reset (section Survivor conditions).
+  both at four lanes and held in every run. In the two-lane chip the bench
+  binds both in, with test mode left out of the first (section Survivor
+  conditions).
 - 6 inverts ``k2_started_q`` (line 391), so the generator repeats the k2
   multiply whenever the multiplier is free. Each repeat takes the same
   operands and gives the same ``k2_q``. With the mutant on, ``refill_phase``
@@ -1008,44 +1008,102 @@ the two-lane chip::
 Survivor conditions
 ~~~~~~~~~~~~~~~~~~~
 
-For each survivor whose reason rested on reading the RTL, we wrote the
-condition under which the mutated register differs from the RTL's where it is
-read, as an assertion in a scratch copy of the RTL outside the project. Every
-run of both testbenches ran on that copy in the four-state simulator, 12 runs
-each.
+For each survivor whose reason rested on reading the RTL, the condition under
+which the mutated register would differ from the RTL's where it is read is an
+assertion in ``tb/survivor_checks.svh``. Both top benches include that file,
+which binds a checker into ``frame_timer``, ``weight_gen`` and ``spi_target``,
+so the RTL is unchanged. A bind is elaborated on the RTL alone. The flattened
+netlists of the gate-level and mutants checks keep none of these instances, so
+the assertions do not run there. Each assertion starts 33 cycles after the
+first reset, as the RTL's own assertions do.
 
-=========================  ==========================================================  ===================
-survivors                  condition asserted                                          result
-=========================  ==========================================================  ===================
-patina 15, patina_x4 16    channel 63's pair meets a locked timer only in slots        held, but fired in
-                           ``LAST_FIRST`` to ``LAST_CHECK_SLOT``                       two-lane test mode
-                           (``last_pair_in_window``)
-patina 108, patina_x4 108  no frame pair meets a locked timer with ``last_seen_q``     held
-                           set, outside ``LAST_CHECK_SLOT``
-                           (``last_seen_clear_at_frame``)
-patina 99                  at the end of a beam or sector multiply,                    held
-                           ``multiply_target_q`` equals ``sine_target_q`` of the
-                           cycle before
-patina 107, patina_x4 107  at the start of a beam or sector multiply,                  held
-                           ``sine_target_q`` equals ``sine_job_target_q`` of the
-                           cycle before
-patina 93, patina_x4 92    no sector sine starts while ``sine_set_q`` is 1             held
-patina 6, patina_x4 7      the held SPI request (write bit, address, data) is the      held
-                           same in the cycle before the core takes it
-=========================  ==========================================================  ===================
+=======================================  ===============================================  =============
+assertion                                condition                                        survivors
+=======================================  ===============================================  =============
+``last_pair_in_window``                  channel 63's pair meets a locked timer only in   patina 15,
+                                         slots ``LAST_FIRST`` to ``LAST_CHECK_SLOT``,     patina_x4 16
+                                         outside test mode
+``last_seen_clear_at_frame``             no frame pair meets a locked timer with          patina 108,
+                                         ``last_seen_q`` set, outside                     patina_x4 108
+                                         ``LAST_CHECK_SLOT``
+``multiply_target_is_last_sine_target``  at the end of a beam or sector multiply,         patina 99
+                                         ``multiply_target_q`` equals ``sine_target_q``
+                                         of the cycle before
+``sine_target_still_until_taken``        at the start of a beam or sector multiply,       patina 107,
+                                         ``sine_target_q`` equals ``sine_job_target_q``   patina_x4 107
+                                         of the cycle before
+``sector_sine_not_in_set1``              no sector sine starts while ``sine_set_q`` is 1  patina 93,
+                                                                                          patina_x4 92
+``held_request_still_when_taken``        the held SPI request (write bit, address,        patina 6,
+                                         data) is the same in the cycle before the core   patina_x4 7
+                                         takes it
+=======================================  ===============================================  =============
 
 Each mutated register is read only where its condition is made, so a run in
 which the condition holds is a run in which the mutant changes nothing,
-inside the chip or at the pins. The conditions for 99 and 93 fired in
-``workload`` when written against the wrong register (``sine_job_target_q``)
-or set (0), and the SPI condition fired in ``spi_edges`` when it compared the
-data of 40 cycles before. The condition for 107 was not seen to fail.
+inside the chip or at the pins. ``last_pair_in_window`` leaves test mode out,
+for the reason given in the next section. The derivative's frame timer makes
+the first two assertions itself as well, without that exception, and both
+forms hold there.
 
-These runs show the conditions in every run, not for every input. A proof of
-the frame timer alone against mutants 15 and 108 (a miter with free inputs,
-``abc pdr``) had not finished after 10 minutes and decides nothing. The
-assertions are not in the RTL, which this work does not change, so the rows
-of these survivors stay in ``signoff/pending``.
+Every run of both benches passes with the six assertions: ``signoff run
+signoff/patina.toml --only bench`` and the same for ``patina_x4``, 17 of 17
+items each (folders ``build/signoff/patina.bench`` and
+``build/signoff/patina_x4.bench``, on commit ``a34737e``). So that no
+assertion holds only because its antecedent never comes, a scratch copy of
+the benches counted the cycles that met each antecedent over the 12 runs of
+each bench:
+
+=======================================  =========  =========  ====================
+assertion                                patina     patina_x4  runs without a match
+=======================================  =========  =========  ====================
+``last_pair_in_window``                  502        639        none
+``last_seen_clear_at_frame``             480        634        none
+``multiply_target_is_last_sine_target``  3,885      5,957      ``sensor_reset``
+``sine_target_still_until_taken``        3,887      5,958      ``sensor_reset``
+``sector_sine_not_in_set1``              259        388        ``sensor_reset``
+``held_request_still_when_taken``        1,633      1,591      none
+=======================================  =========  =========  ====================
+
+``sensor_reset`` loads no parameter set, so the weight generator does not run
+there.
+
+A copy of the RTL with a survivor's mutant planted cannot make its assertion
+fail. The mutant survived because its condition never arises in the runs,
+and the assertions for 99 and 107 read the very register that the mutant
+changes, so with the mutant in place they hold in every cycle. Each assertion
+was therefore seen to fail on a scratch copy of the two-lane RTL, built
+outside the project, that was changed so that its condition arises. Each
+change failed ``workload`` and ``spi_edges`` at its assertion. The checkers
+are the same in the derivative's bench:
+
+=======================================  ============================================  ============================
+assertion                                change in the copy                            first failure in ``workload``
+=======================================  ============================================  ============================
+``last_pair_in_window``                  the timer locks 4 slots behind                60,115 ns, pair at slot 44
+                                         (``LOCK_NEXT_SLOT`` is ``FRAME_SLOT - 3``)
+``last_seen_clear_at_frame``             ``last_seen_q`` is not cleared at             80,428 ns, frame pair at
+                                         ``LAST_CHECK_SLOT``                           slot 2128
+``multiply_target_is_last_sine_target``  ``sine_target_q`` steps by one when a         42,917 ns, target 3 at the
+                                         multiply takes it                             end, sine target 4
+``sine_target_still_until_taken``        ``sine_job_target_q`` steps by one in every   42,751 ns, target 3 taken
+                                         cycle in which a sine result waits            after the job's moved to 4
+``sector_sine_not_in_set1``              a sector sine is given set 1 as its choice    43,874 ns
+``held_request_still_when_taken``        the SPI request toggle skips its              6,870 ns, request 810011
+                                         synchronizer                                  moved from 000000
+=======================================  ============================================  ============================
+
+For example::
+
+  %Error: survivor_checks.svh:58: Assertion failed in patina_tb.dut.u_frame_timer.u_frame_timer_survivor_check.last_pair_in_window:
+  channel 63 pair at slot 44 while locked, window 46 to 51
+
+These runs show the conditions in every run, not for every input. They are an
+assertion over the runs and not a proof. A proof of the frame timer alone
+against mutants 15 and 108 (a miter with free inputs, ``abc pdr``) had not
+finished after 10 minutes and decides nothing. Since the conditions are now
+checked in every run of the sign-off bench, the rows of these survivors are
+no longer in ``signoff/pending``.
 
 The frame timer in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1067,8 +1125,9 @@ static in each mode (section Port timing), and its section Incomplete periods
 assumes words at the ``in_clk`` rate. In test mode every register runs from the ``clk`` pad
 (*PATINA-BF specification*, section Modes and scan), which is outside any
 schedule of the frame timer. The five resets during a conversion earlier in
-the run do not fire it. The assertion could be made in the two-lane chip
-with test mode excluded, but the frame timer has no ``test_mode`` input.
+the run do not fire it. The bound assertion therefore leaves out the
+cycles in which ``test_mode`` is high, which it takes from the input of the
+SPI target, because the frame timer has no ``test_mode`` input.
 
 Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
