@@ -632,3 +632,15 @@ signoff-x4:
 SIGNOFF_FLAGS ?=
 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4: signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
+
+# METAL FIX MUTANTS
+# Each patch in eco/mutants goes onto the fix's RTL in a scratch tree, and the fix's bench must catch every one
+# but those that eco/mutants/equivalent.txt lists with their reasons. The fix's bench first runs without a mutant.
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_MUTANT_JOBS ?= 4
+
+.PHONY: eco-mutants eco-mutants-patina eco-mutants-patina_x4
+eco-mutants: eco-mutants-patina eco-mutants-patina_x4
+
+eco-mutants-patina eco-mutants-patina_x4: eco-mutants-%:
+	eco/mutants/run.sh $* $(abspath $(BUILD))/eco_mutants/$* $(ECO_RTL_PATCH) $(ECO_MUTANT_JOBS)
