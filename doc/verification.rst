@@ -1153,3 +1153,90 @@ patina_x4   control  17 of 20     92, 107, 108           96 (``relock_refill``)
 
 The mutants check took 195 s at ``patina`` and 252 s at ``patina_x4``, and the
 bench 57 s and 93 s.
+
+Mutants of the metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal fix adds bit 5 of ``FLAGS`` (``refill_restart``) and of
+``IRQ_ENABLE`` to ``reg_file``. Its set term is ``refill_busy & locked &
+~locked_last_q``, where ``locked_last_q`` is the lock of the cycle before. The
+sign-off mutants check draws from the whole chip, so it is unlikely to land
+in these few gates. We therefore keep 14 mutants of our own for this logic, one
+patch each in ``eco/mutants``, which applies on top of the fix's RTL:
+
+================================  ===============================================
+mutant                            change
+================================  ===============================================
+``set_stuck_0``                   set term stuck at 0
+``set_stuck_1``                   set term stuck at 1
+``set_without_busy``              set term without ``refill_busy``
+``set_without_locked``            set term without ``locked``
+``set_without_locked_last``       set term without ``~locked_last_q``
+``clear_ignored``                 a W1C of bit 5 is ignored
+``clear_wins``                    the clear of bit 5 wins over its event
+``irq_enable_not_written``        ``IRQ_ENABLE[5]`` is never written
+``irq_without_bit5``              bit 5 is left out of ``irq``
+``flags_read_without_bit5``       ``FLAGS`` reads bit 5 as 0
+``irq_enable_read_without_bit5``  ``IRQ_ENABLE`` reads bit 5 as 0
+``flags_reset_bit5``              bit 5 of ``FLAGS`` resets to 1
+``irq_enable_reset_bit5``         bit 5 of ``IRQ_ENABLE`` resets to 1
+``locked_last_reset_1``           ``locked_last_q`` resets to 1
+================================  ===============================================
+
+``make eco-mutants-patina`` and ``make eco-mutants-patina_x4`` (both with
+``make eco-mutants``) run ``eco/mutants/run.sh``. It copies the tree to
+``build/eco_mutants/LEVEL``, applies ``eco/rtl.patch`` and ``eco/tb.patch``,
+and runs ``signoff run --only bench`` there, which must pass without a
+mutant. Each mutant is then built in the sign-off simulator with the logged
+build command of that run, only ``reg_file`` being changed, and runs
+``spi_edges``, ``frame_loss``, ``relock_refill``, ``resets`` and
+``reset_sweep``, the runs that read or clear bit 5. A mutant is caught when
+a run fails or hangs. The target fails unless every mutant is caught except
+those that ``eco/mutants/equivalent.txt`` lists with a reason, and also when
+a patch does not apply or a mutant cannot be built or run.
+
+``locked_last_reset_1`` is listed as equivalent. ``locked_last_q`` is 1 only
+up to the first clock edge after a reset, and the frame timer's lock, which
+the same reset clears, is still low there, so the set term does not change.
+
+We ran ``make eco-mutants-patina`` and ``make eco-mutants-patina_x4`` on
+commit ``2a16f08``. The fix's ``eco/rtl.patch`` is not yet in that tree, so
+the target was given a copy of it in the build folder (``ECO_RTL_PATCH``).
+Both passed, in 8.5 minutes at ``patina`` and 9.5 minutes at ``patina_x4``
+with 4 jobs (folders ``build/eco_mutants/patina`` and
+``build/eco_mutants/patina_x4``). The reference runs passed 17 of 17 items,
+and at both levels every mutant but ``locked_last_reset_1`` failed
+``spi_edges``, its first run:
+
+=======================================  ==================================================================
+mutants                                  first failure in ``spi_edges`` (``patina``)
+=======================================  ==================================================================
+the five set term mutants                ``set_term_is_restart``, the fix's assertion of the set term
+``clear_ignored``                        ``irq 1 after the W1C of refill_restart``
+``clear_wins``                           ``W1C of refill_restart 0 cycles from the restart``, reads 0000
+``flags_read_without_bit5``              ``flags after the first lock restarted a refill``, reads 0000
+``flags_reset_bit5``                     ``flags after reset``, reads 0020
+``irq_enable_not_written``,              ``written patterns``, ``IRQ_ENABLE`` reads 0018 for 5a38
+``irq_enable_read_without_bit5``
+``irq_enable_reset_bit5``                ``reset values``, ``IRQ_ENABLE`` reads 0020
+``irq_without_bit5``                     ``refill_restart at the first lock: no interrupt within 128 cycles``
+=======================================  ==================================================================
+
+``locked_last_reset_1`` passed all five runs at both levels. The first run of
+``patina_x4`` did not finish, because the disk filled up during the builds
+and four mutants could not be compiled. The target failed there with 13 of
+14 mutants not caught or not run, as it must, and passed when repeated.
+
+To see the target fail, we ran it from a scratch copy of the repository whose
+``eco/mutants`` held ``set_stuck_0``, ``locked_last_reset_1`` and a
+``flags_read_without_bit5`` whose changed line was put back to the fix's.
+It failed as it should::
+
+  flags_read_without_bit5        must be caught  survived
+  locked_last_reset_1            equivalent      survived
+  set_stuck_0                    must be caught  caught spi_edges: ... set_term_is_restart ...
+  eco mutants FAIL patina: 1 of 3 mutants not caught
+
+These mutants test the fix's RTL in simulation only. They say nothing of the
+metal fix's layout, which the fix's own sign-off configuration covers, and
+were not run on a netlist.

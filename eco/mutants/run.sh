@@ -79,6 +79,8 @@ one_mutant() {
     echo "error the build command does not take the mutant's RTL" > "$dir/verdict"
     return
   fi
+  # Optimization is off, because the largest generated file takes minutes at
+  # -O1. -pipe keeps its large assembly out of /tmp, which once filled up.
   if ! (eval "$build_command") > "$dir/build.log" 2>&1 \
     || ! make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O0 OPT_GLOBAL="-O0 -pipe" OBJCACHE= > "$dir/compile.log" 2>&1; then
     echo "error build failed" > "$dir/verdict"
