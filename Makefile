@@ -610,15 +610,12 @@ ECO_DIGEST_SCRIPT ?= eco/cell_digest.py
 ECO_DIGEST_patina ?= eco/patina.digest
 ECO_DIGEST_patina_x4 ?= eco/patina_x4.digest
 ECO_SKIP_DIGEST ?=
-# ECO_RECLOCK=1 lets the wiring move a spare register from behind a clock gate onto a leaf of the ungated
-# tree, for a base whose spare registers are all gated. The moved registers are named in the log.
-ECO_RECLOCK ?=
-export ECO_RECLOCK
 
-$(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard rtl/*.sv rtl/*.svh tb/*)
-	rm -rf $(BUILD)/eco/rtl $(BUILD)/eco/tb
-	mkdir -p $(BUILD)/eco
+$(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard rtl/*.sv rtl/*.svh tb/* checks/gate/*.sv)
+	rm -rf $(BUILD)/eco/rtl $(BUILD)/eco/tb $(BUILD)/eco/checks
+	mkdir -p $(BUILD)/eco/checks
 	cp -a rtl tb $(BUILD)/eco/
+	cp -a checks/gate $(BUILD)/eco/checks/
 	patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/rtl.patch
 	if [ -f eco/tb.patch ]; then patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/tb.patch; fi
 	touch $@

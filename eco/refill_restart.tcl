@@ -124,7 +124,7 @@ proc load_count {net} {
   expr {$count + [$net getBTermCount]}
 }
 
-proc nearest_copy {net anchor new_loads {leaves_only 0}} {
+proc nearest_copy {net anchor new_loads} {
   while {[set above [buffer_input $net]] ne ""} {
     set net $above
   }
@@ -134,14 +134,6 @@ proc nearest_copy {net anchor new_loads {leaves_only 0}} {
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
     set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
-    # A leaf of the clock tree drives registers alone, which leaves out the early branches to the SRAMs.
-    if {$leaves_only} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::register_masters} {
-          set room 0
-        }
-      }
-    }
     foreach iterm [$net getITerms] {
       set here [distance [center $iterm] $anchor]
       if {$room && $here < $best_distance} {
@@ -240,9 +232,6 @@ if {[file exists $build/eco_blocked.txt]} {
   set blocked [split [string trim [read $file]] \n]
   close $file
 }
-# A base whose spare registers sit behind a clock gate cannot take the fix as planned. With ECO_RECLOCK=1 such
-# a register is moved onto the nearest leaf of the ungated tree, and its old and new leaf nets are routed again.
-set reclock [expr {[info exists ::env(ECO_RECLOCK)] && $::env(ECO_RECLOCK)}]
 set gated_spares 0
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -270,7 +259,7 @@ foreach inst [$block getInsts] {
   if {$kind eq "diode" && [[$inst findITerm A] getNet] ne "NULL"} {
     set used 1
   }
-  if {$kind eq "register" && ![ungated [[$inst findITerm CLK] getNet]] && !$reclock} {
+  if {$kind eq "register" && ![ungated [[$inst findITerm CLK] getNet]]} {
     set used 1
     incr gated_spares
   }
@@ -461,14 +450,6 @@ foreach {register pins} $registers {
     } else {
       rewire [$inst findITerm $pin] [shared_control $pin $root]
     }
-  }
-  if {![ungated [[$inst findITerm CLK] getNet]]} {
-    set leaf [nearest_copy [[[find_register $clock_register] findITerm CLK] getNet] [center $inst] 1 1]
-    if {$leaf eq ""} {
-      error "no leaf of the ungated clock tree has room for [$inst getName]"
-    }
-    puts "WARNING: [$inst getName] is moved from a gated clock leaf to [$leaf getName]"
-    rewire [$inst findITerm CLK] $leaf
   }
   foreach pin {Q D} {
     if {![dict exists $positions [dict get $pins $pin]]} {

@@ -21,4 +21,3 @@ set buffer_masters sg13g2_buf_*
 set inverter_masters sg13g2_inv_*
 set clock_gate_masters sg13g2_*lgcp_*
 set net_prefix eco_
-set clock_register u_reg_file.irq   ;# a register on the ungated clock tree
