@@ -31,8 +31,9 @@ set registers {
   enable       {D enable_next Q enable}
 }
 
-# The restart term is formed beside the generator and the frame timer, whose registers drive no copy near
-# the register file, and crosses to the flag on one net from a spare inverter.
+# The restart term is formed beside the generator and the frame timer and crosses to the flag on one net from
+# a spare inverter. Their registers drive no copy near the register file (locked has no load there at all), so
+# forming it at the flag would take three long nets instead of one.
 set gates {
   nor2   {A addr6 B addr5 Y addr65_zero}
   nor2   {A addr4 B addr3 Y addr43_zero}
@@ -103,15 +104,56 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# A register output may reach its loads through buffers. The fix taps the copy whose pins lie nearest to the
-# fix's logic and that stays within the library's fanout limit with the new loads, so that the new branch
-# stays short and no repair is needed.
-proc buffer_input {net} {
+# A register output may reach its loads through buffers, and a reset or scan enable tree also through
+# inverter pairs. The fix taps the copy of the same polarity whose pins lie nearest to the fix's logic and that
+# stays within the library's fanout limit with the new loads, so that the new branch stays short and no repair
+# is needed. A tap's inverters are logic, and are not followed.
+proc repeater_input {net inverters} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match $::buffer_masters [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
     return ""
   }
-  return [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match $::buffer_masters $master] && !($inverters && [string match $::inverter_masters $master])} {
+    return ""
+  }
+  list [[[$driver getInst] findITerm A] getNet] [string match $::inverter_masters $master]
+}
+
+# The root of a net's repeater tree and the root's polarity against the net
+proc tree_root {net inverters} {
+  set inverted 0
+  while {[set above [repeater_input $net $inverters]] ne ""} {
+    lassign $above net flip
+    set inverted [expr {$inverted ^ $flip}]
+  }
+  list $net $inverted $inverters
+}
+
+# Every net of the tree that carries the root's signal with the given polarity
+proc tree_copies {root inverted inverters} {
+  set copies {}
+  set queue [list $root $inverted]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net polarity]
+    if {!$polarity} {
+      lappend copies $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match $::buffer_masters $master]
+          || ($inverters && [string match $::inverter_masters $master]))} {
+        set flip [string match $::inverter_masters $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] [expr {$polarity ^ $flip}]
+          }
+        }
+      }
+    }
+  }
+  return $copies
 }
 
 proc load_count {net} {
@@ -124,29 +166,18 @@ proc load_count {net} {
   expr {$count + [$net getBTermCount]}
 }
 
-proc nearest_copy {net anchor new_loads} {
-  while {[set above [buffer_input $net]] ne ""} {
-    set net $above
-  }
+proc nearest_copy {net anchor new_loads {inverters 0}} {
   set best ""
   set best_distance 1e18
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
-    foreach iterm [$net getITerms] {
+  foreach copy [tree_copies {*}[tree_root $net $inverters]] {
+    if {[load_count $copy] + $new_loads > $::max_fanout} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
       set here [distance [center $iterm] $anchor]
-      if {$room && $here < $best_distance} {
-        set best $net
+      if {$here < $best_distance} {
+        set best $copy
         set best_distance $here
-      }
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
       }
     }
   }
@@ -390,24 +421,9 @@ proc chain_successor {index} {
 # the fix registers share the copy of the tree nearest to the fix's logic. Where every copy is too near the
 # fanout limit, a pair of spare inverters makes one from a copy that has room for one more load.
 proc tree_room {net} {
-  while {[set above [buffer_input $net]] ne ""} {
-    set net $above
-  }
   set room 0
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    incr room [expr {max(0, $::max_fanout - [load_count $net])}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
+  foreach copy [tree_copies {*}[tree_root $net 1]] {
+    incr room [expr {max(0, $::max_fanout - [load_count $copy])}]
   }
   return $room
 }
@@ -415,12 +431,12 @@ proc tree_room {net} {
 proc shared_control {pin root} {
   set signal [string tolower $pin]
   if {![dict exists $::signals $signal]} {
-    set copy [nearest_copy $root $::anchor [expr {[llength $::registers] / 2}]]
+    set copy [nearest_copy $root $::anchor [expr {[llength $::registers] / 2}] 1]
     if {$copy ne ""} {
       dict set ::signals $signal $copy
       return $copy
     }
-    set copy [nearest_copy $root $::anchor 1]
+    set copy [nearest_copy $root $::anchor 1 1]
     if {$copy eq ""} {
       error "no copy of [$root getName] has room for another load"
     }
@@ -446,7 +462,7 @@ foreach {register pins} $registers {
   foreach {pin register_name} $register_controls {
     set root [[[find_register $register_name] findITerm $pin] getNet]
     if {[tree_room $root] >= [llength $registers] / 2} {
-      rewire [$inst findITerm $pin] [nearest_copy $root [center $inst] 1]
+      rewire [$inst findITerm $pin] [nearest_copy $root [center $inst] 1 1]
     } else {
       rewire [$inst findITerm $pin] [shared_control $pin $root]
     }
