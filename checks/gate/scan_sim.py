@@ -22,7 +22,10 @@ TAIL = {"patina": CHIP_TAIL, "bf_lane": LANE_TAIL, "patina_x4": CHIP_TAIL, "bf_l
 PORTS = {"patina": ("in_data", "out_data"), "bf_lane": ("scan_in", "scan_out"),
          "patina_x4": ("in_data", "out_data"), "bf_lane_x4": ("scan_in", "scan_out")}
 NETLISTS = {"patina": ["bf_lane", "patina"], "bf_lane": ["bf_lane"],
-            "patina_x4": ["bf_lane_x4", "patina_x4"], "bf_lane_x4": ["bf_lane_x4"]}
+            "patina_x4": ["bf_lane_x4", "patina_x4"], "bf_lane_x4": ["bf_lane_x4"],
+            "patina_fix": ["bf_lane", "patina_fix"], "patina_x4_fix": ["bf_lane_x4", "patina_x4_fix"]}
+# A metal fix of a top has the top's ports and bench
+BASE = {"patina_fix": "patina", "patina_x4_fix": "patina_x4"}
 TIMEOUT = 600
 
 
@@ -35,8 +38,8 @@ def read_chains(level, path):
             chain = CHAIN.match(line)
             segment = SEGMENT.match(line)
             if chain:
-                head = HEAD[level].match(chain.group(2))
-                tail = TAIL[level].match(chain.group(3))
+                head = HEAD[BASE.get(level, level)].match(chain.group(2))
+                tail = TAIL[BASE.get(level, level)].match(chain.group(3))
                 if not head or not tail:
                     raise ValueError(f"{path}:{number}: chain ends not on the scan ports: {line}")
                 index = int(chain.group(1))
@@ -57,7 +60,7 @@ def read_chains(level, path):
 
 
 def simulate(level, chains, build, models, work, seed):
-    command = shlex.split(os.environ["SIMULATE_GATE"]) + [f"{level}_scan_tb"]
+    command = shlex.split(os.environ["SIMULATE_GATE"]) + [f"{BASE.get(level, level)}_scan_tb"]
     command += models + [os.path.join(build, name, "final.v") for name in NETLISTS[level]]
     command += [os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_tb.sv")]
     command += [f"+chains={len(chains)}", f"+seed={seed}"]
@@ -97,7 +100,7 @@ def main():
             failures += 1
             continue
 
-        head_port, tail_port = PORTS[level]
+        head_port, tail_port = PORTS[BASE.get(level, level)]
         for position, (index, head, tail, length) in enumerate(chains):
             name = f"{level} chain {index} {head_port}[{head}] -> {tail_port}[{tail}]"
             verdict, detail = verdicts.get(position, ("FAIL", f"no result in {log}"))
