@@ -31,8 +31,9 @@ set registers {
   enable       {D enable_next Q enable}
 }
 
-# The restart term is formed beside the generator and the frame timer, whose registers drive no copy near
-# the register file, and crosses to the flag on one net from a spare inverter.
+# The restart term is formed beside the generator and the frame timer and crosses to the flag on one net from
+# a spare inverter. Their registers drive no copy near the register file (locked has no load there at all), so
+# forming it at the flag would take three long nets instead of one.
 set gates {
   nor2   {A addr6 B addr5 Y addr65_zero}
   nor2   {A addr4 B addr3 Y addr43_zero}
@@ -103,15 +104,56 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# A register output may reach its loads through buffers. The fix taps the copy whose pins lie nearest to the
-# fix's logic and that stays within the library's fanout limit with the new loads, so that the new branch
-# stays short and no repair is needed.
-proc buffer_input {net} {
+# A register output may reach its loads through buffers, and a reset or scan enable tree also through
+# inverter pairs. The fix taps the copy of the same polarity whose pins lie nearest to the fix's logic and that
+# stays within the library's fanout limit with the new loads, so that the new branch stays short and no repair
+# is needed. A tap's inverters are logic, and are not followed.
+proc repeater_input {net inverters} {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match $::buffer_masters [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
     return ""
   }
-  return [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  if {![string match $::buffer_masters $master] && !($inverters && [string match $::inverter_masters $master])} {
+    return ""
+  }
+  list [[[$driver getInst] findITerm A] getNet] [string match $::inverter_masters $master]
+}
+
+# The root of a net's repeater tree and the root's polarity against the net
+proc tree_root {net inverters} {
+  set inverted 0
+  while {[set above [repeater_input $net $inverters]] ne ""} {
+    lassign $above net flip
+    set inverted [expr {$inverted ^ $flip}]
+  }
+  list $net $inverted $inverters
+}
+
+# Every net of the tree that carries the root's signal with the given polarity
+proc tree_copies {root inverted inverters} {
+  set copies {}
+  set queue [list $root $inverted]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net polarity]
+    if {!$polarity} {
+      lappend copies $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match $::buffer_masters $master]
+          || ($inverters && [string match $::inverter_masters $master]))} {
+        set flip [string match $::inverter_masters $master]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] [expr {$polarity ^ $flip}]
+          }
+        }
+      }
+    }
+  }
+  return $copies
 }
 
 proc load_count {net} {
@@ -124,37 +166,18 @@ proc load_count {net} {
   expr {$count + [$net getBTermCount]}
 }
 
-proc nearest_copy {net anchor new_loads {leaves_only 0}} {
-  while {[set above [buffer_input $net]] ne ""} {
-    set net $above
-  }
+proc nearest_copy {net anchor new_loads {inverters 0}} {
   set best ""
   set best_distance 1e18
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    set room [expr {[load_count $net] + $new_loads <= $::max_fanout}]
-    # A leaf of the clock tree drives registers alone, which leaves out the early branches to the SRAMs.
-    if {$leaves_only} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::register_masters} {
-          set room 0
-        }
-      }
+  foreach copy [tree_copies {*}[tree_root $net $inverters]] {
+    if {[load_count $copy] + $new_loads > $::max_fanout} {
+      continue
     }
-    foreach iterm [$net getITerms] {
+    foreach iterm [$copy getITerms] {
       set here [distance [center $iterm] $anchor]
-      if {$room && $here < $best_distance} {
-        set best $net
+      if {$here < $best_distance} {
+        set best $copy
         set best_distance $here
-      }
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
       }
     }
   }
@@ -240,9 +263,6 @@ if {[file exists $build/eco_blocked.txt]} {
   set blocked [split [string trim [read $file]] \n]
   close $file
 }
-# A base whose spare registers sit behind a clock gate cannot take the fix as planned. With ECO_RECLOCK=1 such
-# a register is moved onto the nearest leaf of the ungated tree, and its old and new leaf nets are routed again.
-set reclock [expr {[info exists ::env(ECO_RECLOCK)] && $::env(ECO_RECLOCK)}]
 set gated_spares 0
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -270,7 +290,7 @@ foreach inst [$block getInsts] {
   if {$kind eq "diode" && [[$inst findITerm A] getNet] ne "NULL"} {
     set used 1
   }
-  if {$kind eq "register" && ![ungated [[$inst findITerm CLK] getNet]] && !$reclock} {
+  if {$kind eq "register" && ![ungated [[$inst findITerm CLK] getNet]]} {
     set used 1
     incr gated_spares
   }
@@ -401,24 +421,9 @@ proc chain_successor {index} {
 # the fix registers share the copy of the tree nearest to the fix's logic. Where every copy is too near the
 # fanout limit, a pair of spare inverters makes one from a copy that has room for one more load.
 proc tree_room {net} {
-  while {[set above [buffer_input $net]] ne ""} {
-    set net $above
-  }
   set room 0
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    incr room [expr {max(0, $::max_fanout - [load_count $net])}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match $::buffer_masters [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
+  foreach copy [tree_copies {*}[tree_root $net 1]] {
+    incr room [expr {max(0, $::max_fanout - [load_count $copy])}]
   }
   return $room
 }
@@ -426,12 +431,12 @@ proc tree_room {net} {
 proc shared_control {pin root} {
   set signal [string tolower $pin]
   if {![dict exists $::signals $signal]} {
-    set copy [nearest_copy $root $::anchor [expr {[llength $::registers] / 2}]]
+    set copy [nearest_copy $root $::anchor [expr {[llength $::registers] / 2}] 1]
     if {$copy ne ""} {
       dict set ::signals $signal $copy
       return $copy
     }
-    set copy [nearest_copy $root $::anchor 1]
+    set copy [nearest_copy $root $::anchor 1 1]
     if {$copy eq ""} {
       error "no copy of [$root getName] has room for another load"
     }
@@ -457,18 +462,10 @@ foreach {register pins} $registers {
   foreach {pin register_name} $register_controls {
     set root [[[find_register $register_name] findITerm $pin] getNet]
     if {[tree_room $root] >= [llength $registers] / 2} {
-      rewire [$inst findITerm $pin] [nearest_copy $root [center $inst] 1]
+      rewire [$inst findITerm $pin] [nearest_copy $root [center $inst] 1 1]
     } else {
       rewire [$inst findITerm $pin] [shared_control $pin $root]
     }
-  }
-  if {![ungated [[$inst findITerm CLK] getNet]]} {
-    set leaf [nearest_copy [[[find_register $clock_register] findITerm CLK] getNet] [center $inst] 1 1]
-    if {$leaf eq ""} {
-      error "no leaf of the ungated clock tree has room for [$inst getName]"
-    }
-    puts "WARNING: [$inst getName] is moved from a gated clock leaf to [$leaf getName]"
-    rewire [$inst findITerm CLK] $leaf
   }
   foreach pin {Q D} {
     if {![dict exists $positions [dict get $pins $pin]]} {
