@@ -810,8 +810,30 @@ eco-patina: base-cells-patina eco-synth-patina
 eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
 
 # Own checks of each fix, which make signoff runs after the fix's sign-off run.
-FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix
-FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix
+FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix eco-mutants-patina
+FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix eco-mutants-patina_x4
+
+# GATE-LEVEL CHECKS OF THE FIX
+# The fix's chains are shifted as those of a level of their own. The reset simulation runs from the patched copy,
+# whose testbench also checks the flag's bits, on a folder that presents the fix as its top beside its lane.
+.PHONY: scan-sim-fix scan-sim-x4-fix xprop-sim-fix xprop-sim-x4-fix
+scan-sim-fix: scan-sim-fix-patina
+scan-sim-x4-fix: scan-sim-fix-patina_x4
+xprop-sim-fix: xprop-sim-fix-patina
+xprop-sim-x4-fix: xprop-sim-fix-patina_x4
+
+.PHONY: scan-sim-fix-patina scan-sim-fix-patina_x4 xprop-sim-fix-patina xprop-sim-fix-patina_x4
+scan-sim-fix-patina scan-sim-fix-patina_x4: scan-sim-fix-%:
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/scan_sim.py --build $(BUILD) --work $(GATE_WORK) \
+	  --levels $*_fix --models $(GATE_MODELS)
+
+xprop-sim-fix-patina xprop-sim-fix-patina_x4: xprop-sim-fix-%: $(ECO_SOURCES)
+	rm -rf $(BUILD)/xprop_fix/$*
+	mkdir -p $(BUILD)/xprop_fix/$*/levels
+	ln -s $(abspath $(BUILD))/$*_fix $(BUILD)/xprop_fix/$*/levels/$*
+	ln -s $(abspath $(BUILD))/$(LANE_$*) $(BUILD)/xprop_fix/$*/levels/$(LANE_$*)
+	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) $(BUILD)/eco/checks/gate/xprop_sim.py --build $(BUILD)/xprop_fix/$*/levels \
+	  --work $(BUILD)/xprop_fix/$* --top $* --models $(GATE_MODELS)
 
 # BASE LAYERS
 # The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.
