@@ -509,7 +509,7 @@ flat-timing-x4:
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
   place-patina early-patina targets-patina \
   sim-function-bf_lane_x4 sim-function-patina_x4 place-bf_lane_x4 equiv-bf_lane_x4 early-bf_lane_x4 targets-bf_lane_x4 \
-  place-patina_x4 early-patina_x4 targets-patina_x4
+  place-patina_x4 early-patina_x4 targets-patina_x4 sim-function-patina_fix sim-function-patina_x4_fix bound-checks
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -533,6 +533,23 @@ model-check:
 
 sim-function-bf_lane sim-function-patina sim-function-bf_lane_x4 sim-function-patina_x4: sim-function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
+# BOUND ASSERTIONS
+# Each chip's runs with the assertions that tb/ binds into its units (the surviving mutants' conditions, and in
+# the fix the flag's set term against the generator's restart), in a scratch copy of the bench.
+.PHONY: bound-checks bound-checks-patina bound-checks-patina_x4 bound-checks-patina_fix bound-checks-patina_x4_fix
+bound-checks: bound-checks-patina bound-checks-patina_x4 bound-checks-patina_fix bound-checks-patina_x4_fix
+bound-checks-patina bound-checks-patina_x4: bound-checks-%:
+	BOUND_JOBS=$(SIGNOFF_JOBS) checks/bound_checks.sh $* $(BUILD)/bound/$*
+
+bound-checks-patina_fix bound-checks-patina_x4_fix: bound-checks-%_fix:
+	BOUND_JOBS=$(SIGNOFF_JOBS) checks/bound_checks.sh $* $(BUILD)/bound/$*_fix eco/rtl.patch eco/tb.patch
+
+# The fix's testbench on the patched RTL. Its mutants run in make signoff (eco-mutants and the fix's sign-off runs).
+FIX_FUNCTION_CHECKS ?= lock,design,bench
+.PHONY: sim-function-patina_fix sim-function-patina_x4_fix
+sim-function-patina_fix sim-function-patina_x4_fix: sim-function-%: $(BUILD)/eco/design.json
+	signoff run eco/$*.toml --only $(FIX_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$*.function
 
 early-bf_lane early-bf_lane_x4: early-%: $(BUILD)/%/3_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
@@ -705,23 +722,29 @@ STEPS_LOG = $(BUILD)/steps
 own_steps = $(subst $(space),+,$(strip $(1)))
 space := $(subst ,, )
 SIGNOFF_PLAN_TWO_LANE = signoff-bf_lane \
-  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing) \
+  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing bound-checks-patina) \
   signoff-patina_fix+$(call own_steps,$(FIX_CHECKS_patina))
 SIGNOFF_PLAN_X4 = signoff-bf_lane_x4 \
-  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4) \
+  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4 \
+  bound-checks-patina_x4) \
   signoff-patina_x4_fix+$(call own_steps,$(FIX_CHECKS_patina_x4))
 
 .PHONY: signoff signoff-two-lane signoff-x4 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4
+# The sensor's synthesis view and the patched copy are made once here, since both products read them.
 signoff:
+	$(MAKE) --no-print-directory $(BUILD)/views/temp_sensor_slow_synth.lib
 	$(MAKE) --no-print-directory -j 2 layout layout-x4
+	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
 	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "eco-patina eco-patina_x4" $(SIGNOFF_PLAN_TWO_LANE) $(SIGNOFF_PLAN_X4)
 
 signoff-two-lane:
 	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
 	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina $(SIGNOFF_PLAN_TWO_LANE)
 
 signoff-x4:
 	$(MAKE) --no-print-directory layout-x4
+	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
 	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina_x4 $(SIGNOFF_PLAN_X4)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
@@ -810,8 +833,9 @@ eco-patina: base-cells-patina eco-synth-patina
 eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
 
 # Own checks of each fix, which make signoff runs after the fix's sign-off run.
-FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix eco-mutants-patina
-FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix eco-mutants-patina_x4
+FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix eco-mutants-patina bound-checks-patina_fix
+FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix eco-mutants-patina_x4 \
+  bound-checks-patina_x4_fix
 
 # GATE-LEVEL CHECKS OF THE FIX
 # The fix's chains are shifted as those of a level of their own. The reset simulation runs from the patched copy,

@@ -16,7 +16,11 @@ Hand-off views
 
 ``make views`` copies the views into ``build/handoff``. It rebuilds nothing, so
 it runs after ``make signoff`` and stops if either level's whole sign-off run
-is missing or is not of the GDS in the build folder. ``make views-x4`` does the
+is missing or is not of the GDS in the build folder. From release 1.3 the
+views are of the fixed chip (see Release 1.3 parts below): the top's GDS,
+netlist, pad list, effective constraints and parasitics come from the fix's
+level folder and its sign-off run, under the top's own names, and the lane's
+from the base, which the fix does not change. ``make views-x4`` does the
 same for the four-lane derivative after ``make signoff-x4``, into
 ``build/handoff_x4``, with ``patina_x4`` and ``bf_lane_x4`` in place of the
 level names below. Each folder holds one product's views only.
@@ -314,6 +318,25 @@ worst run, and the lowest and highest over the runs), and the slacks are
 ``make flat-timing`` in the ``func`` mode, both from ``make signoff`` on a clean
 checkout of commit ``d15ee18``, whose design files are those of release 1.1
 (run record *Release 1.1*).
+
+Release 1.3 parts
+-----------------
+
+Release 1.3 parts are built on a base with spare cells at every level and carry
+one metal fix, the refill-restart flag (*PATINA-BF interface*, section Refill
+restart flag). A lock during a refill restarts the refill, and the restarted
+refill meets the refill limit from the lock, not from the ping. The host
+should read ``FLAGS.refill_restart`` (or enable its interrupt) after each ping
+and, when it is set, wait for ``refill_done`` before it opens its receive
+window. To tell a fixed part from a base part, the host writes 1 to
+``IRQ_ENABLE[5]`` and reads it back (1 on a fixed part, 0 otherwise). ``ID``
+is the same for both. The pinout, pad ring, supplies and port timing do not
+change.
+
+The fix takes three spare registers and up to 26 spare gates near the register
+file, so two scan chains of each top are one or two registers longer (the
+scan chain file in the build folder gives the lengths). The test team must use
+the chain lengths of the fixed part.
 
 Four-lane derivative
 --------------------

@@ -1010,12 +1010,17 @@ Survivor conditions
 
 For each survivor whose reason rested on reading the RTL, the condition under
 which the mutated register would differ from the RTL's where it is read is an
-assertion in ``tb/survivor_checks.svh``. Both top benches include that file,
-which binds a checker into ``frame_timer``, ``weight_gen`` and ``spi_target``,
-so the RTL is unchanged. A bind is elaborated on the RTL alone. The flattened
-netlists of the gate-level and mutants checks keep none of these instances, so
-the assertions do not run there. Each assertion starts 33 cycles after the
-first reset, as the RTL's own assertions do.
+assertion in ``tb/survivor_checks.svh``, which binds a checker into
+``frame_timer``, ``weight_gen`` and ``spi_target``, so the RTL is unchanged.
+Sign-off's design check counts a bind as the bench reaching inside the design,
+so the chip benches do not include the file. ``make bound-checks`` instead runs
+every run of both chips' benches with every bound file of ``tb/`` added, in a
+scratch copy, and judges them with sign-off's bench check alone
+(``checks/bound_checks.sh``). It runs in CI and in ``make signoff``, for the
+base and, with the patches, for the fix, whose bound file
+``tb/refill_restart_check.svh`` holds the flag's set term to the generator's
+restart. With the set term stuck at 0 it failed. Each assertion starts 33
+cycles after the first reset, as the RTL's own assertions do.
 
 =======================================  ===============================================  =============
 assertion                                condition                                        survivors

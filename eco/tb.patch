@@ -41,18 +41,6 @@ index dee3a78..2d65506 100644
      $finish;
    end
  endmodule
-diff --git a/tb/patina_tb.sv b/tb/patina_tb.sv
-index 4d1a048..b0779f0 100644
---- a/tb/patina_tb.sv
-+++ b/tb/patina_tb.sv
-@@ -1,5 +1,7 @@
- `timescale 1ns / 1ps
- 
-+`include "refill_restart_check.svh"
-+
- module patina_tb;
-   import patina_tb_pkg::*;
- 
 diff --git a/tb/patina_tb_pkg.sv b/tb/patina_tb_pkg.sv
 index e410f0b..dd6110d 100644
 --- a/tb/patina_tb_pkg.sv
@@ -65,18 +53,6 @@ index e410f0b..dd6110d 100644
  
    // ARITHMETIC
    function automatic int sat16(longint value);
-diff --git a/tb/patina_x4_tb.sv b/tb/patina_x4_tb.sv
-index 6b53d9e..afa6ed3 100644
---- a/tb/patina_x4_tb.sv
-+++ b/tb/patina_x4_tb.sv
-@@ -1,5 +1,7 @@
- `timescale 1ns / 1ps
- 
-+`include "refill_restart_check.svh"
-+
- module patina_x4_tb;
-   import patina_tb_pkg::*;
- 
 diff --git a/tb/patina_x4_tb_pkg.sv b/tb/patina_x4_tb_pkg.sv
 index afeb3f6..521a055 100644
 --- a/tb/patina_x4_tb_pkg.sv

@@ -38,6 +38,13 @@ for patch_file in "$rtl_patch" "$repo/eco/tb.patch"; do
   fi
 done
 
+# BOUND ASSERTIONS
+# The sign-off bench may not reach inside the design, so the assertions that
+# are bound into its units go into this scratch bench only.
+for file in $(cd "$root/tb" && ls *check*.svh); do
+  echo "\`include \"$file\"" >> "$root/tb/${level}_tb.sv"
+done
+
 # REFERENCE RUN
 # Every run must pass on the fix without a mutant. Its logged commands then
 # build and run each mutant.
