@@ -612,9 +612,9 @@ checks-x4:
 # Whole runs leave the extra rules out at the top, as a release over 10,000 cells does. This runs the DRC check
 # alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. It takes about 45
 # minutes on three jobs.
-.PHONY: drc-extra-patina drc-extra-patina_x4
-drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(BUILD)/$*_extra.toml
+.PHONY: drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix
+drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix: drc-extra-%: $(BUILD)/%/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(if $(filter %_fix,$*),eco,signoff)/$*.toml > $(BUILD)/$*_extra.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
 	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/$*.extra
 
@@ -721,12 +721,14 @@ $(eval $(call fix_rules,patina_x4_fix,patina_x4))
 STEPS_LOG = $(BUILD)/steps
 own_steps = $(subst $(space),+,$(strip $(1)))
 space := $(subst ,, )
+# Steps that need only the sources or the routed bases start at once, each in the background.
+EARLY_STEPS_TWO_LANE = eco-patina bound-checks-patina bound-checks-patina_fix eco-mutants-patina
+EARLY_STEPS_X4 = eco-patina_x4 bound-checks-patina_x4 bound-checks-patina_x4_fix eco-mutants-patina_x4
 SIGNOFF_PLAN_TWO_LANE = signoff-bf_lane \
-  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing bound-checks-patina) \
+  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing) \
   signoff-patina_fix+$(call own_steps,$(FIX_CHECKS_patina))
 SIGNOFF_PLAN_X4 = signoff-bf_lane_x4 \
-  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4 \
-  bound-checks-patina_x4) \
+  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4) \
   signoff-patina_x4_fix+$(call own_steps,$(FIX_CHECKS_patina_x4))
 
 .PHONY: signoff signoff-two-lane signoff-x4 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4
@@ -735,17 +737,18 @@ signoff:
 	$(MAKE) --no-print-directory $(BUILD)/views/temp_sensor_slow_synth.lib
 	$(MAKE) --no-print-directory -j 2 layout layout-x4
 	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
-	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "eco-patina eco-patina_x4" $(SIGNOFF_PLAN_TWO_LANE) $(SIGNOFF_PLAN_X4)
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "eco-patina eco-patina_x4 bound-checks eco-mutants" $(SIGNOFF_PLAN_TWO_LANE) \
+	  $(SIGNOFF_PLAN_X4)
 
 signoff-two-lane:
 	$(MAKE) --no-print-directory layout
 	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
-	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina $(SIGNOFF_PLAN_TWO_LANE)
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "$(EARLY_STEPS_TWO_LANE)" $(SIGNOFF_PLAN_TWO_LANE)
 
 signoff-x4:
 	$(MAKE) --no-print-directory layout-x4
 	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
-	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh eco-patina_x4 $(SIGNOFF_PLAN_X4)
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "$(EARLY_STEPS_X4)" $(SIGNOFF_PLAN_X4)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -833,9 +836,8 @@ eco-patina: base-cells-patina eco-synth-patina
 eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
 
 # Own checks of each fix, which make signoff runs after the fix's sign-off run.
-FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix eco-mutants-patina bound-checks-patina_fix
-FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix eco-mutants-patina_x4 \
-  bound-checks-patina_x4_fix
+FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix
+FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix
 
 # GATE-LEVEL CHECKS OF THE FIX
 # The fix's chains are shifted as those of a level of their own. The reset simulation runs from the patched copy,

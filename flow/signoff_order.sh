@@ -1,11 +1,12 @@
 #!/bin/bash
-# Runs make signoff's steps in order: the fixes' layouts in the background from the start, the sign-off runs one
+# Runs make signoff's steps in order: the early steps in the background from the start, the sign-off runs one
 # at a time, and after a run the group of own steps that reads it, beside the next run.
-# Arguments: the fix targets, then one word per sign-off run, its own steps joined to it with '+'.
+# Arguments: the early steps, which run one after another beside the sign-off runs and must end before the first
+# fix's run, then one word per sign-off run, its own steps joined to it with '+'.
 set -u
 make_command=${MAKE:-make}
 log=${STEPS_LOG:?}
-fixes=$1
+early=$1
 shift
 
 rm -rf "$log"
@@ -20,18 +21,17 @@ step() {
   fi
 }
 
-# FIX LAYOUTS
-for target in $fixes; do
-  step "$target" > "$log/group_$target.txt" 2>&1 &
-done
-fixes_pid=$(jobs -p)
+# EARLY STEPS
+( for target in $early; do step "$target"; done ) > "$log/group_early.txt" 2>&1 &
+early_pid=$!
 
 # SIGN-OFF RUNS
 for item in "$@"; do
   run=${item%%+*}
   case $run in
     *_fix)
-      for pid in $fixes_pid; do wait "$pid"; done
+      [ -n "$early_pid" ] && wait "$early_pid"
+      early_pid=
       ;;
   esac
   if $make_command --no-print-directory "$run"; then
@@ -47,7 +47,7 @@ done
 wait
 
 # VERDICT
-cat "$log"/group_eco-*.txt "$log"/group_after_*.txt
+cat "$log"/group_early.txt "$log"/group_after_*.txt
 passed=$(cat "$log"/group_*.txt | grep -c '^PASS ')
 failed=$(cat "$log"/group_*.txt | grep -c '^FAIL ')
 echo "$passed passed, $failed failed"
