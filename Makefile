@@ -895,3 +895,16 @@ eco-mutants: eco-mutants-patina eco-mutants-patina_x4
 
 eco-mutants-patina eco-mutants-patina_x4: eco-mutants-%:
 	eco/mutants/run.sh $* $(abspath $(BUILD))/eco_mutants/$* $(ECO_RTL_PATCH) $(ECO_MUTANT_JOBS)
+
+# PICTURES OF THE FIX
+# The fixed top as routed, and the neighbourhood of the cluster that gave the fix most of its spares, with the
+# fix's nets highlighted, which needs the layout viewer's selection and so runs it with its window offscreen.
+.PHONY: pictures-fix $(foreach level,$(FIX_LEVELS),picture-$(level))
+pictures-fix: $(foreach level,$(FIX_LEVELS),picture-$(level))
+
+$(foreach level,$(FIX_LEVELS),picture-$(level)): picture-%: $(BUILD)/%/final.odb
+	PICTURE_STAGE=final LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$*/logs/picture_final.log 2>&1 || { tail -30 $(BUILD)/$*/logs/picture_final.log; exit 1; }
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(THREADS) -no_splash -exit eco/fix_picture.tcl \
+	  > $(BUILD)/$*/logs/fix_picture.log 2>&1 || { tail -30 $(BUILD)/$*/logs/fix_picture.log; exit 1; }
+	@grep "^fix neighbourhood" $(BUILD)/$*/logs/fix_picture.log

@@ -107,7 +107,7 @@ of ``make signoff`` unless the row says otherwise, and run record *Release
 
    E1, "Spares placed after global placement are in the database that the scan stage reads. The stitch would put a spare register with scan enable low on a chain, which then reads 0 after it in shift, and the clean-up removes gates whose outputs drive nothing.", serious, "Spares are added at the end of the scan stage, after the stitch and the clean-up. The target script reads the scanned DEF and checks every cluster, its reach, that spare registers are clocked by ``clk`` ahead of every clock gate and that none is on a chain.", "``make targets-LEVEL`` at all four levels (also in CI), seen failing on a DEF with cluster 3 removed, one cell removed, a spare register on a chain and one on a gated clock; ``make scan-sim`` and ``scan-sim-x4`` on the base"
    E2, "A base frozen as committed netlists breaks the rule that the tree builds the design, and a fix written as generated net names breaks when a rebuild renames a buffer. The frozen check compares with whatever the rebuild made, and seal ring and fill are only in the GDS.", serious, "The tree builds the base, and the fix is an ECO in ``eco/`` that finds its taps by register and port names. A digest of each base level's cells stops the fix if a rebuild differs, and our own script compares the base layers of both GDS files, fill included.", "``eco/cell_digest.py`` (equal at three builds from scratch, stopping on a cell moved by one site), ``make base-layers-patina`` and ``base-layers-patina_x4`` (seen failing on a moved Activ shape), the fix's sign-off runs with ``frozen``"
-   E3, "The restart term lived in the generator, far from the register file, and a net of 1.2 to 2 mm through spare inverters breaks the antenna rule with no diode to add, while the router moves neighbouring wires and clock trunks.", serious, "The register file's copy of the term is built from ``locked`` and ``refill_busy`` with a register of its own, each cluster holds two antenna diodes, and the fix routes only its own nets with every other net held, spliced into the base's DEF.", "the testbench assertion that the flag's set term equals the generator's restart in every run at both products, ``eco/splice_def.py`` (the rerouted nets must equal the fix's list), hold at both corners in run record *Release 1.3*"
+   E3, "The restart term lived in the generator, far from the register file, and a net of 1.2 to 2 mm through spare inverters breaks the antenna rule with no diode to add, while the router moves neighbouring wires and clock trunks.", serious, "The register file's copy of the term is built from ``locked`` and ``refill_busy`` with a register of its own in the RTL, each cluster holds two antenna diodes, and the fix routes only its own nets with every other net held, spliced into the base's DEF. In the netlist ``locked`` has no load in the register file, so the term is wired from spares beside the frame timer and generator and crosses on one net of 2.3 to 2.6 mm, which passes the antenna check with no diode.", "the testbench assertion that the flag's set term equals the generator's restart in every run at both products, ``eco/splice_def.py`` (the rerouted nets must equal the fix's list), hold at both corners in run record *Release 1.3*"
    E4, "The base moves units on purpose, so ``record`` at 2% fails against release 1.2.", minor, "The base's synthesized netlists are proven equal to release 1.2's, and the base has new rows in ``runs/signoff.csv`` with the cause of each move.", "``tools/equiv_netlists.sh`` on both tops, run record *Spare cells and the release 1.3 base*"
    E5, "A host could not tell a fixed part, since ``FLAGS[5]`` reads 0 on both.", minor, "``IRQ_ENABLE[5]`` reads back 0 on a part without the fix (*PATINA-BF interface*, section Refill restart flag).", "``test=spi_edges`` of the base benches (0x003F reads 0x001F) and of the patched benches (0x003F reads 0x003F)"
    E6, "A fresh synthesis of the patched RTL may retime the taper and CORDIC registers otherwise than the base did.", minor, "Before the metal work the fresh netlist must keep every register, clock gate and macro of the base's netlist under the same name and kind, and with the fix's three registers held at 0 it is proven equal to the base's netlist.", "``make eco-synth-patina`` and ``eco-synth-patina_x4``, seen failing on a renamed CORDIC register"
