@@ -72,14 +72,14 @@ Cells and area are the standard cells of the level's own final DEF, spares
 included. Setup is at the slow corner and hold at the fast corner, from the
 flow's final report.
 
-===============  ===================  ===================  ===================  ===================
-level            cells                cell area um²        wire um              setup / hold ns
-===============  ===================  ===================  ===================  ===================
-``bf_lane``      7,407 → 7,501        105,790 → 107,247    406,003 → 404,441    1.497/0.059 → 1.175/0.060
-``patina``       24,067 → 24,960      450,668 → 466,972    1,435,568 → 1,910,303  0.668/0.087 → 1.205/0.029
-``bf_lane_x4``   7,017 → 7,085        105,406 → 107,002    326,700 → 326,991    0.924/0.077 → 0.868/0.073
-``patina_x4``    24,028 → 24,846      452,158 → 460,213    1,788,702 → 2,003,944  0.753/0.098 → 1.275/0.069
-===============  ===================  ===================  ===================  ===================
+===============  =================  ===================  =======================  ===========================
+level            cells              cell area um²        wire um                  setup / hold ns
+===============  =================  ===================  =======================  ===========================
+``bf_lane``      7,407 → 7,501      105,790 → 107,247    406,003 → 404,441        1.497/0.059 → 1.175/0.060
+``patina``       24,067 → 24,960    450,668 → 466,972    1,435,568 → 1,910,303    0.668/0.087 → 1.205/0.029
+``bf_lane_x4``   7,017 → 7,085      105,406 → 107,002    326,700 → 326,991        0.924/0.077 → 0.868/0.073
+``patina_x4``    24,028 → 24,846    452,158 → 460,213    1,788,702 → 2,003,944    0.753/0.098 → 1.275/0.069
+===============  =================  ===================  =======================  ===========================
 
 - Cells and area grow by the spares (112, 480, 112 and 496 cells) and, at the
   tops, by the buffers of the longer routes.
