@@ -38,7 +38,7 @@ SYNTH_LIBS_patina = $(STDCELL_SLOW) \
 BLACKBOXES_patina = bf_lane temp_sensor
 SYNTH_DEPS_patina = $(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/views/temp_sensor_slow_synth.lib
 LAYOUT_INPUTS_patina = $(VIEWS)/temp_sensor.lef $(wildcard $(VIEWS)/temp_sensor_*.lib) \
-  $(BUILD)/bf_lane/bf_lane.lef $(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib
+  $(BUILD)/bf_lane/bf_lane_antenna.lef $(BUILD)/bf_lane/bf_lane_slow.lib $(BUILD)/bf_lane/bf_lane_fast.lib
 
 # The four-lane derivative's levels have build folders of their own and their own lane.
 DESIGN_bf_lane_x4 ?= designs/bf_lane_x4.json
@@ -57,7 +57,7 @@ SYNTH_LIBS_patina_x4 = $(STDCELL_SLOW) \
 BLACKBOXES_patina_x4 = bf_lane_x4 temp_sensor
 SYNTH_DEPS_patina_x4 = $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib $(BUILD)/views/temp_sensor_slow_synth.lib
 LAYOUT_INPUTS_patina_x4 = $(VIEWS)/temp_sensor.lef $(wildcard $(VIEWS)/temp_sensor_*.lib) \
-  $(BUILD)/bf_lane_x4/bf_lane_x4.lef $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib $(BUILD)/bf_lane_x4/bf_lane_x4_fast.lib
+  $(BUILD)/bf_lane_x4/bf_lane_x4_antenna.lef $(BUILD)/bf_lane_x4/bf_lane_x4_slow.lib $(BUILD)/bf_lane_x4/bf_lane_x4_fast.lib
 
 # Each chip top and the lane that it places.
 LANE_patina = bf_lane
@@ -164,6 +164,11 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	done
 
 $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typ.lib: $(BUILD)/$(1)/$(1).lef
+
+# The tops place and route with a copy whose gate areas count on every layer, as sign-off's antenna check
+# counts them; sign-off and the GDS read the abstract itself.
+$(BUILD)/$(1)/$(1)_antenna.lef: $(BUILD)/$(1)/$(1).lef flow/lef_gate_area.py
+	$(PYTHON) flow/lef_gate_area.py $$< $$@
 
 views-$(1): $(BUILD)/$(1)/$(1).lef
 endef

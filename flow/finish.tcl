@@ -6,7 +6,9 @@ global_connect
 
 # CHECKS
 check_placement -verbose
-check_antennas -report_file $reports/7_finish_antennas.txt
+if {[check_antennas -report_file $reports/7_finish_antennas.txt] > 0} {
+  error "nets break the antenna rule, see $reports/7_finish_antennas.txt"
+}
 
 # LAYOUT
 write_db $build/final.odb

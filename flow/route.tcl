@@ -209,9 +209,28 @@ filler_placement $fill_cells
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_antennas -report_file $reports/6_route_antennas.txt
+set detailed_route_command [list detailed_route -output_drc $reports/6_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1]
+{*}$detailed_route_command
+
+# ANTENNAS ON THE ROUTED WIRES
+# A net that still breaks the rule gets its diodes on the routed wires, and is routed again with the fill
+# taken out for the diodes and put back; after three rounds the stage stops.
+set antenna_nets [check_antennas -report_file $reports/6_route_antennas.txt]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  puts "antennas: $antenna_nets nets break the rule after detailed routing, repair round $round"
+  remove_fillers
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement -verbose
+  filler_placement $fill_cells
+  global_connect
+  {*}$detailed_route_command
+  set antenna_nets [check_antennas -report_file $reports/6_route_antennas.txt]
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rule after three rounds of repair, see $reports/6_route_antennas.txt"
+}
 
 # REPORTS
 estimate_parasitics -global_routing

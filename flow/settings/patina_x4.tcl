@@ -1,11 +1,12 @@
 source flow/settings/common.tcl
 
 # LIBRARIES
+# The lane's abstract is read in the copy whose input gate areas count on every layer (flow/lef_gate_area.py).
 set views $::env(VIEWS)
 set lane_views $build_root/bf_lane_x4
 set history_master RM_IHPSG13_1P_512x32_c2_bm_bist
 lappend lefs $kit/sg13g2_io/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
-  $kit/sg13g2_sram/lef/$history_master.lef $views/temp_sensor.lef $lane_views/bf_lane_x4.lef
+  $kit/sg13g2_sram/lef/$history_master.lef $views/temp_sensor.lef $lane_views/bf_lane_x4_antenna.lef
 set io_corner(slow) slow_1p08V_3p0V_125C
 set io_corner(fast) fast_1p32V_3p6V_m40C
 set io_corner(typ) typ_1p2V_3p3V_25C
