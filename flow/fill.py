@@ -30,6 +30,10 @@ BOND_PAD_CLEARANCE = 10.0           # beyond the 9.07 um that keeps Activ 11.2 u
 METAL_WIDTH = 1.0
 STRIP_LENGTH = 4.0
 METAL_SPACE = 0.42
+METAL_GREATEST = 5.0                # M*Fil.a2, the greatest width of a fill shape
+# Metal2, the lowest routing layer, runs between every cell's pins, and its channels are too narrow and short
+# for the grid where the cells stand packed: there the grid's leftovers are filled free-form too.
+FREE_FORM = {'Metal2'}
 TRANS_SPACE = 1.0                   # M*Fil.d
 
 layout = db.Layout()
@@ -52,9 +56,41 @@ def fill_cell(name, shapes):
     return cell.cell_index()
 
 
-def fill_in_tiles(area, passes, clearance=None):
+def free_form(part):
+    """The fill that the grid leaves out: every place in the part, less a half space all round, that holds a
+    square of the least width, cut by a grid of the greatest width with the space between (MFil.a2). Places
+    that would stand closer than the space to each other, or be narrower than the width, are taken out until
+    none is left."""
+    width, space, half = to_db(METAL_WIDTH), to_db(METAL_SPACE), to_db(METAL_SPACE / 2)
+    shapes = part.sized(-half)
+    if shapes.is_empty():
+        return shapes
+    bounds = shapes.bbox()
+    greatest, pitch = to_db(METAL_GREATEST), to_db(METAL_GREATEST + METAL_SPACE)
+    cells = db.Region()
+    for x in range(bounds.left // pitch * pitch, bounds.right, pitch):
+        for y in range(bounds.bottom // pitch * pitch, bounds.top, pitch):
+            cells.insert(db.Box(x, y, x + greatest, y + greatest))
+    shapes &= cells
+    for _ in range(4):
+        shapes = shapes.sized(-width // 2).sized(width // 2).merged()
+        faults = shapes.space_check(space) + shapes.width_check(width)
+        if faults.is_empty():
+            return shapes
+        # Boxes, so that the fill stays on the grid and upright.
+        boxes = db.Region()
+        for pair in faults.each():
+            boxes.insert(pair.bbox().enlarged(space, space))
+        shapes -= boxes
+    sys.exit(f'free-form fill keeps {faults.count()} width or space faults after four rounds')
+
+
+def fill_in_tiles(area, passes, clearance=None, free_layer=None):
     """Fill each tile of the area with the first pattern, and what is left with the next. Each polygon takes
-    its own grid origin, so a narrow channel between wires is filled wherever its width allows."""
+    its own grid origin, so a narrow channel between wires is filled wherever its width allows. The clearance
+    is a half space wide, since each pattern's box holds its shapes a half space in from its edges. With a
+    free layer, what the patterns leave is filled free-form on it. Shapes stay a half space inside their
+    tile, so that fill of two tiles keeps the space."""
     step = to_db(TILE)
     bounds = area.bbox()
     for x in range(bounds.left // step * step, bounds.right, step):
@@ -69,6 +105,8 @@ def fill_in_tiles(area, passes, clearance=None):
                 left = db.Region()
                 top.fill_region(part, cell, pitch_box, None, left)
                 part = left
+            if free_layer is not None and not part.is_empty():
+                top.shapes(free_layer).insert(free_form(part))
 
 
 def flat(layer_number, datatypes=None, within=None):
@@ -181,8 +219,10 @@ if activ == 0:
 # The kit's fill places its squares on one grid for the whole die, so it misses most of the narrow channels
 # that routing leaves between wires in the standard-cell area. This pass fills them, outside the macros.
 # Every datatype of a layer counts as metal, so the nofill marks over the sensor keep it clear too.
-open_area = inside - macros.merged().sized(to_db(METAL_SPACE))
-trans = flat(TRANS[0], [TRANS[1]]).sized(to_db(TRANS_SPACE)) + flat(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
+# The clearances are a half space short of the rules, since each pattern holds its shapes a half space in
+# from its box; the grid leaves the rest of the channels to the free-form pass.
+open_area = inside - macros.merged().sized(to_db(METAL_SPACE / 2))
+trans = flat(TRANS[0], [TRANS[1]]).sized(to_db(TRANS_SPACE - METAL_SPACE / 2)) + flat(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
 pitch = METAL_WIDTH + METAL_SPACE
 for name, (number, direction) in METALS.items():
     layer = (number, 22)
@@ -198,7 +238,8 @@ for name, (number, direction) in METALS.items():
                             [(layer, (METAL_SPACE / 2, METAL_SPACE / 2, pitch - METAL_SPACE / 2, pitch - METAL_SPACE / 2))])
     before = flat(number, [22]).area()
     fill_in_tiles(open_area, [(strip_cell, strip_box), (square_cell, box(0, 0, pitch, pitch))],
-                  lambda near: flat(number, within=near).sized(to_db(METAL_SPACE)) + trans)
+                  lambda near: flat(number, within=near).sized(to_db(METAL_SPACE / 2)) + trans,
+                  layout.layer(*layer) if name in FREE_FORM else None)
     added = (flat(number, [22]).area() - before) * layout.dbu ** 2
     print(f'{name} fill added {added:.0f} um2')
 
