@@ -39,6 +39,7 @@ TRANS_SPACE = 1.0                   # M*Fil.d
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
+GRID = int(round(0.005 / layout.dbu))  # the kit's drawing grid, 5 nm
 
 
 def to_db(value):
@@ -77,10 +78,13 @@ def free_form(part):
         faults = shapes.space_check(space) + shapes.width_check(width)
         if faults.is_empty():
             return shapes
-        # Boxes, so that the fill stays on the grid and upright.
+        # Boxes with their edges on the manufacturing grid, since a fault's edges end wherever the two shapes'
+        # projections meet, so that the fill stays on the grid and upright.
         boxes = db.Region()
         for pair in faults.each():
-            boxes.insert(pair.bbox().enlarged(space, space))
+            near = pair.bbox().enlarged(space, space)
+            boxes.insert(db.Box(near.left // GRID * GRID, near.bottom // GRID * GRID,
+                                -(-near.right // GRID) * GRID, -(-near.top // GRID) * GRID))
         shapes -= boxes
     sys.exit(f'free-form fill keeps {faults.count()} width or space faults after four rounds')
 
