@@ -59,6 +59,12 @@ The two-lane chip fails one rule
         fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
         800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 800.00) in patina
 
+*Correction (run record Mending the release 1.3 base):* the deck's own marker
+gives 24.973% for this window (159,828 um2 of 640,000, 172 um2 short), from the
+full GDS. The table below is our measurement on the checked GDS, where the
+lanes, SRAMs and pads are black boxes, and its 20.30% is not the deck's
+figure.
+
 We measured Metal2 and its fill in the window from (400, 400) to (1200, 1200)
 um of the checked GDS, where the lanes, SRAMs and pads are black boxes:
 
