@@ -97,9 +97,10 @@ The plan for release 1.3 (specification, sections Spare cells and Spare cells
 and metal fixes) was reviewed in the same way, with the released interface,
 register file, generator and scan script. The review found three serious and
 four minor faults (E1 to E7). Rows E8 to E14 are the items that release 1.2
-left open, each with the run that now covers it. Every run named here is part
-of ``make signoff`` unless the row says otherwise, and run record *Release
-1.3* gives its result.
+left open, each with the run that now covers it. Rows E15 and E16 are the two
+failures of release 1.3's first run, found by sign-off and mended in the base.
+Every run named here is part of ``make signoff`` unless the row says otherwise,
+and run record *Release 1.3, second run* gives its result.
 
 .. csv-table::
    :header: "", "failing case", "severity", "fix or reason for none", "covered by"
@@ -111,11 +112,13 @@ of ``make signoff`` unless the row says otherwise, and run record *Release
    E4, "The base moves units on purpose, so ``record`` at 2% fails against release 1.2.", minor, "The base's synthesized netlists are proven equal to release 1.2's, and the base has new rows in ``runs/signoff.csv`` with the cause of each move.", "``tools/equiv_netlists.sh`` on both tops, run record *Spare cells and the release 1.3 base*"
    E5, "A host could not tell a fixed part, since ``FLAGS[5]`` reads 0 on both.", minor, "``IRQ_ENABLE[5]`` reads back 0 on a part without the fix (*PATINA-BF interface*, section Refill restart flag).", "``test=spi_edges`` of the base benches (0x003F reads 0x001F) and of the patched benches (0x003F reads 0x003F)"
    E6, "A fresh synthesis of the patched RTL may retime the taper and CORDIC registers otherwise than the base did.", minor, "Before the metal work the fresh netlist must keep every register, clock gate and macro of the base's netlist under the same name and kind, and with the fix's three registers held at 0 it is proven equal to the base's netlist.", "``make eco-synth-patina`` and ``eco-synth-patina_x4``, seen failing on a renamed CORDIC register"
-   E7, "A fault in the base layers cannot be mended in metal.", minor, "The kit's extra DRC rules run to the end on both bases' GDS before the fix.", "``make drc-extra-patina`` on the two-lane base's GDS: no marker from the six extra rule sets. Not run on the derivative's base in this session (open in ``signoff/pending``). The release run's own DRC found a Metal2 density miss at the two-lane base, in metal and not in the base layers (run record *Release 1.3*)."
-   E8, "The kit's extra DRC rules did not finish on release 1.2's two-lane top.", open item, "They run alone, one top at a time, on both bases and both fixed tops.", "the two-lane base, run record *Release 1.3*; the derivative's base and both fixed tops are still open"
+   E7, "A fault in the base layers cannot be mended in metal.", minor, "The kit's extra DRC rules run to the end on both bases' GDS before the fix.", "``make drc-extra-patina`` on the two-lane base's GDS of the first 1.3 run: no marker from the six extra rule sets (run record *Release 1.3*); the mends changed only that GDS's metal fill. Not run to the end on the derivative's base (open in ``signoff/pending``). The first release run's own DRC found a Metal2 density miss at the two-lane base, in metal and not in the base layers, mended in the fill (run record *Mending the release 1.3 base*)."
+   E8, "The kit's extra DRC rules did not finish on release 1.2's two-lane top.", open item, "They run alone, one top at a time, on both bases and both fixed tops.", "the two-lane base, run record *Release 1.3*; the derivative's base and both fixed tops are still open (``signoff/pending``)"
    E9, "Four-lane survivor 6 (``k2_started_q`` inverted) delays beam starts by up to 6 slots, and no check saw it.", open item, "The bank model requires each beam's first write to follow the previous beam's last write in the next slot, or to land where a guard ends.", "sign-off's mutants at ``patina_x4`` (caught in ``test=taper_busy``) and at ``patina`` (its two-lane twin)"
    E10, "The derivative's bench had no weight bank model.", open item, "The derivative's configuration gives the banks the model that the two-lane chip's has.", "survivor 96 caught in ``test=relock_refill``"
    E11, "Survivor reasons of ``patina`` 15, 99, 108 and ``patina_x4`` 7, 92, 107 rested on reading the RTL, and a four-lane assertion fired in the two-lane chip.", open item, "Each survivor's condition is an assertion bound into both benches, held in every run. The firing came from the final test-mode check, which raises ``test_mode`` while locked, and the interface holds ``test_mode`` static (*PATINA-BF verification*, section Mutants).", "every run of both chips' testbenches"
    E12, "The two-lane chip's generator wiring crowded the sensor's surroundings.", open item, "The generator has a region in the south of the west column.", "``flow/sensor_neighbourhood.py``, run record *Spare cells and the release 1.3 base*"
    E13, "The ``spi_cs_n`` recovery fell to +0.669 ns (two lanes) and +0.753 ns (four lanes).", open item, "``spi_target`` and ``reg_file`` sit in a region under the SPI pads.", "sign-off's timing at both tops"
-   E14, "Release 1.2's record came from a build of one commit with two others pulled in.", open item, "Release 1.3's record comes from one ``make signoff`` of one commit into an empty build folder.", "run record *Release 1.3*"
+   E14, "Release 1.2's record came from a build of one commit with two others pulled in.", open item, "Release 1.3's record comes from one ``make signoff`` of one commit into an empty build folder.", "run record *Release 1.3, second run* (commit ``334ff8f``)"
+   E15, "The first 1.3 run failed the derivative's antenna check on a Metal4 wire into ``u_lane1/scan_en`` that the flow's check passed: the lane's abstract gives the pin's gate area on Metal5, and the flow counted the gate from there up, sign-off on every layer.", serious, "The tops place and route with a copy of the abstract whose gate areas count on every layer; nets still breaking the rule after detailed routing get diodes and are routed again, and the finish stage stops on any antenna violation.", "``antenna`` in the release runs of both tops and fixes; the copy script seen failing on a gate area with a layer it cannot drop (run record *Mending the release 1.3 base*)"
+   E16, "The first 1.3 run failed the two-lane chip's ``M2Fil.h`` (24.973% against 25%) beside the packed weight generator region: the fill kept 0.63 um from metal, and its patterns did not fit the short Metal2 channels between packed cells.", serious, "The fill keeps exactly the rule's space and fills what its patterns leave on Metal2 free-form, in shapes of 1 to 5 um on the 5 nm grid; the window holds 29.40%.", "``drc`` (density and grid rules) in the release runs of both tops and fixes; run record *Mending the release 1.3 base*"

@@ -10,7 +10,9 @@ give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
 verdict lines of the whole runs. ``signoff.csv`` holds the figures that
 ``record`` compares with, as the last whole runs recorded them and with the
 tops' slack rows of release 1.2 (run record *Release 1.2*), and from run 38 on
-the rows of the release 1.3 base and its fixes (run record *Release 1.3*).
+the rows of the release 1.3 base and its fixes (run record *Release 1.3*), with
+the tops' and fixes' power rows of run 44 (run record *Release 1.3, second
+run*).
 
 Runs 1 to 9 are of the first four-lane build, whose size decided the change to
 two lanes. From run 10 on the chip has two lanes of four banks. From run 29 on
@@ -88,6 +90,16 @@ run  level          stage reached                    WNS (ns)  TNS (ns)  hold   
 40   patina_x4      release 1.3, SIGNOFF FAIL (ant)  +1.274    0         +0.069  0         0             460,213   ``31_release_1_3.rst``
 40   patina_x4_fix  release 1.3, stopped unfinished  +1.272    0         +0.069  0         n/a           460,213   ``31_release_1_3.rst``
 41   patina         extra rules: no extra marker     n/a       n/a       n/a     n/a       1 (M2Fil.h)   n/a       ``31_release_1_3.rst``
+42   patina         mends: fill only, GDS            +1.205    0         +0.029  0         0 (router)    466,972   ``32_base_mends.rst``
+42   patina_x4      mends: lane antenna copy, GDS    +1.275    0         +0.069  0         0 (router)    460,213   ``32_base_mends.rst``
+43   bf_lane        1.3 run of 80a4a67, PASS         +1.175    0         +0.060  0         0             107,247   ``33_release_1_3_second.rst``
+43   patina         1.3 run of 80a4a67, FAIL (grid)  +1.205    0         +0.029  0         118 (grid)    466,972   ``33_release_1_3_second.rst``
+44   bf_lane        release 1.3, SIGNOFF PASS        +1.175    0         +0.060  0         0             107,247   ``33_release_1_3_second.rst``
+44   patina         release 1.3, SIGNOFF PASS        +1.205    0         +0.029  0         0             466,972   ``33_release_1_3_second.rst``
+44   patina_fix     release 1.3, SIGNOFF PASS        +1.188    0         +0.030  0         0             466,972   ``33_release_1_3_second.rst``
+44   bf_lane_x4     release 1.3, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``33_release_1_3_second.rst``
+44   patina_x4      release 1.3, SIGNOFF PASS        +1.274    0         +0.069  0         0             460,213   ``33_release_1_3_second.rst``
+44   patina_x4_fix  release 1.3, SIGNOFF PASS        +1.272    0         +0.069  0         0             460,213   ``33_release_1_3_second.rst``
 ===  =============  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in

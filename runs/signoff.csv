@@ -45,7 +45,7 @@ patina,hold_slack_ns,0.029499
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
-patina,power_mw,38.5561
+patina,power_mw,39.1709
 patina,setup_slack_ns,1.2048
 patina,synth_cells,19977
 patina,timed_endpoints,25654
@@ -64,7 +64,7 @@ patina_fix,hold_slack_ns,0.029576
 patina_fix,max_delays_ns,9.765
 patina_fix,multicycles,197
 patina_fix,period_ns,9.76562
-patina_fix,power_mw,38.5561
+patina_fix,power_mw,39.1744
 patina_fix,setup_slack_ns,1.18784
 patina_fix,synth_cells,19973
 patina_fix,timed_endpoints,25672
@@ -83,7 +83,7 @@ patina_x4,hold_slack_ns,0.069036
 patina_x4,max_delays_ns,9.765
 patina_x4,multicycles,197
 patina_x4,period_ns,9.76562
-patina_x4,power_mw,67.1755
+patina_x4,power_mw,67.5238
 patina_x4,setup_slack_ns,1.27415
 patina_x4,synth_cells,19562
 patina_x4,timed_endpoints,25756
@@ -102,7 +102,7 @@ patina_x4_fix,hold_slack_ns,0.069033
 patina_x4_fix,max_delays_ns,9.765
 patina_x4_fix,multicycles,197
 patina_x4_fix,period_ns,9.76562
-patina_x4_fix,power_mw,67.1755
+patina_x4_fix,power_mw,67.5276
 patina_x4_fix,setup_slack_ns,1.27167
 patina_x4_fix,synth_cells,19474
 patina_x4_fix,timed_endpoints,25774
