@@ -615,13 +615,14 @@ checks-x4:
 
 # THE KIT'S EXTRA DRC RULES AT THE TOP
 # Whole runs leave the extra rules out at the top, as a release over 10,000 cells does. This runs the DRC check
-# alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. It takes about 45
-# minutes on three jobs.
+# alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. Alone on the
+# machine a top takes 33 to 37 minutes on four cores and under 4 GB a job; beside other runs it took up to 3.6
+# hours. Run one top at a time.
 .PHONY: drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix
 drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix: drc-extra-%: $(BUILD)/%/final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(if $(filter %_fix,$*),eco,signoff)/$*.toml > $(BUILD)/$*_extra.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
-	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 3 --out $(BUILD)/signoff/$*.extra
+	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 4 --out $(BUILD)/signoff/$*.extra
 
 # METAL FIX
 # Release 1.3's fix is an ECO on a copy of each top's routed base. The patches go to a copy of the RTL and

@@ -112,8 +112,8 @@ and run record *Release 1.3, second run* gives its result.
    E4, "The base moves units on purpose, so ``record`` at 2% fails against release 1.2.", minor, "The base's synthesized netlists are proven equal to release 1.2's, and the base has new rows in ``runs/signoff.csv`` with the cause of each move.", "``tools/equiv_netlists.sh`` on both tops, run record *Spare cells and the release 1.3 base*"
    E5, "A host could not tell a fixed part, since ``FLAGS[5]`` reads 0 on both.", minor, "``IRQ_ENABLE[5]`` reads back 0 on a part without the fix (*PATINA-BF interface*, section Refill restart flag).", "``test=spi_edges`` of the base benches (0x003F reads 0x001F) and of the patched benches (0x003F reads 0x003F)"
    E6, "A fresh synthesis of the patched RTL may retime the taper and CORDIC registers otherwise than the base did.", minor, "Before the metal work the fresh netlist must keep every register, clock gate and macro of the base's netlist under the same name and kind, and with the fix's three registers held at 0 it is proven equal to the base's netlist.", "``make eco-synth-patina`` and ``eco-synth-patina_x4``, seen failing on a renamed CORDIC register"
-   E7, "A fault in the base layers cannot be mended in metal.", minor, "The kit's extra DRC rules run to the end on both bases' GDS before the fix.", "``make drc-extra-patina`` on the two-lane base's GDS of the first 1.3 run: no marker from the six extra rule sets (run record *Release 1.3*); the mends changed only that GDS's metal fill. Not run to the end on the derivative's base (open in ``signoff/pending``). The first release run's own DRC found a Metal2 density miss at the two-lane base, in metal and not in the base layers, mended in the fill (run record *Mending the release 1.3 base*)."
-   E8, "The kit's extra DRC rules did not finish on release 1.2's two-lane top.", open item, "They run alone, one top at a time, on both bases and both fixed tops.", "the two-lane base, run record *Release 1.3*; the derivative's base and both fixed tops are still open (``signoff/pending``)"
+   E7, "A fault in the base layers cannot be mended in metal.", minor, "The kit's extra DRC rules run to the end on both bases' GDS before the fix.", "``make drc-extra-patina`` and ``drc-extra-patina_x4`` on both bases' release GDS: no marker (run record *The kit's extra DRC rules at release 1.3*). The two-lane base's run of the first 1.3 GDS came before the fix; the derivative's base ran after the fix had been made, and passing, needs no mend. The first release run's own DRC found a Metal2 density miss at the two-lane base, in metal and not in the base layers, mended in the fill (run record *Mending the release 1.3 base*)."
+   E8, "The kit's extra DRC rules did not finish on release 1.2's two-lane top.", open item, "They run alone, one top at a time, on both bases and both fixed tops.", "``make drc-extra-LEVEL`` on the release GDS of ``patina``, ``patina_x4``, ``patina_fix`` and ``patina_x4_fix``, one at a time: no marker at any (run record *The kit's extra DRC rules at release 1.3*)"
    E9, "Four-lane survivor 6 (``k2_started_q`` inverted) delays beam starts by up to 6 slots, and no check saw it.", open item, "The bank model requires each beam's first write to follow the previous beam's last write in the next slot, or to land where a guard ends.", "sign-off's mutants at ``patina_x4`` (caught in ``test=taper_busy``) and at ``patina`` (its two-lane twin)"
    E10, "The derivative's bench had no weight bank model.", open item, "The derivative's configuration gives the banks the model that the two-lane chip's has.", "survivor 96 caught in ``test=relock_refill``"
    E11, "Survivor reasons of ``patina`` 15, 99, 108 and ``patina_x4`` 7, 92, 107 rested on reading the RTL, and a four-lane assertion fired in the two-lane chip.", open item, "Each survivor's condition is an assertion bound into both benches, held in every run. The firing came from the final test-mode check, which raises ``test_mode`` while locked, and the interface holds ``test_mode`` static (*PATINA-BF verification*, section Mutants).", "every run of both chips' testbenches"

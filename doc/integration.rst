@@ -331,7 +331,8 @@ and, when it is set, wait for ``refill_done`` before it opens its receive
 window. To tell a fixed part from a base part, the host writes 1 to
 ``IRQ_ENABLE[5]`` and reads it back (1 on a fixed part, 0 otherwise). ``ID``
 is the same for both. The pinout, pad ring, supplies and port timing do not
-change.
+change. Both products' base and fixed GDS of release 1.3 pass the kit's extra
+DRC rules (run record *The kit's extra DRC rules at release 1.3*).
 
 The fix takes three spare registers and up to 26 spare gates near the register
 file, so two scan chains of each top are one or two registers longer (the

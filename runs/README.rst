@@ -100,9 +100,14 @@ run  level          stage reached                    WNS (ns)  TNS (ns)  hold   
 44   bf_lane_x4     release 1.3, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``33_release_1_3_second.rst``
 44   patina_x4      release 1.3, SIGNOFF PASS        +1.274    0         +0.069  0         0             460,213   ``33_release_1_3_second.rst``
 44   patina_x4_fix  release 1.3, SIGNOFF PASS        +1.272    0         +0.069  0         0             460,213   ``33_release_1_3_second.rst``
+45   patina_x4      extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
+45   patina_fix     extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
+45   patina_x4_fix  extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
+45   patina         extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
 ===  =============  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
 ``04_own_checks.rst``. The hand-off views, pad list and clock-tree report are
-in ``16_handoff_views.rst``, and the derivative's in
-``27_derivative_handoff.rst``.
+in ``16_handoff_views.rst``, the derivative's in
+``27_derivative_handoff.rst``, and release 1.3's views and clock trees in
+``34_extra_drc_1_3.rst``.
