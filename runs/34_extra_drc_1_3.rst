@@ -112,8 +112,27 @@ timing of both fixed tops passes with this tree (run record *Release 1.3,
 second run*); the placement was not changed, and the cause of the move was not
 traced.
 
+Synchronizer placement
+----------------------
+
+Reading that path, we listed where each two-register synchronizer's stages
+sit in both release databases (the layout tool reading ``final.odb``). The
+data synchronizers' stages sit within 26 um of each other (x plus y), but
+for the two-lane generator's ping synchronizer (55 and 181 um apart in x and
+y), and the ``in_clk`` reset synchronizer's within 84 um.
+The core reset synchronizer ``u_rst_sync_core`` has its stages far apart:
+(1,152, 1,387) and (1,498, 2,627) um in the two-lane top, 1.59 mm in x plus
+y, and 1.16 mm in the derivative; at release 1.2 the two-lane top's were
+1.47 mm apart. The wire between them takes time from the first stage's
+resolution at the release of reset. The path meets timing at both corners in
+sign-off, and no figure of mean time between failures was made. The flow
+does not keep a synchronizer's stages together; the bases of release 1.3 are
+left as they are.
+
 Not run
 -------
+
+- A figure of mean time between failures for the reset synchronizers.
 
 - The extra rules on the lanes alone: each lane's release run includes them.
 - Pad.dR, since the pad ring did not move.
