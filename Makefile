@@ -203,7 +203,7 @@ GDS_patina_x4 = $(filter-out $(BUILD)/bf_lane/final.gds,$(GDS_patina)) $(BUILD)/
 # height is passed as its width and the reverse.
 SG13_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 SG13_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
-sensor_halo = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/$(patsubst %_fix,%,$(1)).tcl)
+sensor_halo = $(shell awk '/^set sensor_halo/ {print $$3}' flow/settings/$(1).tcl)
 finish_gds_bf_lane = cp $(1) $(2)
 finish_gds_bf_lane_x4 = cp $(1) $(2)
 FINISH_SCRIPTS_patina = flow/fill_keepout.py flow/fill.py flow/settings/patina.tcl
@@ -349,36 +349,34 @@ endef
 # A product's views go to a folder of their own, so that no view of one product stands beside the other's.
 HANDOFF_X4 = $(BUILD)/handoff_x4
 
-# The hand-off is of the fixed chip: the top's files come from the fix's level folder and its sign-off run, under
-# the top's own names, and the lane's from the base, which the fix leaves as it is.
 define handoff_views
 	$(call check_signoff_run,$(2))
-	$(call check_signoff_run,$(4))
+	$(call check_signoff_run,$(1))
 	rm -rf $(3)
 	mkdir -p $(3)
-	cp $(BUILD)/$(4)/final.gds $(3)/$(1).gds
+	cp $(BUILD)/$(1)/final.gds $(3)/$(1).gds
 	cp $(BUILD)/$(2)/final.gds $(3)/$(2).gds
-	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(4)/$(1)_pads.csv $(3)/
-	cp $(BUILD)/$(4)/final.v $(3)/$(1).v
+	cp $(BUILD)/$(2)/$(2).lef $(VIEWS)/temp_sensor.lef $(VIEWS)/temp_sensor_model.sv $(BUILD)/$(1)/$(1)_pads.csv $(3)/
+	cp $(BUILD)/$(1)/final.v $(3)/$(1).v
 	cp $(BUILD)/$(2)/final.v $(3)/$(2).v
 	$(foreach mode,$(VIEW_MODES),cp constraints/$(1)_$(mode).sdc $(3)/ && \
-	  cp $(SIGNOFF_OUT_$(4))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(1)_$(mode)_effective.sdc && \
+	  cp $(SIGNOFF_OUT_$(1))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(1)_$(mode)_effective.sdc && \
 	  cp constraints/$(2)_$(mode).sdc $(3)/ && \
 	  cp $(SIGNOFF_OUT_$(2))/timing/$(mode)/slow_1p08V_125C/effective.sdc $(3)/$(2)_$(mode)_effective.sdc &&) true
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(2)/$(2)_$(call view_corner,$(corner)).lib \
 	  $(VIEWS)/temp_sensor_$(call view_corner,$(corner)).lib $(3)/ &&) true
-	$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(4))/parasitics/$(call signoff_corner,$(corner)).spef \
+	$(foreach corner,$(VIEW_CORNERS),cp $(SIGNOFF_OUT_$(1))/parasitics/$(call signoff_corner,$(corner)).spef \
 	  $(3)/$(1)_$(call view_corner,$(corner)).spef && \
 	  cp $(SIGNOFF_OUT_$(2))/parasitics/$(call signoff_corner,$(corner)).spef \
 	  $(3)/$(2)_$(call view_corner,$(corner)).spef &&) true
 endef
 
 .PHONY: views views-x4
-views: pad-list-patina_fix
-	$(call handoff_views,patina,bf_lane,$(HANDOFF),patina_fix)
+views: pad-list-patina
+	$(call handoff_views,patina,bf_lane,$(HANDOFF))
 
-views-x4: pad-list-patina_x4_fix
-	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4),patina_x4_fix)
+views-x4: pad-list-patina_x4
+	$(call handoff_views,patina_x4,bf_lane_x4,$(HANDOFF_X4))
 
 # CLOCK TREES
 # Each level's tree at the slow and fast corners in both modes, in a session of its own, on the parasitics of
@@ -514,7 +512,7 @@ flat-timing-x4:
 CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
   place-patina early-patina targets-patina \
   sim-function-bf_lane_x4 sim-function-patina_x4 place-bf_lane_x4 equiv-bf_lane_x4 early-bf_lane_x4 targets-bf_lane_x4 \
-  place-patina_x4 early-patina_x4 targets-patina_x4 sim-function-patina_fix sim-function-patina_x4_fix bound-checks
+  place-patina_x4 early-patina_x4 targets-patina_x4 bound-checks
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -540,21 +538,24 @@ sim-function-bf_lane sim-function-patina sim-function-bf_lane_x4 sim-function-pa
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
 
 # BOUND ASSERTIONS
-# Each chip's runs with the assertions that tb/ binds into its units (the surviving mutants' conditions, and in
-# the fix the flag's set term against the generator's restart), in a scratch copy of the bench.
-.PHONY: bound-checks bound-checks-patina bound-checks-patina_x4 bound-checks-patina_fix bound-checks-patina_x4_fix
-bound-checks: bound-checks-patina bound-checks-patina_x4 bound-checks-patina_fix bound-checks-patina_x4_fix
+# Each chip's runs with the assertions that tb/ binds into its units (the surviving mutants' conditions, and the
+# refill-restart flag's set term against the generator's restart), in a scratch copy of the bench.
+.PHONY: bound-checks bound-checks-patina bound-checks-patina_x4
+bound-checks: bound-checks-patina bound-checks-patina_x4
 bound-checks-patina bound-checks-patina_x4: bound-checks-%:
 	BOUND_JOBS=$(SIGNOFF_JOBS) checks/bound_checks.sh $* $(BUILD)/bound/$*
 
-bound-checks-patina_fix bound-checks-patina_x4_fix: bound-checks-%_fix:
-	BOUND_JOBS=$(SIGNOFF_JOBS) checks/bound_checks.sh $* $(BUILD)/bound/$*_fix eco/rtl.patch eco/tb.patch
+# REFILL-RESTART FLAG MUTANTS
+# The sign-off mutants check draws from the whole chip and seldom lands in the flag's few gates, so each patch in
+# checks/flag_mutants goes onto the RTL in a scratch tree, and the bench must catch every one but those that
+# checks/flag_mutants/equivalent.txt lists with their reasons. The bench first runs without a mutant.
+FLAG_MUTANT_JOBS ?= 4
 
-# The fix's testbench on the patched RTL. Its mutants run in make signoff (eco-mutants and the fix's sign-off runs).
-FIX_FUNCTION_CHECKS ?= lock,design,bench
-.PHONY: sim-function-patina_fix sim-function-patina_x4_fix
-sim-function-patina_fix sim-function-patina_x4_fix: sim-function-%: $(BUILD)/eco/design.json
-	signoff run eco/$*.toml --only $(FIX_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/$*.function
+.PHONY: flag-mutants flag-mutants-patina flag-mutants-patina_x4
+flag-mutants: flag-mutants-patina flag-mutants-patina_x4
+
+flag-mutants-patina flag-mutants-patina_x4: flag-mutants-%:
+	checks/flag_mutants/run.sh $* $(abspath $(BUILD))/flag_mutants/$* $(FLAG_MUTANT_JOBS)
 
 early-bf_lane early-bf_lane_x4: early-%: $(BUILD)/%/3_place.odb
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
@@ -618,299 +619,45 @@ checks-x4:
 # alone with them, from a copy of the configuration that turns them on, on the GDS in BUILD. Alone on the
 # machine a top takes 33 to 37 minutes on four cores and under 4 GB a job; beside other runs it took up to 3.6
 # hours. Run one top at a time.
-.PHONY: drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix
-drc-extra-patina drc-extra-patina_x4 drc-extra-patina_fix drc-extra-patina_x4_fix: drc-extra-%: $(BUILD)/%/final.gds
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(if $(filter %_fix,$*),eco,signoff)/$*.toml > $(BUILD)/$*_extra.toml
+.PHONY: drc-extra-patina drc-extra-patina_x4
+drc-extra-patina drc-extra-patina_x4: drc-extra-%: $(BUILD)/%/final.gds
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(BUILD)/$*_extra.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/$*_extra.toml
 	signoff run $(BUILD)/$*_extra.toml -D build=$(BUILD) --only drc -j 4 --out $(BUILD)/signoff/$*.extra
 
-# METAL FIX
-# Release 1.3's fix is an ECO on a copy of each top's routed base. The patches go to a copy of the RTL and
-# testbench, the base's cells are checked against their committed digest, the fix is wired from the base's
-# spares and its nets routed with every other net held, and the flow's finish stage and GDS rules run on the
-# result in a level folder of its own. The base is built by its own rules first, so make signoff can run the
-# base and then the fix.
-FIX_LEVELS := patina_fix patina_x4_fix
-FIX_SCRIPTS = eco/refill_restart.tcl eco/route_fix.tcl eco/load_fix.tcl eco/splice_def.py eco/check_logic.py \
-  eco/settings.tcl
-ECO_SOURCES = $(BUILD)/eco/sources.stamp
-# The digest script and its files come with the base's sign-off configuration. ECO_SKIP_DIGEST=1 runs the fix
-# on a base that has none, such as a scratch copy, and says so in the log.
-ECO_DIGEST_SCRIPT ?= eco/cell_digest.py
-ECO_DIGEST_patina ?= eco/patina.digest
-ECO_DIGEST_patina_x4 ?= eco/patina_x4.digest
-ECO_SKIP_DIGEST ?=
-
-$(ECO_SOURCES): eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard rtl/*.sv rtl/*.svh tb/* checks/gate/*.sv)
-	rm -rf $(BUILD)/eco/rtl $(BUILD)/eco/tb $(BUILD)/eco/checks
-	mkdir -p $(BUILD)/eco/checks
-	cp -a rtl tb $(BUILD)/eco/
-	cp -a checks/gate $(BUILD)/eco/checks/
-	patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/rtl.patch
-	if [ -f eco/tb.patch ]; then patch -d $(BUILD)/eco -p1 --batch --forward --no-backup-if-mismatch < eco/tb.patch; fi
-	touch $@
-
-# The base's router may have run wires over a spare's open output, which then has no access point. Such spares
-# are listed as blocked and the wiring starts again with others, as long as each round finds new ones.
-define wire_fix
-	@touch $(BUILD)/$(1)/eco_blocked.txt; \
-	for round in 1 2 3 4 5 6; do \
-	  LEVEL=$(1) $(LAYOUT) eco/refill_restart.tcl > $(BUILD)/$(1)/logs/eco_connect.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/eco_connect.log; exit 1; }; \
-	  if LEVEL=$(1) $(LAYOUT) eco/route_fix.tcl > $(BUILD)/$(1)/logs/eco_route.log 2>&1; then exit 0; fi; \
-	  blocked=$$(sed -n 's|.*No access point for \([^/ ]*\)/.*|\1|p' $(BUILD)/$(1)/logs/eco_route.log \
-	    | sort -u | grep -vxF -f $(BUILD)/$(1)/eco_blocked.txt); \
-	  if [ -z "$$blocked" ]; then tail -30 $(BUILD)/$(1)/logs/eco_route.log; exit 1; fi; \
-	  echo "eco round $$round: spares with a shut-in pin:" $$blocked; \
-	  echo "$$blocked" >> $(BUILD)/$(1)/eco_blocked.txt; \
-	done; \
-	echo "eco: spares still shut in after six rounds"; exit 1
-endef
-
-define fix_rules
-BASE_$(1) = $(2)
-LEFS_$(1) = $$(LEFS_$(2))
-GDS_$(1) = $$(GDS_$(2))
-GDS_BLACKBOXES_$(1) = $$(GDS_BLACKBOXES_$(2))
-FINISH_SCRIPTS_$(1) = $$(FINISH_SCRIPTS_$(2))
-finish_gds_$(1) = $$(call finish_gds_chip,$$(1),$$(2),$(1))
-
-$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(2)/final.odb $(ECO_SOURCES) $(FIX_SCRIPTS) flow/settings/$(1).tcl
-	rm -rf $(BUILD)/$(1)
-	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(PYTHON) eco/check_logic.py eco/refill_restart.tcl
-	$(if $(ECO_SKIP_DIGEST),@echo "eco: the cell digest of $(BUILD)/$(2) is NOT checked (ECO_SKIP_DIGEST)",
-	  test -f $(ECO_DIGEST_SCRIPT) || { echo "eco: $(ECO_DIGEST_SCRIPT) is missing, so the base cannot be checked"; exit 1; }
-	  $(PYTHON) $(ECO_DIGEST_SCRIPT) --check $(ECO_DIGEST_$(2)) --def $(BUILD)/$(2)/final.def)
-	cp $(BUILD)/$(2)/synth.sdc $(BUILD)/$(1)/synth.sdc
-	$$(call wire_fix,$(1))
-	$(PYTHON) eco/splice_def.py --base $(BUILD)/$(2)/final.def --connected $(BUILD)/$(1)/eco_connect.def \
-	  --routed $(BUILD)/$(1)/eco_routed.def --nets $(BUILD)/$(1)/eco_nets.txt --out $(BUILD)/$(1)/eco_spliced.def \
-	  > $(BUILD)/$(1)/logs/eco_splice.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/eco_splice.log; exit 1; }
-	$$(call run_layout,$(1),eco/load_fix.tcl,eco_load)
-	@grep -h "^spare cells used\|^route violations\|^held nets" $(BUILD)/$(1)/logs/eco_connect.log $(BUILD)/$(1)/logs/eco_route.log
-	@tail -2 $(BUILD)/$(1)/logs/eco_splice.log
-
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_route.odb flow/finish.tcl flow/extract.tcl
-	$$(call run_layout,$(1),flow/finish.tcl,7_finish)
-
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
-
-$(BUILD)/$(1)/reports/eco_fix_paths.txt: $(BUILD)/$(1)/final.odb eco/report_fix.tcl
-	$$(call run_layout,$(1),eco/report_fix.tcl,eco_report)
-	@tail -1 $(BUILD)/$(1)/logs/eco_report.log
-
-$(BUILD)/$(1)/merged.gds: $(BUILD)/$(1)/final.odb flow/gds.py $$(GDS_$(1))
-	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$(1)/final.def -rd "lefs=$(TECH_LEF) $$(LEFS_$(1))" \
-	  -rd "gds=$$(GDS_$(1))" -rd "black_boxes=$$(GDS_BLACKBOXES_$(1))" -rd layer_map=$(LAYER_MAP) -rd out=$$@ \
-	  > $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/merged.gds $$(FINISH_SCRIPTS_$(1))
-	$$(call finish_gds_$(1),$$<,$$@)
-
-eco-$(2): $(BUILD)/$(1)/reports/eco_fix_paths.txt $(BUILD)/$(1)/final.gds
-endef
-
-$(eval $(call fix_rules,patina_fix,patina))
-$(eval $(call fix_rules,patina_x4_fix,patina_x4))
-
-.PHONY: eco-patina eco-patina_x4
-
 # SIGN-OFF
-# make signoff builds both products' bases and fixes to GDS and signs off every level, one sign-off run at a time:
-# each lane before its top, because the top's run needs the lane's, and each base before its fix. Both products'
-# bases are laid out side by side, and then both fixes in the background while the lanes are signed off. Our own
-# scripts only read what the runs before them wrote, so each group runs beside the next sign-off run, with its
-# log in $(BUILD)/steps. The last line gives the verdict of the whole repository, and every step runs, so one
-# failure does not hide another. signoff-two-lane and signoff-x4 do the same for one product.
+# make signoff builds both products to GDS and signs off every level, one sign-off run at a time, each lane before
+# its top, because the top's run needs the lane's. Both products are laid out side by side. Our own scripts only
+# read what the runs before them wrote, so each group runs beside the next sign-off run, with its log in
+# $(BUILD)/steps. The last line gives the verdict of the whole repository, and every step runs, so one failure
+# does not hide another. signoff-two-lane and signoff-x4 do the same for one product.
 STEPS_LOG = $(BUILD)/steps
 own_steps = $(subst $(space),+,$(strip $(1)))
 space := $(subst ,, )
-# Steps that need only the sources or the routed bases start at once, each in the background.
-EARLY_STEPS_TWO_LANE = eco-patina bound-checks-patina bound-checks-patina_fix eco-mutants-patina
-EARLY_STEPS_X4 = eco-patina_x4 bound-checks-patina_x4 bound-checks-patina_x4_fix eco-mutants-patina_x4
+# Steps that need only the sources start at once, in the background.
+EARLY_STEPS_TWO_LANE = bound-checks-patina flag-mutants-patina
+EARLY_STEPS_X4 = bound-checks-patina_x4 flag-mutants-patina_x4
 SIGNOFF_PLAN_TWO_LANE = signoff-bf_lane \
-  signoff-patina+$(call own_steps,cell-digests-patina checks scan-sim xprop-sim lane-gate-sim flat-timing) \
-  signoff-patina_fix+$(call own_steps,$(FIX_CHECKS_patina))
+  signoff-patina+$(call own_steps,checks scan-sim xprop-sim lane-gate-sim flat-timing)
 SIGNOFF_PLAN_X4 = signoff-bf_lane_x4 \
-  signoff-patina_x4+$(call own_steps,cell-digests-patina_x4 checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4) \
-  signoff-patina_x4_fix+$(call own_steps,$(FIX_CHECKS_patina_x4))
+  signoff-patina_x4+$(call own_steps,checks-x4 scan-sim-x4 xprop-sim-x4 lane-gate-sim-x4 flat-timing-x4)
 
 .PHONY: signoff signoff-two-lane signoff-x4 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4
-# The sensor's synthesis view and the patched copy are made once here, since both products read them.
+# The sensor's synthesis view is made once here, since both products read it.
 signoff:
 	$(MAKE) --no-print-directory $(BUILD)/views/temp_sensor_slow_synth.lib
 	$(MAKE) --no-print-directory -j 2 layout layout-x4
-	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
-	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "eco-patina eco-patina_x4 bound-checks eco-mutants" $(SIGNOFF_PLAN_TWO_LANE) \
-	  $(SIGNOFF_PLAN_X4)
+	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "bound-checks flag-mutants" $(SIGNOFF_PLAN_TWO_LANE) $(SIGNOFF_PLAN_X4)
 
 signoff-two-lane:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
 	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "$(EARLY_STEPS_TWO_LANE)" $(SIGNOFF_PLAN_TWO_LANE)
 
 signoff-x4:
 	$(MAKE) --no-print-directory layout-x4
-	$(MAKE) --no-print-directory $(ECO_SOURCES) $(BUILD)/eco/design.json
 	STEPS_LOG=$(STEPS_LOG) flow/signoff_order.sh "$(EARLY_STEPS_X4)" $(SIGNOFF_PLAN_X4)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff-bf_lane signoff-patina signoff-bf_lane_x4 signoff-patina_x4: signoff-%:
 	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
-
-# METAL FIX CHECKS
-# The fix's rules make the patched copy of the RTL and testbench in $(BUILD)/eco. It gets a design file of its own
-# there, so that the fix's synthesis and sign-off read the copy and the tree keeps the base's sources.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-FIX_patina = patina_fix
-FIX_patina_x4 = patina_x4_fix
-DESIGN_FIX_patina = $(BUILD)/eco/design.json
-DESIGN_FIX_patina_x4 = $(BUILD)/eco/patina_x4.json
-
-$(BUILD)/eco/design.json $(BUILD)/eco/patina_x4.json &: $(BUILD)/eco/sources.stamp design.json designs/patina_x4.json eco/fix_design.py
-	$(PYTHON) eco/fix_design.py design.json $(BUILD)/eco > $(BUILD)/eco/design.json
-	$(PYTHON) eco/fix_design.py designs/patina_x4.json $(BUILD)/eco > $(BUILD)/eco/patina_x4.json
-
-# FRESH SYNTHESIS OF THE FIX
-# The patched RTL is synthesized with the base's script and lane views, and every register, clock gate and
-# macro of the base's netlist must come out under the same name and kind of cell. Only the fix's registers may be
-# added, so a change of retiming or naming shows before the metal work starts.
-# With those registers held at 0 the fresh netlist must then be proven equal to the base's, register by
-# register, which the netlist equivalence script of the base's proof against the release does.
-ECO_REGISTERS ?= u_reg_file.locked_last_q u_reg_file.flags_q[5] u_reg_file.irq_enable_q[5]
-EQUIVALENCE_NETLISTS ?= tools/equiv_netlists.sh
-TOP_CLOCKS = 'clk', 'in_clk', 'spi_sclk'
-
-define eco_synth_rules
-$(BUILD)/eco/$(1)/synth.stamp: FORCE $(DESIGN_FIX_$(1)) $(SYNTH_DEPS_$(1))
-	$$(call stamp,$(BLACKBOXES_$(1)) $(SYNTH_LIBS_$(1)),$(DESIGN_FIX_$(1)) $$$$($(PYTHON) flow/design_files.py $(DESIGN_FIX_$(1)) files) $(SDC_$(1)) tools/synth.tcl $(SYNTH_LIBS_$(1)))
-
-$(BUILD)/eco/$(1)/synth.v: $(BUILD)/eco/$(1)/synth.stamp
-	@mkdir -p $(BUILD)/eco/$(1)/logs $(BUILD)/eco/$(1)/reports
-	SYNTH_TOP=$(1) SYNTH_FILES="$$$$($(PYTHON) flow/design_files.py $(DESIGN_FIX_$(1)) files)" SYNTH_INCLUDE="" \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_TECH_LEF=$(TECH_LEF) \
-	SYNTH_SDC=$(SDC_$(1)) SYNTH_REPORTS=$(BUILD)/eco/$(1)/reports \
-	SYNTH_STAGES=$(BUILD)/eco/$(1)/stages SYNTH_NETLIST=$$@ $(SYNTHESIZE) > $(BUILD)/eco/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/eco/$(1)/logs/synth.log; exit 1; }
-
-eco-synth-$(1): $(BUILD)/eco/$(1)/synth.v $(BUILD)/$(1)/synth.v
-	$(PYTHON) eco/synth_compare.py $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/synth.v \
-	  --lib $(STDCELL_SLOW) $(KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib --added $(foreach register,$(ECO_REGISTERS),'$(register)')
-	$(PYTHON) eco/hold_registers.py $(BUILD)/eco/$(1)/synth.v $(BUILD)/eco/$(1)/held.v \
-	  --hold $(foreach register,$(ECO_REGISTERS),'$(register)')
-	THREADS=$(THREADS) $(EQUIVALENCE_NETLISTS) $(BUILD)/$(1)/synth.v $(BUILD)/eco/$(1)/held.v $(1) $(BUILD)/eco/$(1)/equiv \
-	  "$(TOP_CLOCKS)" $(SYNTH_LIBS_$(1))
-endef
-
-$(foreach level,patina patina_x4,$(eval $(call eco_synth_rules,$(level))))
-
-.PHONY: eco-synth-patina eco-synth-patina_x4
-
-# CELL DIGESTS
-# Each base level's cells (name, master, place and orientation) are listed from its final DEF at the base's
-# sign-off. The fix starts only if the rebuilt base gives the digests committed in eco/patina.digest and
-# eco/patina_x4.digest, since its script was written and checked on that base. make base-digests writes them.
-DIGEST_LEVELS_patina = bf_lane patina
-DIGEST_LEVELS_patina_x4 = bf_lane_x4 patina_x4
-
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/cell_digest.txt): $(BUILD)/%/cell_digest.txt: $(BUILD)/%/final.def eco/cell_digest.py
-	$(PYTHON) eco/cell_digest.py $* $< --out $@
-
-.PHONY: cell-digests cell-digests-patina cell-digests-patina_x4 base-digests base-digests-patina base-digests-patina_x4 \
-  base-cells-patina base-cells-patina_x4
-cell-digests: cell-digests-patina cell-digests-patina_x4
-cell-digests-patina: $(foreach level,$(DIGEST_LEVELS_patina),$(BUILD)/$(level)/cell_digest.txt)
-cell-digests-patina_x4: $(foreach level,$(DIGEST_LEVELS_patina_x4),$(BUILD)/$(level)/cell_digest.txt)
-
-base-digests: base-digests-patina base-digests-patina_x4
-base-digests-patina base-digests-patina_x4: base-digests-%: cell-digests-%
-	$(PYTHON) eco/cell_digest.py --summary $(foreach level,$(DIGEST_LEVELS_$*),$(BUILD)/$(level)/cell_digest.txt) > eco/$*.digest
-
-base-cells-patina base-cells-patina_x4: base-cells-%:
-	@failed=0; \
-	for level in $(DIGEST_LEVELS_$*); do \
-	  $(PYTHON) eco/cell_digest.py --check eco/$*.digest --def $(BUILD)/$$level/final.def || failed=1; \
-	done; \
-	exit $$failed
-
-# The fix's own rules wire it on a copy of the base's routed database, and these checks come first.
-$(BUILD)/patina_fix/6_route.odb: | base-cells-patina eco-synth-patina
-$(BUILD)/patina_x4_fix/6_route.odb: | base-cells-patina_x4 eco-synth-patina_x4
-eco-patina: base-cells-patina eco-synth-patina
-eco-patina_x4: base-cells-patina_x4 eco-synth-patina_x4
-
-# Own checks of each fix, which make signoff runs after the fix's sign-off run.
-FIX_CHECKS_patina = base-layers-patina scan-sim-fix xprop-sim-fix
-FIX_CHECKS_patina_x4 = base-layers-patina_x4 scan-sim-x4-fix xprop-sim-x4-fix
-
-# GATE-LEVEL CHECKS OF THE FIX
-# The fix's chains are shifted as those of a level of their own. The reset simulation runs from the patched copy,
-# whose testbench also checks the flag's bits, on a folder that presents the fix as its top beside its lane.
-.PHONY: scan-sim-fix scan-sim-x4-fix xprop-sim-fix xprop-sim-x4-fix
-scan-sim-fix: scan-sim-fix-patina
-scan-sim-x4-fix: scan-sim-fix-patina_x4
-xprop-sim-fix: xprop-sim-fix-patina
-xprop-sim-x4-fix: xprop-sim-fix-patina_x4
-
-.PHONY: scan-sim-fix-patina scan-sim-fix-patina_x4 xprop-sim-fix-patina xprop-sim-fix-patina_x4
-scan-sim-fix-patina scan-sim-fix-patina_x4: scan-sim-fix-%:
-	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) checks/gate/scan_sim.py --build $(BUILD) --work $(GATE_WORK) \
-	  --levels $*_fix --models $(GATE_MODELS)
-
-xprop-sim-fix-patina xprop-sim-fix-patina_x4: xprop-sim-fix-%: $(ECO_SOURCES)
-	rm -rf $(BUILD)/xprop_fix/$*
-	mkdir -p $(BUILD)/xprop_fix/$*/levels
-	ln -s $(abspath $(BUILD))/$*_fix $(BUILD)/xprop_fix/$*/levels/$*
-	ln -s $(abspath $(BUILD))/$(LANE_$*) $(BUILD)/xprop_fix/$*/levels/$(LANE_$*)
-	SIMULATE_GATE="$(SIMULATE_GATE)" $(PYTHON) $(BUILD)/eco/checks/gate/xprop_sim.py --build $(BUILD)/xprop_fix/$*/levels \
-	  --work $(BUILD)/xprop_fix/$* --top $* --models $(GATE_MODELS)
-
-# BASE LAYERS
-# The fix's GDS must hold the base's active, poly, contact, implant and well shapes and their fill exactly.
-.PHONY: base-layers-patina base-layers-patina_x4
-base-layers-patina base-layers-patina_x4: base-layers-%:
-	@for file in $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds; do \
-	  test -f $$file || { echo "base-layers: $$file is missing"; exit 1; }; \
-	done
-	$(KLAYOUT_PYTHON) checks/base_layers.py $(BUILD)/$*/final.gds $(BUILD)/$(FIX_$*)/final.gds \
-	  --markers $(BUILD)/$(FIX_$*)/base_layers_xor.gds
-
-# FIX SIGN-OFF
-# The fix's pad list comes from its own final DEF and must equal the committed one, as the base's does.
-.PHONY: pad-list-patina_fix pad-list-patina_x4_fix signoff-patina_fix signoff-patina_x4_fix
-pad-list-patina_fix pad-list-patina_x4_fix: pad-list-%_fix:
-	@test -f $(BUILD)/$*_fix/final.def || { echo "pad-list: $(BUILD)/$*_fix/final.def is missing"; exit 1; }
-	@rm -f $(BUILD)/$*_fix/$*_pads.csv
-	$(OPENROAD) -python -no_splash -exit flow/pad_list.py --def $(BUILD)/$*_fix/final.def --lef $(TECH_LEF) $(LEFS_$*) \
-	  --pinout $(PINOUT) --out $(BUILD)/$*_fix/$*_pads.csv 2>&1 | grep -v '^\[INFO'
-
-SIGNOFF_OUT_patina_fix ?= $(BUILD)/signoff/patina_fix
-SIGNOFF_OUT_patina_x4_fix ?= $(BUILD)/signoff/patina_x4_fix
-signoff-patina_fix signoff-patina_x4_fix: signoff-%: pad-list-% $(BUILD)/eco/design.json
-	signoff run eco/$*.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
-# METAL FIX MUTANTS
-# Each patch in eco/mutants goes onto the fix's RTL in a scratch tree, and the fix's bench must catch every one
-# but those that eco/mutants/equivalent.txt lists with their reasons. The fix's bench first runs without a mutant.
-ECO_RTL_PATCH ?= eco/rtl.patch
-ECO_MUTANT_JOBS ?= 4
-
-.PHONY: eco-mutants eco-mutants-patina eco-mutants-patina_x4
-eco-mutants: eco-mutants-patina eco-mutants-patina_x4
-
-eco-mutants-patina eco-mutants-patina_x4: eco-mutants-%:
-	eco/mutants/run.sh $* $(abspath $(BUILD))/eco_mutants/$* $(ECO_RTL_PATCH) $(ECO_MUTANT_JOBS)
-
-# PICTURES OF THE FIX
-# The fixed top as routed, and the neighbourhood of the cluster that gave the fix most of its spares, with the
-# fix's nets highlighted, which needs the layout viewer's selection and so runs it with its window offscreen.
-.PHONY: pictures-fix $(foreach level,$(FIX_LEVELS),picture-$(level))
-pictures-fix: $(foreach level,$(FIX_LEVELS),picture-$(level))
-
-$(foreach level,$(FIX_LEVELS),picture-$(level)): picture-%: $(BUILD)/%/final.odb
-	PICTURE_STAGE=final LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture.tcl \
-	  > $(BUILD)/$*/logs/picture_final.log 2>&1 || { tail -30 $(BUILD)/$*/logs/picture_final.log; exit 1; }
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -threads $(THREADS) -no_splash -exit eco/fix_picture.tcl \
-	  > $(BUILD)/$*/logs/fix_picture.log 2>&1 || { tail -30 $(BUILD)/$*/logs/fix_picture.log; exit 1; }
-	@grep "^fix neighbourhood" $(BUILD)/$*/logs/fix_picture.log

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs make signoff's steps in order: the early steps in the background from the start, the sign-off runs one
 # at a time, and after a run the group of own steps that reads it, beside the next run.
-# Arguments: the early steps, which run one after another beside the sign-off runs and must end before the first
-# fix's run, then one word per sign-off run, its own steps joined to it with '+'.
+# Arguments: the early steps, which run one after another beside the sign-off runs, then one word per sign-off
+# run, its own steps joined to it with '+'.
 set -u
 make_command=${MAKE:-make}
 log=${STEPS_LOG:?}
@@ -23,17 +23,10 @@ step() {
 
 # EARLY STEPS
 ( for target in $early; do step "$target"; done ) > "$log/group_early.txt" 2>&1 &
-early_pid=$!
 
 # SIGN-OFF RUNS
 for item in "$@"; do
   run=${item%%+*}
-  case $run in
-    *_fix)
-      [ -n "$early_pid" ] && wait "$early_pid"
-      early_pid=
-      ;;
-  esac
   if $make_command --no-print-directory "$run"; then
     echo "PASS  $run" | tee "$log/group_$run.txt"
   else

@@ -119,6 +119,8 @@ module patina_xprop_tb;
   initial begin
     logic [15:0] id;
     logic [15:0] status;
+    logic [15:0] flags;
+    logic [15:0] irq_enable;
 
     #(RESET_START);
     $display("before reset: out_clk %b out_frame %b irq %b spi_miso %b out_data %h",
@@ -133,6 +135,8 @@ module patina_xprop_tb;
     #2us;
     spi_read(7'h00, id);
     spi_read(7'h02, status);
+    spi_read(7'h03, flags);
+    spi_read(7'h04, irq_enable);
     #1us;
     ping = 1'b1;
     #(10 * CLK_PERIOD);
@@ -141,15 +145,16 @@ module patina_xprop_tb;
 
     $display("reset %0.1f ns, %0d output samples after reset acted, %0d unknown, %0d not zero before valid",
              RESET_LENGTH, samples, unknown, nonzero);
-    $display("ID %h, STATUS %h", id, status);
+    $display("ID %h, STATUS %h, FLAGS %h, IRQ_ENABLE %h", id, status, flags, irq_enable);
     if (unknown == 0 && nonzero == 0)
       $display("PASS outputs known and out_data zero from reset on");
     else
       $error("FAIL outputs: %0d unknown, %0d not zero before valid", unknown, nonzero);
-    if (id === ID && !$isunknown(status))
-      $display("PASS SPI read after reset: ID %h", id);
+    // FLAGS and IRQ_ENABLE read all zero after reset, bit 5 of the metal fix included.
+    if (id === ID && !$isunknown(status) && flags === 16'h0000 && irq_enable === 16'h0000)
+      $display("PASS SPI read after reset: ID %h, FLAGS %h, IRQ_ENABLE %h", id, flags, irq_enable);
     else
-      $error("FAIL SPI read after reset: ID %h, STATUS %h", id, status);
+      $error("FAIL SPI read after reset: ID %h, STATUS %h, FLAGS %h, IRQ_ENABLE %h", id, status, flags, irq_enable);
     $finish;
   end
 endmodule

@@ -1,17 +1,16 @@
 #!/bin/bash
-# usage: eco/mutants/run.sh LEVEL OUT RTL_PATCH [JOBS], from the repository's root
+# usage: checks/flag_mutants/run.sh LEVEL OUT [JOBS], from the repository's root
 set -u
 
 level=$1
 out=$2
-rtl_patch=$(realpath "$3")
-jobs=${4:-4}
+jobs=${3:-4}
 repo=$(pwd)
-mutants=$repo/eco/mutants
+mutants=$repo/checks/flag_mutants
 
 case $level in
   patina|patina_x4) ;;
-  *) echo "eco mutants: no bench for level $level"; exit 1 ;;
+  *) echo "flag mutants: no bench for level $level"; exit 1 ;;
 esac
 
 # Runs that read or clear bit 5 of FLAGS or IRQ_ENABLE
@@ -30,14 +29,6 @@ for entry in "$repo"/*; do
 done
 cp -a "$repo/rtl" "$repo/tb" "$repo/checks" "$repo/signoff" "$repo/design.json" "$repo/designs" "$root/"
 
-for patch_file in "$rtl_patch" "$repo/eco/tb.patch"; do
-  if ! patch -d "$root" -p1 --batch --forward --no-backup-if-mismatch < "$patch_file" >> "$out/patch.log" 2>&1; then
-    echo "eco mutants: $patch_file does not apply"
-    tail -5 "$out/patch.log"
-    exit 1
-  fi
-done
-
 # BOUND ASSERTIONS
 # The sign-off bench may not reach inside the design, so the assertions that
 # are bound into its units go into this scratch bench only.
@@ -46,12 +37,12 @@ for file in $(cd "$root/tb" && ls *check*.svh); do
 done
 
 # REFERENCE RUN
-# Every run must pass on the fix without a mutant. Its logged commands then
+# Every run must pass without a mutant. Its logged commands then
 # build and run each mutant.
 (cd "$root" && signoff run "signoff/$level.toml" --only bench --out "$out/reference" -j "$jobs") \
   > "$out/reference.log" 2>&1
 if ! grep -q "^PASS  bench" "$out/reference.log"; then
-  echo "eco mutants: the fix's bench does not pass at $level without a mutant"
+  echo "flag mutants: the bench does not pass at $level without a mutant"
   tail -5 "$out/reference.log"
   exit 1
 fi
@@ -59,7 +50,7 @@ fi
 bench=$out/reference/bench
 for run in $runs; do
   if ! ls "$bench"/run.test="$run",*.log.cmd > /dev/null 2>&1; then
-    echo "eco mutants: the reference has no run $run"
+    echo "flag mutants: the reference has no run $run"
     exit 1
   fi
 done
@@ -137,7 +128,7 @@ cat "$out/summary.txt"
 
 total=$(echo "$names" | wc -w)
 if [ $missed -ne 0 ]; then
-  echo "eco mutants FAIL $level: $missed of $total mutants not caught or not run"
+  echo "flag mutants FAIL $level: $missed of $total mutants not caught or not run"
   exit 1
 fi
-echo "eco mutants PASS $level: every mutant caught but those listed as equivalent"
+echo "flag mutants PASS $level: every mutant caught but those listed as equivalent"
