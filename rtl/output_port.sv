@@ -141,10 +141,10 @@ module output_port
       $past(rst_n, 33) && slot == $past(slot, 14) + SLOT_BITS'(14) |-> lane1_valid == (slot[5:0] == BEAM_SLOT));
   end
 
-  lane0_beam_held: assert property (@(posedge clk) disable iff (!rst_n)
+  lane0_beam_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     $past(rst_n, 33) && ($changed(lane0_i) || $changed(lane0_q)) |-> lane0_valid);
 
-  lane1_beam_held: assert property (@(posedge clk) disable iff (!rst_n)
+  lane1_beam_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     $past(rst_n, 33) && ($changed(lane1_i) || $changed(lane1_q)) |-> lane1_valid);
 
   lane_beam_reset: assert property (@(posedge clk)

@@ -64,8 +64,9 @@ module sensor_if (
   end
 
   // The ts_clk to clk multicycle paths take the result on the 33rd clk edge
-  // after the rising ts_clk edge that launched it, and no earlier.
-  capture_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  // after the rising ts_clk edge that launched it, and no earlier. Shift has
+  // no such paths.
+  capture_phase: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     tick && $past(rst_n, 33) |-> $past(divider_q[5], 32) && !$past(divider_q[5], 33));
 
   // After reset the sensor may still be in a conversion, so start stays low

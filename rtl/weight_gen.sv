@@ -70,8 +70,8 @@ module weight_gen
 
   // A lock moves the slot counter, so the beam in flight and the writes in
   // the pipeline no longer match the lanes' reads. A lock during a refill
-  // therefore restarts it as a ping does, which clears the pipeline, but
-  // raises no overrun.
+  // therefore restarts it with the parameters latched at the last ping, which
+  // clears the pipeline but raises no overrun.
   logic ping_start;
   logic lock_start;
   logic locked_last_q;
@@ -128,25 +128,35 @@ module weight_gen
   );
 
   // PARAMETER LATCH
-  logic [15:0] base_angle;
+  // The registers are taken at the ping alone. A lock restart recomputes from
+  // the latched values, since the host may already have written the next
+  // ping's parameters.
   logic [15:0] base_q;                                  // swath start minus roll
   logic [15:0] step_q;
-  logic [16:0] step_wide;
+  logic [15:0] speed_q;
   logic [15:0] pitch_f0_q;
   logic [15:0] pitch_fs_q;
+  logic [15:0] start_base;
+  logic [15:0] start_step;
+  logic [15:0] start_speed;
+  logic [16:0] step_wide;
 
-  assign base_angle = swath_start - roll;
+  assign start_base = ping_start ? swath_start - roll : base_q;
+  assign start_step = ping_start ? swath_step : step_q;
+  assign start_speed = ping_start ? sound_speed : speed_q;
   assign step_wide = {step_q[15], step_q};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       base_q <= '0;
       step_q <= '0;
+      speed_q <= '0;
       pitch_f0_q <= '0;
       pitch_fs_q <= '0;
-    end else if (start) begin
-      base_q <= base_angle;
+    end else if (ping_start) begin
+      base_q <= start_base;
       step_q <= swath_step;
+      speed_q <= sound_speed;
       pitch_f0_q <= pitch_f0;
       pitch_fs_q <= pitch_fs;
     end
@@ -158,7 +168,7 @@ module weight_gen
   logic [26:0] recip;
   logic        recip_ready_q;
 
-  assign divisor = (sound_speed < 16'd16) ? 16'd16 : sound_speed;
+  assign divisor = (start_speed < 16'd16) ? 16'd16 : start_speed;
 
   divider u_divider (
     .clk      (gclk),
@@ -191,12 +201,19 @@ module weight_gen
   // keeps the first write after a boundary eight cycles clear of the last read.
   // An east lane of the four-lane row takes the weight bus and the sample tag
   // a cycle after its west lane, so both margins hold there as well.
+  // The next beam starts once the beam in flight has issued its last channel.
+  // A pause over the guard moves that start within the next window only, so
+  // the window of the next beam's last write needs no allowance for it.
   logic [SLOT_BITS-1:0] predicted_slot;
+  logic [SLOT_BITS-1:0] remaining;                      // channels of the beam in flight left to issue
   logic [BANK_BITS-1:0] upcoming_window;                // window of the last write of the next beam
   logic                 window_q;                       // write slot outside the guard
+  logic                 active_q;
+  logic [5:0]           channel_q;
 
   assign predicted_slot = slot + SLOT_BITS'(ISSUE_LEAD + 1);
-  assign upcoming_window = BANK_BITS'((slot + SLOT_BITS'(ISSUE_LEAD + 2 * CHANNELS - 1)) >> OFFSET_BITS);
+  assign remaining = active_q ? SLOT_BITS'(CHANNELS) - SLOT_BITS'(channel_q) : '0;
+  assign upcoming_window = BANK_BITS'((predicted_slot + remaining + SLOT_BITS'(CHANNELS - 1)) >> OFFSET_BITS);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,7 +255,7 @@ module weight_gen
   assign sector_wanted = k2_ready_q & ~sectors_requested_q[3] & ~sector_active_q;
 
   // Sets are served in the order the lanes read them after the next beam's
-  // last write, the order in which that beam is picked. The choice is
+  // last write, which is the pick's order at that beam's start. The choice is
   // registered and checked again at the request, since a request blocks the
   // engine for longer than the choice can be stale.
   always_comb begin
@@ -292,7 +309,7 @@ module weight_gen
       sector_active_q <= 1'b0;
     end else if (start) begin
       sine_valid_q <= 1'b0;
-      sector_offset_q <= ({swath_step[15], swath_step} << 4) - {swath_step[15], swath_step};
+      sector_offset_q <= ({start_step[15], start_step} << 4) - {start_step[15], start_step};
       sectors_requested_q <= '0;
       sector_active_q <= 1'b0;
     end else begin
@@ -462,7 +479,7 @@ module weight_gen
         filled_q[set] <= 1'b0;
         ready_step_q[set] <= '0;
       end else if (start) begin
-        alpha_q[set] <= base_angle + 16'(swath_step * 16'(set * SET_BEAMS));
+        alpha_q[set] <= start_base + 16'(start_step * 16'(set * SET_BEAMS));
         requested_q[set] <= '0;
         reserved_q[set] <= 1'b0;
         filled_q[set] <= 1'b0;
@@ -528,9 +545,7 @@ module weight_gen
   logic                 issue;
   logic [BANK_BITS-1:0] issue_set;
   logic [23:0]          step_operand;
-  logic                 active_q;
   logic [BANK_BITS-1:0] active_set_q;
-  logic [5:0]           channel_q;
   logic [23:0]          delta_q;
   logic [23:0]          phase_q;                        // channel phase plus rounding, turns Q.24
 
