@@ -509,7 +509,7 @@ flat-timing-x4:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts them, so one failure does not hide another.
-CI_STEPS = model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
+CI_STEPS = model-check sensor-model-check sim-function-bf_lane sim-function-patina place-bf_lane equiv-bf_lane early-bf_lane targets-bf_lane \
   place-patina early-patina targets-patina \
   sim-function-bf_lane_x4 sim-function-patina_x4 place-bf_lane_x4 equiv-bf_lane_x4 early-bf_lane_x4 targets-bf_lane_x4 \
   place-patina_x4 early-patina_x4 targets-patina_x4 bound-checks
@@ -544,6 +544,27 @@ sim-function-bf_lane sim-function-patina sim-function-bf_lane_x4 sim-function-pa
 bound-checks: bound-checks-patina bound-checks-patina_x4
 bound-checks-patina bound-checks-patina_x4: bound-checks-%:
 	BOUND_JOBS=$(SIGNOFF_JOBS) checks/bound_checks.sh $* $(BUILD)/bound/$*
+
+# SENSOR MODEL
+# The model judges a rising start at the edge that samples it. An on-time launch and one made while the clock is
+# held low must pass, and a late launch must be reported.
+SENSOR_LAUNCHES = on_time:pass late:fail held:pass
+
+.PHONY: sensor-model-check
+sensor-model-check:
+	@mkdir -p $(BUILD)/sensor_model
+	@failed=0; \
+	for case in $(SENSOR_LAUNCHES); do \
+	  launch=$${case%:*}; expected=$${case#*:}; log=$(BUILD)/sensor_model/$$launch.log; \
+	  $(SIMULATE_GATE) sensor_model_tb checks/sensor_model_tb.sv $(VIEWS)/temp_sensor_model.sv \
+	    +launch=$$launch > $$log 2>&1; status=$$?; \
+	  if grep -q "outside its launch window" $$log; then seen=fail; \
+	  elif [ $$status -eq 0 ] && grep -q "^SENSOR MODEL DONE" $$log; then seen=pass; \
+	  else seen=error; fi; \
+	  if [ $$seen = $$expected ]; then echo "PASS  sensor model, $$launch launch: $$seen as expected"; \
+	  else failed=1; echo "FAIL  sensor model, $$launch launch: $$seen, expected $$expected"; tail -5 $$log; fi; \
+	done; \
+	exit $$failed
 
 # REFILL-RESTART FLAG MUTANTS
 # The sign-off mutants check draws from the whole chip and seldom lands in the flag's few gates, so each patch in

@@ -34,6 +34,9 @@ module temp_sensor (
   realtime last_rise = -1.0us;
   realtime last_fall = -1.0us;
   realtime last_start_change = -1.0us;
+  bit request_waiting = 1'b0;                   // start rose and no rising edge has sampled it yet
+  bit request_in_window = 1'b0;
+  realtime request_delay = 0.0;
 
   assign result = result_out;
   assign done = done_out;
@@ -97,10 +100,15 @@ module temp_sensor (
 
   // INTERFACE CHECKS
   // Edges at time zero come from the start state, not from the interface, so they are not judged.
+  // A rising start is held to the launch window at the edge that samples it, since a start that moves while
+  // the clock is held low, as in test mode, reaches no conversion.
   always @(posedge clk) begin
     if ($realtime > 0.0) begin
       start_setup: assert ($realtime - last_start_change >= SETUP)
         else $error("temp_sensor: start moved %0.3f ns before the rising clock edge", $realtime - last_start_change);
+      start_phase: assert (!request_waiting || request_in_window)
+        else $error("temp_sensor: start moved %0.3f ns after the falling clock edge, outside its launch window", request_delay);
+      request_waiting = 1'b0;
       last_rise = $realtime;
     end
   end
@@ -115,11 +123,14 @@ module temp_sensor (
   always @(start) begin
     automatic bit clock_falls_now = clk == 1'b0 && (last_rise > last_fall || last_fall == $realtime);
     automatic realtime low_since = clock_falls_now ? $realtime : last_fall;
+    if (clock_falls_now)
+      request_waiting = 1'b0;
     if ($realtime > 0.0 && last_rise >= 0.0 && !clock_falls_now) begin
       start_hold: assert ($realtime - last_rise >= HOLD)
         else $error("temp_sensor: start moved %0.3f ns after the rising clock edge", $realtime - last_rise);
-      start_phase: assert (!start || (clk == 1'b0 && $realtime - low_since <= LAUNCH_WINDOW))
-        else $error("temp_sensor: start moved %0.3f ns after the falling clock edge, outside its launch window", $realtime - low_since);
+      request_waiting = start;
+      request_in_window = clk == 1'b0 && $realtime - low_since <= LAUNCH_WINDOW;
+      request_delay = $realtime - low_since;
     end
     if ($realtime > 0.0)
       last_start_change = $realtime;
