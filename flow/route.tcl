@@ -159,7 +159,7 @@ if {$diodes > 0} {
 # GLOBAL ROUTE
 # The router names its congestion reports only when an edge overflows, so older ones are removed first.
 file delete -force $reports/6_route_congestion.rpt $reports/6_route_congestion_repaired.rpt \
-  $reports/6_route_congestion_first.rpt
+  $reports/6_route_congestion_first.rpt $reports/6_route_congestion_repaired_first.rpt
 set route_command [list global_route -congestion_iterations $route_iterations \
   -congestion_report_file $reports/6_route_congestion.rpt -verbose]
 tee -variable route_log $route_command
@@ -196,6 +196,24 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+
+# The repair's cells can leave an edge over capacity in the same packed regions. The placement is then annealed
+# as above and routed again in full, with seeds of its own.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [overflow "repair" "" $reports/6_route_congestion_repaired.rpt] edges layers
+  if {$edges == 0} {
+    break
+  }
+  puts "repair: $edges gcell edges over capacity, placement annealed for routing room (round $round)"
+  file rename -force $reports/6_route_congestion_repaired.rpt $reports/6_route_congestion_repaired_first.rpt
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  estimate_parasitics -placement
+  improve_placement -max_displacement 10 -random_seed [expr {$round + 3}]
+  global_route -congestion_iterations $route_iterations -congestion_report_file $reports/6_route_congestion_repaired.rpt
+}
 stop_on_overflow "repair" "" $reports/6_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 

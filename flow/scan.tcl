@@ -189,6 +189,27 @@ proc chain_order {elements column} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# PARTITION FEEDS
+# A partition's scan input is timed on the partition's clock, and its view cannot tell that the input is read
+# only in shift. It therefore takes the register of that clock nearest its place in the chain, so that no
+# functional clock crosses into it. The timer does not carry test mode's case analysis through the pad, so
+# it also reaches the other clocks' registers through their clock multiplexers, and those are left out.
+set partition_feeds [dict create]
+if {$scan_partition_clock ne ""} {
+  foreach cell [all_registers -clock $scan_partition_clock -cells] {
+    dict set partition_feeds [get_full_name $cell] 1
+  }
+  foreach clock [all_clocks] {
+    if {[get_name $clock] eq $scan_partition_clock} {
+      continue
+    }
+    foreach cell [all_registers -clock $clock -cells] {
+      dict unset partition_feeds [get_full_name $cell]
+    }
+  }
+  puts "partition feeds: [dict size $partition_feeds] registers of $scan_partition_clock alone"
+}
+
 # STITCH
 lassign $tie_low tie_master tie_pin
 set stitched 0
@@ -197,6 +218,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set elements [chain_order [dict get $members $chain] $column]
   if {[dict exists $chain_first $chain]} {
     set elements [linsert $elements 0 [dict get $chain_first $chain]]
+  }
+  set index [lsearch -exact -index 2 $elements segment]
+  if {$index >= 0 && $scan_partition_clock ne ""} {
+    set segment [lindex $elements $index]
+    set elements [lreplace $elements $index $index]
+    set feed -1
+    for {set position 0} {$position < [llength $elements]} {incr position} {
+      set element [lindex $elements $position]
+      if {[lindex $element 2] ne "register" || ![dict exists $partition_feeds [string map {\\ {}} [lindex $element 3]]]} {
+        continue
+      }
+      if {$feed < 0 || abs($position - $index + 1) < abs($feed - $index + 1)} {
+        set feed $position
+      }
+    }
+    if {$feed < 0} {
+      error "chain $chain has no register of $scan_partition_clock to feed [lindex $segment 3]"
+    }
+    set elements [linsert $elements [expr {$feed + 1}] $segment]
+    if {$feed != $index - 1} {
+      puts "chain $chain: [lindex $segment 3] moved from after element [expr {$index - 1}] to after element $feed"
+    }
   }
 
   # The last register may not be the first stage of a synchronizer, whose output would then leave the block.

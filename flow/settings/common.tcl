@@ -42,6 +42,7 @@ set max_fanout 8                    ;# the library's limit, which binds clock ne
 set scan_port_buffer sg13g2_buf_*
 set scan_first_stage {*stage1_q*}   ;# first register of a synchronizer or reset synchronizer
 set scan_head_clock ""
+set scan_partition_clock ""
 
 # SPARE CELLS
 set spare_prefix spare

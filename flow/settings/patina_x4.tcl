@@ -110,6 +110,7 @@ set scan_tail_gates {sg13g2_and2_* {A B} sg13g2_nor2b_* B_N}  ;# output gates th
 set scan_tail_mux sg13g2_mux2_1
 set scan_column_width 60.0
 set scan_head_clock in_clk            ;# the clock of the west data inputs
+set scan_partition_clock clk         ;# the clock of the lanes' chains
 set port_buffers {}                   ;# the pads drive the ports
 
 # CLOCK TREE
