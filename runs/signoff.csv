@@ -35,75 +35,37 @@ patina,bench_frame_cycles,4096
 patina,bench_latency_cycles,52
 patina,bench_latency_spread_cycles,2
 patina,bench_refill_cycles,9105
-patina,cell_area_um2,466972
+patina,cell_area_um2,476202
 patina,core_area_um2,5.70598e+06
 patina,die_area_um2,9.32398e+06
 patina,die_aspect_ratio,1.00047
-patina,excepted_endpoints,8840
+patina,excepted_endpoints,8874
 patina,exceptions,23
-patina,hold_slack_ns,0.029499
+patina,hold_slack_ns,0.039107
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
 patina,power_mw,39.1709
-patina,setup_slack_ns,1.2048
-patina,synth_cells,19977
-patina,timed_endpoints,25654
-patina,wire_length_um,1.9103e+06
-patina_fix,bench_frame_cycles,4096
-patina_fix,bench_latency_cycles,52
-patina_fix,bench_latency_spread_cycles,2
-patina_fix,bench_refill_cycles,9105
-patina_fix,cell_area_um2,466972
-patina_fix,core_area_um2,5.70598e+06
-patina_fix,die_area_um2,9.32398e+06
-patina_fix,die_aspect_ratio,1.00047
-patina_fix,excepted_endpoints,8846
-patina_fix,exceptions,23
-patina_fix,hold_slack_ns,0.029576
-patina_fix,max_delays_ns,9.765
-patina_fix,multicycles,197
-patina_fix,period_ns,9.76562
-patina_fix,power_mw,39.1744
-patina_fix,setup_slack_ns,1.18784
-patina_fix,synth_cells,19973
-patina_fix,timed_endpoints,25672
-patina_fix,wire_length_um,1.92298e+06
+patina,setup_slack_ns,1.04411
+patina,synth_cells,20057
+patina,timed_endpoints,25766
+patina,wire_length_um,2.01215e+06
 patina_x4,bench_frame_cycles,2048
 patina_x4,bench_latency_cycles,53
 patina_x4,bench_latency_spread_cycles,2
 patina_x4,bench_refill_cycles,9297
-patina_x4,cell_area_um2,460213
+patina_x4,cell_area_um2,461148
 patina_x4,core_area_um2,6.03797e+06
 patina_x4,die_area_um2,9.74707e+06
 patina_x4,die_aspect_ratio,1.00501
-patina_x4,excepted_endpoints,8734
+patina_x4,excepted_endpoints,8778
 patina_x4,exceptions,23
-patina_x4,hold_slack_ns,0.069036
+patina_x4,hold_slack_ns,0.078491
 patina_x4,max_delays_ns,9.765
 patina_x4,multicycles,197
 patina_x4,period_ns,9.76562
 patina_x4,power_mw,67.5238
-patina_x4,setup_slack_ns,1.27415
-patina_x4,synth_cells,19562
-patina_x4,timed_endpoints,25756
-patina_x4,wire_length_um,2.00394e+06
-patina_x4_fix,bench_frame_cycles,2048
-patina_x4_fix,bench_latency_cycles,53
-patina_x4_fix,bench_latency_spread_cycles,2
-patina_x4_fix,bench_refill_cycles,9297
-patina_x4_fix,cell_area_um2,460213
-patina_x4_fix,core_area_um2,6.03797e+06
-patina_x4_fix,die_area_um2,9.74707e+06
-patina_x4_fix,die_aspect_ratio,1.00501
-patina_x4_fix,excepted_endpoints,8740
-patina_x4_fix,exceptions,23
-patina_x4_fix,hold_slack_ns,0.069033
-patina_x4_fix,max_delays_ns,9.765
-patina_x4_fix,multicycles,197
-patina_x4_fix,period_ns,9.76562
-patina_x4_fix,power_mw,67.5276
-patina_x4_fix,setup_slack_ns,1.27167
-patina_x4_fix,synth_cells,19474
-patina_x4_fix,timed_endpoints,25774
-patina_x4_fix,wire_length_um,2.02096e+06
+patina_x4,setup_slack_ns,0.963833
+patina_x4,synth_cells,19547
+patina_x4,timed_endpoints,25870
+patina_x4,wire_length_um,2.00842e+06
