@@ -16,11 +16,7 @@ Hand-off views
 
 ``make views`` copies the views into ``build/handoff``. It rebuilds nothing, so
 it runs after ``make signoff`` and stops if either level's whole sign-off run
-is missing or is not of the GDS in the build folder. From release 1.3 the
-views are of the fixed chip (see Release 1.3 parts below): the top's GDS,
-netlist, pad list, effective constraints and parasitics come from the fix's
-level folder and its sign-off run, under the top's own names, and the lane's
-from the base, which the fix does not change. ``make views-x4`` does the
+is missing or is not of the GDS in the build folder. ``make views-x4`` does the
 same for the four-lane derivative after ``make signoff-x4``, into
 ``build/handoff_x4``, with ``patina_x4`` and ``bf_lane_x4`` in place of the
 level names below. Each folder holds one product's views only.
@@ -319,25 +315,23 @@ worst run, and the lowest and highest over the runs), and the slacks are
 checkout of commit ``d15ee18``, whose design files are those of release 1.1
 (run record *Release 1.1*).
 
-Release 1.3 parts
+Release 1.4 parts
 -----------------
 
-Release 1.3 parts are built on a base with spare cells at every level and carry
-one metal fix, the refill-restart flag (*PATINA-BF interface*, section Refill
-restart flag). A lock during a refill restarts the refill, and the restarted
-refill meets the refill limit from the lock, not from the ping. The host
-should read ``FLAGS.refill_restart`` (or enable its interrupt) after each ping
-and, when it is set, wait for ``refill_done`` before it opens its receive
-window. To tell a fixed part from a base part, the host writes 1 to
-``IRQ_ENABLE[5]`` and reads it back (1 on a fixed part, 0 otherwise). ``ID``
-is the same for both. The pinout, pad ring, supplies and port timing do not
-change. Both products' base and fixed GDS of release 1.3 pass the kit's extra
-DRC rules (run record *The kit's extra DRC rules at release 1.3*).
+Release 1.4 parts carry the refill-restart flag (*PATINA-BF interface*,
+section Refill restart flag), which release 1.3 parts had as a metal fix. A
+lock during a refill restarts the refill with the parameters of the last ping,
+and the restarted refill meets the refill limit from the lock, not from the
+ping. The host should read ``FLAGS.refill_restart`` (or enable its interrupt)
+after each ping and, when it is set, wait for ``refill_done`` before it opens
+its receive window. Parameters written during a refill take effect at the next
+ping, also when a lock restarts the refill. A part of release 1.2 or earlier
+reads back 0 after a write of 1 to ``IRQ_ENABLE[5]``, and ``ID`` is the same in
+every release. The pinout, pad ring, supplies and port timing do not change.
 
-The fix takes three spare registers and up to 26 spare gates near the register
-file, so two scan chains of each top are one or two registers longer (the
-scan chain file in the build folder gives the lengths). The test team must use
-the chain lengths of the fixed part.
+The layout of release 1.4 is new, so its scan chains differ from those of
+release 1.3 (the scan chain file in the build folder gives the lengths). The
+test team must use the chain lengths of the release that it tests.
 
 Four-lane derivative
 --------------------
@@ -398,11 +392,11 @@ before to 38 ns after its rising edge at both corners, which puts each data edge
 within 2 ns of a falling ``out_clk`` edge.
 
 ``out_clk`` is not a free-running clock. It stays low from reset until the
-output opens, and from a miss until the output opens again, 15 locked periods
-(300 us) after the relock. A pulse that has begun at a miss ends whole, and the
-first rising edge after a closed stretch carries the ``out_frame`` word. A
-board that derives a clock from ``out_clk`` must therefore hold over these
-stretches.
+output opens, and after a miss until the output opens again, 15 locked periods
+(300 us) after the relock. A word loaded before the miss still leaves on a
+whole pulse, and no further pulse follows. The first rising edge after a closed
+stretch carries the ``out_frame`` word. A board that derives a clock from
+``out_clk`` must therefore hold over these stretches.
 
 Resets
 ~~~~~~

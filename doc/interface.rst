@@ -148,27 +148,29 @@ Incomplete periods
 
 A period's 128 words must come on 128 consecutive ``in_clk`` edges, so that
 every beam of the period reads samples of that period alone. If ``in_clk``
-stops before word 127, or stops for one period or more between words 0 and
-127, channel 63's pair does not reach the frame timer in its window around
-slot 48. The end of slot 51 is then a miss, before channel 63 is read and
-before the period's first output word is loaded (slot 80, or 81 in
-``patina_x4``):
+stops for good or for one period or more between words 1 and 127, channel
+63's pair does not reach the frame timer in its window around slot 48. The end
+of slot 51 is then a miss, before channel 63 is read and before the period's
+first output word is loaded (slot 80, or 81 in ``patina_x4``):
 
 - ``FLAGS.frame_miss`` is set and ``STATUS.locked`` falls.
-- No word of the incomplete period leaves. ``out_data`` and ``out_frame`` are
-  zero from the word after the miss until the output reopens. In ``patina`` the
-  period before has left whole by then. In ``patina_x4`` its last three words
-  (beam 126 Q, beam 127 I and Q) are still to come and are not sent, since
-  ``out_clk`` stays low from the miss.
+- No word of the incomplete period leaves. Words loaded after the miss are
+  zero; a word loaded before it leaves as loaded. In ``patina`` the period
+  before has left whole by then. In ``patina_x4`` a word loaded before the miss
+  still leaves on a whole pulse, and no further pulse follows. Beam 126 I,
+  loaded in slot 49, leaves on the pulse at slot 53, and the last three words
+  (beam 126 Q, beam 127 I and Q) are not sent.
 - Once ``in_clk`` runs again, the next frame pair relocks the timer, and the
   output reopens at an ``out_frame`` word 15 locked periods later, with the
   latency of section Output words.
 
 If ``in_clk`` stops before word 0, the frame pair is missing and the miss comes
-at the end of the frame window as given in section Requests that meet. Every
-sample of the period before was taken, and its words are zero from that miss
-on. A stop during a refill restarts the refill at the relock, as section Lock
-during a refill gives.
+at the end of the frame window (slot 2130, or 82 in ``patina_x4``) as given in
+section Requests that meet. A stop between words 0 and 1 delays the frame pair,
+which is a miss at the end of its window and relocks the timer at once. Every
+sample of the period before was taken. Words loaded after the miss are zero; a
+word loaded before it leaves as loaded. A stop during a refill restarts the
+refill at the relock, as section Lock during a refill gives.
 
 SPI
 ---
@@ -192,6 +194,7 @@ bits      content
   bit 15 at the 17th rising edge and bit 0 at the 32nd. The turnaround gives
   the core eight clocks to answer, far more than the crossing needs.
 - After the 32nd rising edge of a write, the target sends the write to the core.
+  A write takes effect at most six ``clk`` cycles after its 32nd rising edge.
 - At every other time ``spi_miso`` is 0, also during writes and while
   ``spi_cs_n`` is high.
 - ``spi_cs_n`` falls at least 25 ns before the first rising edge, rises at
@@ -216,8 +219,9 @@ address        name             access  reset   fields
 0x02           ``STATUS``       RO      0x0008  [0] ``locked``, [1] ``output_valid``, [2] ``refill_busy``,
                                                 [3] ``sensor_busy``
 0x03           ``FLAGS``        R/W1C   0x0000  [0] ``frame_miss``, [1] ``refill_done``, [2] ``ping_overrun``,
-                                                [3] ``taper_blocked``, [4] ``sensor_done``
-0x04           ``IRQ_ENABLE``   RW      0x0000  [4:0], one enable for each ``FLAGS`` bit
+                                                [3] ``taper_blocked``, [4] ``sensor_done``,
+                                                [5] ``refill_restart``
+0x04           ``IRQ_ENABLE``   RW      0x0000  [5:0], one enable for each ``FLAGS`` bit
 0x05           ``ROLL``         RW      0x0000  signed binary angle, 65,536 to one turn
 0x06           ``SOUND_SPEED``  RW      1500    unsigned, m/s, values below 16 act as 16
 0x07           ``SWATH_START``  RW      0xD555  signed binary angle of beam 0 (-60 degrees)
@@ -232,12 +236,14 @@ address        name             access  reset   fields
 =============  ===============  ======  ======  ==========================================================
 
 ``sensor_busy`` is also high during the sensor flush after reset, hence the reset
-value of ``STATUS``. ``ID`` holds 0x50 ('P') in its high byte and 0x40 plus the
-number of lanes in its low byte, so the host can tell the products apart.
+value of ``STATUS``. The sensor flush ends 20 ``ts_clk`` periods and three
+``clk`` cycles after ``rst_n`` rises, later only while the sensor holds done
+high. ``ID`` holds 0x50 ('P') in its high byte and 0x40 plus the number of
+lanes in its low byte, so the host can tell the products apart.
 
 - ``STATUS.locked`` is high while the frame timer is locked.
 - ``STATUS.output_valid`` is high while the output is open. It rises between
-  the decision at slot 0 and the opening ``out_frame`` word, and falls at a
+  the decision at slot 8 and the opening ``out_frame`` word, and falls at a
   miss or a reset.
 - ``STATUS.refill_busy`` is high from the synchronized ping to the last bank
   write, when ``FLAGS.refill_done`` is set. New delays can still wait for
@@ -246,16 +252,18 @@ number of lanes in its low byte, so the host can tell the products apart.
 - ``FLAGS`` bits are set by their events and cleared by writing 1. ``frame_miss``
   is set at each frame miss, ``ping_overrun`` by a ping during a refill,
   ``taper_blocked`` by a blocked ``TAPER`` write and ``sensor_done`` when a
-  conversion's result is taken.
+  conversion's result is taken. ``FLAGS.frame_miss`` reads 1 at most four
+  ``clk`` cycles after the end of the slot of the miss.
 - ``ROLL``, ``SOUND_SPEED``, ``SWATH_START``, ``SWATH_STEP``, ``PITCH_F0`` and
   ``PITCH_FS`` are latched at each ping, so a write takes effect at the next
   ping. The generator reads ``TAPER`` throughout a refill, so the host writes it while no
   refill is busy, and it too takes effect at the next ping.
 - A ``SENSOR`` request is taken only while ``sensor_busy`` is low. ``sensor_busy``
   then stays high until the sensor's handshake has ended, and ``sensor_done`` is
-  set when the result is taken. The result valid bit is set by the first result
-  after reset and stays set, and the result field keeps the last result until
-  the next one is taken.
+  set when the result is taken. ``sensor_done`` is set at most 19 ``ts_clk``
+  periods and two ``clk`` cycles after a request that is taken. The result
+  valid bit is set by the first result after reset and stays set, and the
+  result field keeps the last result until the next one is taken.
 
 The interrupt ``irq`` is high while any bit of ``FLAGS & IRQ_ENABLE`` is set. It
 follows a change of either register within one ``clk`` cycle and is low during
@@ -263,16 +271,6 @@ reset.
 
 Refill restart flag
 ~~~~~~~~~~~~~~~~~~~
-
-Parts built with the metal fix of release 1.3 have a sixth flag. Parts without
-it (the base) keep the register map above.
-
-=============  ===============  ======  ======  ==========================================================
-address        name             access  reset   fields
-=============  ===============  ======  ======  ==========================================================
-0x03           ``FLAGS``        R/W1C   0x0000  [5] ``refill_restart``
-0x04           ``IRQ_ENABLE``   RW      0x0000  [5], its interrupt enable
-=============  ===============  ======  ======  ==========================================================
 
 - ``refill_restart`` is set at the clock edge at which a lock or relock
   restarts a busy refill (see Lock during a refill), and reads 1 from the next
@@ -286,9 +284,9 @@ address        name             access  reset   fields
 - A write of 1 to bit 5 clears it. An event in the same cycle wins, as for the
   other flags (see Requests that meet).
 - ``irq`` includes ``FLAGS[5] & IRQ_ENABLE[5]`` like the other bits.
-- A host tells a fixed part by writing 1 to ``IRQ_ENABLE[5]`` and reading it
-  back. A part without the fix reads 0 there, since the bit does not exist.
-  ``ID`` is the same in both.
+- A host tells a part of release 1.2 or earlier, which has no bit 5, by
+  writing 1 to ``IRQ_ENABLE[5]`` and reading back 0. ``ID`` is the same in
+  every release.
 
 Reset at the ports
 ------------------
@@ -353,14 +351,18 @@ both.
        ping's rising edge)
      - free, either applied and used by that refill or blocked with
        ``taper_blocked``
+   * - ``TAPER`` write whose 32nd rising edge is within 100 ns of the last bank
+       write
+     - free, either applied or blocked with ``taper_blocked``
    * - ping while ``refill_busy``
      - the refill restarts with the parameters latched again, ``ping_overrun``
        is set, and the abandoned refill sets no ``refill_done``
    * - lock or relock while ``refill_busy``
-     - the refill restarts as at a ping and writes every bank set again. No
-       ``ping_overrun`` is set, the abandoned refill sets no ``refill_done``,
-       and the restarted one ends within the refill limit counted from the
-       lock (see Lock during a refill)
+     - the refill restarts with the parameters latched at the last ping and
+       writes every bank set again. ``refill_restart`` is set and no
+       ``ping_overrun``, the abandoned refill sets no ``refill_done``, and the
+       restarted one ends within the refill limit counted from the lock (see
+       Lock during a refill)
    * - ping meeting the last bank write
      - free, either ``refill_done`` and a new refill, or ``ping_overrun`` and a
        restart
@@ -373,14 +375,18 @@ both.
    * - ping while the output is open
      - the output stays open. Beams that leave within the refill limit of the
        ping can mix old and new weights and delays.
+   * - ping rising less than three ``clk`` cycles before the decision in slot 8
+     - free, either the output opens and the ping counts as one while the
+       output is open, or the output waits for that ping's refill
    * - write of a latched parameter at any time
      - stored at once and read back, used from the next ping
    * - write of a latched parameter within 100 ns of a ping
      - free, used by that refill or by the next
    * - ``CONTROL`` write
      - beams that leave within one period of the 32nd rising edge may be
-       rounded with the old value, the new value or a mix of both. Later beams
-       use the new value.
+       rounded with the old value, the new value or a mix of both (the rounding
+       offset of one value and the shift of the other). Later beams use the new
+       value.
    * - read cut short after the 8th rising edge
      - completes once in the core, no side effect, no second request
    * - read cut short before the 8th rising edge
@@ -390,14 +396,15 @@ both.
    * - write whose ``spi_cs_n`` rises 25 ns after the 32nd rising edge
      - exactly one write
    * - frame pair early, late or absent while locked
-     - ``frame_miss`` set, ``out_data`` zero from the next word. A pair early by
-       two cycles or more, or late by exactly two, relocks at the next frame.
-       A later pair relocks at once. Output reopens after 15 locked periods.
+     - ``frame_miss`` set. Words loaded after the miss are zero; a word loaded
+       before it leaves as loaded. A pair early by two cycles or more, or late
+       by exactly two, relocks at the next frame. A later pair relocks at once.
+       Output reopens after 15 locked periods.
    * - ``in_frame`` in the idle half, or on a word other than word 0
      - a new frame starts at word 0, and its frame pair is a miss as above.
        The timer relocks, at the latest on the next regular frame, and the
        output reopens 15 locked periods later.
-   * - ``in_clk`` stopping before word 127 of a period while locked
+   * - ``in_clk`` stopping between words 1 and 127 of a period while locked
      - a miss at the end of slot 51, and no word of that period leaves (see
        Incomplete periods). The output reopens 15 locked periods after the relock.
    * - ``in_data`` in the idle half
@@ -424,14 +431,16 @@ Lock during a refill
 
 The refill limit holds for a ping while ``STATUS.locked`` is high, so the host
 pings only once ``STATUS`` shows the lock, after reset as after a miss. A lock
-moves ``slot``, and the chip therefore restarts a busy refill at the lock. This
-holds for the first lock after reset as much as for a relock.
+moves ``slot``, and the chip therefore restarts a busy refill at the lock, with
+the parameters latched at the last ping, and sets ``FLAGS.refill_restart``.
+Parameters written since that ping wait for the next one. This holds for the
+first lock after reset as much as for a relock.
 
 After a miss during a refill the pins show the following:
 
-- ``out_data`` and ``out_frame`` are zero from the word after the miss until
-  the output reopens. ``out_clk`` keeps its bursts, which follow the new
-  ``slot`` from the relock on.
+- Words loaded after the miss are zero; a word loaded before it leaves as
+  loaded. ``out_clk`` keeps its bursts, which follow the new ``slot`` from the
+  relock on.
 - ``FLAGS.frame_miss`` is set at the miss and ``STATUS.locked`` falls until the
   relock. ``STATUS.refill_busy`` stays high across the restart.
 - ``FLAGS.refill_done`` is set once, by the restarted refill, within the
@@ -525,10 +534,10 @@ that of section Output words.
 - ``out_data`` and ``out_frame`` change four ``clk`` cycles before each rising
   ``out_clk`` edge and hold for four cycles after it, as in the two-lane chip.
 - While the output is closed, ``out_clk``, ``out_data`` and ``out_frame`` are
-  low. This holds from reset until the output opens, and from a miss until it
-  opens again after the relock. A pulse that has begun at the miss ends whole,
-  and no further pulse follows. ``out_clk`` is also low during reset and in
-  test mode.
+  low. This holds from reset until the output opens, and after a miss until it
+  opens again after the relock. A word loaded before the miss still leaves on a
+  whole pulse, and no further pulse follows. ``out_clk`` is also low during
+  reset and in test mode.
 - The output opens at an ``out_frame`` word by the rule of section Output
   words. The first rising ``out_clk`` edge after a closed stretch carries
   that word.
@@ -536,7 +545,9 @@ that of section Output words.
   opens or closes.
 
 After a miss during a refill the pins show what section Lock during a refill
-gives, except that ``out_clk`` is low from the miss until the output reopens.
+gives, except that ``out_clk`` is low after the miss until the output reopens.
+A word loaded before the miss still leaves on a whole pulse, and no further
+pulse follows.
 
 Registers at 50 kHz
 ~~~~~~~~~~~~~~~~~~~

@@ -190,7 +190,10 @@ word. ``>>`` is an arithmetic shift, and ``sat16`` clamps to -32,768 to 32,767.
    w_q[b][c] = sat16((-sin_bc * taper[c] + 2**15) >> 16)
 
 One division per ping gives ``recip``. An iterative CORDIC, one iteration per
-cycle, finds the sector sines and then each beam's sine ahead of its weights. A
+cycle, finds the sector sines and then each beam's sine ahead of its weights.
+It serves the bank sets in the order in which the pick below takes them at the
+start of the next beam, so that the step of the set picked is ready when the beam
+before it ends. A
 pipelined CORDIC with one stage per iteration turns each accumulated phase into
 cosine and sine at one weight per cycle, and the taper multiply follows.
 
@@ -245,8 +248,9 @@ model.
 A lock (see Frame tracking) moves ``slot``, so during a refill the beam in
 flight and the writes in the generator's pipeline would no longer match the
 lanes' reads and could meet them on a bank. A rising ``locked`` while a refill
-is busy therefore restarts the refill exactly as a ping does, which clears the
-pipeline and writes every bank set again, but it raises no overrun flag. This
+is busy therefore restarts the refill with the parameters latched at the last
+ping, which clears the pipeline and writes every bank set again, but it raises
+no overrun flag. This
 holds for the first lock after reset as much as for a relock. The refill limit
 applies to a ping while the input is locked, and a refill that a lock restarts
 ends within the limit counted from that lock. The host pings once the status
@@ -781,10 +785,11 @@ Latency budget
 --------------
 
 The latency runs from the ``in_clk`` rising edge before the one that captures
-the last word of period ``n`` (when the digitizer may first drive it) to the
-``clk`` cycle in which beam 0's I word of period ``n`` appears on ``out_data``.
-The limit is 96 ``clk`` cycles, constant from ping to ping within one
-``out_clk`` period.
+the last word of period ``n`` (when the digitizer may first drive it) to beam
+0's I word of period ``n`` on ``out_data``, counted as the ``clk`` rising edges
+after that ``in_clk`` edge, up to and including the edge that puts the word on
+``out_data``. The limit is 96 ``clk`` cycles, constant from ping to ping within
+one ``out_clk`` period.
 
 ===============================================================  ==============
 step                                                             ``clk`` cycles
@@ -805,6 +810,9 @@ lanes' beams of group ``g`` leave in slot ``64g + 76``. Word ``w`` of group
 ``g`` is loaded into the output registers at the edge into slot
 ``64g + 80 + 8w``, and ``out_clk`` rises four cycles later, at
 ``64g + 84 + 8w``. Beam 0's I word is therefore on ``out_data`` from slot 80.
+The latency is 51 cycles when the frame pair reaches the timer in the lock
+slot and 52 when it comes one cycle earlier, and the testbench measures 52 at
+most.
 
 The latency is fixed by ``slot`` and not by the data. It varies only with the
 synchronizer's one cycle at the frame pair and with the phase of ``out_clk``
@@ -1054,19 +1062,22 @@ open. ``out_frame`` marks beam 0's I word.
 
 ``out_clk`` is ``div_q[2]`` gated in ``clock_burst``, as in the two-lane chip,
 and the enable still changes only while ``div_q[2]`` is low, so every pulse is
-whole. While the output is closed, after reset and from a miss until the output
-opens again, ``out_clk`` is held low. The two-lane chip keeps its bursts across
-a relock by letting the position counter wait in the quiet part of a group. The
-derivative's groups have no quiet part, so the counter takes the new phase
-while ``out_clk`` is held low, and the board never sees a short pulse. The
-output opens by the rule of section Frame tracking and valid output, and the
-first rising ``out_clk`` edge after it opens carries the ``out_frame`` word.
+whole. While the output is closed, after reset and after a miss until the
+output opens again, ``out_clk`` is held low. A word loaded before the miss still
+leaves on a whole pulse, and no further pulse follows. The two-lane chip keeps
+its bursts across a relock by letting the position counter wait in the quiet
+part of a group. The derivative's groups have no quiet part, so the counter
+takes the new phase while ``out_clk`` is held low, and the board never sees a
+short pulse. The output opens by the rule of section Frame tracking and valid
+output, and the first rising ``out_clk`` edge after it opens carries the
+``out_frame`` word.
 
 Beams of group ``g`` leave the west lanes in slot ``64g + 76`` and reach
 ``output_port`` through the east lanes one cycle later. Word ``w`` of group
 ``g`` is loaded into the output registers at the edge into slot
 ``64g + 81 + 8w``, and ``out_clk`` rises four cycles later. Beam 0's I word is
-on ``out_data`` from slot 81.
+on ``out_data`` from slot 81, one cycle later than in the two-lane chip, and
+the testbench measures 53 cycles at most, counted as in section Latency budget.
 
 ===============================================================  ==============
 latency step                                                     ``clk`` cycles
@@ -1210,12 +1221,11 @@ power, typical corner                   66.35 mW (first       67.27 mW
 Spare cells and metal fixes
 ---------------------------
 
-From release 1.3 both products are built as a base that can take a late fix in
-metal alone. The base is what the tree builds. It has the RTL of release 1.2
-and spare cells at every level, both tops and both lanes, since a fix inside a
-hardened lane can use only the lane's own. A fix is an ECO on a top's routed
-base database. It changes wiring and the connections of spare cells, and leaves
-every cell, fill shape and base layer where the base put it.
+Both products carry spare cells at every level, both tops and both lanes, since
+a fix inside a hardened lane can use only the lane's own. A late fix can then be
+made in metal alone, as an ECO on a top's routed database. It changes wiring and
+the connections of spare cells, and leaves every cell, fill shape and base layer
+where the layout put it.
 
 Spare clusters
 ~~~~~~~~~~~~~~
@@ -1229,12 +1239,12 @@ repair of the fix's nets, since the cells beside a fix net cannot be moved.
 Refill restart flag
 ~~~~~~~~~~~~~~~~~~~
 
-The first fix adds ``FLAGS[5]`` (``refill_restart``) and ``IRQ_ENABLE[5]``
-(*PATINA-BF interface*, section Refill restart flag). A lock during a refill
-restarts it, and the restarted refill meets the refill limit from the lock,
-not from the ping. A ping can come before the lock after reset or around a
-miss, since the transmitter keeps its own schedule, and the host then opens its
-receive window on banks that are still being written. The flag tells it so.
+``FLAGS[5]`` (``refill_restart``) and ``IRQ_ENABLE[5]`` (*PATINA-BF interface*,
+section Refill restart flag) tell the host that a lock has restarted a busy
+refill. The restarted refill meets the refill limit from the lock, not from the
+ping. A ping can come before the lock after reset or around a miss, since the
+transmitter keeps its own schedule, and the host then opens its receive window
+on banks that are still being written.
 
 - The register file forms the set term from ``locked`` and ``refill_busy``,
   which reach it already, and a register of its own that holds the previous
@@ -1242,21 +1252,22 @@ receive window on banks that are still being written. The flag tells it so.
   equals the generator's restart (``busy_q & locked & ~locked_last_q``) in
   every cycle, and no net runs from the generator's region to the register
   file.
-- The fix takes three registers (the previous ``locked``, the flag and its
+- The flag takes three registers (the previous ``locked``, the flag and its
   enable) and the gates of the set, clear, interrupt and read-back terms, all
-  in the register file and near it.
-- A host tells a fixed part by writing ``IRQ_ENABLE[5]`` and reading it back.
-  ``ID`` stays the same.
+  in the register file.
 
 Building a fix
 ~~~~~~~~~~~~~~
 
-- ``make signoff`` builds and signs off each base and then applies the fix to a
-  copy of the top's routed base database. A digest of each base's cells (name,
-  master, place and orientation) is kept at the base's sign-off, and the fix
-  stops if a rebuilt base differs from the base that it was written for.
+The scripts and patches of a fix are kept in ``eco/``, outside ``make signoff``
+and CI, and run on the layout that they were written for.
+
+- A fix starts from a copy of the top's routed database. A digest of the
+  layout's cells (name, master, place and orientation) is committed with the
+  fix, and the fix stops if a rebuilt layout differs from the one that it was
+  written for.
 - The fix's RTL and testbench changes are patches that make applies to copies.
-  A fresh synthesis of the patched RTL is checked against the base's netlist
+  A fresh synthesis of the patched RTL is checked against the layout's netlist
   before the metal work, so that a different retiming shows early.
 - The wiring script finds its taps by query from register and port names and
   picks the nearest free spares by name, so it does not depend on generated

@@ -260,9 +260,10 @@ the lock, and checks the following:
   but never ``ping_overrun``. After the relock no flag is set again until the
   output has reopened. In both cases ``irq`` rises exactly once from the ping
   until the output is open.
-- ``out_data`` is zero from 8 cycles after the expected miss (the word after
-  it) until period ``P + 14``, where ``P`` is the period whose frame locks, and
-  every word from that frame on matches the model of the last ping's set.
+- ``out_data`` is zero from 8 cycles after the expected miss until period
+  ``P + 14``, where ``P`` is the period whose frame locks, since words loaded
+  after the miss are zero and a word loaded before it leaves as loaded. Every
+  word from that frame on matches the model of the last ping's set.
 
 Capture phase
 ~~~~~~~~~~~~~
@@ -486,7 +487,7 @@ Every other survivor changes nothing that the specification lets a test see:
   tails low, so no register of ``input_port`` reaches a pin. The scan shift
   simulation through every chain covers that clock at gate level.
 - patina 93 lets a sector sine raise the beam request of bank set 1
-  (``rtl/weight_gen.sv`` line 453). During sector sines the selected set is
+  (``rtl/weight_gen.sv`` line 470). During sector sines the selected set is
   0, except in the cycle after a ping, and no sine can start in that cycle
   because the reciprocal is not ready (``recip_ready_q``).
 - patina 96 (caught in release 1.2 by the bank model, which shows the reason below wrong) lets the generator run in the cycle of a ping or lock that
@@ -498,7 +499,7 @@ Every other survivor changes nothing that the specification lets a test see:
   cycles after its ping and ``relock_refill`` restarts two at a lock, and both
   check every beam after the refill against the model.
 - patina 107 copies the sine job's target every cycle instead of at the end
-  of the job (``rtl/weight_gen.sv`` line 314). The target changes only when
+  of the job (``rtl/weight_gen.sv`` line 331). The target changes only when
   the next job starts, and that waits until the result has been taken.
 - bf_lane 16 holds the product valid bit high where it clears the imaginary
   sum (``rtl/bf_lane.sv`` line 330), and bf_lane 26 holds the tag valid bit
@@ -576,9 +577,10 @@ below it resumes with word 0 of the next period, whose frame pair relocks.
 For each stop the bench checks the following:
 
 - The output matches the model up to the expected miss (end of slot 2130
-  for a stop at word 0, end of slot 51 of the next count otherwise). From the
-  word after the miss, ``out_data`` and ``out_frame`` are zero until the
-  output reopens, and ``out_clk`` keeps 16 rising edges in four groups.
+  for a stop at word 0, end of slot 51 of the next count otherwise). Words
+  loaded after the miss are zero in ``out_data`` and ``out_frame`` until the
+  output reopens, a word loaded before it leaves as loaded, and ``out_clk``
+  keeps 16 rising edges in four groups.
 - ``STATUS`` shows neither ``locked`` nor ``output_valid`` after the miss,
   and ``refill_busy`` in the refill cases. ``FLAGS`` holds ``frame_miss``
   without ``ping_overrun``.
@@ -683,7 +685,7 @@ nothing that a test can see:
   100). While locked, the bit is already clear at the frame pair, because it
   is set only in slots 46 to 50 and cleared at the end of slot 51.
 - Patina 99 copies the sine target into the multiply target in every cycle
-  (``rtl/weight_gen.sv`` line 407). The target changes only when a sine ends,
+  (``rtl/weight_gen.sv`` line 424). The target changes only when a sine ends,
   and the next sine starts no earlier than the cycle after the multiply took
   the last result and ends 18 cycles after its start. The multiply ends 17
   cycles after its start, in the cycle that uses the target.
@@ -872,7 +874,7 @@ specification lets a test see:
   same places (section Mutants), and the reasons given there hold at four
   lanes.
 - 29 sets ``active_set_q`` to 0 in a cycle that issues no phase
-  (``rtl/weight_gen.sv`` line 553). With two sets no beam crosses a half, so a
+  (``rtl/weight_gen.sv`` line 568). With two sets no beam crosses a half, so a
   beam once begun issues in every cycle until its last channel or a restart,
   and the set is read only while it issues. The assertion ``beam_unbroken``
   states this at four lanes and held in every run of both levels.
