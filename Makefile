@@ -399,6 +399,16 @@ $(foreach level,$(LEVELS),clock-tree-$(level)): clock-tree-%:
 	  > $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log 2>&1 \
 	  || { tail -5 $(BUILD)/$*/logs/clock_tree_$(mode)_$(call view_corner,$(corner)).log; exit 1; } &&)) true
 
+# SYNCHRONIZER PLACEMENT
+# Where each top's reset synchronizers' stages stand in its final DEF, and how far the in_clk one is from the input
+# port's registers.
+.PHONY: sync-report
+sync-report:
+	@for level in patina patina_x4; do \
+	  test -f $(BUILD)/$$level/final.def || { echo "sync-report: $(BUILD)/$$level/final.def is missing"; exit 1; }; \
+	  echo "$$level"; $(PYTHON) flow/sync_report.py $(BUILD)/$$level/final.def || exit 1; \
+	done
+
 # PAD LIST
 # Written from the top's final DEF and checked against the pinout of the interface document, and written only
 # when the two agree. The top's sign-off run holds the committed copy in views/ equal to it, so it is built
