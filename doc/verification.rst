@@ -284,53 +284,68 @@ Each run is ``+test=NAME +seed=N``. The ``reset_sweep`` run also takes
 The gate-level check repeats every run from three random start states and
 from all ones.
 
-=================  ===========================================================  ============
-run                checks                                                       review case
-=================  ===========================================================  ============
-``workload``       sustained input over about 37 periods, two parameter sets,   R11, T4
-                   a refill, the latest and earliest capture phase, every beam
-                   of every checked frame, all four figures
-``refill_phase``   pings at a quarter boundary, at a random slot and at the     R2, R6, T3
-                   worst slot of the write schedule, each refill within 10,240
-                   cycles and as long as the schedule gives, every beam after
-                   10,240 cycles
-``taper_busy``     a refill restarted by a second ping 100 cycles after the     R3
-                   first, during the sector sines, sets ``ping_overrun``; a
-                   taper write during it is not applied and sets
-                   ``taper_blocked``; beams keep the old taper
-``frame_slip``     frame one word late, one word early and 100 cycles late,     R4
-                   each with flag, interrupt, zero output, relock, beams and
-                   latency
-``frame_loss``     one missing ``in_frame``, ``in_clk`` stopped for 3,000        R4
-                   cycles, and a frame that starts 64 ``in_clk`` periods early
-                   in the idle half, each as ``frame_slip``
-``relock_refill``  a ping before the first lock after reset, then a refill at    R4, T3
-                   the worst phase whose last beam is written while the timer
-                   relocks on a frame 60 words late. Each refill restarted at
-                   the lock and within 10,240 cycles of it, no
-                   ``ping_overrun``, one interrupt, zero output, reopening
-                   with the model
-``valid_gate``     zero output while locked for 16 periods with no refill,      R8, T2
-                   until the refill completes, then opening at an
-                   ``out_frame`` word in the first or second period after it
-``spi_edges``      register map and reset values, write ended 25 ns and 5 ns     R9
-                   after its last edge, cut writes and reads, ``spi_cs_n``
-                   at its minimum, flags, W1C and ``irq``
-``sensor_reset``   reset at five points of a conversion, requests during the    R5
-                   flush ignored, next conversion returns the right result,
-                   then ``test_mode`` raised inside an ``out_clk`` pulse and
-                   held for four groups with ``out_clk``, ``out_frame`` and
-                   ``out_data[15:12]`` low
-``resets``         ``rst_n`` alone in mid-traffic (refill, read and beams),      resets
-                   word 0 on the last edge in reset and on the first after it,
-                   first host frame 1 us after reset
-``reset_sweep``    random start, then ``rst_n`` and ``spi_cs_n`` together        resets
-                   at their minimum, a write during reset, ``rst_n`` in each
-                   cycle of the pair and write crossings (8), of a read and
-                   its answer (16) and of a 64-cycle group, a ping that falls
-                   just before the core's first input edge and one that rises
-                   just before it, then a bring-up
-=================  ===========================================================  ============
+===================  ===========================================================  ============
+run                  checks                                                       review case
+===================  ===========================================================  ============
+``workload``         sustained input over about 37 periods, two parameter sets,   R11, T4
+                     a refill, the latest and earliest capture phase, every beam
+                     of every checked frame, all four figures
+``refill_phase``     pings at a quarter boundary, at a random slot and at the     R2, R6, T3
+                     worst slot of the write schedule, each refill within 10,240
+                     cycles and as long as the schedule gives, every beam after
+                     10,240 cycles
+``ping_phase``       locked, pings at slot 2848, at each phase from 791 to 806    R2, R6
+                     slots into a quarter (a half in ``patina_x4``) and at 16
+                     phases 67 slots apart across it, each refill within 10,240
+                     cycles, the bank model judging the start of every beam but
+                     the first of each refill
+``taper_busy``       a refill restarted by a second ping 100 cycles after the     R3
+                     first, during the sector sines, sets ``ping_overrun``; a
+                     taper write during it is not applied and sets
+                     ``taper_blocked``; beams keep the old taper
+``lock_parameters``  the six latched parameters written with another set          R4, T3
+                     1.2 us after a ping before the first lock after reset, and
+                     2 us after a ping before a relock that follows one
+                     left-out ``in_frame``, each lock restarting the busy
+                     refill; every beam from the opening matches the set
+                     latched at the ping, with one refill interrupt
+``frame_slip``       frame one word late, one word early and 100 cycles late,     R4
+                     each with flag, interrupt, zero output, relock, beams and
+                     latency
+``frame_loss``       one missing ``in_frame``, ``in_clk`` stopped for 3,000       R4
+                     cycles, and a frame that starts 64 ``in_clk`` periods early
+                     in the idle half, each as ``frame_slip``
+``relock_refill``    a ping before the first lock after reset, then a refill at   R4, T3
+                     the worst phase whose last beam is written while the timer
+                     relocks on a frame 60 words late. Each refill restarted at
+                     the lock and within 10,240 cycles of it, no
+                     ``ping_overrun``, one interrupt, zero output, reopening
+                     with the model
+``valid_gate``       zero output while locked for 16 periods with no refill,      R8, T2
+                     until the refill completes, then opening at an
+                     ``out_frame`` word in the first or second period after it
+``spi_edges``        register map and reset values, write ended 25 ns and 5 ns    R9
+                     after its last edge, cut writes and reads, ``spi_cs_n``
+                     at its minimum, flags, W1C and ``irq``
+``sensor_reset``     reset at five points of a conversion, requests during the    R5
+                     flush ignored, next conversion returns the right result,
+                     then ``test_mode`` raised inside an ``out_clk`` pulse and
+                     held for four groups with ``out_clk``, ``out_frame`` and
+                     ``out_data[15:12]`` low
+``scan_shift``       after a bring-up, ``test_mode`` and ``scan_en`` high from    modes
+                     a reset of minimum length, zeros on the chain heads and the
+                     other inputs at random as shift allows; no assertion of the
+                     design or of the models fires
+``resets``           ``rst_n`` alone in mid-traffic (refill, read and beams),     resets
+                     word 0 on the last edge in reset and on the first after it,
+                     first host frame 1 us after reset
+``reset_sweep``      random start, then ``rst_n`` and ``spi_cs_n`` together       resets
+                     at their minimum, a write during reset, ``rst_n`` in each
+                     cycle of the pair and write crossings (8), of a read and
+                     its answer (16) and of a 64-cycle group, a ping that falls
+                     just before the core's first input edge and one that rises
+                     just before it, then a bring-up
+===================  ===========================================================  ============
 
 The minimum ``rst_n`` low time is four ``in_clk`` periods (64 ``clk`` cycles),
 and every reset in the runs has that length except the one that must hold a
@@ -1018,10 +1033,9 @@ Sign-off's design check counts a bind as the bench reaching inside the design,
 so the chip benches do not include the file. ``make bound-checks`` instead runs
 every run of both chips' benches with every bound file of ``tb/`` added, in a
 scratch copy, and judges them with sign-off's bench check alone
-(``checks/bound_checks.sh``). It runs in CI and in ``make signoff``, for the
-base and, with the patches, for the fix, whose bound file
-``tb/refill_restart_check.svh`` holds the flag's set term to the generator's
-restart. With the set term stuck at 0 it failed. Each assertion starts 33
+(``checks/bound_checks.sh``). It runs in CI and in ``make signoff``, and
+``tb/refill_restart_check.svh`` holds the refill-restart flag's set term to
+the generator's restart. With the set term stuck at 0 it failed. Each assertion starts 33
 cycles after the first reset, as the RTL's own assertions do.
 
 =======================================  ===============================================  =============
@@ -1161,15 +1175,15 @@ patina_x4   control  17 of 20     92, 107, 108           96 (``relock_refill``)
 The mutants check took 195 s at ``patina`` and 252 s at ``patina_x4``, and the
 bench 57 s and 93 s.
 
-Mutants of the metal fix
-~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the refill-restart flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal fix adds bit 5 of ``FLAGS`` (``refill_restart``) and of
-``IRQ_ENABLE`` to ``reg_file``. Its set term is ``refill_busy & locked &
-~locked_last_q``, where ``locked_last_q`` is the lock of the cycle before. The
-sign-off mutants check draws from the whole chip, so it is unlikely to land
-in these few gates. We therefore keep 14 mutants of our own for this logic, one
-patch each in ``eco/mutants``, which applies on top of the fix's RTL:
+``reg_file`` holds bit 5 of ``FLAGS`` (``refill_restart``) and of
+``IRQ_ENABLE``. Its set term is ``refill_busy & locked & ~locked_last_q``,
+where ``locked_last_q`` is the lock of the cycle before. The sign-off mutants
+check draws from the whole chip, so it is unlikely to land in these few
+gates. We therefore keep 14 mutants of our own for this logic, one patch each
+in ``checks/flag_mutants``, which applies to the tree's RTL:
 
 ================================  ===============================================
 mutant                            change
@@ -1190,35 +1204,32 @@ mutant                            change
 ``locked_last_reset_1``           ``locked_last_q`` resets to 1
 ================================  ===============================================
 
-``make eco-mutants-patina`` and ``make eco-mutants-patina_x4`` (both with
-``make eco-mutants``) run ``eco/mutants/run.sh``. It copies the tree to
-``build/eco_mutants/LEVEL``, applies ``eco/rtl.patch`` and ``eco/tb.patch``,
-and runs ``signoff run --only bench`` there, which must pass without a
-mutant. Each mutant is then built in the sign-off simulator with the logged
-build command of that run, only ``reg_file`` being changed, and runs
-``spi_edges``, ``frame_loss``, ``relock_refill``, ``resets`` and
-``reset_sweep``, the runs that read or clear bit 5. A mutant is caught when
-a run fails or hangs. The target fails unless every mutant is caught except
-those that ``eco/mutants/equivalent.txt`` lists with a reason, and also when
-a patch does not apply or a mutant cannot be built or run.
+``make flag-mutants-patina`` and ``make flag-mutants-patina_x4`` (both with
+``make flag-mutants``, which ``make signoff`` runs beside the sign-off runs)
+run ``checks/flag_mutants/run.sh``. It copies the tree to
+``build/flag_mutants/LEVEL``, adds the bound assertion files, and runs
+``signoff run --only bench`` there, which must pass without a mutant. Each
+mutant is then built in the sign-off simulator with the logged build command
+of that run, only ``reg_file`` being changed, and runs ``spi_edges``,
+``frame_loss``, ``relock_refill``, ``resets`` and ``reset_sweep``, the runs
+that read or clear bit 5. A mutant is caught when a run fails or hangs. The
+target fails unless every mutant is caught except those that
+``checks/flag_mutants/equivalent.txt`` lists with a reason, and also when a
+patch does not apply or a mutant cannot be built or run.
 
 ``locked_last_reset_1`` is listed as equivalent. ``locked_last_q`` is 1 only
 up to the first clock edge after a reset, and the frame timer's lock, which
 the same reset clears, is still low there, so the set term does not change.
 
-We ran ``make eco-mutants-patina`` and ``make eco-mutants-patina_x4`` on
-commit ``2a16f08``. The fix's ``eco/rtl.patch`` is not yet in that tree, so
-the target was given a copy of it in the build folder (``ECO_RTL_PATCH``).
-Both passed, in 8.5 minutes at ``patina`` and 9.5 minutes at ``patina_x4``
-with 4 jobs (folders ``build/eco_mutants/patina`` and
-``build/eco_mutants/patina_x4``). The reference runs passed 17 of 17 items,
-and at both levels every mutant but ``locked_last_reset_1`` failed
-``spi_edges``, its first run:
+In the release run of ``8c1f692`` (run record *Release 1.4*), ``make
+flag-mutants`` passed at both products: the reference runs passed 17 of 17
+items, and every mutant but ``locked_last_reset_1`` failed ``spi_edges``, its
+first run:
 
 =======================================  ==================================================================
 mutants                                  first failure in ``spi_edges`` (``patina``)
 =======================================  ==================================================================
-the five set term mutants                ``set_term_is_restart``, the fix's assertion of the set term
+the five set term mutants                ``set_term_is_restart``, the flag's bound assertion of its set term
 ``clear_ignored``                        ``irq 1 after the W1C of refill_restart``
 ``clear_wins``                           ``W1C of refill_restart 0 cycles from the restart``, reads 0000
 ``flags_read_without_bit5``              ``flags after the first lock restarted a refill``, reads 0000
@@ -1229,21 +1240,11 @@ the five set term mutants                ``set_term_is_restart``, the fix's asse
 ``irq_without_bit5``                     ``refill_restart at the first lock: no interrupt within 128 cycles``
 =======================================  ==================================================================
 
-``locked_last_reset_1`` passed all five runs at both levels. The first run of
-``patina_x4`` did not finish, because the disk filled up during the builds
-and four mutants could not be compiled. The target failed there with 13 of
-14 mutants not caught or not run, as it must, and passed when repeated.
+``locked_last_reset_1`` passed all five runs at both levels. The script's
+verdict is that of its earlier form for the metal fix's patched tree, which
+was seen to fail on a scratch copy whose mutant list held a mutant put back to
+the fix's own line (``flags_read_without_bit5 must be caught survived``). The
+form that runs on the tree's RTL has not been run on such a bad input.
 
-To see the target fail, we ran it from a scratch copy of the repository whose
-``eco/mutants`` held ``set_stuck_0``, ``locked_last_reset_1`` and a
-``flags_read_without_bit5`` whose changed line was put back to the fix's.
-It failed as it should::
-
-  flags_read_without_bit5        must be caught  survived
-  locked_last_reset_1            equivalent      survived
-  set_stuck_0                    must be caught  caught spi_edges: ... set_term_is_restart ...
-  eco mutants FAIL patina: 1 of 3 mutants not caught
-
-These mutants test the fix's RTL in simulation only. They say nothing of the
-metal fix's layout, which the fix's own sign-off configuration covers, and
-were not run on a netlist.
+These mutants test the flag's RTL in simulation only, and were not run on a
+netlist.

@@ -8,11 +8,10 @@ whole runs. Area is the standard-cell area of the level's own cells, without
 macros. DRC counts the sign-off deck's markers. The records beside this file
 give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
 verdict lines of the whole runs. ``signoff.csv`` holds the figures that
-``record`` compares with, as the last whole runs recorded them and with the
-tops' slack rows of release 1.2 (run record *Release 1.2*), and from run 38 on
-the rows of the release 1.3 base and its fixes (run record *Release 1.3*), with
-the tops' and fixes' power rows of run 44 (run record *Release 1.3, second
-run*).
+``record`` compares with. The lanes' rows are of release 1.3's runs (run
+record *Release 1.3*), whose lanes release 1.4 keeps. The tops' rows are of
+run 46, the new layout of release 1.4, except their power and bench rows,
+which are release 1.3's (run 44, run record *Release 1.3, second run*).
 
 Runs 1 to 9 are of the first four-lane build, whose size decided the change to
 two lanes. From run 10 on the chip has two lanes of four banks. From run 29 on
@@ -104,6 +103,14 @@ run  level          stage reached                    WNS (ns)  TNS (ns)  hold   
 45   patina_fix     extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
 45   patina_x4_fix  extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
 45   patina         extra DRC rules, drc alone       n/a       n/a       n/a     n/a       0             n/a       ``34_extra_drc_1_3.rst``
+46   bf_lane        working build, SIGNOFF PASS      +1.175    0         +0.060  0         0             107,247   ``35_release_1_4.rst``
+46   bf_lane_x4     working build, SIGNOFF PASS      +0.868    0         +0.073  0         0             107,002   ``35_release_1_4.rst``
+46   patina         working build, SIGNOFF FAIL      +1.044    0         +0.039  0         0             476,202   ``35_release_1_4.rst``
+46   patina_x4      working build, layout checks     +0.964    0         +0.078  0         n/a           461,148   ``35_release_1_4.rst``
+47   bf_lane        release 1.4, SIGNOFF PASS        +1.175    0         +0.060  0         0             107,247   ``35_release_1_4.rst``
+47   patina         release 1.4, SIGNOFF PASS        +1.044    0         +0.039  0         0             476,202   ``35_release_1_4.rst``
+47   bf_lane_x4     release 1.4, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``35_release_1_4.rst``
+47   patina_x4      release 1.4, SIGNOFF PASS        +0.964    0         +0.078  0         0             461,148   ``35_release_1_4.rst``
 ===  =============  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
