@@ -58,6 +58,7 @@
   "bench": {
     "top": "patina_tb",
     "files": [
+      "tb/chip_mode_pkg.sv",
       "tb/patina_tb_pkg.sv",
       "tb/patina_tb.sv"
     ],

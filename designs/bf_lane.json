@@ -48,6 +48,7 @@
       "rtl/sensor_if.sv",
       "rtl/output_port.sv",
       "rtl/patina.sv",
+      "tb/chip_mode_pkg.sv",
       "tb/patina_tb_pkg.sv",
       "tb/patina_tb.sv"
     ],

@@ -49,6 +49,7 @@
       "rtl/sensor_if.sv",
       "rtl/output_port.sv",
       "rtl/patina_x4.sv",
+      "tb/chip_mode_pkg.sv",
       "tb/patina_x4_tb_pkg.sv",
       "tb/patina_x4_tb.sv"
     ],

@@ -59,6 +59,7 @@
   "bench": {
     "top": "patina_x4_tb",
     "files": [
+      "tb/chip_mode_pkg.sv",
       "tb/patina_x4_tb_pkg.sv",
       "tb/patina_x4_tb.sv"
     ],

@@ -141,8 +141,9 @@ module bf_lane
 
   // The weight generator writes a bank set only in quarters in which the lanes
   // do not read it, so the two ports never meet on a bank. The check starts 33
-  // cycles after reset, since the state before the first reset is random.
-  bank_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  // cycles after reset, since the state before the first reset is random. It
+  // rests in shift, where the enables carry scan data.
+  bank_ports_apart: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     $past(rst_n, 33) |-> (read_enable_q & write_enable_q) == '0);
 
   logic [31:0] bank0_read_data;

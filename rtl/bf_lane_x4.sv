@@ -174,8 +174,8 @@ module bf_lane_x4
 
   // The west lane's beam and the own beam never meet on the chain. The check
   // starts 33 cycles after reset, since the state before the first reset is
-  // random.
-  beam_chain_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  // random. It rests in shift, where the registers carry scan data.
+  beam_chain_apart: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     $past(rst_n, 33) |-> !(forward && own_send));
 
   assign beam_out_valid = beam_out_valid_q;

@@ -4,6 +4,7 @@ module frame_timer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,                   // for the checks alone
   input  logic                 pair_valid,
   input  logic                 pair_frame,
   input  logic [5:0]           pair_channel,
@@ -109,11 +110,12 @@ module frame_timer
   // is cleared at the end of the window and a lock clears it too. The window's
   // upper bound and the lock condition of the clear then decide nothing. The
   // two-lane chip does not hold the first property after a reset in mid-traffic.
+  // Both rest in shift, where the registers carry scan data.
   if (LANES == 4) begin : g_last_pair_checks
-    last_pair_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    last_pair_in_window: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       $past(rst_n, 33) && locked_q && pair_valid && pair_channel == 6'd63
       |-> slot_q >= LAST_FIRST && slot_q <= LAST_CHECK_SLOT);
-    last_seen_clear_at_frame: assert property (@(posedge clk) disable iff (!rst_n)
+    last_seen_clear_at_frame: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       $past(rst_n, 33) && locked_q && frame |-> !last_seen_q || slot_q == LAST_CHECK_SLOT);
   end
 

@@ -100,7 +100,7 @@ module output_port
     end
   end
 
-  burst_enable_phase: assert property (@(posedge clk) disable iff (!rst_n)
+  burst_enable_phase: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     $past(rst_n, 33) && $changed(burst_enable_q) |-> !div_q[2] && !$past(div_q[2]));
 
   clock_burst u_out_clk_gate (
@@ -115,18 +115,20 @@ module output_port
   // slot has counted on for longer than the pipeline from the slot counter to
   // this port, since the tags in the lanes' pipelines still follow the old count
   // after a relock or reset. Lane outputs are also zero at the first edge of a
-  // reset, which clears them asynchronously.
+  // reset, which clears them asynchronously. The checks of this unit rest in
+  // test mode, where the registers carry scan data, but for the reset check,
+  // which holds in either mode.
   if (LANES == 4) begin : g_row_checks
     // Each row's chain gives two valid cycles per group, at slots 64g + 78 and
     // 64g + 79, 16 cycles after the slot of channel 63.
     localparam logic [5:0] FIRST_BEAM_SLOT = 6'd14;             // 78 mod 64
     localparam logic [5:0] SECOND_BEAM_SLOT = 6'd15;            // 79 mod 64
 
-    row0_beam_slots: assert property (@(posedge clk) disable iff (!rst_n)
+    row0_beam_slots: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && slot == $past(slot, 17) + SLOT_BITS'(17)
       |-> lane0_valid == (slot[5:0] == FIRST_BEAM_SLOT || slot[5:0] == SECOND_BEAM_SLOT));
 
-    row1_beam_slots: assert property (@(posedge clk) disable iff (!rst_n)
+    row1_beam_slots: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && slot == $past(slot, 17) + SLOT_BITS'(17)
       |-> lane1_valid == (slot[5:0] == FIRST_BEAM_SLOT || slot[5:0] == SECOND_BEAM_SLOT));
   end else begin : g_lane_checks
@@ -134,10 +136,10 @@ module output_port
     // both lanes.
     localparam logic [5:0] BEAM_SLOT = 6'd12;                   // 76 mod 64
 
-    lane0_beam_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    lane0_beam_slot: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && slot == $past(slot, 14) + SLOT_BITS'(14) |-> lane0_valid == (slot[5:0] == BEAM_SLOT));
 
-    lane1_beam_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    lane1_beam_slot: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && slot == $past(slot, 14) + SLOT_BITS'(14) |-> lane1_valid == (slot[5:0] == BEAM_SLOT));
   end
 
@@ -276,15 +278,15 @@ module output_port
   // four lanes the zero word that closes the output gets no edge, because the
   // enable falls with the gate.
   if (LANES == 4) begin : g_run_phase
-    out_data_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    out_data_phase: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && ($past(out_data_q, 4) != $past(out_data_q, 5) || $past(out_frame_q, 4) != $past(out_frame_q, 5))
       |-> div_q == 3'd4 && burst_enable_q == open_q);
 
     // Every word that the gate passes gets exactly one rising edge.
-    out_clk_with_word: assert property (@(posedge clk) disable iff (!rst_n)
+    out_clk_with_word: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && div_q[2] |-> burst_enable_q == open_q);
   end else begin : g_burst_phase
-    out_data_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    out_data_phase: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       $past(rst_n, 33) && ($past(out_data_q, 4) != $past(out_data_q, 5) || $past(out_frame_q, 4) != $past(out_frame_q, 5))
       |-> burst_enable_q && div_q == 3'd4);
   end

@@ -375,6 +375,7 @@ module patina_x4
   frame_timer u_frame_timer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en_core),
     .pair_valid        (pair_valid),
     .pair_frame        (pair_frame),
     .pair_channel      (pair_channel),

@@ -202,17 +202,19 @@ module weight_gen
   // An east lane of the four-lane row takes the weight bus and the sample tag
   // a cycle after its west lane, so both margins hold there as well.
   // The next beam starts once the beam in flight has issued its last channel.
+  // That beam issues channel_q in this cycle, so the next beam's first write
+  // is predicted_slot plus the channels left after this cycle's.
   // A pause over the guard moves that start within the next window only, so
   // the window of the next beam's last write needs no allowance for it.
   logic [SLOT_BITS-1:0] predicted_slot;
-  logic [SLOT_BITS-1:0] remaining;                      // channels of the beam in flight left to issue
+  logic [SLOT_BITS-1:0] remaining;                      // channels of the beam in flight left after this cycle's
   logic [BANK_BITS-1:0] upcoming_window;                // window of the last write of the next beam
   logic                 window_q;                       // write slot outside the guard
   logic                 active_q;
   logic [5:0]           channel_q;
 
   assign predicted_slot = slot + SLOT_BITS'(ISSUE_LEAD + 1);
-  assign remaining = active_q ? SLOT_BITS'(CHANNELS) - SLOT_BITS'(channel_q) : '0;
+  assign remaining = active_q ? SLOT_BITS'(CHANNELS - 1) - SLOT_BITS'(channel_q) : '0;
   assign upcoming_window = BANK_BITS'((predicted_slot + remaining + SLOT_BITS'(CHANNELS - 1)) >> OFFSET_BITS);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -585,9 +587,10 @@ module weight_gen
   // every cycle until its last channel or a restart. active_set_q is then
   // read only in cycles that issue, and its hold path is never used. The
   // check starts 33 cycles after reset, since a netlist starts from random
-  // register values before the first reset.
+  // register values before the first reset, and rests in shift, where the
+  // registers carry scan data.
   if (SETS == 2) begin : g_beam_unbroken
-    beam_unbroken: assert property (@(posedge gclk) disable iff (!rst_n)
+    beam_unbroken: assert property (@(posedge gclk) disable iff (!rst_n || scan_en)
       $past(rst_n, 33) && active_q |-> issue || start);
   end
 
