@@ -84,7 +84,8 @@ is outside this interface. In scan shift the tester drives ``spi_mosi`` from
 the falling ``clk`` edge, within 45% of the period after it, and the other
 clocked inputs from the rising edge.
 
-``test_mode`` and ``scan_en`` are static in each mode. ``ping`` is
+``test_mode`` and ``scan_en`` are static in each mode, and fall only while
+``rst_n`` is low. ``ping`` is
 asynchronous and must stay high and low for at least 40 ns each. ``rst_n`` is
 asynchronous, and its minimum length is given in *PATINA-BF specification*,
 section Resets.

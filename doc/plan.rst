@@ -507,6 +507,10 @@ resets nothing. ``scan_en`` drives the ``test_enable`` pin of every
 make ``out_clk`` and ``ts_clk`` constant by case analysis, because the divider
 registers are scan data in that mode. Capture cycles (``test_mode`` high,
 ``scan_en`` low) run at the shift clock and are not a separate timed mode.
+The functional mode starts from a reset, so ``test_mode`` and ``scan_en`` fall
+while ``rst_n`` is low and no register keeps scan data into it. The design's
+assertions and the weight bank model rest in shift, where the registers they
+judge carry scan data.
 
 The RTL has no scan logic beyond the ports. The layout flow swaps the registers
 for scan registers after the floorplan and stitches 12 chains by location after
