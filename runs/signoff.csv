@@ -35,37 +35,37 @@ patina,bench_frame_cycles,4096
 patina,bench_latency_cycles,52
 patina,bench_latency_spread_cycles,2
 patina,bench_refill_cycles,9105
-patina,cell_area_um2,476202
+patina,cell_area_um2,467308
 patina,core_area_um2,5.70598e+06
 patina,die_area_um2,9.32398e+06
 patina,die_aspect_ratio,1.00047
-patina,excepted_endpoints,8874
+patina,excepted_endpoints,8882
 patina,exceptions,23
-patina,hold_slack_ns,0.039107
+patina,hold_slack_ns,0.038436
 patina,max_delays_ns,9.765
 patina,multicycles,197
 patina,period_ns,9.76562
 patina,power_mw,39.1709
-patina,setup_slack_ns,1.04411
-patina,synth_cells,20057
+patina,setup_slack_ns,1.12304
+patina,synth_cells,20009
 patina,timed_endpoints,25766
-patina,wire_length_um,2.01215e+06
+patina,wire_length_um,1.90664e+06
 patina_x4,bench_frame_cycles,2048
 patina_x4,bench_latency_cycles,53
 patina_x4,bench_latency_spread_cycles,2
 patina_x4,bench_refill_cycles,9297
-patina_x4,cell_area_um2,461148
+patina_x4,cell_area_um2,461128
 patina_x4,core_area_um2,6.03797e+06
 patina_x4,die_area_um2,9.74707e+06
 patina_x4,die_aspect_ratio,1.00501
-patina_x4,excepted_endpoints,8778
+patina_x4,excepted_endpoints,8774
 patina_x4,exceptions,23
-patina_x4,hold_slack_ns,0.078491
+patina_x4,hold_slack_ns,0.052845
 patina_x4,max_delays_ns,9.765
 patina_x4,multicycles,197
 patina_x4,period_ns,9.76562
 patina_x4,power_mw,67.5238
-patina_x4,setup_slack_ns,0.963833
-patina_x4,synth_cells,19547
+patina_x4,setup_slack_ns,0.92442
+patina_x4,synth_cells,19608
 patina_x4,timed_endpoints,25870
-patina_x4,wire_length_um,2.00842e+06
+patina_x4,wire_length_um,1.9969e+06
