@@ -62,15 +62,15 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=refill_phase +seed=2",
-      "+test=taper_busy +seed=3",
+      "+test=refill_phase,ping_phase +seed=2",
+      "+test=taper_busy,lock_parameters +seed=3",
       "+test=frame_slip +seed=4",
       "+test=frame_loss +seed=5",
       "+test=relock_refill +seed=11",
       "+test=input_stop +seed=12",
       "+test=valid_gate +seed=6",
       "+test=spi_edges +seed=7",
-      "+test=sensor_reset +seed=8",
+      "+test=sensor_reset,scan_shift +seed=8",
       "+test=resets +seed=9",
       "+test=reset_sweep +seed=10 +verilator+rand+reset+2"
     ]

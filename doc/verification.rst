@@ -294,11 +294,12 @@ run                  checks                                                     
                      worst slot of the write schedule, each refill within 10,240
                      cycles and as long as the schedule gives, every beam after
                      10,240 cycles
-``ping_phase``       locked, pings at slot 2848, at each phase from 791 to 806    R2, R6
-                     slots into a quarter (a half in ``patina_x4``) and at 16
-                     phases 67 slots apart across it, each refill within 10,240
-                     cycles, the bank model judging the start of every beam but
-                     the first of each refill
+``ping_phase``       a ping at each phase from 790 to 830 slots into a quarter    R2, R6
+                     (a half in ``patina_x4``), after an earlier refill and as
+                     the first ping after a reset and lock, each refill within
+                     10,240 cycles, the bank model judging the start of every
+                     beam but the first of each refill, every beam after the
+                     last refill
 ``taper_busy``       a refill restarted by a second ping 100 cycles after the     R3
                      first, during the sector sines, sets ``ping_overrun``; a
                      taper write during it is not applied and sets
@@ -332,10 +333,12 @@ run                  checks                                                     
                      then ``test_mode`` raised inside an ``out_clk`` pulse and
                      held for four groups with ``out_clk``, ``out_frame`` and
                      ``out_data[15:12]`` low
-``scan_shift``       after a bring-up, ``test_mode`` and ``scan_en`` high from    modes
-                     a reset of minimum length, zeros on the chain heads and the
+``scan_shift``       after a bring-up that loads the weights and fills the        modes
+                     history, ``test_mode`` and ``scan_en`` high from a reset of
+                     minimum length, random data on the chain heads and the
                      other inputs at random as shift allows; no assertion of the
-                     design or of the models fires
+                     design or of the models fires, and the functional mode
+                     returns within a reset
 ``resets``           ``rst_n`` alone in mid-traffic (refill, read and beams),     resets
                      word 0 on the last edge in reset and on the first after it,
                      first host frame 1 us after reset
