@@ -9,9 +9,9 @@ macros. DRC counts the sign-off deck's markers. The records beside this file
 give the paths, causes and fixes behind the rows, and ``signoff/`` holds the
 verdict lines of the whole runs. ``signoff.csv`` holds the figures that
 ``record`` compares with. The lanes' rows are of release 1.3's runs (run
-record *Release 1.3*), whose lanes release 1.4 keeps. The tops' rows are of
-run 46, the new layout of release 1.4, except their power and bench rows,
-which are release 1.3's (run 44, run record *Release 1.3, second run*).
+record *Release 1.3*), whose lanes releases 1.4 and 1.5 keep. The tops' rows
+are of run 48, the new layout of release 1.5, except their power and bench
+rows, which are release 1.3's (run 44, run record *Release 1.3, second run*).
 
 Runs 1 to 9 are of the first four-lane build, whose size decided the change to
 two lanes. From run 10 on the chip has two lanes of four banks. From run 29 on
@@ -111,6 +111,13 @@ run  level          stage reached                    WNS (ns)  TNS (ns)  hold   
 47   patina         release 1.4, SIGNOFF PASS        +1.044    0         +0.039  0         0             476,202   ``35_release_1_4.rst``
 47   bf_lane_x4     release 1.4, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``35_release_1_4.rst``
 47   patina_x4      release 1.4, SIGNOFF PASS        +0.964    0         +0.078  0         0             461,148   ``35_release_1_4.rst``
+48   patina         working build, timing, layout    +1.123    0         +0.038  0         n/a           467,308   ``36_release_1_5.rst``
+48   patina_x4      working build, timing, layout    +0.924    0         +0.053  0         n/a           461,128   ``36_release_1_5.rst``
+49   bf_lane        release 1.5, SIGNOFF PASS        +1.175    0         +0.060  0         0             107,247   ``36_release_1_5.rst``
+49   patina         release 1.5, SIGNOFF PASS        +1.123    0         +0.038  0         0             467,308   ``36_release_1_5.rst``
+49   bf_lane_x4     release 1.5, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``36_release_1_5.rst``
+49   patina_x4      release 1.5, SIGNOFF PASS        +0.924    0         +0.053  0         0             461,128   ``36_release_1_5.rst``
+50   patina         extra DRC rules, drc only        n/a       n/a       n/a     n/a       0             n/a       ``36_release_1_5.rst``
 ===  =============  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
