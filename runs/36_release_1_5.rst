@@ -169,6 +169,36 @@ bits, each shifting. ``make sync-report`` on the working build, whose DEFs
 equal the release's, gave the synchronizer figures of the README's
 weaknesses.
 
+Hand-off views and clock trees
+------------------------------
+
+After the release, ``make views``, ``views-x4`` and ``make clock-tree`` ran on
+the release build. Both pad lists agree with the pinout and equal the
+committed ``views/*.csv``, and each chip's hand-off folder holds 28 files.
+Clock trees without derates (insertion in ns, min / mean / max, then skew and
+the largest slew at a clock pin):
+
+=============  =======  ============  =========  ======================  ======  ======  ======================  ======  ======
+level          mode     clock         registers  slow                    skew    slew    fast                    skew    slew
+=============  =======  ============  =========  ======================  ======  ======  ======================  ======  ======
+bf_lane        both     ``clk``       721        1.006 / 1.031 / 1.082   0.077   0.129   0.413 / 0.427 / 0.455   0.043   0.054
+patina         func     ``clk``       4,112      2.651 / 2.827 / 3.177   0.526   0.159   1.050 / 1.144 / 1.319   0.269   0.070
+patina         shift    ``clk``       4,247      2.651 / 2.832 / 3.412   0.761   0.159   1.050 / 1.146 / 1.372   0.321   0.070
+patina         func     ``in_clk``    55         2.038 / 2.044 / 2.132   0.095   0.074   0.890 / 0.895 / 0.923   0.032   0.029
+patina         func     ``spi_sclk``  80         1.138 / 1.146 / 1.158   0.020   0.119   0.462 / 0.465 / 0.470   0.008   0.051
+bf_lane_x4     both     ``clk``       768        0.786 / 0.816 / 0.852   0.066   0.135   0.311 / 0.329 / 0.349   0.038   0.057
+patina_x4      both     ``clk``       4,051      2.150 / 2.364 / 2.490   0.340   0.150   0.906 / 0.985 / 1.036   0.130   0.090
+patina_x4      func     ``in_clk``    55         1.500 / 1.588 / 1.598   0.098   0.129   0.630 / 0.661 / 0.665   0.035   0.054
+patina_x4      func     ``spi_sclk``  80         1.117 / 1.123 / 1.130   0.013   0.126   0.456 / 0.458 / 0.460   0.005   0.054
+=============  =======  ============  =========  ======================  ======  ======  ======================  ======  ======
+
+The derivative's shift tree has 4,186 registers and the same insertion. Against
+release 1.3's trees (run record *The kit's extra DRC rules at release 1.3*;
+release 1.4's were not reported), the tops' ``clk`` skew grew at the slow
+corner from 0.291 to 0.526 ns (two lanes, 0.761 ns in shift) and from 0.208 to
+0.340 ns (four lanes). The cause was not traced; every timing check passes
+with it.
+
 The kit's extra DRC rules
 -------------------------
 
@@ -187,5 +217,4 @@ Not run
 - ``scan_shift`` at the derivative's gate level on release 1.4's RTL, so its
   failure before the mend is shown at the two-lane chip only.
 - A ping whose refill's first beam starts at offset 960.
-- ``make views``, ``views-x4`` and ``clock-tree`` on this build.
 - Pad.dR, since the pad ring did not move.
