@@ -208,8 +208,9 @@ release build, SHA-256 ``150b635c...`` as in the release report), beside the
 release's last two sign-off runs. It ran 863 rules and density in 3,530 s and
 found no marker; the 841 Pad.fR markers between the kit's bond pad and I/O
 cell are noted by the tool and not counted (``runs/signoff/patina_extra_rules.txt``).
-The derivative's run was started on its release GDS after the release ended,
-and had not ended when this record was written (open in ``signoff/pending``).
+The derivative's run, on its release GDS after the release ended (beside
+``make views`` and ``clock-tree`` for its first minutes), ran the same rules in
+3,726 s and found no marker either (``runs/signoff/patina_x4_extra_rules.txt``).
 
 Not run
 -------

@@ -118,6 +118,7 @@ run  level          stage reached                    WNS (ns)  TNS (ns)  hold   
 49   bf_lane_x4     release 1.5, SIGNOFF PASS        +0.868    0         +0.073  0         0             107,002   ``36_release_1_5.rst``
 49   patina_x4      release 1.5, SIGNOFF PASS        +0.924    0         +0.053  0         0             461,128   ``36_release_1_5.rst``
 50   patina         extra DRC rules, drc only        n/a       n/a       n/a     n/a       0             n/a       ``36_release_1_5.rst``
+50   patina_x4      extra DRC rules, drc only        n/a       n/a       n/a     n/a       0             n/a       ``36_release_1_5.rst``
 ===  =============  ===============================  ========  ========  ======  ========  ============  ========  ===========================================================
 
 Our own checks and the bad inputs that each was seen to fail on are in
